@@ -1,0 +1,417 @@
+Brayer-POA specification
+========================
+
+Brayer-POA is one partial-order alignment (POA) consensus engine of the
+sequencing stream processor. It takes the subreads of one template window,
+aligns each subread against a graph of at most 256 nodes, folds the alignment
+into the graph and, after the last subread, sends the heaviest-path consensus.
+The processor carries 64 copies on its clock spine. The block is closed flat
+on ASAP7 at 800 MHz and then brought to the product's Vt mix.
+
+The reference model (``model/poa_model.py``) decides every result bit. This
+page defines what the model computes and how the RTL is organised to compute
+the same. Ports, packets and registers are in the interface specification
+(``doc/interface.rst``).
+
+Operation
+---------
+
+A window starts with its first subread. The first subread that is kept
+builds the graph as a chain of nodes, one per base, with no alignment. Every
+later subread is aligned against the whole graph. The topological sequencer
+walks the nodes in order, and for each node the lane array computes a
+32-column row of the banded DP matrix from the rows of the node's
+predecessors. When the last node is done, the traceback walker follows the
+stored moves back from the best end cell, and the graph update unit adds the
+path as new nodes, new edges and weight increments. After the window's last
+subread the consensus unit finds the heaviest path and sends it.
+
+Bases are 2-bit codes (A 0, C 1, G 2, T 3). A subread of L bases has read
+bases r[0] to r[L-1] and DP columns 0 to L, where column c means that c bases
+have been consumed. Column c (c >= 1) consumes r[c-1].
+
+Scoring
+-------
+
+Four 8-bit unsigned parameters come from the ``SCORING`` register: match
+(default 2), mismatch (4), gap open (4) and gap extend (2). A gap of g bases
+costs open + (g-1) * extend. Gap open must be at least gap extend, so a write
+with a smaller open stores open = extend.
+
+Scores H (best), E (deletion: a graph node with no read base) and F
+(insertion: a read base with no node) are 16-bit signed. MIN is -32768 and
+MAX is 32767. Every addition saturates, and MIN absorbs::
+
+    add(a, d) = MIN                    if a == MIN
+              = clamp(a + d, MIN, MAX) otherwise
+
+so a cell that derives from an out-of-band or unreachable cell stays at MIN.
+The substitution score of node base b against read base x is +match when
+b == x and -mismatch otherwise.
+
+Start and end weights
+---------------------
+
+Every node carries a start weight and an end weight (5 bits each, saturating
+at 31). They count the subreads whose path started or ended at that node, and
+act as weighted edges from a virtual start and to a virtual end that lie
+outside the 256 nodes. The chain of the first subread gets start weight 1 on
+its first node and end weight 1 on its last node.
+
+A node is a *start node* when its start weight is non-zero or it has no
+in-edge. A node is an *end node* when its end weight is non-zero. Alignment
+offers the start row to every start node, and looks for the end cell only in
+end nodes. Without the weights, a subread that carries one extra base at
+either end would make every later subread pay a gap to reach the old start,
+and the extra base would win the consensus.
+
+Band offsets
+------------
+
+Each node keeps a position (1 to 256): the column at which the last fusion
+placed it, in the scale of the window's first kept subread, whose length is
+Lref. For a subread of L bases two 17-bit factors are computed once::
+
+    f = floor(L * 256 / Lref)      graph scale to read scale
+    g = floor(Lref * 256 / L)      read scale to graph scale
+
+The band offset of node v in this subread is::
+
+    off(v) = clamp(((pos(v) * f) >> 8) - 16, 0, max(0, L + 1 - 32))
+
+Lane l of node v holds column off(v) + l. Columns above L are not part of the
+matrix, and their H and E are MIN.
+
+Row recurrence
+--------------
+
+The predecessors of node v are its in-edges in list order (index 0 is the
+first in-edge, kept in the node word, then the edge-table words in chain
+order), followed by the start row when v is a start node. There are at most
+eight, so a predecessor index fits in 3 bits.
+
+For predecessor u with offset off(u), lane l of v reads lane j = l + s of u
+for E and lane j = l + s - 1 for the diagonal, with s = off(v) - off(u). A
+lane j outside 0 to 31 reads H = E = MIN. The start row has, at column c,
+H = 0 for c = 0, H = max(MIN, -open - (c-1) * extend) for c >= 1 (computed
+exactly, then clamped once), and E = MIN. For each lane l of v at column
+c = off(v) + l the candidates from predecessor u are::
+
+    D(u) = MIN                                   if c == 0
+         = add(Hu[c-1], score(base(v), r[c-1]))  otherwise
+    Ecand(u) = max(add(Hu[c], -open), add(Eu[c], -extend))
+
+Over the predecessors in index order, Dmax and Emax keep the largest
+candidate, and a later predecessor replaces the kept one only when strictly
+larger. dpred and epred are the indices of the kept ones. Then::
+
+    Hpre = Dmax if Dmax >= Emax, else Emax
+    F[l] = MIN                                         if no i < l has Hpre[i] > MIN
+         = clamp(max over i < l with Hpre[i] > MIN of
+                 (Hpre[i] + i * extend) - open - (l-1) * extend, MIN, MAX)
+    H    = Hpre if Hpre >= F, else F
+    E    = Emax
+
+The move is diagonal when H == Dmax, Dmax >= Emax and Dmax >= F; deletion
+when Emax > Dmax and Emax >= F; insertion when F > Hpre. Ties therefore go to
+diagonal, then deletion, then insertion, then the lower predecessor index.
+F is defined by this closed form, and the prefix maximum in the lane array
+computes exactly that.
+
+For a lane with c > L the stored H and E are MIN and the traceback byte is 0.
+
+End cell
+--------
+
+Among the end nodes whose band holds column L, the end cell is the one with
+the largest H at column L. A later node in topological order replaces the
+kept one only when strictly larger. If no end node's band holds column L, or
+the best H is MIN, the subread is aligned but not fused, and the window's
+``BAND_MISS`` flag is set.
+
+Traceback
+---------
+
+Each lane stores one traceback byte per node: the move in bits 1:0 (0
+diagonal, 1 deletion, 2 insertion), dpred in bits 4:2 and epred in bits 7:5.
+The walker starts in state H at the end cell (v, L) and emits one path step
+per move. A step is a diagonal (node v against read base r[c-1]), a deletion
+(node v, no base) or an insertion (read base r[c-1], no node).
+
+- State H at (v, c). Diagonal: emit diagonal (v, c), then go to state H at
+  (dpred, c-1). Deletion: go to state E at (v, c) with gap value H[v][c].
+  Insertion: go to state F at (v, c) with gap value H[v][c].
+- State E at (v, c) with gap value G: emit deletion (v, c). For
+  u = epred(v, c): if add(Hu[c], -open) == G, go to state H at (u, c).
+  Otherwise go to state E at (u, c) with gap value Eu[c].
+- State F at (v, c) with gap value G: emit insertion (v, c). If
+  add(Hv[c-1], -open) == G, go to state H at (v, c-1). Otherwise go to state
+  F at (v, c-1) with gap value add(G, +extend).
+- State H or E on the start row at column c: emit c insertions, for
+  columns c down to 1, and the path ends.
+
+The gap open is preferred over the extension on equal values, as in the DP.
+Gap choices are not stored, because H and E stay in the score memory until the
+subread is fused. Since MIN absorbs, every cell on the path from an end cell
+above MIN is above MIN and lies inside its node's band, so the walker never
+leaves a band. The RTL asserts it.
+
+Fusion
+------
+
+The graph update unit applies the steps in the order the walker emits them,
+from the end of the read back to its start, keeping ``succ``, the node that
+the previous applied step produced (none at first).
+
+- Diagonal with base(v) == r[c-1] (match): node x = v.
+- Diagonal with a different base (mismatch), or insertion: a new node x with
+  base r[c-1], inserted into the topological list immediately before
+  ``succ``, or appended at the tail when there is no ``succ``.
+- Deletion: nothing changes, and ``succ`` stays.
+
+For a match or a new node, the position of x becomes
+clamp((c * g) >> 8, 1, 256), the edge x -> succ gets weight +1 (added as the
+last in-edge of ``succ`` with weight 1 if it does not exist, weight
+saturating at 255), and x becomes ``succ``. The first node so produced gets
+end weight +1. When the steps run out, ``succ`` gets start weight +1.
+
+A new node inserted before its successor keeps the list topological: its only
+in-edge so far comes from a node upstream of the successor, which is already
+before it. No sort is needed.
+
+Limits. Before a step changes anything, its needs are checked: a new node
+(at most 256), a new in-edge on ``succ`` (at most eight predecessors, counting
+the start row when ``succ`` is a start node) and a new edge word (at most
+256; a word is taken when the in-degree goes from 1 to 2, 3 to 4, 5 to 6 or 7
+to 8). If a need cannot be met, fusion stops before that step, the
+corresponding flag is set, and ``succ`` gets start weight +1 as if the path
+had started there. A start weight is only added to a node whose start weight
+is already non-zero or whose predecessor count is below eight; otherwise the
+``INDEG_LIMIT`` flag is set. The graph is a valid DAG after every step.
+
+Heaviest path
+-------------
+
+After the window's last subread, the consensus unit walks the topological
+list. For each node v::
+
+    score(v) = max over in-edges (u, w) of score(u) + w, and start weight(v)
+               when it is non-zero
+
+taken in predecessor index order with the start candidate last, a later
+candidate replacing only when strictly larger; the winner is v's back
+pointer. A node with neither scores 0 and starts a path. Among end nodes, the
+one with the largest score(v) + end weight(v) ends the consensus, the first in
+topological order on ties. The consensus is the bases along the back pointers
+from the start to that node, at most 256 bases. A window in which no subread
+was kept sends a consensus of length 0.
+
+Graph structure and limits
+--------------------------
+
+The node table keeps the topological order as a doubly linked list, with head
+and tail in registers. A node's first in-edge sits in its own node word.
+Further in-edges live in edge-table words of two edges each, chained from the
+node's edge pointer and allocated in order.
+
+.. list-table:: Node word (64 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 1:0
+     - base
+   * - 9:2
+     - position - 1
+   * - 17:10
+     - next node in topological order
+   * - 25:18
+     - previous node in topological order
+   * - 29:26
+     - in-degree (0 to 8)
+   * - 37:30
+     - predecessor of in-edge 0
+   * - 45:38
+     - weight of in-edge 0
+   * - 53:46
+     - first edge word
+   * - 58:54
+     - start weight
+   * - 63:59
+     - end weight
+
+.. list-table:: Edge word (64 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - predecessor of the first edge
+   * - 15:8
+     - its weight
+   * - 23:16
+     - predecessor of the second edge
+   * - 31:24
+     - its weight
+   * - 39:32
+     - next edge word of the same node
+   * - 63:40
+     - zero
+
+The node word has no coverage count. The start and end weights take its
+place, since the consensus reads only edge, start and end weights.
+
+.. list-table:: Limits
+   :header-rows: 1
+
+   * - Limit
+     - Value
+     - When it is reached
+   * - nodes per window
+     - 256
+     - fusion of that subread stops at that step (``NODE_LIMIT``)
+   * - edge words
+     - 256, 512 edges beyond each node's first
+     - as above (``EDGE_LIMIT``)
+   * - predecessors per node
+     - 8, the start row included
+     - as above (``INDEG_LIMIT``)
+   * - subread length
+     - 1 to 256 bases
+     - a longer or empty subread is consumed and its bases dropped; its
+       last-of-window flag still closes the window (``LENGTH_DROP``)
+   * - edge weight
+     - 255
+     - saturates (``WEIGHT_SAT``); start and end weights saturate at 31
+
+Microarchitecture
+-----------------
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Job
+   * - u_subread_in
+     - poa_subread_in
+     - AXI4-Stream slave, two 256-base read buffers with their length, tag,
+       flags and scoring parameters
+   * - u_window
+     - poa_window
+     - window and subread phases, scale factors, end cell, status flags and
+       event pulses
+   * - u_sequencer
+     - poa_sequencer
+     - walks the topological list, fetches node and edge words, computes band
+       offsets, issues predecessor reads and the row write slot
+   * - u_lanes
+     - poa_lane_array
+     - realignment, penalties, compare-select, prefix maximum, final H and
+       moves, row and traceback writes
+   * - u_walker
+     - poa_walker
+     - traceback from the end cell, one path step per move
+   * - u_update
+     - poa_update
+     - chain build, fusion, graph registers (head, tail, counts, Lref)
+   * - u_consensus
+     - poa_consensus
+     - heaviest path and the consensus packet
+   * - u_csr
+     - poa_csr
+     - AXI4-Lite slave on clk_csr, scoring register, commands
+   * - u_counters
+     - poa_counters
+     - event counters in the clk domain
+   * - u_clocking
+     - poa_clocking
+     - clk_csr gate and phase check, reset synchronizers
+
+Memories sit behind wrappers: ``poa_score_mem`` (four fakeram7_256x256 as one
+1,024-bit row), ``poa_trace_mem`` (two fakeram_256x128 as one 256-bit word),
+``poa_node_mem`` and ``poa_edge_mem`` (fakeram_256x64 each). All are
+single-port, with the address in one cycle and read data in the next. Clock
+gates (``poa_clock_gate``) and synchronizers (``poa_reset_sync``) also have
+wrappers.
+
+Score row layout: lane l sits in macro l/8, H in bits 32*(l%8)+15 to
+32*(l%8) and E in the 16 bits above. Traceback layout: lane l sits in macro
+l/16, byte l%16.
+
+Memory ownership by phase:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - score rows
+     - traceback
+     - node and edge tables
+   * - build
+     - idle
+     - idle
+     - u_update writes
+   * - align
+     - u_sequencer reads, u_lanes writes in its slot
+     - u_lanes writes
+     - u_sequencer reads
+   * - trace
+     - u_walker reads
+     - u_walker reads
+     - u_update first, u_walker when u_update does not ask
+   * - consensus
+     - u_consensus
+     - u_consensus
+     - u_consensus reads
+
+DP pipeline
+~~~~~~~~~~~
+
+A predecessor read issued in cycle 0 moves through fixed stages. Stage k's
+register is loaded at the end of cycle k. Nothing inside the lane array
+stalls. The sequencer simply does not issue, and a cycle without a valid tag
+leaves the running maxima alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - issue
+     - row address to the score macros, tag to the lane array
+   * - 1
+     - read
+     - 1,024-bit row registered at the lane array
+   * - 2 to 3
+     - realign
+     - shift by s and s-1, out-of-band lanes to MIN, start row, penalties,
+       candidate registers
+   * - 4
+     - select
+     - compare-select into the per-lane running maxima with the predecessor
+       index
+   * - 5
+     - close
+     - after the last predecessor: E final and Hpre
+   * - 6 to 7
+     - insert
+     - prefix maximum across the row for F
+   * - 8
+     - final
+     - H, moves, column mask, row register
+   * - 9
+     - write
+     - row write to the score macros, traceback write, end-cell value
+
+The tag issued with each read carries valid, first, last, the predecessor
+index, a start-row flag, the shift s, the node, its offset, its base, its
+end-node flag and the 32 read bases of its band. A node with k predecessors
+takes k read slots and one write slot. The write for a node whose last read
+is issued in cycle T happens in cycle T+9, and the sequencer leaves that
+cycle free. A successor may issue its read from cycle T+10.
+
+The compare-select in cycle 4 is the one-cycle loop that lets predecessors
+stream back to back. Its inputs come from registers in the same lane.
