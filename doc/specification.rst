@@ -415,3 +415,171 @@ cycle free. A successor may issue its read from cycle T+10.
 
 The compare-select in cycle 4 is the one-cycle loop that lets predecessors
 stream back to back. Its inputs come from registers in the same lane.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Insertion cap
+     - Skew
+   * - clk
+     - port clk
+     - 1.25 ns
+     - 350 ps
+     - 80 ps
+   * - clk_csr
+     - clk gated by the registered clk_csr_en
+     - 2.5 ns
+     - 420 ps
+     - 80 ps
+
+clk_csr is created on the output of the clock gate in ``u_clocking`` as a
+divide-by-2 generated clock of clk. The gate's test enable is test_mode, so in
+test mode the clk_csr registers run on clk with no clock mux. Both clocks are
+synchronous, so every path between them is timed and none has a synchronizer.
+The phase at the boundary is the AXI4-Lite master's, as the interface
+specification defines it for clk_csr_en.
+
+The clock enters at the southwest corner. The insertion cap of 350 ps has to
+cover about 250 um of trunk to the northeast units, so the trunk runs on M6
+and M7 with double-width, double-spacing rules and LVT or SLVT buffers. Clock
+cells stay out of the Vt recovery and count in the Vt mix. The macros' clock
+pins join the register tree after it is built, at a point that clocks them
+slightly ahead of the lane registers, which eases their 50 ps input hold
+without buffers on every write-data bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Constraints
+     - Clocks
+     - Held
+   * - func
+     - constraints/func.sdc
+     - clk 1.25 ns, clk_csr 2.5 ns
+     - scan_en 0, test_mode 0
+   * - shift
+     - constraints/shift.sdc
+     - clk 10 ns only
+     - test_mode 1; scan_en free, so capture paths are timed too
+
+In func mode the scan ports are idle and scan_out is held at 0 by scan_en. In
+shift mode every port has 40% of the 10 ns period outside the block.
+
+Port budgets count from the mean clock arrival at the registers. Inputs are
+driven by BUFx4_ASAP7_75t_R and outputs carry 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Input delay
+     - Output delay
+   * - clk_csr_en
+     - clk
+     - 0.5 ns
+     -
+   * - sr_*
+     - clk
+     - 0.5 ns
+     - 0.5 ns
+   * - cn_*
+     - clk
+     - 0.56 ns
+     - 0.56 ns
+   * - csr_*
+     - clk_csr
+     - 1.1 ns
+     - 1.1 ns
+
+Floorplan
+---------
+
+The outline is a 1.5:1 rectangle, wider than tall, sized for 52% starting
+utilization, taken as (standard-cell area + macro area) / core area from the
+scan-inserted netlist before placement. The macros come to 15,385 um2 (four
+score macros of 33.25 x 84 um, two traceback macros of 16.72 x 84 um and two
+tables of 16.72 x 42 um). With the planned 7,500 um2 of cells the core is
+(7,500 + 15,385) / 0.52 = 44,000 um2, or about 257 x 171 um. The flow computes
+the outline from the netlist it is given, and the outline is fixed at RTL
+freeze.
+
+::
+
+     north +-----------------------------------------------------------------+
+           | CSR | read buffers | sequencer | node  edge | graph   | consensus|
+     west  |     |              |           | table table| update  |          | east
+     sr_*, +------------------------------------------------------+  cn_*    |
+     csr_* |       lane array, lanes 0..31 from west to east      | walker   |
+           +---+------+--+------+------+--+------+------+--+------+          |
+           |   | SM0  |ch| SM1  | SM2  |ch| SM3  | TB0  |ch| TB1  |          |
+     clk ->+---+------+--+------+------+--+------+------+--+------+----------+
+           south
+
+The score macros (SM) and traceback macros (TB) stand upright in one band
+along the south edge, in facing pairs. The fakeram pins sit on one long edge
+on M4, with read data in the lower half, so the left macro of a pair is turned
+R180 and the right one mirrored MX. Both pin edges then face a shared channel,
+and read data comes out at the top, next to the lane array. Lane l sits over
+the macro that stores it. The band starts about 20 um from the west edge to
+leave the southwest corner to the clock root and the clk_csr gate.
+
+Each channel takes the hold buffers of two macros' inputs. A score macro has
+266 inputs (256 write data, 8 address, write and chip enable). At five
+BUFx2_ASAP7_75t_R (0.073 um2) per input, a pair needs about 194 um2, which at
+60% density over the 84 um channel height is 3.9 um of width. The channels
+are 10 um wide, which also leaves tracks for the macros' 256 read-data and
+256 write-data pins on M4 and M5.
+
+The node and edge tables sit in the north band beside the sequencer and the
+graph update, near the middle, so only the consensus output stage lies at the
+east edge. Subread and AXI4-Lite pins are on the west edge above the macro
+band, consensus pins on the east edge, the clock pin at the southwest corner,
+and the scan pins and test_mode on the north edge.
+
+Signals route on M1 to M7. M8 (horizontal) and M9 (vertical) carry the power
+straps, joined to the M1 rails and to the macros' M4 supply pins by via
+stacks. The static IR drop is at most 3% per rail, with 3.0 mW for each score
+macro and 1.0 mW for each smaller macro at full rate.
+
+Size and throughput
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells (plan)
+   * - lane array, 32 lanes, with shifter and prefix network
+     - 36,000
+   * - sequencer and window control
+     - 4,000
+   * - traceback walker and graph update
+     - 6,000
+   * - consensus
+     - 3,000
+   * - subread input and read buffers
+     - 4,000
+   * - CSR, counters, clocking, resets
+     - 2,000
+
+LANES is the sizing parameter, 24 to 40 in steps of 8, with LANES/8 score
+macros and ceil(LANES/16) traceback macros. It is set from the first
+synthesis to the value whose placed cell count comes nearest 50,000.
+
+DP cell throughput, LANES cells a row, scales with lanes, but cycles per row
+do not: a node on a chain waits about 10 cycles for its predecessor's row
+whatever the width. The sustained workload is four windows of eight subreads
+of a 160-base template with 4% substitutions, 2% insertions and 2% deletions.
+Its bench run reports rows_per_kcycle, the node rows aligned per thousand
+cycles from the first subread beat accepted to the last consensus beat sent.
+The goal is at least 50. A 170-node graph costs about 1,700 cycles of DP,
+about 850 of traceback and fusion at 5 cycles a step, and a share of the
+window's consensus, which gives an estimated 60 rows per thousand cycles.
