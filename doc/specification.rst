@@ -174,6 +174,8 @@ clamp((c * g) >> 8, 1, 256), the edge x -> succ gets weight +1 (added as the
 last in-edge of ``succ`` with weight 1 if it does not exist, weight
 saturating at 255), and x becomes ``succ``. The first node so produced gets
 end weight +1. When the steps run out, ``succ`` gets start weight +1.
+An increment that finds an edge weight at 255 is lost and sets
+``WEIGHT_SAT``. Start and end weights stop at 31 without a flag.
 
 A new node inserted before its successor keeps the list topological: its only
 in-edge so far comes from a node upstream of the successor, which is already
@@ -185,9 +187,12 @@ the start row when ``succ`` is a start node) and a new edge word (at most
 256; a word is taken when the in-degree goes from 1 to 2, 3 to 4, 5 to 6 or 7
 to 8). If a need cannot be met, fusion stops before that step, the
 corresponding flag is set, and ``succ`` gets start weight +1 as if the path
-had started there. A start weight is only added to a node whose start weight
+had started there. When several needs fail in one step, each sets its flag.
+A start weight is only added to a node whose start weight
 is already non-zero or whose predecessor count is below eight; otherwise the
-``INDEG_LIMIT`` flag is set. The graph is a valid DAG after every step.
+``INDEG_LIMIT`` flag is set, but this alone does not count as a fusion
+stopped at a limit. The graph is a valid DAG after every step. A subread whose
+fusion stopped still counts as kept.
 
 Heaviest path
 -------------
@@ -204,7 +209,9 @@ pointer. A node with neither scores 0 and starts a path. Among end nodes, the
 one with the largest score(v) + end weight(v) ends the consensus, the first in
 topological order on ties. The consensus is the bases along the back pointers
 from the start to that node, at most 256 bases. A window in which no subread
-was kept sends a consensus of length 0.
+was kept sends a consensus of length 0. A path has at most 255 edges of weight
+255 and one start weight, so every score(v) + end weight(v) fits in 16
+unsigned bits.
 
 Graph structure and limits
 --------------------------
@@ -212,7 +219,12 @@ Graph structure and limits
 The node table keeps the topological order as a doubly linked list, with head
 and tail in registers. A node's first in-edge sits in its own node word.
 Further in-edges live in edge-table words of two edges each, chained from the
-node's edge pointer and allocated in order.
+node's edge pointer and allocated in order. Node ids and edge words are both
+numbered from 0 in the order they are created, and both start again at 0 in
+each window. The head's previous node and the tail's next node are written as
+0, and so is every field not in use: the first in-edge of a node with no
+in-edge, the edge pointer of a node with fewer than two, the second edge of a
+half-full word and the next word of a chain's last word.
 
 .. list-table:: Node word (64 bits)
    :header-rows: 1
