@@ -397,10 +397,13 @@ leaves the running maxima alone.
    * - 1
      - read
      - 1,024-bit row registered at the lane array
-   * - 2 to 3
+   * - 2
      - realign
-     - shift by s and s-1, out-of-band lanes to MIN, start row, penalties,
-       candidate registers
+     - one shift by s-1 into 33 lanes, which serves the diagonal (lane l) and
+       the deletion source (lane l+1); out-of-band lanes to MIN; start row
+   * - 3
+     - penalties
+     - substitution scores, gap open and extend, candidate registers
    * - 4
      - select
      - compare-select into the per-lane running maxima with the predecessor
@@ -410,7 +413,8 @@ leaves the running maxima alone.
      - after the last predecessor: E final and Hpre
    * - 6 to 7
      - insert
-     - prefix maximum across the row for F
+     - prefix maximum for F: pairwise compares inside each group of eight
+       lanes, then across the group maxima
    * - 8
      - final
      - H, moves, column mask, row register
@@ -424,6 +428,13 @@ end-node flag and the 32 read bases of its band. A node with k predecessors
 takes k read slots and one write slot. The write for a node whose last read
 is issued in cycle T happens in cycle T+9, and the sequencer leaves that
 cycle free. A successor may issue its read from cycle T+10.
+
+The prefix maximum is not a chain of five compare-select levels, since that
+is about 45 gate levels and does not fit two cycles. Each lane instead picks
+its maximum from all pairwise comparisons, inside its group of eight lanes in
+cycle 6 and across the group maxima in cycle 7. The final stage decides an
+insertion by comparing that maximum with Hpre + open + (l-1) * extend, with
+the lane constants kept in registers.
 
 The compare-select in cycle 4 is the one-cycle loop that lets predecessors
 stream back to back. Its inputs come from registers in the same lane.
