@@ -51,6 +51,7 @@ module brayer_poa
   logic clk_csr;
   logic core_reset_n;
   logic csr_reset_n;
+  logic core_reset_csr_n;
   logic phase_fault;
 
   // Registers and commands
@@ -227,6 +228,7 @@ module brayer_poa
     .clk_csr(clk_csr),
     .core_reset_n(core_reset_n),
     .csr_reset_n(csr_reset_n),
+    .core_reset_csr_n(core_reset_csr_n),
     .phase_fault(phase_fault)
   );
 
@@ -235,6 +237,7 @@ module brayer_poa
     .clk(clk),
     .clk_csr(clk_csr),
     .rst_n(core_reset_n),
+    .core_reset_csr_n(core_reset_csr_n),
     .rst_csr_n(csr_reset_n),
     .csr_awaddr(csr_awaddr),
     .csr_awvalid(csr_awvalid),

@@ -1,4 +1,4 @@
-// clk_csr gate, clk_csr_en phase check and the two reset synchronizers
+// clk_csr gate, clk_csr_en phase check and the reset synchronizers
 module poa_clocking (
   input  logic clk,
   input  logic rst_n,
@@ -9,6 +9,7 @@ module poa_clocking (
   output logic clk_csr,
   output logic core_reset_n,
   output logic csr_reset_n,
+  output logic core_reset_csr_n,
   output logic phase_fault
 );
 
@@ -43,6 +44,16 @@ module poa_clocking (
     .reset_in_n(rst_csr_n),
     .test_mode(test_mode),
     .reset_out_n(csr_reset_n)
+  );
+
+  // The clk domain's reset state, released on clk_csr. It asserts with the clk
+  // domain's reset but releases on a clk_csr edge, so the csr readies that it
+  // gates leave from a clk_csr register and keep their full output budget.
+  poa_reset_sync u_core_reset_csr (
+    .clk(clk_csr),
+    .reset_in_n(core_reset_n),
+    .test_mode(test_mode),
+    .reset_out_n(core_reset_csr_n)
   );
 
   // Phase check

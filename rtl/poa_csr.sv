@@ -9,6 +9,7 @@ module poa_csr
   input  logic clk,
   input  logic clk_csr,
   input  logic rst_n,
+  input  logic core_reset_csr_n,
   input  logic rst_csr_n,
 
   // Write address
@@ -100,7 +101,7 @@ module poa_csr
   // Port outputs
   // The readies also fall while the clk domain is in reset, since the logic
   // behind the port is in reset then.
-  assign port_open = rst_csr_n & rst_n;
+  assign port_open = rst_csr_n & core_reset_csr_n;
   assign csr_awready = aw_ready_q & port_open;
   assign csr_wready = w_ready_q & port_open;
   assign csr_arready = ar_ready_q & port_open;
