@@ -1,0 +1,101 @@
+# Build of brayer_poa from RTL to the placed database
+include tools/tools.mk
+include flow/config.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+BUILD ?= build
+STAMP_DIR = $(BUILD)/stamps
+
+export THREADS
+export DESIGN_TOP = brayer_poa
+export SYNTH_DIR = $(BUILD)/synth
+export FLOW_DIR = $(BUILD)/flow
+export FLOW_SCRIPTS = flow
+export FUNC_SDC = constraints/func.sdc
+export SIGNOFF_SDC_DIR = /opt/signoff
+export NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
+export RTL_FILES = rtl/poa_pkg.sv $(filter-out rtl/poa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+STAGES = 1_floorplan 2_pins 3_tapcell 4_pdn 5_scan_swap 6_global_place 7_scan_stitch 8_place
+LAYOUT_COMMON = flow/libraries.tcl flow/open.tcl flow/constraints.tcl flow/wires.tcl $(FUNC_SDC) flow/config.mk
+
+.PHONY: all model-test flow-test synth floorplan pins tapcell pdn scan-swap global-place scan-stitch place \
+	clock ci-flow early clean FORCE
+all: place
+
+# Content stamps
+# A stamp is rewritten only when the hash of its inputs changes, so a stage is redone when the
+# content of its inputs changes and not their dates.
+$(STAMP_DIR)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(STAMP_INPUTS_$*) | sed 's/ .*//' | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+FORCE:
+
+# Reference model
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+
+# Flow checks
+flow-test:
+	$(PYTHON) -m pytest -q tests/flow
+
+# Synthesis
+STAMP_INPUTS_synth = $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) flow/config.mk
+$(NETLIST): $(STAMP_DIR)/synth.sha
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	@grep -E "^(cells|registers|area|worst slack|total negative slack) " $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/cells_by_unit.txt
+synth: $(NETLIST)
+
+# Layout stages
+# Each stage reads the database of the one before and writes its own.
+STAMP_INPUTS_1_floorplan = $(NETLIST) flow/1_floorplan.tcl $(LAYOUT_COMMON)
+$(STAMP_DIR)/1_floorplan.sha: $(NETLIST)
+define stage_rule
+STAMP_INPUTS_$(2) ?= $(FLOW_DIR)/$(1).odb flow/$(2).tcl $(LAYOUT_COMMON)
+$(STAMP_DIR)/$(2).sha: $(FLOW_DIR)/$(1).odb
+endef
+$(eval $(call stage_rule,1_floorplan,2_pins))
+$(eval $(call stage_rule,2_pins,3_tapcell))
+$(eval $(call stage_rule,3_tapcell,4_pdn))
+$(eval $(call stage_rule,4_pdn,5_scan_swap))
+$(eval $(call stage_rule,5_scan_swap,6_global_place))
+$(eval $(call stage_rule,6_global_place,7_scan_stitch))
+STAMP_INPUTS_8_place = $(FLOW_DIR)/7_scan_stitch.odb flow/8_place.tcl flow/checks.tcl $(LAYOUT_COMMON)
+$(eval $(call stage_rule,7_scan_stitch,8_place))
+
+$(FLOW_DIR)/%.odb: $(STAMP_DIR)/%.sha
+	@mkdir -p $(FLOW_DIR)
+	$(LAYOUT_RUN) flow/$*.tcl > $(FLOW_DIR)/$*.log 2>&1 || (tail -30 $(FLOW_DIR)/$*.log; exit 1)
+
+# Clock tree, the first stage of the next step, kept out of CI
+STAMP_INPUTS_9_clock = $(FLOW_DIR)/8_place.odb flow/9_clock.tcl $(LAYOUT_COMMON)
+$(eval $(call stage_rule,8_place,9_clock))
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+pins: $(FLOW_DIR)/2_pins.odb
+tapcell: $(FLOW_DIR)/3_tapcell.odb
+pdn: $(FLOW_DIR)/4_pdn.odb
+scan-swap: $(FLOW_DIR)/5_scan_swap.odb
+global-place: $(FLOW_DIR)/6_global_place.odb
+scan-stitch: $(FLOW_DIR)/7_scan_stitch.odb
+clock: $(FLOW_DIR)/9_clock.odb
+place: $(FLOW_DIR)/8_place.odb
+	@grep -E "^Floorplan: cells|^Scan|^Design area|^wns|^tns|^Checks" $(FLOW_DIR)/*.log | sed 's/^[^:]*://'
+
+# Continuous integration
+# Synthesis through placement, whose stages stop on a constraint that names nothing, an
+# unconstrained endpoint, an illegal macro or an open supply pin, then the floorplan and scan targets.
+ci-flow: place
+	$(PYTHON) flow/check_floorplan.py --settings flow/config.mk --floorplan $(FLOW_DIR)/5_scan_swap.def \
+		--placed $(FLOW_DIR)/8_place.def --lef-dir $(PLATFORM_DIR)/lef
+
+# Constraints and taps on the placed design
+early: place
+	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --early $(FLOW_DIR)/8_place.def --out $(BUILD)/signoff/early
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMP_DIR)

@@ -1,0 +1,314 @@
+#!/usr/bin/env python3
+"""Holds the floorplan, the placed design and the flow settings to the floorplan and scan targets."""
+
+import argparse
+import fnmatch
+import glob
+import os
+import re
+import sys
+
+SOUTH_PAIRS = ("S", "FS")
+NORTH_PAIR = ("FN", "N")
+WEST_PORTS = ("sr_*", "csr_*", "rst_n", "rst_csr_n", "clk_csr_en")
+EAST_PORTS = ("cn_*",)
+NORTH_PORTS = ("scan_*", "test_mode")
+CLOCK_CORNER_UM = 5.0
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_lefs(paths):
+    masters = {}
+    for path in paths:
+        name = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] in ("MACRO", "SITE") and not line[0].isspace():
+                name = words[1]
+                masters[name] = {"class": "", "size": (0.0, 0.0)}
+            elif name and words[:1] == ["CLASS"]:
+                masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+            elif name and words[:1] == ["SIZE"]:
+                masters[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and words[:2] == ["END", name]:
+                name = None
+    return masters
+
+
+def read_def(path, masters):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    design = {"die": die, "rows": [], "components": {}, "pins": {}, "nets": {}}
+    for match in re.finditer(r"^ROW \S+ (\S+) (\S+) (\S+) \S+ DO (\d+) BY (\d+) STEP (\S+) (\S+)", text, re.M):
+        site_width, site_height = masters[match.group(1)]["size"]
+        x, y, count_x, count_y, step_x, step_y = (float(v) / units for v in match.groups()[1:])
+        count_x, count_y = round(count_x * units), round(count_y * units)
+        design["rows"].append((x, y, x + (count_x - 1) * step_x + site_width, y + (count_y - 1) * step_y + site_height))
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    for entry in section.group(1).split(";") if section else []:
+        match = re.match(r"\s*-\s+(\S+)\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        name, master, rest = match.groups()
+        place = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (\S+) (\S+) \) (\S+)", rest)
+        halo = re.search(r"\+ HALO (\S+) (\S+) (\S+) (\S+)", rest)
+        design["components"][name] = {
+            "master": master,
+            "location": (float(place.group(1)) / units, float(place.group(2)) / units) if place else None,
+            "orient": place.group(3) if place else None,
+            "halo": [float(v) / units for v in halo.groups()] if halo else None,
+        }
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    for entry in section.group(1).split(";\n") if section else []:
+        match = re.match(r"\s*-\s+(\S+)", entry)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", entry)
+        if match and place:
+            design["pins"][match.group(1)] = (float(place.group(1)) / units, float(place.group(2)) / units)
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    for entry in section.group(1).split(";\n") if section else []:
+        match = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
+        if match:
+            design["nets"][match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2))
+    return design
+
+
+def box_of(component, masters):
+    width, height = masters[component["master"]]["size"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    x, y = component["location"]
+    return (x, y, x + width, y + height)
+
+
+def matches(name, patterns):
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, passed, text):
+        print(("PASS  " if passed else "FAIL  ") + text)
+        if not passed:
+            self.failures += 1
+
+
+def check_settings(settings, report):
+    layers = {"M%d" % level: level for level in range(1, 10)}
+    low = layers.get(settings.get("MIN_ROUTING_LAYER"), 0)
+    high = layers.get(settings.get("MAX_ROUTING_LAYER"), 0)
+    report.check(1 <= low <= high == 7, "signal layers %s to %s lie in M1 to M7 and end at M7"
+                 % (settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")))
+    report.check(settings.get("RAIL_LAYER") == "M1", "rails on %s" % settings.get("RAIL_LAYER"))
+    report.check(settings.get("STRAP_LAYERS", "").split() == ["M8", "M9"], "straps on %s" % settings.get("STRAP_LAYERS"))
+    report.check(settings.get("CORE_UTILIZATION") == "52", "utilization setting %s%%" % settings.get("CORE_UTILIZATION"))
+    report.check(settings.get("CORE_ASPECT") == "1.5", "aspect setting %s" % settings.get("CORE_ASPECT"))
+    report.check(settings.get("SCAN_CHAINS") == "16", "scan chains setting %s" % settings.get("SCAN_CHAINS"))
+
+
+def core_of(design):
+    rows = design["rows"]
+    return (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
+
+
+def check_floorplan(design, masters, report):
+    x0, y0, x1, y1 = core_of(design)
+    cells = macros = 0.0
+    for component in design["components"].values():
+        master = masters[component["master"]]
+        area = master["size"][0] * master["size"][1]
+        if master["class"].startswith("BLOCK"):
+            macros += area
+        elif master["class"] == "CORE":
+            cells += area
+    utilization = 100 * (cells + macros) / ((x1 - x0) * (y1 - y0))
+    report.check(abs(utilization - 52) <= 1, "utilization at the floorplan %.2f%% (cells %.0f um2, macros %.0f um2)"
+                 % (utilization, cells, macros))
+    aspect = (x1 - x0) / (y1 - y0)
+    report.check(abs(aspect - 1.5) <= 0.01, "core %.2f x %.2f um, aspect %.3f" % (x1 - x0, y1 - y0, aspect))
+
+
+def check_macros(design, masters, settings, report):
+    x0, y0, x1, y1 = core_of(design)
+    halo = float(settings["MACRO_HALO"])
+    blocks = {name: c for name, c in design["components"].items()
+              if masters[c["master"]]["class"].startswith("BLOCK")}
+    boxes = {name: box_of(c, masters) for name, c in blocks.items()}
+
+    # South band: SM0 to SM3, TB0 and TB1 from the west, in facing pairs
+    band = sorted((n for n in blocks if boxes[n][1] < y0 + 1), key=lambda n: boxes[n][0])
+    expected = sorted((n for n in band if blocks[n]["master"] == "fakeram7_256x256"), key=index_of) + \
+        sorted((n for n in band if blocks[n]["master"] == "fakeram_256x128"), key=index_of)
+    report.check(len(band) == 6 and band == expected, "south band holds SM0 to SM3 then TB0, TB1 from the west")
+    for left, right in zip(band[0::2], band[1::2]):
+        orients = (blocks[left]["orient"], blocks[right]["orient"])
+        report.check(orients == SOUTH_PAIRS, "pair %s, %s turned R180, MX (found %s)" % (left, right, ", ".join(orients)))
+    if band:
+        start = boxes[band[0]][0] - x0
+        report.check(abs(start - float(settings["MACRO_BAND_WEST"])) <= 1, "band starts %.2f um from the west" % start)
+
+    # North tables near the middle
+    tables = sorted((n for n in blocks if blocks[n]["master"] == "fakeram_256x64"), key=lambda n: boxes[n][0])
+    orients = tuple(blocks[n]["orient"] for n in tables)
+    names_ok = len(tables) == 2 and "node" in tables[0] and "edge" in tables[1]
+    report.check(names_ok and orients == NORTH_PAIR, "node and edge tables turned MY, R0 (found %s)" % ", ".join(orients))
+    if tables:
+        middle = (boxes[tables[0]][0] + boxes[tables[-1]][2]) / 2
+        top = max(boxes[n][3] for n in tables)
+        report.check(abs(middle - (x0 + x1) / 2) <= 0.1 * (x1 - x0) and top >= y1 - 1,
+                     "tables at the north edge, centred %.1f um from the middle" % (middle - (x0 + x1) / 2))
+
+    # Keep-outs
+    for name, component in blocks.items():
+        report.check(component["halo"] is not None and min(component["halo"]) >= halo - 1e-6,
+                     "%s keeps out %s um" % (name, component["halo"]))
+    intruders = []
+    for name, component in design["components"].items():
+        if not masters[component["master"]]["class"].startswith("CORE") or component["location"] is None:
+            continue
+        cx0, cy0, cx1, cy1 = box_of(component, masters)
+        for block, (bx0, by0, bx1, by1) in boxes.items():
+            if cx0 < bx1 + halo and bx0 - halo < cx1 and cy0 < by1 + halo and by0 - halo < cy1:
+                intruders.append("%s in %s" % (name, block))
+    report.check(not intruders, "no cell inside a macro keep-out%s" % (": " + ", ".join(intruders[:5]) if intruders else ""))
+    return band
+
+
+def index_of(name):
+    found = re.search(r"\[(\d+)\]", name.replace("\\", ""))
+    return int(found.group(1)) if found else 0
+
+
+def check_pins(design, band, masters, report):
+    dx0, dy0, dx1, dy1 = design["die"]
+    band_top = max((box_of(design["components"][n], masters)[3] for n in band), default=dy0)
+    wrong = []
+    for name, (x, y) in design["pins"].items():
+        if name == "clk":
+            continue
+        if matches(name, WEST_PORTS):
+            good = abs(x - dx0) < 0.5 and y > band_top
+        elif matches(name, EAST_PORTS):
+            good = abs(x - dx1) < 0.5
+        elif matches(name, NORTH_PORTS):
+            good = abs(y - dy1) < 0.5
+        else:
+            continue
+        if not good:
+            wrong.append(name)
+    report.check(not wrong, "stream and AXI4-Lite pins west above the band, consensus east, test north%s"
+                 % (": wrong " + ", ".join(wrong[:6]) if wrong else ""))
+    clock = design["pins"].get("clk")
+    report.check(clock is not None and (clock[0] - dx0) + (clock[1] - dy0) <= CLOCK_CORNER_UM,
+                 "clock pin at the southwest corner %s" % (clock,))
+
+
+def scan_loads(net, loads, net_of, components):
+    """Loads of a net that a chain may step to, through the buffers and inverters that repair added."""
+    found = []
+    nets = [net]
+    visited = set()
+    while nets:
+        current = nets.pop()
+        if current in visited or current is None:
+            continue
+        visited.add(current)
+        for inst, pin in loads.get(current, []):
+            if inst == "PIN":
+                continue
+            master = components[inst]["master"]
+            if master.startswith(("BUF", "INV", "HB")) and pin == "A":
+                nets.append(net_of.get((inst, "Y")))
+            elif pin in ("SI", "D", "B"):
+                found.append((inst, pin))
+    return found
+
+
+def check_chains(design, settings, report):
+    components = design["components"]
+    loads = {}
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            loads.setdefault(net, []).append((inst, pin))
+    net_of = {}
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            net_of[(inst, pin)] = net
+    scan_flops = {n for n, c in components.items() if c["master"].startswith("SDFH")}
+    lengths = []
+    seen = set()
+    problems = []
+    for chain in range(int(settings["SCAN_CHAINS"])):
+        port = "scan_in[%d]" % chain
+        net = net_of.get(("PIN", port)) or net_of.get(("PIN", port.replace("[", "\\[").replace("]", "\\]")))
+        length = 0
+        ended = False
+        for _ in range(len(scan_flops) + 8):
+            step = None
+            for inst, pin in scan_loads(net, loads, net_of, components):
+                master = components[inst]["master"]
+                if pin == "SI" and master.startswith("SDFH"):
+                    step = (inst, "QN", True)
+                elif pin == "D" and master.startswith("DLL"):
+                    step = (inst, "Q", False)
+                elif pin == "B" and master.startswith("AND2"):
+                    out = net_of.get((inst, "Y"))
+                    ports = [p for i, p in loads.get(out, []) if i == "PIN"]
+                    ended = ended or any(p.replace("\\", "") == "scan_out[%d]" % chain for p in ports)
+            if ended or step is None:
+                break
+            inst, pin, counted = step
+            if inst in seen:
+                problems.append("chain %d loops at %s" % (chain, inst))
+                break
+            if counted:
+                seen.add(inst)
+                length += 1
+                if matches(inst, [settings.get("SCAN_EXCLUDE", "")]):
+                    problems.append("chain %d holds synchronizer %s" % (chain, inst))
+            net = net_of.get((inst, pin))
+        if not ended:
+            problems.append("chain %d does not reach scan_out[%d]" % (chain, chain))
+        lengths.append(length)
+    missing = len(scan_flops - seen)
+    report.check(not problems and missing == 0,
+                 "%d chains stitched from scan_in to scan_out over all %d scan flops%s"
+                 % (len(lengths), len(scan_flops), "; " + "; ".join(problems[:4]) if problems else
+                    ("; %d flops in no chain" % missing if missing else "")))
+    report.check(bool(lengths) and max(lengths) - min(lengths) <= 1, "chain lengths %d to %d"
+                 % (min(lengths, default=0), max(lengths, default=0)))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--floorplan", required=True, help="DEF after the scan swap, before placement")
+    parser.add_argument("--placed", required=True, help="placed DEF")
+    parser.add_argument("--lef-dir", required=True)
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    masters = read_lefs(sorted(glob.glob(os.path.join(args.lef_dir, "*.lef"))))
+    report = Report()
+    check_settings(settings, report)
+    check_floorplan(read_def(args.floorplan, masters), masters, report)
+    placed = read_def(args.placed, masters)
+    band = check_macros(placed, masters, settings, report)
+    check_pins(placed, band, masters, report)
+    check_chains(placed, settings, report)
+    print("%d failed" % report.failures if report.failures else "all passed")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,4 @@
+# Wire values of the kit, with the strap layers that it leaves without resistance
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,50 @@
+include = "signoff/brayer_poa.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/brayer_poa.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out", "scan_en"]
+stage = "layout"
+reason = "scan flops, their chains and the scan_out gates are added in layout"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_csr_n"]
+modes = ["func"]
+reason = "outside resets, asserted asynchronously and released by a two-stage synchronizer on their own clocks"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rst_csr_n"]
+modes = ["shift"]
+reason = "in test mode the reset ports drive the logic directly, past the synchronizers, so scan controls them"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from the clk registers to the clk_csr registers"
