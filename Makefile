@@ -99,3 +99,66 @@ early: place
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMP_DIR)
+
+# Own checks
+# What sign-off does not measure. check-clocks, check-vt and check-utilization need the routed
+# database (CHECK_DB, CHECK_DEF); give them another, such as the clock tree stage's, to look ahead.
+# check-scan reads the stitched netlist and check-xstate the RTL. None of them builds its input.
+CHECK_DIR = $(BUILD)/checks
+REPORT_DIR = $(BUILD)/reports
+CHECK_DEF ?= $(FLOW_DIR)/final.def
+CHECK_DB ?= $(firstword $(wildcard $(FLOW_DIR)/final.odb) $(CHECK_DEF))
+CHECK_SDC ?= $(FUNC_SDC)
+CHECK_SPEF_DIR ?=
+MACRO_MODELS = $(sort $(wildcard tb/models/*.sv))
+CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+SCAN_NETLIST ?= $(FLOW_DIR)/8_place.v
+SCAN_CHAIN_REPORT ?= $(FLOW_DIR)/scan_chains.txt
+SCAN_DIR ?= $(CHECK_DIR)/scan
+XCHECK_DIR ?= $(CHECK_DIR)/xcheck
+XCHECK_REPLACE ?=
+
+.PHONY: check-clocks check-vt check-utilization check-scan check-xstate check-own checks-test
+
+# Insertion delay and skew of clk and clk_csr at SS, TT and FF, from CHECK_SPEF_DIR/CORNER.spef
+# where given, else from placement estimates
+check-clocks:
+	$(PYTHON) flow/check_clocks.py --db $(CHECK_DB) --sdc $(CHECK_SDC) $(if $(CHECK_SPEF_DIR),--spef-dir $(CHECK_SPEF_DIR)) \
+		--insertion clk=350 clk_csr=420 --skew 80 --run "$(CHECK_LAYOUT_RUN)" --log-dir $(CHECK_DIR)/clocks \
+		--report $(REPORT_DIR)/clocks.txt
+
+# Vt mix of the cells, and the TT leakage record
+check-vt:
+	$(PYTHON) flow/check_vt.py --db $(CHECK_DB) --sdc $(CHECK_SDC) --run "$(CHECK_LAYOUT_RUN)" --out-dir $(CHECK_DIR)/vt \
+		--record $(REPORT_DIR)/leakage.txt --macros $(MACRO_NAMES) --slvt-max 25 --rvt-min 35
+
+check-utilization:
+	$(PYTHON) flow/check_floorplan.py --final $(CHECK_DEF) --lef-dir $(PLATFORM_DIR)/lef
+
+# Shift through every chain of the stitched netlist
+check-scan:
+	$(PYTHON) tb/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAIN_REPORT) --count $(SCAN_CHAINS) \
+		--cells-dir $(CELL_MODELS) --models $(MACRO_MODELS) --bench tb/scan_shift_tb.sv --file-list $(SCAN_DIR)/run.f \
+		--run "$(SCAN_SIM)"
+
+# Control outputs after both resets, from all X and from random two-state starts
+check-xstate:
+	$(PYTHON) tb/xcheck.py --design design.json $(if $(XCHECK_REPLACE),--replace $(XCHECK_REPLACE)) \
+		--cells-dir $(CELL_MODELS) --models $(MACRO_MODELS) --bench tb/xcheck_tb.sv --file-list $(XCHECK_DIR)/run.f \
+		--run "$(XCHECK_SIM)" --run-random "$(XCHECK_SIM_RANDOM)"
+
+# Every check runs, and the target fails if one did
+check-own:
+	@status=0; \
+	for check in check-xstate check-scan check-clocks check-vt check-utilization; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+checks-test:
+	$(PYTHON) -m pytest -q tests/checks
+
+# Test command of the README, run by CI
+# Mutants join once the bench passes; coverage once the RTL is frozen.
+ci: model-test flow-test ci-flow early
+	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci -j 4

@@ -1,0 +1,126 @@
+Brayer-POA design review
+========================
+
+The plan was reviewed against the requirements by reviewers who had no part
+in it. Each finding below gives the failing case, its severity, the fix now in
+the specification and the test or run that covers it. Findings R2-1 to R2-5
+come from a second review of the plan, done by reading only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - An internal divider released by rst_csr_n can put clk_csr in
+       antiphase to the AXI4-Lite master. Every csr output then has 0.11 ns
+       instead of 1.36 ns, and a request is taken twice or a response lost.
+     - high
+     - clk_csr_en from the spine, sampled on clk, enables the clk_csr gate.
+       A clk_csr_en that stops alternating sets STATUS.PHASE_FAULT.
+     - COVER_DR1
+   * - DR-2
+     - The shift mode had no port budgets and scan_out was live in func mode,
+       so the sdc check failed on scan_out[0].
+     - high
+     - Shift budgets of 40% of 10 ns on every port. scan_out is gated by
+       scan_en.
+     - ``signoff --early`` in CI, both modes
+   * - DR-3
+     - A dropped subread (length 0 or 257) that carried the last-of-window
+       flag was dropped whole, so its window never closed.
+     - high
+     - Only the bases are dropped. The flag still closes the window, and a
+       window with no kept subread sends a length-0 packet.
+     - COVER_DR3
+   * - DR-4
+     - Offsets clamped to L-LANES never reach column L, the end cell of a
+       global alignment.
+     - high
+     - Columns 0 to L, positions in the first subread's scale, scaled by
+       L/Lref and clamped to 0 to max(0, L+1-LANES).
+     - COVER_DR4
+   * - DR-5
+     - A source node had no start row, so its row was left from the previous
+       subread.
+     - high
+     - The start row is a virtual predecessor generated in the realignment
+       stage. A source node costs two cycles.
+     - COVER_DR5
+   * - DR-6
+     - A reset of one domain alone tore a transfer on the other side of its
+       interface.
+     - medium
+     - Each reset is its interface's reset and the partner resets with it.
+     - COVER_DR6
+   * - DR-7
+     - A new node with no successor on the path had no place in the
+       topological list.
+     - medium
+     - It is appended at the tail.
+     - COVER_DR7
+   * - DR-8
+     - Single-cycle events crossed between clk and clk_csr at the wrong rate.
+     - medium
+     - Counters stay in the clk domain. Each CSR command is one clk pulse.
+     - COVER_DR8
+   * - DR-9
+     - Clock insertion to the northeast units was 445 ps with an RVT trunk
+       on M5, against the 350 ps cap.
+     - medium
+     - Trunk on M6 and M7 with double-width rules and LVT or SLVT buffers.
+       The graph update sits beside the sequencer.
+     - the insertion and skew script after the clock tree (not run yet)
+   * - DR-10
+     - The lane array was underestimated, and 24 lanes would give three
+       score macros that cannot all pair.
+     - medium
+     - ceil(LANES/16) traceback macros, an odd macro faces its own channel,
+       and LANES is set from the first synthesis.
+     - COVER_DR10
+   * - DR-11
+     - The edge table filled before 256 nodes, because every in-edge took a
+       whole word.
+     - low
+     - A node's first in-edge sits in its node word.
+     - COVER_DR11
+   * - R2-1
+     - clk_csr_en defined as high in the cycle before the clk_csr edge puts
+       clk_csr one clk cycle late, in antiphase to the master.
+     - high
+     - clk_csr_en is high in the cycle that begins at each clk_csr edge. The
+       bench's master runs on its own 400 MHz clock in that phase.
+     - COVER_R21
+   * - R2-2
+     - One subread's extra base at either end entered every consensus,
+       because only source nodes took the start row and only sinks ended.
+     - medium
+     - Start and end weights per node act as weighted edges from a virtual
+       start and to a virtual end, in alignment and in the consensus.
+     - COVER_R22
+   * - R2-3
+     - Bands that do not overlap still gave an end cell inside a sink's band,
+       and the walker followed moves out of the band.
+     - high
+     - MIN absorbs in every addition. An end cell at MIN is a band miss, so
+       the subread is flagged and not fused.
+     - COVER_R23
+   * - R2-4
+     - With rst_n alone, the AXI4-Lite port still accepted a command that the
+       clk logic in reset then lost, and a reset clk_csr_en register would
+       stop clk_csr.
+     - medium
+     - The clk_csr_en register has no reset. The csr ready outputs stay low
+       while the clk domain is in reset.
+     - COVER_R24
+   * - R2-5
+     - Copying the parameters at window start either changed the window in
+       progress or let a later write change a window already sent.
+     - medium
+     - Parameters are captured with a window's first header and held with
+       its subreads.
+     - COVER_R25
