@@ -22,7 +22,7 @@ come from a second review of the plan, done by reading only.
      - high
      - clk_csr_en from the spine, sampled on clk, enables the clk_csr gate.
        A clk_csr_en that stops alternating sets STATUS.PHASE_FAULT.
-     - COVER_DR1
+     - bench ``test=registers`` (PHASE_FAULT set and cleared), ``test=reset_csr`` (rst_csr_n released at both clk phases); every run drives the master from its own clock
    * - DR-2
      - The shift mode had no port budgets and scan_out was live in func mode,
        so the sdc check failed on scan_out[0].
@@ -36,38 +36,38 @@ come from a second review of the plan, done by reading only.
      - high
      - Only the bases are dropped. The flag still closes the window, and a
        window with no kept subread sends a length-0 packet.
-     - COVER_DR3
+     - bench ``test=lengths``; model tests ``test_dr3_*``
    * - DR-4
      - Offsets clamped to L-LANES never reach column L, the end cell of a
        global alignment.
      - high
      - Columns 0 to L, positions in the first subread's scale, scaled by
        L/Lref and clamped to 0 to max(0, L+1-LANES).
-     - COVER_DR4
+     - bench ``test=lengths`` and ``test=band_miss``; model test ``test_dr4_longer_shorter_and_full_length_subreads_are_fused``
    * - DR-5
      - A source node had no start row, so its row was left from the previous
        subread.
      - high
      - The start row is a virtual predecessor generated in the realignment
        stage. A source node costs two cycles.
-     - COVER_DR5
+     - every aligned subread in the bench; ``test=ends`` and ``test=limits_indegree``; model test ``test_dr5_source_nodes_take_the_start_row``
    * - DR-6
      - A reset of one domain alone tore a transfer on the other side of its
        interface.
      - medium
      - Each reset is its interface's reset and the partner resets with it.
-     - COVER_DR6
+     - bench ``test=reset_core`` and ``test=reset_csr``, with the stream and AXI4-Lite models reset alongside
    * - DR-7
      - A new node with no successor on the path had no place in the
        topological list.
      - medium
      - It is appended at the tail.
-     - COVER_DR7
+     - bench ``test=ends``; model test ``test_dr7_trailing_insertion_and_last_base_mismatch_go_to_the_tail``
    * - DR-8
      - Single-cycle events crossed between clk and clk_csr at the wrong rate.
      - medium
      - Counters stay in the clk domain. Each CSR command is one clk pulse.
-     - COVER_DR8
+     - counters checked after every case run, ``test=workload`` included; CONTROL commands in ``test=registers`` and ``test=reset_csr``
    * - DR-9
      - Clock insertion to the northeast units was 445 ps with an RVT trunk
        on M5, against the 350 ps cap.
@@ -81,34 +81,34 @@ come from a second review of the plan, done by reading only.
      - medium
      - ceil(LANES/16) traceback macros, an odd macro faces its own channel,
        and LANES is set from the first synthesis.
-     - COVER_DR10
+     - runs/001-first-synthesis.rst (cells by unit, the lane count)
    * - DR-11
      - The edge table filled before 256 nodes, because every in-edge took a
        whole word.
      - low
      - A node's first in-edge sits in its node word.
-     - COVER_DR11
+     - bench ``test=limits_nodes``; model test ``test_dr11_first_in_edge_sits_in_the_node_word``
    * - R2-1
      - clk_csr_en defined as high in the cycle before the clk_csr edge puts
        clk_csr one clk cycle late, in antiphase to the master.
      - high
      - clk_csr_en is high in the cycle that begins at each clk_csr edge. The
        bench's master runs on its own 400 MHz clock in that phase.
-     - COVER_R21
+     - every bench run (the master's 400 MHz clock in that phase), ``test=registers`` and ``test=reset_csr``
    * - R2-2
      - One subread's extra base at either end entered every consensus,
        because only source nodes took the start row and only sinks ended.
      - medium
      - Start and end weights per node act as weighted edges from a virtual
        start and to a virtual end, in alignment and in the consensus.
-     - COVER_R22
+     - bench ``test=ends``; model test ``test_extra_end_bases_stay_out_of_the_consensus``
    * - R2-3
      - Bands that do not overlap still gave an end cell inside a sink's band,
        and the walker followed moves out of the band.
      - high
      - MIN absorbs in every addition. An end cell at MIN is a band miss, so
        the subread is flagged and not fused.
-     - COVER_R23
+     - bench ``test=band_miss``; model test ``test_short_first_subread_flags_band_miss``; an assertion in the walker that the lane stays in the band
    * - R2-4
      - With rst_n alone, the AXI4-Lite port still accepted a command that the
        clk logic in reset then lost, and a reset clk_csr_en register would
@@ -116,11 +116,11 @@ come from a second review of the plan, done by reading only.
      - medium
      - The clk_csr_en register has no reset. The csr ready outputs stay low
        while the clk domain is in reset.
-     - COVER_R24
+     - bench ``test=reset_core`` (csr readies low during rst_n, a held write completes after it)
    * - R2-5
      - Copying the parameters at window start either changed the window in
        progress or let a later write change a window already sent.
      - medium
      - Parameters are captured with a window's first header and held with
        its subreads.
-     - COVER_R25
+     - bench ``test=random`` and ``test=registers`` (SCORING writes after a window's first header); model test ``test_parameters_are_captured_at_the_first_header``
