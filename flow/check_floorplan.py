@@ -43,7 +43,7 @@ def read_lefs(paths):
     return masters
 
 
-def read_def(path, masters):
+def read_def(path, masters, nets=True):
     text = open(path).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
@@ -53,8 +53,9 @@ def read_def(path, masters):
         x, y, count_x, count_y, step_x, step_y = (float(v) / units for v in match.groups()[1:])
         count_x, count_y = round(count_x * units), round(count_y * units)
         design["rows"].append((x, y, x + (count_x - 1) * step_x + site_width, y + (count_y - 1) * step_y + site_height))
-    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
-    for entry in section.group(1).split(";") if section else []:
+    section = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    design["component_count"] = int(section.group(1)) if section else 0
+    for entry in section.group(2).split(";") if section else []:
         match = re.match(r"\s*-\s+(\S+)\s+(\S+)(.*)", entry, re.S)
         if not match:
             continue
@@ -73,7 +74,7 @@ def read_def(path, masters):
         place = re.search(r"\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", entry)
         if match and place:
             design["pins"][match.group(1)] = (float(place.group(1)) / units, float(place.group(2)) / units)
-    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S) if nets else None
     for entry in section.group(1).split(";\n") if section else []:
         match = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
         if match:
@@ -289,16 +290,58 @@ def check_chains(design, settings, report):
                  % (min(lengths, default=0), max(lengths, default=0)))
 
 
+def final_utilization(path, masters):
+    """Utilization of the final layout, (standard cells + macros) / core area, with taps and fill apart."""
+    design = read_def(path, masters, nets=False)
+    if not design["rows"] or not design["components"]:
+        raise ValueError("%s has no rows or no components" % path)
+    if len(design["components"]) != design["component_count"]:
+        raise ValueError("%s lists %d components and %d were read" % (path, design["component_count"],
+                                                                       len(design["components"])))
+    x0, y0, x1, y1 = core_of(design)
+    areas = {"cells": 0.0, "macros": 0.0, "taps": 0.0, "fill": 0.0}
+    for name, component in design["components"].items():
+        if component["master"] not in masters:
+            raise ValueError("%s: no LEF for %s of %s" % (path, component["master"], name))
+        master = masters[component["master"]]
+        area = master["size"][0] * master["size"][1]
+        if master["class"].startswith("BLOCK"):
+            areas["macros"] += area
+        elif master["class"] == "CORE WELLTAP":
+            areas["taps"] += area
+        elif master["class"] == "CORE SPACER":
+            areas["fill"] += area
+        elif master["class"] in ("CORE", "CORE TIEHIGH", "CORE TIELOW"):
+            areas["cells"] += area
+        else:
+            raise ValueError("%s: class %s of %s is not counted" % (path, master["class"], component["master"]))
+    core = (x1 - x0) * (y1 - y0)
+    print("final utilization %.2f%% of %s: cells %.0f um2 + macros %.0f um2 over a core of %.0f um2"
+          % (100 * (areas["cells"] + areas["macros"]) / core, path, areas["cells"], areas["macros"], core))
+    print("  %.2f%% with the well taps (%.0f um2); fill and decap (%.0f um2) left out"
+          % (100 * (areas["cells"] + areas["macros"] + areas["taps"]) / core, areas["taps"], areas["fill"]))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True)
-    parser.add_argument("--floorplan", required=True, help="DEF after the scan swap, before placement")
-    parser.add_argument("--placed", required=True, help="placed DEF")
+    parser.add_argument("--settings")
+    parser.add_argument("--floorplan", help="DEF after the scan swap, before placement")
+    parser.add_argument("--placed", help="placed DEF")
+    parser.add_argument("--final", help="final DEF, whose utilization is printed alone")
     parser.add_argument("--lef-dir", required=True)
     args = parser.parse_args()
 
-    settings = read_settings(args.settings)
     masters = read_lefs(sorted(glob.glob(os.path.join(args.lef_dir, "*.lef"))))
+    if args.final:
+        try:
+            final_utilization(args.final, masters)
+        except (OSError, ValueError, KeyError, AttributeError) as error:
+            print("FAIL final utilization: %s" % error)
+            return 1
+        return 0
+    if not (args.settings and args.floorplan and args.placed):
+        parser.error("--settings, --floorplan and --placed are needed without --final")
+    settings = read_settings(args.settings)
     report = Report()
     check_settings(settings, report)
     check_floorplan(read_def(args.floorplan, masters), masters, report)
