@@ -1,0 +1,151 @@
+Brayer-POA verification
+=======================
+
+The top-level testbench ``tb/brayer_poa_tb.sv`` checks the block at its ports
+against the case files that the reference model writes into tests/cases. It
+was written from the specification and the interface specification
+(``doc/interface.rst``), not from the RTL. The block is the only instance,
+``dut``, and the bench never looks inside it.
+
+Test plan
+---------
+
+How the bench works
+~~~~~~~~~~~~~~~~~~~
+
+clk runs at the period given by ``+period_ns``. The bench's AXI4-Lite master
+runs on a 400 MHz clock of its own that rises with every second clk edge, and
+clk_csr_en is a copy of that clock, high in the clk cycle that begins at each
+of its rising edges. Inputs change 0.2 of a clk period after an edge and
+outputs are read 0.7 of a period after it, so no check depends on the order of
+events within a time step.
+
+Every run starts with both resets asserted for 8 clk cycles. A case run sends
+``NAME.in.hex`` on the subread stream and makes its SCORING writes on the
+AXI4-Lite port, each write complete before the next beat. Every consensus
+beat is compared with ``NAME.out.hex``, tdata and tlast exactly, and the
+number of packets with its figure record. After the last expected beat the
+bench keeps cn_tready high for 64 more cycles, so an extra beat fails the run.
+A mismatch prints the beat, the packet and both values (and both headers
+decoded when it is a header), then ``BENCH FAIL``.
+
+After each case the bench reads the event counters. WINDOWS, DROPPED and ROWS
+must match exactly: DROPPED is counted from the packets of the input file and
+ROWS is the figure record. SUBREADS must equal the kept counts of the
+consensus headers, unless a header count saturated at 255. MISSES must equal
+received less kept less dropped. A fusion stopped at a limit counts as kept
+and as a miss, and the case files do not say how many there were, so MISSES is
+only held to that lower bound when a header carries a limit flag.
+
+The following rules are checked in every run, in every cycle:
+
+- cn_tdata and cn_tlast hold, and cn_tvalid stays high, while a consensus beat
+  waits for cn_tready. No consensus beat is offered outside a case.
+- While rst_n is low, sr_tready, cn_tvalid, csr_awready, csr_wready and
+  csr_arready are low, from the cycle the reset is asserted.
+- While rst_csr_n is low, every csr ready and valid output is low.
+- scan_out is 0, with scan_en, test_mode and scan_in held at 0.
+- On the AXI4-Lite port, bresp, rdata and rresp hold while their valid waits
+  for ready. rvalid rises in the master cycle after the read address is taken,
+  and bvalid at most two master cycles after the later of the address and the
+  data. No response comes without a request.
+
+A watchdog ends the run with ``BENCH FAIL`` when it passes its cycle budget,
+or when a case sees no transfer on either stream for 20,000 cycles.
+
+Runs
+~~~~
+
+Each run is one ``+test=NAME`` entry, with ``+seed=N`` for the random runs.
+``+cases=DIR`` reads the case files from another folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 58 24
+
+   * - Run
+     - What it does
+     - Covers
+   * - ``test=workload``
+     - The workload case (four windows of eight subreads of a 160-base
+       template) with no gaps and cn_tready always high. It prints
+       ``FIGURE rows_per_kcycle``, the model's row count per thousand cycles
+       from the first subread beat taken to the last consensus beat taken, and
+       ``FIGURE cycles``. The counters are checked after it.
+     - throughput goal, DR-8
+   * - ``test=random seed=1``, ``test=random seed=2``
+     - The random case (seven windows, random scoring, one write with open
+       below extend, two writes made after a window's first header). Random
+       gaps between beats and packets, cn_tready random with stalls of up to
+       60 cycles, and SCORING writes with address and data in random order.
+     - R2-5, DR-5
+   * - ``test=limits_nodes``
+     - A window of fourteen noisy subreads, then a 256-node chain with
+       subsequences that fill the edge table. Light random backpressure, as in
+       every case run below.
+     - DR-11, node and edge limits
+   * - ``test=limits_indegree``
+     - Eight predecessors on one node with the start row counted, and new
+       leading bases that make further source nodes.
+     - in-degree limit, DR-5
+   * - ``test=lengths``
+     - Subreads 20% longer and shorter than the first, exactly 256 bases,
+       1 base, a dropped subread that closes its window, a window of dropped
+       subreads only, and a dropped first header.
+     - DR-3, DR-4
+   * - ``test=saturation``
+     - Scores that reach MAX and MIN, edge weights past 255, start and end
+       weights past 31, and header counts past 255.
+     - score and weight saturation
+   * - ``test=band_miss``
+     - End cells outside every end node's band, an end cell at MIN, and an end
+       node moved away from the end by a longer subread.
+     - R2-3, DR-4
+   * - ``test=ends``
+     - One extra base at either end of one subread, a leading insertion, a
+       trailing insertion and a last-base mismatch.
+     - R2-2, DR-5, DR-7
+   * - ``test=registers``
+     - Reset values of every register. Unmapped reads (0 with SLVERR), writes
+       to read-only and unmapped addresses (SLVERR, nothing changes). SCORING
+       with full, partial and empty strobes and the open clamp. Address before
+       data, data before address, late bready and rready. A write and a read of
+       SCORING taken in one cycle, which must return the old value. The small
+       case with STATUS polled (BUSY must be seen) and a SCORING write inside
+       its last window, which must not change that window. CONTROL bit 1 leaves
+       the counters and bit 0 clears them but not PHASE_FAULT. clk_csr_en low
+       in two cycles in a row, then high in two, each setting PHASE_FAULT,
+       cleared once by CONTROL bit 1 and once by rst_n, which keeps SCORING.
+     - DR-1, R2-1, DR-8, R2-5
+   * - ``test=reset_core``
+     - rst_n for 4 cycles while a subread beat is offered in the middle of a
+       packet, and again while a consensus packet stalls after its header. The
+       stream partners reset with it. In the first cycle after release a
+       subread beat and a register read are offered, and must be taken within
+       4 cycles. The small case then passes with its counters. Last, a write
+       whose address was taken before rst_n and whose data is offered during
+       it completes after release, and SCORING keeps the value.
+     - DR-6, R2-4
+   * - ``test=reset_csr``
+     - While the last window of the small case is in progress, rst_csr_n for
+       4 clk_csr cycles with a write in flight, released in the clk cycle that
+       begins at a master clock edge, then with a read response waiting,
+       released in the other cycle, then once in each of the four clk cycles
+       after a CONTROL write's data is taken. The master resets with it. A read
+       in the first master cycle after each release must be taken within 4
+       master cycles and return the reset SCORING, and the window's consensus
+       must still match. Last, both resets together in mid-traffic (rst_n for 4
+       clk cycles, rst_csr_n for 4 clk_csr cycles), with a transfer on each
+       port in the first cycle after its release and the small case after.
+     - DR-1, DR-6, R2-1, R2-5
+
+What the bench does not check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A CONTROL counter clear in the same clk cycle as a counted event cannot be
+lined up from the ports, so that case is not tested. Both commands are
+idempotent, so a command that acted twice would not be seen. The
+interface specification gives no number of cycles for "the first cycle after
+a reset ends", and the bench allows 4 cycles of the reset's own clock after
+release for the synchronizer. Scan shift is not exercised here, and starts
+from a random state are left to the gate-level runs of sign-off.
