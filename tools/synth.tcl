@@ -43,7 +43,8 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
 read_sdc -read_dir $env(SIGNOFF_SDC_DIR) $env(FUNC_SDC)
 
-synthesize -effort medium
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort medium -stages $out_dir/stages
 report_results
 write_netlist -flat -paths $out_dir/$top.v
 

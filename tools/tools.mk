@@ -8,10 +8,37 @@ SYNTH_RUN = $(SYNTHESIS) tools/synth.tcl
 LAYOUT = laypnr
 LAYOUT_RUN = $(LAYOUT) -threads $(THREADS) -no_splash -exit
 
-# Simulation and equivalence
+# Simulation
 SIMULATOR = poppy
+
+# Equivalence
+# The reference is the RTL as read, and the stages of synthesis guide the search.
 EQUIVALENCE = eqcheck
+EQUIV_THREADS = 4
+EQUIV_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+EQUIV_LIBS = $(foreach vt,RVT LVT,$(addprefix $(EQUIV_LIB_DIR)/asap7sc7p5t_,INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+	SEQ_$(vt)_SS_nldm_220123.lib)) $(foreach macro,$(MACRO_NAMES),$(EQUIV_LIB_DIR)/$(macro).lib)
+EQUIV = $(PYTHON) tools/equiv.py --synthesis $(SYNTHESIS) --equivalence $(EQUIVALENCE) --top $(DESIGN_TOP) \
+	--rtl $(RTL_FILES) --lib $(EQUIV_LIBS) --stages $(SYNTH_DIR)/stages --remove-port scan_out \
+	--threads $(EQUIV_THREADS) --budget 600
+EQUIV_RUN = $(EQUIV) --netlist $(FLOW_DIR)/8_place.v --work $(BUILD)/equiv/placed
+
+# The driver of cn_tvalid is complemented in a copy of the placed netlist, and the check has to
+# find it.
+EQUIV_FAULT_RUN = $(EQUIV) --netlist $(FLOW_DIR)/8_place.v --work $(BUILD)/equiv/fault --plant-fault cn_tvalid
 
 # Sign-off
 SIGNOFF = signoff
 PYTHON = python3
+
+# Own checks
+# The layout checks run the layout tool, the scan and reset checks the simulator, each with the
+# file list that their script writes.
+CHECK_THREADS ?= 4
+CHECK_LAYOUT_RUN = $(LAYOUT) -threads $(CHECK_THREADS) -no_splash -exit
+SCAN_SIM = $(SIMULATOR) sim -nospecify --top scan_shift_tb --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
+	-f $(SCAN_DIR)/run.f
+XCHECK_SIM = $(SIMULATOR) sim --top xcheck_tb --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
+	-f $(XCHECK_DIR)/run.f
+XCHECK_SIM_RANDOM = $(XCHECK_SIM) --two-state=random:{seed} --two-state-module $(DESIGN_TOP)
