@@ -21,7 +21,7 @@ STAGES = 1_floorplan 2_pins 3_tapcell 4_pdn 5_scan_swap 6_global_place 7_scan_st
 LAYOUT_COMMON = flow/libraries.tcl flow/open.tcl flow/constraints.tcl flow/wires.tcl $(FUNC_SDC) flow/config.mk
 
 .PHONY: all model-test flow-test synth floorplan pins tapcell pdn scan-swap global-place scan-stitch place \
-	clock ci-flow early clean FORCE
+	clock ci-flow equiv equiv-fault equiv-test early clean FORCE
 all: place
 
 # Content stamps
@@ -93,6 +93,16 @@ ci-flow: place
 	$(PYTHON) flow/check_floorplan.py --settings flow/config.mk --floorplan $(FLOW_DIR)/5_scan_swap.def \
 		--placed $(FLOW_DIR)/8_place.def --lef-dir $(PLATFORM_DIR)/lef
 
+# Equivalence
+# The placed netlist against the RTL, and a copy of it with one gate changed, which has to fail.
+$(FLOW_DIR)/8_place.v: $(FLOW_DIR)/8_place.odb ;
+equiv: $(FLOW_DIR)/8_place.v
+	$(EQUIV_RUN)
+equiv-fault: $(FLOW_DIR)/8_place.v
+	$(EQUIV_FAULT_RUN)
+equiv-test:
+	$(PYTHON) -m pytest -q tests/equiv
+
 # Constraints and taps on the placed design
 early: place
 	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --early $(FLOW_DIR)/8_place.def --out $(BUILD)/signoff/early
@@ -160,5 +170,5 @@ checks-test:
 
 # Test command of the README, run by CI
 # Mutants join once the bench passes; coverage once the RTL is frozen.
-ci: model-test flow-test ci-flow early
+ci: model-test flow-test checks-test ci-flow early equiv equiv-test
 	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci -j 4
