@@ -82,6 +82,17 @@ The band offset of node v in this subread is::
 Lane l of node v holds column off(v) + l. Columns above L are not part of the
 matrix, and their H and E are MIN.
 
+The band follows a straight line from the start of the graph to its end, so
+it serves subreads that differ from the first kept one by a spread of
+insertions and deletions. Two cases fall outside it. A subread that is much
+longer or shorter at one end only drifts more than 16 columns from the line,
+and its end cell can leave every end node's band. A very short subread that
+is fused moves the positions of the nodes it matches far from the line, and
+can push a later ordinary subread out of its band. Both end as ``BAND_MISS``
+(the subread is aligned but not fused) or, in the first case, as a long path
+that reaches the node limit. The band_miss and lengths cases of the bench
+contain examples.
+
 Row recurrence
 --------------
 
