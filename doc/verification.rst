@@ -56,8 +56,9 @@ or when a case sees no transfer on either stream for 20,000 cycles.
 Runs
 ~~~~
 
-Each run is one ``+test=NAME`` entry, with ``+seed=N`` for the random runs.
-``+cases=DIR`` reads the case files from another folder.
+Each run is one ``+test=NAME`` entry. ``+seed=N`` seeds the bench's own
+random numbers (1 unless given), and ``+cases=DIR`` reads the case files from
+another folder.
 
 .. list-table::
    :header-rows: 1
@@ -73,12 +74,18 @@ Each run is one ``+test=NAME`` entry, with ``+seed=N`` for the random runs.
        from the first subread beat taken to the last consensus beat taken, and
        ``FIGURE cycles``. The counters are checked after it.
      - throughput goal, DR-8
-   * - ``test=random seed=1``, ``test=random seed=2``
+   * - ``test=random``
      - The random case (seven windows, random scoring, one write with open
        below extend, two writes made after a window's first header). Random
        gaps between beats and packets, cn_tready random with stalls of up to
        60 cycles, and SCORING writes with address and data in random order.
+       Another ``+seed`` gives other gaps and stalls on the same case.
      - R2-5, DR-5
+   * - ``test=small``
+     - The small case (two windows of four subreads of a 30-base template),
+       which the register and reset runs also use, on its own with light
+       random backpressure.
+     - every aligned subread (DR-5)
    * - ``test=limits_nodes``
      - A window of fourteen noisy subreads, then a 256-node chain with
        subsequences that fill the edge table. Light random backpressure, as in
@@ -120,9 +127,10 @@ Each run is one ``+test=NAME`` entry, with ``+seed=N`` for the random runs.
    * - ``test=reset_core``
      - rst_n for 4 cycles while a subread beat is offered in the middle of a
        packet, and again while a consensus packet stalls after its header. The
-       stream partners reset with it. In the first cycle after release a
-       subread beat and a register read are offered, and must be taken within
-       4 cycles. The small case then passes with its counters. Last, a write
+       stream partners reset with it. From the first cycle after release a
+       subread beat and a register read are offered. The beat must be taken in
+       clk cycle 2 after the release, the read within 4 master cycles. The
+       small case then passes with its counters. Last, a write
        whose address was taken before rst_n and whose data is offered during
        it completes after release, and SCORING keeps the value.
      - DR-6, R2-4
@@ -132,8 +140,8 @@ Each run is one ``+test=NAME`` entry, with ``+seed=N`` for the random runs.
        begins at a master clock edge, then with a read response waiting,
        released in the other cycle, then once in each of the four clk cycles
        after a CONTROL write's data is taken. The master resets with it. A read
-       in the first master cycle after each release must be taken within 4
-       master cycles and return the reset SCORING, and the window's consensus
+       offered from the first master cycle after each release must be taken in
+       master cycle 1 and return the reset SCORING, and the window's consensus
        must still match. Last, both resets together in mid-traffic (rst_n for 4
        clk cycles, rst_csr_n for 4 clk_csr cycles), with a transfer on each
        port in the first cycle after its release and the small case after.
@@ -144,8 +152,12 @@ What the bench does not check
 
 A CONTROL counter clear in the same clk cycle as a counted event cannot be
 lined up from the ports, so that case is not tested. Both commands are
-idempotent, so a command that acted twice would not be seen. The
-interface specification gives no number of cycles for "the first cycle after
-a reset ends", and the bench allows 4 cycles of the reset's own clock after
-release for the synchronizer. Scan shift is not exercised here, and starts
-from a random state are left to the gate-level runs of sign-off.
+idempotent, so a command that acted twice would not be seen.
+
+The bench reads "the first cycle after a reset ends" as the first cycle after
+the two-stage synchronizer has passed the release, which is clk cycle 2 after
+rst_n rises for the streams and master cycle 1 after rst_csr_n rises for the
+register port. How long the register port waits after rst_n is not specified,
+so there the bench only allows 4 master cycles. Scan shift is not exercised
+here, and starts from a random state are left to the gate-level runs of
+sign-off.

@@ -29,6 +29,14 @@ module brayer_poa_tb;
   localparam int STALL_LIMIT = 20000;
   localparam int FIRST_TAKE_LIMIT = 4;
 
+  // First transfer after a reset
+  // A two-stage synchronizer passes the release at the second edge of its clock, and the
+  // port takes a transfer in the cycle that begins there. A beat offered from the first
+  // clk cycle after rst_n rises is therefore handed over in cycle 2 after it, and a read
+  // offered from the first master cycle after rst_csr_n rises in master cycle 1.
+  localparam int FIRST_STREAM_TAKE = 2;
+  localparam int FIRST_CSR_TAKE = 1;
+
   // Clocks and resets
   real period_ns = 1.25;
   logic clk;
@@ -1009,7 +1017,7 @@ module brayer_poa_tb;
   endtask
 
   // First access after a reset
-  task automatic first_read(input logic [11:0] address, input logic [31:0] value, input string what);
+  task automatic first_read(input logic [11:0] address, input logic [31:0] value, input bit after_csr_reset, input string what);
     logic [1:0] unused_response;
     logic [1:0] response;
     logic [31:0] data;
@@ -1018,10 +1026,13 @@ module brayer_poa_tb;
     if (aborted || response !== RESP_OKAY || data !== value) begin
       fail($sformatf("%s: first read of 0x%03h gave 0x%08h resp %0d, expected 0x%08h", what, address, data, response, value));
     end
-    if (access_ar_cycle > FIRST_TAKE_LIMIT - 1) begin
-      fail($sformatf("%s: read address presented in the first master cycle taken only in master cycle %0d", what, access_ar_cycle));
+    if (after_csr_reset && access_ar_cycle != FIRST_CSR_TAKE) begin
+      fail($sformatf("%s: read address offered from the first master cycle after rst_csr_n rose was taken in master cycle %0d, expected %0d", what, access_ar_cycle, FIRST_CSR_TAKE));
     end
-    $display("%s: read presented in the first master cycle after release, taken in master cycle %0d", what, access_ar_cycle);
+    if (!after_csr_reset && access_ar_cycle > FIRST_TAKE_LIMIT - 1) begin
+      fail($sformatf("%s: read address offered from the first master cycle after rst_n rose was taken only in master cycle %0d", what, access_ar_cycle));
+    end
+    $display("%s: read offered from the first master cycle after release, taken in master cycle %0d", what, access_ar_cycle);
   endtask
 
   task automatic check_first_beat(input string what);
@@ -1029,8 +1040,8 @@ module brayer_poa_tb;
     if (!case_starts_with_beat) begin
       $display("%s: case %s starts with a SCORING write, no first-cycle beat", what, case_name);
     end
-    else if (first_sr_take_cycle < 0 || first_sr_take_cycle - core_release_cycle > longint'(FIRST_TAKE_LIMIT)) begin
-      fail($sformatf("%s: subread beat presented in the first cycle after rst_n rose was not taken within %0d cycles", what, FIRST_TAKE_LIMIT));
+    else if (first_sr_take_cycle < 0 || first_sr_take_cycle - core_release_cycle != longint'(FIRST_STREAM_TAKE)) begin
+      fail($sformatf("%s: subread beat offered from the first cycle after rst_n rose was taken %0d cycles after the release, expected %0d", what, first_sr_take_cycle - core_release_cycle, FIRST_STREAM_TAKE));
     end
     else begin
       $display("%s: first subread beat taken %0d cycles after rst_n rose", what, first_sr_take_cycle - core_release_cycle);
@@ -1275,7 +1286,7 @@ module brayer_poa_tb;
     restore_scoring();
     master_lock();
     start_case("small", 0, (expected_beats[0][64] == 1'b0) ? 1 : -1);
-    first_read(ADDR_WINDOWS, 32'd0, "rst_n mid subread packet");
+    first_read(ADDR_WINDOWS, 32'd0, 1'b0, "rst_n mid subread packet");
     master_unlock();
     check_first_beat("rst_n mid subread packet");
 
@@ -1295,7 +1306,7 @@ module brayer_poa_tb;
     restore_scoring();
     master_lock();
     start_case("small", 1, -1);
-    first_read(ADDR_WINDOWS, 32'd0, "rst_n mid consensus packet");
+    first_read(ADDR_WINDOWS, 32'd0, 1'b0, "rst_n mid consensus packet");
     master_unlock();
     check_first_beat("rst_n mid consensus packet");
     finish_case();
@@ -1340,7 +1351,7 @@ module brayer_poa_tb;
     if (!background_aborted) begin
       fail("write in flight was not cut by rst_csr_n");
     end
-    first_read(ADDR_SCORING, SCORING_RESET, "rst_csr_n released after a master clock rise");
+    first_read(ADDR_SCORING, SCORING_RESET, 1'b1, "rst_csr_n released after a master clock rise");
 
     // rst_csr_n with a read response waiting
     background_arm();
@@ -1354,7 +1365,7 @@ module brayer_poa_tb;
     if (!background_aborted) begin
       fail("read in flight was not cut by rst_csr_n");
     end
-    first_read(ADDR_ID, ID_VALUE, "rst_csr_n released in the other clk phase");
+    first_read(ADDR_ID, ID_VALUE, 1'b1, "rst_csr_n released in the other clk phase");
 
     // rst_csr_n in each clk cycle after a command's data is taken
     for (int offset = 0; offset < 4; offset++) begin
@@ -1369,7 +1380,7 @@ module brayer_poa_tb;
       if (cn_packets_taken >= expected_packets) begin
         fail("the last window ended before the command resets");
       end
-      first_read(ADDR_SCORING, SCORING_RESET, $sformatf("rst_csr_n %0d cycles into a command", offset));
+      first_read(ADDR_SCORING, SCORING_RESET, 1'b1, $sformatf("rst_csr_n %0d cycles into a command", offset));
     end
     master_unlock();
     finish_case();
@@ -1399,7 +1410,7 @@ module brayer_poa_tb;
     wait_cycles(4);
     #(period_ns * 0.25);
     rst_csr_n = 1'b1;
-    first_read(ADDR_SCORING, SCORING_RESET, "both resets");
+    first_read(ADDR_SCORING, SCORING_RESET, 1'b1, "both resets");
     master_unlock();
     check_first_beat("both resets");
     finish_case();
