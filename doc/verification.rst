@@ -75,8 +75,11 @@ another folder.
        ``FIGURE cycles``. The counters are checked after it.
      - throughput goal, DR-8
    * - ``test=random``
-     - The random case (seven windows, random scoring, one write with open
-       below extend, two writes made after a window's first header). Random
+     - The random case (seventeen windows, random scoring, one write with
+       open below extend, two writes made after a window's first header,
+       scoring over the whole 8-bit range, insertions that win in each of
+       lanes 24 to 31, leading deletions with gaps above 64, and a path that
+       leaves the start row at a band offset). Random
        gaps between beats and packets, cn_tready random with stalls of up to
        60 cycles, and SCORING writes with address and data in random order.
        Another ``+seed`` gives other gaps and stalls on the same case.
@@ -92,8 +95,9 @@ another folder.
        every case run below.
      - DR-11, node and edge limits
    * - ``test=limits_indegree``
-     - Eight predecessors on one node with the start row counted, and new
-       leading bases that make further source nodes.
+     - Eight predecessors on one node with the start row counted, new
+       leading bases that make further source nodes, and a deletion through
+       predecessor index 5 in lane 15.
      - in-degree limit, DR-5
    * - ``test=lengths``
      - Subreads 20% longer and shorter than the first, exactly 256 bases,

@@ -99,6 +99,23 @@ def random_scoring(rng):
     return match | mismatch << 8 | gap_open << 16 | extend << 24
 
 
+def full_scoring(rng):
+    """Scoring over the whole 8-bit range, with open at least extend."""
+    extend = rng.randrange(256)
+    gap_open = rng.randrange(extend, 256)
+    return rng.randrange(256) | rng.randrange(256) << 8 | gap_open << 16 | extend << 24
+
+
+def clean_insertion(rng, template, at, count):
+    """Template with count random bases inserted before base at. The first
+    differs from the base after the gap and the last from the base before it,
+    so the gap has a single place."""
+    while True:
+        bases = [rng.randrange(4) for _ in range(count)]
+        if (at == len(template) or bases[0] != template[at]) and bases[-1] != template[at - 1]:
+            return template[:at] + bases + template[at:]
+
+
 def case_random():
     case = Case(303)
     rng = case.rng
@@ -121,6 +138,32 @@ def case_random():
             if i == 0 and count > 1 and tag in (2, 5):
                 # belongs to the next window, since the first header has been taken
                 case.scoring(random_scoring(rng))
+
+    # One insertion in each of the last eight read positions, in a window of
+    # its own. The band of the last nodes is clamped to the end of the read,
+    # so the insertions fall in lanes 24 to 31.
+    for back in range(8):
+        case.scoring(full_scoring(rng) if back % 2 else random_scoring(rng))
+        template = case.random_bases(rng.randrange(36, 60))
+        read = clean_insertion(rng, template, len(template) - back, rng.randrange(1, 6))
+        case.window([template, read, template], 0x47 + back)
+
+    # Deletions at column 0 with gap values above 64. Open is at most 64 above
+    # extend, so extending and opening stay close at every deleted node, and a
+    # small mismatch keeps a path through the first node close too.
+    extend = rng.randrange(64, 181)
+    gap_open = extend + rng.randrange(32, 65)
+    case.scoring(rng.randrange(16) | rng.randrange(16) << 8 | gap_open << 16 | extend << 24)
+    template = case.random_bases(rng.randrange(40, 80))
+    skip = rng.choice([k for k in range(4, 13) if template[k] != template[0]])
+    case.window([template, template[skip:], template], 0x4F)
+
+    # A start row at a band offset of 6. Leading G bases move the first node
+    # of an A and C template to column 25, and leading T bases then take a
+    # subread from the start row into that node near the start of its band.
+    case.scoring(4 | 20 << 8 | 10 << 16 | 8 << 24)
+    template = [rng.randrange(2) for _ in range(60)]
+    case.window([template, [2] * 24 + template, [3] * 20 + template, template], 0x50)
     return case
 
 
@@ -168,7 +211,49 @@ def case_limits_indegree():
     for prefix in short_stretches(case.rng, (1, 2))[:14]:
         reads.append(prefix + template)
     case.window(reads, 0x21)
-    return case
+
+    # A node with six predecessors is deleted through the last of them, then
+    # substitutions, insertions and longer skips in front of it reach the
+    # limit. Its first further in-edge comes from a branch of T bases, which
+    # no base of the template matches. Trailing bases on the deleting subread
+    # move the band, and the first count that puts the deletion in lane 15 is
+    # kept.
+    params = model.Params(2, 30, 4, 1)
+    for _ in range(20):
+        template = [case.rng.randrange(3) for _ in range(case.rng.randrange(40, 60))]
+        node = case.rng.randrange(20, 30)
+        skips = case.rng.sample(range(1, 8), 4)
+        reads = [template, [3] * case.rng.randrange(2, 6) + template[node:]]
+        reads += [template[:node - skip] + template[node:] for skip in skips]
+        deleting = template[:node - skips[3]] + template[node + 1:]
+        trailing = [case.rng.randrange(3) for _ in range(8)]
+        for count in range(8):
+            read = deleting + trailing[:count]
+            if deletion_lane(reads + [read], params, node) == (15, 5):
+                reads.append(read)
+                reads += [template[:node - 1] + [base] + template[node:]
+                          for base in range(3) if base != template[node - 1]]
+                reads += [template[:node] + [base] + template[node:]
+                          for base in range(3) if base not in template[node - 1:node + 1]]
+                reads += [template[:node - skip] + template[node:] for skip in range(8, 12)]
+                case.scoring(params.register())
+                case.window(reads + [template], 0x22)
+                return case
+    raise ValueError("no deletion in lane 15")
+
+
+def deletion_lane(reads, params, node):
+    """Lane and predecessor index of the deletion of node on the last subread's path."""
+    packets = [model.Packet(len(read), 0, i == len(reads) - 1, read, params=params if i == 0 else None)
+               for i, read in enumerate(reads)]
+    alignment = model.run(packets, keep_detail=True).subreads[-1].alignment
+    if alignment is None:
+        return None
+    for kind, v, column in alignment.steps:
+        if kind == model.MOVE_DEL and v == node:
+            lane = column - alignment.rows[v].offset
+            return lane, alignment.rows[v].trace[lane] >> 5
+    return None
 
 
 def case_lengths():

@@ -598,6 +598,76 @@ def test_cases_reach_their_conditions(built_cases):
     assert statuses("workload") == [0, 0, 0, 0]
 
 
+@pytest.fixture(scope="module")
+def detailed_cases():
+    detail = {}
+    for name in ("random", "limits_indegree"):
+        packets = model.packets_from_records(gen_cases.build(name)[0])
+        detail[name] = (packets, model.run(packets, keep_detail=True))
+    return detail
+
+
+def path_cells(result):
+    """Every step of every path, as in the debug dump, with its lane and
+    traceback byte. entered tells whether the walker came to the cell in state
+    H, which is where it reads the move of an insertion."""
+    cells = []
+    for record in result.subreads:
+        alignment = record.alignment
+        if alignment is None:
+            continue
+        previous = None
+        for kind, v, column in alignment.steps:
+            if v != model.START:
+                row = alignment.rows[v]
+                lane = column - row.offset
+                entered = kind != model.MOVE_INS or previous != (model.MOVE_INS, v, column + 1)
+                cells.append((record, kind, v, column, lane, row.trace[lane], entered))
+            previous = (kind, v, column)
+    return cells
+
+
+def test_random_case_reaches_full_scoring_and_band_edges(detailed_cases):
+    packets, result = detailed_cases["random"]
+    params = [packet.params for packet in packets if packet.params is not None]
+    assert all(p.open >= p.extend for p in params)
+    assert max(p.match for p in params) >= 192 and max(p.mismatch for p in params) >= 128
+    assert max(p.open for p in params) >= 224 and max(p.extend for p in params) >= 128
+    cells = path_cells(result)
+
+    # insertions entered in lanes 24 to 31
+    lanes = {lane for _, kind, _, _, lane, trace, entered in cells
+             if kind == model.MOVE_INS and entered and trace & 3 == model.MOVE_INS}
+    assert set(range(24, 32)) <= lanes
+
+    # leading deletions below -64
+    deletions = [(record, v) for record, kind, v, column, lane, _, _ in cells
+                 if kind == model.MOVE_DEL and column == 0 and lane == 0
+                 and record.alignment.rows[v].e[0] < -64]
+    assert len(deletions) >= 3
+    for record, _ in deletions:
+        window = params[record.window]
+        assert window.extend >= 64 and window.open - window.extend <= 64
+
+    # start row into a band from column 6
+    entries = [(record.window, lane) for record, kind, v, _, lane, trace, _ in cells
+               if kind == model.MOVE_DIAG and record.alignment.rows[v].offset >= 6
+               and record.alignment.preds[v][(trace >> 2) & 7] == model.START]
+    assert entries and all(lane > 0 for _, lane in entries)
+
+
+def test_indegree_case_deletes_through_a_late_predecessor(detailed_cases):
+    _, result = detailed_cases["limits_indegree"]
+    late = [(record, v, lane, trace >> 5) for record, kind, v, _, lane, trace, _ in path_cells(result)
+            if kind == model.MOVE_DEL and trace >> 5 >= 4]
+    assert any(lane == 15 and index >= 5 for _, _, lane, index in late)
+    for record, v, lane, index in late:
+        preds = record.alignment.preds[v]
+        assert len(preds) >= 6
+        # the first further in-edge ends a branch of T bases
+        assert record.node_words[preds[1]] & 3 == T
+
+
 def test_saturation_case_reaches_both_limits():
     inputs, _, _ = gen_cases.build("saturation")
     result = model.run(model.packets_from_records(inputs), keep_detail=True)
