@@ -13,6 +13,7 @@ export SYNTH_DIR = $(BUILD)/synth
 export FLOW_DIR = $(BUILD)/flow
 export FLOW_SCRIPTS = flow
 export FUNC_SDC = constraints/func.sdc
+export SHIFT_SDC = constraints/shift.sdc
 export SIGNOFF_SDC_DIR = /opt/signoff
 export NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
 export RTL_FILES = rtl/poa_pkg.sv $(filter-out rtl/poa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -20,8 +21,8 @@ export RTL_FILES = rtl/poa_pkg.sv $(filter-out rtl/poa_pkg.sv,$(sort $(wildcard 
 STAGES = 1_floorplan 2_pins 3_tapcell 4_pdn 5_scan_swap 6_global_place 7_scan_stitch 8_place
 LAYOUT_COMMON = flow/libraries.tcl flow/open.tcl flow/constraints.tcl flow/wires.tcl $(FUNC_SDC) flow/config.mk
 
-.PHONY: all model-test flow-test synth floorplan pins tapcell pdn scan-swap global-place scan-stitch place \
-	clock ci-flow equiv equiv-fault equiv-test early clean FORCE
+.PHONY: signoff all model-test flow-test synth floorplan pins tapcell pdn scan-swap global-place scan-stitch place \
+	clock route finish gds picture layout ci-flow equiv equiv-fault equiv-test early clean FORCE
 all: place
 
 # Content stamps
@@ -71,9 +72,35 @@ $(FLOW_DIR)/%.odb: $(STAMP_DIR)/%.sha
 	@mkdir -p $(FLOW_DIR)
 	$(LAYOUT_RUN) flow/$*.tcl > $(FLOW_DIR)/$*.log 2>&1 || (tail -30 $(FLOW_DIR)/$*.log; exit 1)
 
-# Clock tree, the first stage of the next step, kept out of CI
-STAMP_INPUTS_9_clock = $(FLOW_DIR)/8_place.odb flow/9_clock.tcl $(LAYOUT_COMMON)
+# Clock tree, routing and finish, kept out of CI
+# These stages load the slow and the fast corner together, and routing and finish the shift mode too.
+LAYOUT_CORNERS = flow/corners.tcl flow/open_corners.tcl flow/reports.tcl
+LAYOUT_SHIFT = flow/shift_mode.tcl $(SHIFT_SDC)
+STAMP_INPUTS_9_clock = $(FLOW_DIR)/8_place.odb flow/9_clock.tcl $(LAYOUT_COMMON) $(LAYOUT_CORNERS)
 $(eval $(call stage_rule,8_place,9_clock))
+STAMP_INPUTS_10_route = $(FLOW_DIR)/9_clock.odb flow/10_route.tcl $(LAYOUT_COMMON) $(LAYOUT_CORNERS) $(LAYOUT_SHIFT)
+$(eval $(call stage_rule,9_clock,10_route))
+STAMP_INPUTS_11_finish = $(FLOW_DIR)/10_route.odb flow/11_finish.tcl $(LAYOUT_COMMON) $(LAYOUT_CORNERS) $(LAYOUT_SHIFT)
+$(STAMP_DIR)/11_finish.sha: $(FLOW_DIR)/10_route.odb
+$(FLOW_DIR)/final.def: $(STAMP_DIR)/11_finish.sha
+	$(LAYOUT_RUN) flow/11_finish.tcl > $(FLOW_DIR)/11_finish.log 2>&1 || (tail -30 $(FLOW_DIR)/11_finish.log; exit 1)
+
+# GDS from the final DEF and the kit's cell layouts
+# The memories have no layout in the kit and stay empty cells.
+STAMP_INPUTS_gds = $(FLOW_DIR)/final.def flow/merge_gds.py flow/config.mk
+$(STAMP_DIR)/gds.sha: $(FLOW_DIR)/final.def
+$(FLOW_DIR)/final.gds: $(STAMP_DIR)/gds.sha
+	$(PYTHON) flow/merge_gds.py --def $(FLOW_DIR)/final.def --top $(DESIGN_TOP) \
+		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+			$(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef) \
+		--gds $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds) \
+		--allow-empty $(MACRO_NAMES) --out $@ > $(FLOW_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/gds.log; exit 1)
+	@tail -1 $(FLOW_DIR)/gds.log
+
+# Layout picture for the README
+doc/layout.png: $(FLOW_DIR)/final.gds flow/picture.py
+	$(PYTHON) flow/picture.py --gds $(FLOW_DIR)/final.gds --out $@
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pins: $(FLOW_DIR)/2_pins.odb
@@ -83,8 +110,71 @@ scan-swap: $(FLOW_DIR)/5_scan_swap.odb
 global-place: $(FLOW_DIR)/6_global_place.odb
 scan-stitch: $(FLOW_DIR)/7_scan_stitch.odb
 clock: $(FLOW_DIR)/9_clock.odb
+	@grep -E "^Macro clock|^Design area|^wns|^tns|^worst slack" $(FLOW_DIR)/9_clock.log
+route: $(FLOW_DIR)/10_route.odb
+	@grep -E "^Global route|^Detailed route|^Design area|^wns|^tns|^worst slack" $(FLOW_DIR)/10_route.log
+finish: $(FLOW_DIR)/final.def
+	@grep -E "^Fill|^Design area|^wns|^tns|^worst slack" $(FLOW_DIR)/11_finish.log
+gds: $(FLOW_DIR)/final.gds
+picture: doc/layout.png
+layout: route finish gds
 place: $(FLOW_DIR)/8_place.odb
-	@grep -E "^Floorplan: cells|^Scan|^Design area|^wns|^tns|^Checks" $(FLOW_DIR)/*.log | sed 's/^[^:]*://'
+	@grep -E "^Floorplan: cells|^Scan|^Design area|^wns|^tns|^Checks" $(foreach stage,$(STAGES),$(FLOW_DIR)/$(stage).log) | sed 's/^[^:]*://'
+
+# Vt recovery and hand-off views, kept out of CI
+# The recovery swaps cells of the routed database for their higher-Vt twins. The twins keep every
+# footprint, so the routing stands and only the GDS is streamed again, from the new DEF.
+export SHIFT_SDC = constraints/shift.sdc
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.def ;
+STAMP_INPUTS_12_vt_recovery = $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef flow/12_vt_recovery.tcl flow/wires.tcl \
+	$(FUNC_SDC) $(SHIFT_SDC) flow/config.mk
+$(STAMP_DIR)/12_vt_recovery.sha: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef
+$(FLOW_DIR)/12_vt_recovery.def: $(FLOW_DIR)/12_vt_recovery.odb ;
+
+MERGE_GDS_VIEWS = --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+		$(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef) \
+	--gds $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds) --allow-empty $(MACRO_NAMES)
+STAMP_INPUTS_12_vt_recovery_gds = $(FLOW_DIR)/12_vt_recovery.def flow/merge_gds.py flow/config.mk
+$(STAMP_DIR)/12_vt_recovery_gds.sha: $(FLOW_DIR)/12_vt_recovery.def
+$(FLOW_DIR)/12_vt_recovery.gds: $(STAMP_DIR)/12_vt_recovery_gds.sha
+	$(PYTHON) flow/merge_gds.py --def $(FLOW_DIR)/12_vt_recovery.def --top $(DESIGN_TOP) $(MERGE_GDS_VIEWS) \
+		--out $@ > $(FLOW_DIR)/12_vt_recovery_gds.log 2>&1 || (tail -20 $(FLOW_DIR)/12_vt_recovery_gds.log; exit 1)
+	@tail -1 $(FLOW_DIR)/12_vt_recovery_gds.log
+
+# Slack, Vt mix and limits before and after, then the TT leakage of both databases in the record
+vt-recovery: $(FLOW_DIR)/12_vt_recovery.odb $(FLOW_DIR)/12_vt_recovery.gds
+	@grep -E "^Vt recovery" $(FLOW_DIR)/12_vt_recovery.log
+	@status=0; \
+	for database in $(FLOW_DIR)/final.odb $(FLOW_DIR)/12_vt_recovery.odb; do \
+		$(MAKE) --no-print-directory check-vt CHECK_DB=$$database || status=1; \
+	done; \
+	exit $$status
+
+# Hand-off views of HANDOFF_STAGE: the routed database by default, or 12_vt_recovery for the
+# recovered one. Each corner's Liberty and SPEF come from a session of their own. The leakage record
+# holds the routed database and, where it differs, the one handed off.
+HANDOFF_STAGE ?= 12_vt_recovery
+export HANDOFF_DIR = $(BUILD)/handoff
+export HANDOFF_WORK = $(BUILD)/handoff_work
+export HANDOFF_DB = $(FLOW_DIR)/$(HANDOFF_STAGE).odb
+export HANDOFF_GDS = $(FLOW_DIR)/$(HANDOFF_STAGE).gds
+HANDOFF_LEAKAGE_DBS = $(FLOW_DIR)/final.odb $(filter-out $(FLOW_DIR)/final.odb,$(HANDOFF_DB))
+
+handoff: $(HANDOFF_LEAKAGE_DBS) $(HANDOFF_GDS)
+	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	@for database in $(HANDOFF_LEAKAGE_DBS); do \
+		$(PYTHON) flow/check_vt.py --db $$database --sdc $(FUNC_SDC) --run "$(CHECK_LAYOUT_RUN)" --out-dir $(HANDOFF_WORK)/vt \
+			--record $(HANDOFF_DIR)/leakage.txt --macros $(MACRO_NAMES) --slvt-max 25 --rvt-min 35 || exit 1; \
+	done
+	@for step in ss tt ff block; do \
+		HANDOFF_STEP=$$step $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/$$step.log 2>&1 || \
+			{ tail -20 $(HANDOFF_WORK)/$$step.log; exit 1; }; \
+		grep -A20 "^Handoff" $(HANDOFF_WORK)/$$step.log; \
+	done
+
+.PHONY: vt-recovery handoff
 
 # Continuous integration
 # Synthesis through placement, whose stages stop on a constraint that names nothing, an
@@ -172,3 +262,9 @@ checks-test:
 # Mutants join once the bench passes; coverage once the RTL is frozen.
 ci: model-test flow-test checks-test ci-flow early equiv equiv-test
 	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci -j 4
+
+# Sign-off of the database at the final Vt mix, then the project's own checks on it
+SIGNOFF_JOBS ?= 4
+signoff: vt-recovery handoff
+	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --out $(BUILD)/signoff/$(DESIGN_TOP) -j $(SIGNOFF_JOBS)
+	$(MAKE) check-own CHECK_DB=$(FLOW_DIR)/12_vt_recovery.odb CHECK_DEF=$(FLOW_DIR)/12_vt_recovery.def

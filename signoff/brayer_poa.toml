@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/brayer_poa.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "build/flow/12_vt_recovery.def"
+gds = "build/flow/12_vt_recovery.gds"
 
 [[mode]]
 name = "func"
