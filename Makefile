@@ -99,8 +99,10 @@ $(FLOW_DIR)/final.gds: $(STAMP_DIR)/gds.sha
 	@tail -1 $(FLOW_DIR)/gds.log
 
 # Layout picture for the README
-doc/layout.png: $(FLOW_DIR)/final.gds flow/picture.py
-	$(PYTHON) flow/picture.py --gds $(FLOW_DIR)/final.gds --out $@
+PICTURE_LEFS = $(foreach flavour,R L SL SRAM,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+doc/layout.png: $(FLOW_DIR)/12_vt_recovery.def flow/picture.py
+	$(PYTHON) flow/picture.py --def $(FLOW_DIR)/12_vt_recovery.def --lef $(PICTURE_LEFS) --out $@
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pins: $(FLOW_DIR)/2_pins.odb
