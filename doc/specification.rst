@@ -481,7 +481,10 @@ specification defines it for clk_csr_en.
 
 The clock enters at the southwest corner. The insertion cap of 350 ps has to
 cover about 250 um of trunk to the northeast units, so the trunk runs on M6
-and M7 with double-width, double-spacing rules and LVT or SLVT buffers. Clock
+and M7 with double spacing and LVT buffers. The M6 and M7 width table has no
+double width (it steps from 0.032 to 0.16 um), and the 0.16 um width adds more
+capacitance than resistance it saves on these lengths, so the trunk keeps the
+minimum width. Clock
 cells stay out of the Vt recovery and count in the Vt mix. The macros' clock
 pins join the register tree after it is built, at a point that clocks them
 slightly ahead of the lane registers, which eases their 50 ps input hold

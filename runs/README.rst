@@ -3,7 +3,8 @@ Brayer-POA runs
 
 One line per layout run that decided something. Timing is func mode at the SS
 corner with 5% OCV and 40 ps of setup uncertainty; hold is at FF. A dash means
-the run did not reach that stage. Each record gives the failing paths, the
+the run did not reach that stage. Cell area leaves out the
+15,385 um2 of macros. Each record gives the failing paths, the
 diagnosis and the figures before and after.
 
 .. list-table::
@@ -49,3 +50,53 @@ diagnosis and the figures before and after.
      - -
      - 12,306
      - 002-first-placement.rst
+   * - 003a
+     - b04335b (earlier settings)
+     - GDS
+     - +8.7
+     - 0
+     - -58.8 (shift)
+     - 4 edges
+     - 0
+     - 13,028
+     - 003-clock-and-route.rst
+   * - 003b
+     - b04335b (earlier settings)
+     - GDS
+     - +8.5
+     - 0
+     - +2.4
+     - 4 edges
+     - 0
+     - 13,030
+     - 003-clock-and-route.rst
+   * - 003c
+     - b04335b (earlier settings)
+     - GDS
+     - +9.2
+     - 0
+     - +7.8
+     - 2 edges
+     - 0
+     - 13,005
+     - 003-clock-and-route.rst
+   * - 003d
+     - b04335b
+     - GDS
+     - +9.05
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 13,002
+     - 003-clock-and-route.rst
+   * - 004
+     - b04335b
+     - Vt recovery
+     - +4.6 (own timing)
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 13,002
+     - 004-vt-recovery.rst
