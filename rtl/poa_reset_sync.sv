@@ -2,7 +2,6 @@
 module poa_reset_sync (
   input  logic clk,
   input  logic reset_in_n,
-  input  logic test_mode,
   output logic reset_out_n
 );
 
@@ -19,7 +18,9 @@ module poa_reset_sync (
     end
   end
 
-  // In test mode the reset port drives the logic directly, so scan controls it
-  assign reset_out_n = test_mode ? reset_in_n : stage_2;
+  // No test bypass: a mux from the reset port kept a path to every register
+  // through the mapped gate's redundant input, which test_mode does not block.
+  // Scan holds both resets high and the synchronizers release them.
+  assign reset_out_n = stage_2;
 
 endmodule

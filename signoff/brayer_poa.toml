@@ -35,14 +35,7 @@ reason = "scan flops, their chains and the scan_out gates are added in layout"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "rst_csr_n"]
-modes = ["func"]
-reason = "outside resets, asserted asynchronously and released by a two-stage synchronizer on their own clocks"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "rst_csr_n"]
-modes = ["shift"]
-reason = "in test mode the reset ports drive the logic directly, past the synchronizers, so scan controls them"
+reason = "outside resets, asserted asynchronously and released by a two-stage synchronizer on their own clocks, in every mode"
 
 [[allow]]
 what = "latch"
