@@ -261,9 +261,9 @@ checks-test:
 	$(PYTHON) -m pytest -q tests/checks
 
 # Test command of the README, run by CI
-# Mutants join once the bench passes; coverage once the RTL is frozen.
+# Mutants joined once the bench passed, and coverage at RTL freeze.
 ci: model-test flow-test checks-test ci-flow early equiv equiv-test
-	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci -j 4
+	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci -j 4
 
 # Sign-off of the database at the final Vt mix, then the project's own checks on it
 SIGNOFF_JOBS ?= 4

@@ -476,6 +476,8 @@ clk_csr is created on the output of the clock gate in ``u_clocking`` as a
 divide-by-2 generated clock of clk. The gate's test enable is test_mode, so in
 test mode the clk_csr registers run on clk with no clock mux. Both clocks are
 synchronous, so every path between them is timed and none has a synchronizer.
+The two reset synchronizers have no test bypass. Scan holds rst_n and
+rst_csr_n high, and the synchronizers release the logic in every mode.
 The phase at the boundary is the AXI4-Lite master's, as the interface
 specification defines it for clk_csr_en.
 
