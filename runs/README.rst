@@ -100,3 +100,23 @@ diagnosis and the figures before and after.
      - 0
      - 13,002
      - 004-vt-recovery.rst
+   * - 005
+     - b04335b
+     - sign-off (stopped)
+     - slack passed
+     - 0
+     - slack passed
+     - 0
+     - 0
+     - -
+     - 005-first-signoff.rst
+   * - 006
+     - c0eb30a
+     - sign-off
+     - +8.3
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 12,892
+     - 006-signoff.rst
