@@ -120,3 +120,13 @@ diagnosis and the figures before and after.
      - 0
      - 12,892
      - 006-signoff.rst
+   * - 007
+     - c0eb30a
+     - sign-off, SIGNOFF PASS
+     - +8.3
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 12,892
+     - 007-signoff-record.rst

@@ -19,8 +19,8 @@ update (teal) and consensus (green) around them, and the subread input
 
 ## Targets and results
 
-Figures come from run 006 on commit c0eb30a (RTL freeze), the whole sign-off
-run on the database at the final Vt mix, unless the last column names another
+Figures come from runs 006 and 007 on commit c0eb30a (RTL freeze), the whole
+sign-off runs on the database at the final Vt mix, unless the last column names another
 run. runs/ has the records. The SRAM views are typical only, so every figure
 that rests on them (macro paths, power, leakage) is an estimate.
 
@@ -37,7 +37,7 @@ that rests on them (macro paths, power, leakage) is an estimate.
 | Throughput, sustained workload | >= 50 rows per 1,000 cycles | 68.68 | bench test=workload |
 | Starting utilization | 52% | 52.06% | run 006 floorplan |
 | Outline | 1.5:1 rectangle | core 281.07 x 187.38 um, die 287.55 x 191.70 um (55,123 um2) | run 006 floorplan |
-| Cells | about 50,000 | 76,629 after synthesis, 85,356 placed | run 001, run 006 |
+| Cells | about 50,000 | 76,621 after synthesis, 85,356 placed | run 006 |
 | Router violations, DRC, LVS | none | 0 router violations, 0 DRC markers beyond the stock blocks' 15 rules, LVS clean | signoff routing, drc, lvs |
 | Coverage, lines and branches | >= 90% | 99.3% lines, 98.2% branches | signoff coverage |
 | Mutants, all / control | >= 85% / 70% | 28 of 30 (93.3%) / 19 of 20 (95%) | signoff mutants |
@@ -46,7 +46,10 @@ that rests on them (macro paths, power, leakage) is an estimate.
 
 Run 006 passed every check of the sign-off command that applies (28 of 29,
 with frozen, antenna, rebuilt, levels and faults not applicable) and failed
-only ``record``, because runs/signoff.csv did not exist yet. RECORD_TEXT The
+only ``record``, because runs/signoff.csv did not exist yet. Run 007, the
+same database run again with ``--record``, ends in **SIGNOFF PASS** (28
+passed; frozen, antenna, rebuilt, levels, faults and record not applicable),
+so the block is signed off at the final Vt mix. The
 project's own checks pass on the same database: clock insertion and skew at
 SS, TT and FF with the run's extracted parasitics, the Vt mix, the final
 utilization (53.69%, 54.06% with taps), a scan shift through all 16 chains of
@@ -58,7 +61,7 @@ are estimates. IR drop is fed over every M9 strap of the block, which leaves
 out the processor's own grid. Two mutants over all modules and one in control
 logic survive (a reset value of a sequencer datapath register, the walker's
 node-table request held high, the update's build-length load); the bars are
-met. The cell count is above the plan, below.
+met.
 
 The cell count is half again the plan's 50,000. The lane count stays at 32,
 the only width that gives the eight macros the requirements fix; runs/001
