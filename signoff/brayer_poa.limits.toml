@@ -69,3 +69,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_rows_per_kcycle"
 min = 50
+
+# Outline fixed at RTL freeze: a 1.5:1 die of 287.55 x 191.70 um (core 281.07 x 187.38 um),
+# from 52% utilization of the frozen scan-inserted netlist.
+[[goal]]
+figure = "die_area_um2"
+max = 55124
