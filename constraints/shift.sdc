@@ -17,7 +17,8 @@ set_timing_derate -early 0.90 -cell_delay $memories
 set_timing_derate -late 1.10 -cell_delay $memories
 
 # Test mode
-# The clk_csr gate stays open and the reset ports drive the logic directly, so every register runs on clk.
+# The clk_csr gate stays open, so every register runs on clk, and the reset synchronizers' bypass
+# lets the reset ports drive the logic: they are timed below as ordinary test inputs.
 set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads

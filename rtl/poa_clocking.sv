@@ -35,12 +35,14 @@ module poa_clocking (
   poa_reset_sync u_core_reset (
     .clk(clk),
     .reset_in_n(rst_n),
+    .test_mode(test_mode),
     .reset_out_n(core_reset_n)
   );
 
   poa_reset_sync u_csr_reset (
     .clk(clk_csr),
     .reset_in_n(rst_csr_n),
+    .test_mode(test_mode),
     .reset_out_n(csr_reset_n)
   );
 
@@ -50,6 +52,7 @@ module poa_clocking (
   poa_reset_sync u_core_reset_csr (
     .clk(clk_csr),
     .reset_in_n(core_reset_n),
+    .test_mode(test_mode),
     .reset_out_n(core_reset_csr_n)
   );
 

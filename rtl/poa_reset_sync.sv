@@ -2,6 +2,7 @@
 module poa_reset_sync (
   input  logic clk,
   input  logic reset_in_n,
+  input  logic test_mode,
   output logic reset_out_n
 );
 
@@ -18,9 +19,16 @@ module poa_reset_sync (
     end
   end
 
-  // No test bypass: a mux from the reset port kept a path to every register
-  // through the mapped gate's redundant input, which test_mode does not block.
-  // Scan holds both resets high and the synchronizers release them.
-  assign reset_out_n = stage_2;
+  // Test bypass
+  // In test mode the reset port drives the logic directly, so scan can force
+  // and observe every register's reset term. Each arm has a kept net of its
+  // own: synthesis cannot fold the two into one gate with a redundant input
+  // from the port, and with test_mode held low the port's arm is a constant,
+  // so only the synchronizer reaches the logic.
+  (* keep *) logic test_arm;
+  (* keep *) logic func_arm;
+  assign test_arm = test_mode & reset_in_n;
+  assign func_arm = !test_mode & stage_2;
+  assign reset_out_n = test_arm | func_arm;
 
 endmodule

@@ -33,9 +33,16 @@ stage = "layout"
 reason = "scan flops, their chains and the scan_out gates are added in layout"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "rst_csr_n"]
+modes = ["shift"]
+reason = "in test mode the reset ports are test inputs: the test bypass of each reset synchronizer passes them to the logic, and the shift constraints time them to clk like every other input"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "rst_csr_n"]
-reason = "outside resets, asserted asynchronously and released by a two-stage synchronizer on their own clocks, in every mode"
+modes = ["func"]
+reason = "outside resets, asserted asynchronously and released by a two-stage synchronizer on their own clocks; test_mode is low, so the bypass arm from the port is a constant"
 
 [[allow]]
 what = "latch"
