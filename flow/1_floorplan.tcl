@@ -1,4 +1,4 @@
-# Outline from the netlist's area, macros placed by query
+# Fixed outline, the netlist's utilization of it, macros placed by query
 source $::env(FLOW_SCRIPTS)/libraries.tcl
 set lef_dir $::env(PLATFORM_DIR)/lef
 read_lef $lef_dir/asap7_tech_1x_201209.lef
@@ -41,20 +41,20 @@ set cell_area [expr {$cell_area + $::env(SCAN_CHAINS) * [area_um2 [$db findMaste
 set cell_area [expr {$cell_area + [area_um2 [$db findMaster $::env(LOCKUP_CELL)]]}]
 
 # Outline
-# The core is a 1.5:1 rectangle of whole rows and sites, and the die margins keep that ratio.
+# Fixed at the RTL freeze in whole rows and sites; a netlist that no longer fits fails here
+# and never grows the die.
 foreach lib [$db getLibs] {
   set site [$lib findSite $::env(SITE)]
   if {$site ne "NULL"} break
 }
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
-set core_target [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set rows [expr {round(sqrt($core_target / $::env(CORE_ASPECT)) / $row_height)}]
+set rows $::env(CORE_ROWS)
+set sites $::env(CORE_SITES)
 set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_height * $::env(CORE_ASPECT) / $site_width)}]
 set core_width [expr {$sites * $site_width}]
+set margin_x $::env(CORE_MARGIN_X)
 set margin_y $::env(CORE_MARGIN_Y)
-set margin_x [expr {round($margin_y * $::env(CORE_ASPECT) / $site_width) * $site_width}]
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$margin_x + $core_width}]
@@ -64,6 +64,10 @@ set die_y1 [expr {$core_y1 + $margin_y}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%d rows, %d sites), die %.2f x %.2f um, utilization %.2f%%" \
   $cell_area $macro_area $core_width $core_height $rows $sites $die_x1 $die_y1 $utilization]
+if {$utilization > $::env(CORE_UTILIZATION_MAX)} {
+  error [format "floorplan: the netlist needs %.2f%% of the fixed core, above the %s%% it may fill" \
+    $utilization $::env(CORE_UTILIZATION_MAX)]
+}
 
 initialize_floorplan -site $::env(SITE) -die_area [list 0 0 $die_x1 $die_y1] -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl

@@ -50,6 +50,7 @@ def read_def(path, masters, nets=True):
     design = {"die": die, "rows": [], "components": {}, "pins": {}, "nets": {}}
     for match in re.finditer(r"^ROW \S+ (\S+) (\S+) (\S+) \S+ DO (\d+) BY (\d+) STEP (\S+) (\S+)", text, re.M):
         site_width, site_height = masters[match.group(1)]["size"]
+        design["site"] = (site_width, site_height)
         x, y, count_x, count_y, step_x, step_y = (float(v) / units for v in match.groups()[1:])
         count_x, count_y = round(count_x * units), round(count_y * units)
         design["rows"].append((x, y, x + (count_x - 1) * step_x + site_width, y + (count_y - 1) * step_y + site_height))
@@ -112,8 +113,11 @@ def check_settings(settings, report):
                  % (settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")))
     report.check(settings.get("RAIL_LAYER") == "M1", "rails on %s" % settings.get("RAIL_LAYER"))
     report.check(settings.get("STRAP_LAYERS", "").split() == ["M8", "M9"], "straps on %s" % settings.get("STRAP_LAYERS"))
-    report.check(settings.get("CORE_UTILIZATION") == "52", "utilization setting %s%%" % settings.get("CORE_UTILIZATION"))
-    report.check(settings.get("CORE_ASPECT") == "1.5", "aspect setting %s" % settings.get("CORE_ASPECT"))
+    outline = [settings.get(key) for key in ("CORE_ROWS", "CORE_SITES", "CORE_MARGIN_X", "CORE_MARGIN_Y",
+                                              "CORE_UTILIZATION_MAX")]
+    report.check(all(value is not None and re.fullmatch(r"\d+(\.\d+)?", value) for value in outline),
+                 "fixed outline settings: %s rows, %s sites, margins %s and %s um, utilization up to %s%%"
+                 % tuple(outline))
     report.check(settings.get("SCAN_CHAINS") == "16", "scan chains setting %s" % settings.get("SCAN_CHAINS"))
 
 
@@ -122,7 +126,7 @@ def core_of(design):
     return (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
 
 
-def check_floorplan(design, masters, report):
+def check_floorplan(design, masters, settings, report):
     x0, y0, x1, y1 = core_of(design)
     cells = macros = 0.0
     for component in design["components"].values():
@@ -133,10 +137,31 @@ def check_floorplan(design, masters, report):
         elif master["class"] == "CORE":
             cells += area
     utilization = 100 * (cells + macros) / ((x1 - x0) * (y1 - y0))
-    report.check(abs(utilization - 52) <= 1, "utilization at the floorplan %.2f%% (cells %.0f um2, macros %.0f um2)"
-                 % (utilization, cells, macros))
-    aspect = (x1 - x0) / (y1 - y0)
-    report.check(abs(aspect - 1.5) <= 0.01, "core %.2f x %.2f um, aspect %.3f" % (x1 - x0, y1 - y0, aspect))
+    try:
+        limit = float(settings["CORE_UTILIZATION_MAX"])
+        rows, sites = int(settings["CORE_ROWS"]), int(settings["CORE_SITES"])
+        margin_x, margin_y = float(settings["CORE_MARGIN_X"]), float(settings["CORE_MARGIN_Y"])
+    except (KeyError, ValueError) as error:
+        report.check(False, "fixed outline settings unreadable: %s" % error)
+        return
+    report.check(utilization <= limit, "utilization at the floorplan %.2f%% of the fixed core, limit %.0f%% "
+                 "(cells %.0f um2, macros %.0f um2)" % (utilization, limit, cells, macros))
+
+    # Outline: the fixed rows and sites, with the margins on every side
+    row_sites = {round((r[2] - r[0]) / (design["site"][0])) for r in design["rows"]} if design.get("site") else set()
+    site_width, row_height = design.get("site", (0.0, 0.0))
+    expected_core = (margin_x, margin_y, margin_x + sites * site_width, margin_y + rows * row_height)
+    expected_die = (0.0, 0.0, expected_core[2] + margin_x, expected_core[3] + margin_y)
+    core_ok = len(design["rows"]) == rows and row_sites == {sites} and \
+        all(abs(a - b) < 1e-3 for a, b in zip((x0, y0, x1, y1), expected_core))
+    report.check(core_ok, "core %.2f x %.2f um in %d rows of %s sites, fixed at %.2f x %.2f um in %d rows of %d sites"
+                 % (x1 - x0, y1 - y0, len(design["rows"]), "/".join(str(n) for n in sorted(row_sites)),
+                    expected_core[2] - expected_core[0], expected_core[3] - expected_core[1], rows, sites))
+    die = design["die"]
+    die_ok = all(abs(a - b) < 1e-3 for a, b in zip(die, expected_die))
+    report.check(die_ok, "die %.2f x %.2f um (%.0f um2), fixed at %.2f x %.2f um"
+                 % (die[2] - die[0], die[3] - die[1], (die[2] - die[0]) * (die[3] - die[1]),
+                    expected_die[2], expected_die[3]))
 
 
 def check_macros(design, masters, settings, report):
@@ -344,7 +369,7 @@ def main():
     settings = read_settings(args.settings)
     report = Report()
     check_settings(settings, report)
-    check_floorplan(read_def(args.floorplan, masters), masters, report)
+    check_floorplan(read_def(args.floorplan, masters), masters, settings, report)
     placed = read_def(args.placed, masters)
     band = check_macros(placed, masters, settings, report)
     check_pins(placed, band, masters, report)

@@ -6,9 +6,16 @@ export MACRO_NAMES = fakeram7_256x256 fakeram_256x128 fakeram_256x64
 export SITE = asap7sc7p5t
 
 # Floorplan
-export CORE_UTILIZATION = 52
-export CORE_ASPECT = 1.5
+# The outline is fixed at the RTL freeze (commit c0eb30a): the frozen scan-inserted netlist had
+# 12,034.6 um2 of cells and 15,385.4 um2 of macros, and 52% utilization of a 1.5:1 core gave
+# 694 rows by 5,205 sites, a core of 281.07 x 187.38 um and a die of 287.55 x 191.70 um. The
+# stage now reports the utilization that results and fails above CORE_UTILIZATION_MAX, the
+# share at which placement density and the channels' hold-buffer room were set (runs 002, 003).
+export CORE_ROWS = 694
+export CORE_SITES = 5205
+export CORE_MARGIN_X = 3.24
 export CORE_MARGIN_Y = 2.16
+export CORE_UTILIZATION_MAX = 55
 export MACRO_BAND_WEST = 20
 export MACRO_HALO = 2
 export HOLD_BUFFERS_PER_INPUT = 5
@@ -64,7 +71,9 @@ export SETUP_MARGIN = 10
 export HOLD_MARGIN = 5
 
 # Routing
-export ROUTING_LAYER_ADJUSTMENTS = M2 0.1 M3 0.1 M4 0.05 M5 0.1 M6 0.05 M7 0.1
+# M3 and M6 keep the least: at the fixed outline one M3 and one M6 edge in the middle of the lane
+# array ended a track over a larger reserve while the layers had free tracks (run 008).
+export ROUTING_LAYER_ADJUSTMENTS = M2 0.1 M3 0.05 M4 0.05 M5 0.1 M6 0.0 M7 0.1
 export ROUTE_GATE_SLACK = 20
 
 # Finish

@@ -1,6 +1,7 @@
 """The floorplan check passes a small layout built to the targets and fails each broken copy."""
 
 import pathlib
+import re
 import subprocess
 import sys
 
@@ -44,8 +45,11 @@ END TAPCELL_ASAP7_75t_R
 """
 
 SETTINGS = {
-    "CORE_UTILIZATION": "52",
-    "CORE_ASPECT": "1.5",
+    "CORE_ROWS": "60",
+    "CORE_SITES": "90",
+    "CORE_MARGIN_X": "2",
+    "CORE_MARGIN_Y": "2",
+    "CORE_UTILIZATION_MAX": "55",
     "MACRO_BAND_WEST": "5",
     "MACRO_HALO": "1",
     "MIN_ROUTING_LAYER": "M2",
@@ -60,7 +64,7 @@ SETTINGS = {
 CORE = (2, 2, 92, 62)
 
 
-def layout(orient_sm1="FS", pin_cn=None, chain_cut=False, intruder=False):
+def layout(orient_sm1="FS", pin_cn=None, chain_cut=False, intruder=False, rows=60, logic=17):
     """DEF text of a small layout that meets the targets unless told otherwise."""
     x0, y0, x1, y1 = CORE
     components = []
@@ -77,7 +81,7 @@ def layout(orient_sm1="FS", pin_cn=None, chain_cut=False, intruder=False):
     middle = (x0 + x1) / 2
     components.append(("u_node_mem.u_macro", "fakeram_256x64", middle - 6.5, y1 - 10, "FN", True))
     components.append(("u_edge_mem.u_macro", "fakeram_256x64", middle + 1.5, y1 - 10, "N", True))
-    for index in range(17):
+    for index in range(logic):
         components.append(("logic_%d" % index, "BLOCKCELL", x0 + 70, y0 + 24, "N", False))
     nets = []
     for chain in range(16):
@@ -100,7 +104,7 @@ def layout(orient_sm1="FS", pin_cn=None, chain_cut=False, intruder=False):
 
     lines = ["VERSION 5.8 ;", "DESIGN brayer_poa ;", "UNITS DISTANCE MICRONS 1000 ;",
              "DIEAREA ( 0 0 ) ( 94000 64000 ) ;"]
-    for row in range(60):
+    for row in range(rows):
         lines.append("ROW ROW_%d core %d %d N DO 90 BY 1 STEP 1000 0 ;" % (row, x0 * 1000, (y0 + row) * 1000))
     lines.append("COMPONENTS %d ;" % len(components))
     for name, master, x, y, orient, fixed in components:
@@ -121,14 +125,14 @@ def layout(orient_sm1="FS", pin_cn=None, chain_cut=False, intruder=False):
     return "\n".join(lines) + "\n"
 
 
-def run_check(tmp_path, settings=None, **broken):
+def run_check(tmp_path, settings=None, floorplan_broken=None, **broken):
     lef_dir = tmp_path / "lef"
     lef_dir.mkdir(exist_ok=True)
     (lef_dir / "cells.lef").write_text(LEF)
     config = tmp_path / "config.mk"
     config.write_text("".join("export %s = %s\n" % item for item in (settings or SETTINGS).items()))
     floorplan = tmp_path / "floorplan.def"
-    floorplan.write_text(layout())
+    floorplan.write_text(layout(**(floorplan_broken or {})))
     placed = tmp_path / "placed.def"
     placed.write_text(layout(**broken))
     result = subprocess.run([sys.executable, str(CHECK), "--settings", str(config), "--floorplan", str(floorplan),
@@ -155,8 +159,33 @@ def test_broken_layout_fails(tmp_path, broken, symptom):
 
 
 @pytest.mark.parametrize("key, value", [("MAX_ROUTING_LAYER", "M9"), ("STRAP_LAYERS", "M6 M7"),
-                                        ("CORE_UTILIZATION", "60"), ("SCAN_CHAINS", "8")])
+                                        ("CORE_ROWS", "sixty"), ("SCAN_CHAINS", "8")])
 def test_broken_settings_fail(tmp_path, key, value):
     code, output = run_check(tmp_path, settings=dict(SETTINGS, **{key: value}))
     assert code == 1
     assert "FAIL" in output
+
+
+@pytest.mark.parametrize("broken, symptom", [
+    ({"rows": 61}, "fixed at 90.00 x 60.00 um in 60 rows"),
+    ({"rows": 59}, "fixed at 90.00 x 60.00 um in 60 rows"),
+    ({"logic": 19}, "limit 55%"),
+])
+def test_floorplan_off_the_fixed_outline_fails(tmp_path, broken, symptom):
+    """A core one row off the fixed outline, or a netlist that overfills it, fails the check."""
+    code, output = run_check(tmp_path, floorplan_broken=broken)
+    assert code == 1
+    assert any(line.startswith("FAIL") and symptom in line for line in output.splitlines()), output
+
+
+def test_fixed_outline_matches_the_frozen_die():
+    """The fixed outline in the flow settings gives the die that the specification freezes."""
+    text = (ROOT / "flow" / "config.mk").read_text()
+    values = dict(re.findall(r"export (CORE_\w+) = (\S+)", text))
+    core_w = int(values["CORE_SITES"]) * 0.054
+    core_h = int(values["CORE_ROWS"]) * 0.27
+    die_w = core_w + 2 * float(values["CORE_MARGIN_X"])
+    die_h = core_h + 2 * float(values["CORE_MARGIN_Y"])
+    assert (round(core_w, 2), round(core_h, 2)) == (281.07, 187.38)
+    assert (round(die_w, 2), round(die_h, 2)) == (287.55, 191.70)
+    assert die_w * die_h <= 55124
