@@ -1,10 +1,10 @@
 Brayer-POA design review
 ========================
 
-The plan was reviewed against the requirements by reviewers who had no part
-in it. Each finding below gives the failing case, its severity, the fix now in
-the specification and the test or run that covers it. Findings R2-1 to R2-5
-come from a second review of the plan, done by reading only.
+The plan was read against the requirements before the RTL was written.
+Each finding below gives the failing case, its severity, the fix now in the
+specification and the test or run that covers it. Findings R2-1 to R2-5 come
+from a second reading of the plan and the interface, done by reading only.
 
 .. list-table::
    :header-rows: 1
@@ -72,8 +72,9 @@ come from a second review of the plan, done by reading only.
      - Clock insertion to the northeast units was 445 ps with an RVT trunk
        on M5, against the 350 ps cap.
      - medium
-     - Trunk on M6 and M7 with double-width rules and LVT or SLVT buffers.
-       The graph update sits beside the sequencer.
+     - Trunk on M6 and M7 with double spacing at minimum width (the width
+       table has no double width) and LVT buffers. The graph update sits
+       beside the sequencer.
      - ``make check-clocks`` in run 006: clk insertion 334.5 ps at SS with 43.9 ps of skew, extracted
    * - DR-10
      - The lane array was underestimated, and 24 lanes would give three

@@ -476,8 +476,14 @@ clk_csr is created on the output of the clock gate in ``u_clocking`` as a
 divide-by-2 generated clock of clk. The gate's test enable is test_mode, so in
 test mode the clk_csr registers run on clk with no clock mux. Both clocks are
 synchronous, so every path between them is timed and none has a synchronizer.
-The two reset synchronizers have no test bypass. Scan holds rst_n and
-rst_csr_n high, and the synchronizers release the logic in every mode.
+Each reset synchronizer has a test bypass. In test mode its output follows
+the reset port, so the tester drives rst_n and rst_csr_n as ordinary test
+inputs: a capture cycle with a reset port low loads every register of that
+domain with its reset value, and the chains shift the result out. The bypass
+is built from two arms on kept nets, test_mode AND port and NOT test_mode AND
+second stage, joined by an OR. With test_mode low the port's arm is a
+constant, so in the field the raw reset reaches only the synchronizers'
+asynchronous pins. The synchronizer flops themselves are in no chain.
 The phase at the boundary is the AXI4-Lite master's, as the interface
 specification defines it for clk_csr_en.
 
@@ -547,8 +553,11 @@ scan-inserted netlist before placement. The macros come to 15,385 um2 (four
 score macros of 33.25 x 84 um, two traceback macros of 16.72 x 84 um and two
 tables of 16.72 x 42 um). With the planned 7,500 um2 of cells the core is
 (7,500 + 15,385) / 0.52 = 44,000 um2, or about 257 x 171 um. The flow computes
-the outline from the netlist it is given, and the outline is fixed at RTL
-freeze.
+the outline from the netlist it was given up to RTL freeze. Since then the
+outline is fixed: 694 rows by 5,205 sites, a core of 281.07 x 187.38 um and a
+die of 287.55 x 191.70 um (55,123 um2), derived at 52% from the frozen
+netlist (12,034.6 um2 of cells). The floorplan stage reports the utilization
+that a later netlist gives and fails above 55%; it never grows the die.
 
 ::
 
