@@ -39,6 +39,8 @@ CHECK_THREADS ?= 4
 CHECK_LAYOUT_RUN = $(LAYOUT) -threads $(CHECK_THREADS) -no_splash -exit
 SCAN_SIM = $(SIMULATOR) sim -nospecify --top scan_shift_tb --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
 	-f $(SCAN_DIR)/run.f
+SCAN_RESET_SIM = $(SIMULATOR) sim -nospecify --top scan_reset_tb --threads $(CHECK_THREADS) \
+	--build-threads $(CHECK_THREADS) -f $(SCAN_RESET_DIR)/run.f
 XCHECK_SIM = $(SIMULATOR) sim --top xcheck_tb --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
 	-f $(XCHECK_DIR)/run.f
 XCHECK_SIM_RANDOM = $(XCHECK_SIM) --two-state=random:{seed} --two-state-module $(DESIGN_TOP)
