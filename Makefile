@@ -101,8 +101,8 @@ $(FLOW_DIR)/final.gds: $(STAMP_DIR)/gds.sha
 # Layout picture for the README
 PICTURE_LEFS = $(foreach flavour,R L SL SRAM,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
-doc/layout.png: $(FLOW_DIR)/12_vt_recovery.def flow/picture.py
-	$(PYTHON) flow/picture.py --def $(FLOW_DIR)/12_vt_recovery.def --lef $(PICTURE_LEFS) --out $@
+doc/layout.png: $(FLOW_DIR)/13_drc_eco.def flow/picture.py
+	$(PYTHON) flow/picture.py --def $(FLOW_DIR)/13_drc_eco.def --lef $(PICTURE_LEFS) --out $@
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pins: $(FLOW_DIR)/2_pins.odb
@@ -144,6 +144,33 @@ $(FLOW_DIR)/12_vt_recovery.gds: $(STAMP_DIR)/12_vt_recovery_gds.sha
 		--out $@ > $(FLOW_DIR)/12_vt_recovery_gds.log 2>&1 || (tail -20 $(FLOW_DIR)/12_vt_recovery_gds.log; exit 1)
 	@tail -1 $(FLOW_DIR)/12_vt_recovery_gds.log
 
+# V1 spacing ECO on the routed database at the final Vt mix
+# The router does not know the deck's end-cap dependent V1 corner spacing, and the sign-off deck
+# samples the die, so the V1 rules of the platform's deck run over all of it. The cells under a
+# marker move one row and their nets are routed again; the ECO's GDS must then have none, apart
+# from those that the kit's own layout of DFFASRHQNx1 makes (two an instance).
+V1_CHECK = $(PYTHON) flow/via_markers.py --deck $(PLATFORM_DIR)/drc/asap7.lydrc --threads $(THREADS) \
+	--kit-cells 'DFFASRHQNx1_*'
+STAMP_INPUTS_12_vt_recovery_v1 = $(FLOW_DIR)/12_vt_recovery.gds flow/via_markers.py
+$(STAMP_DIR)/12_vt_recovery_v1.sha: $(FLOW_DIR)/12_vt_recovery.gds
+$(FLOW_DIR)/12_vt_recovery_v1.txt: $(STAMP_DIR)/12_vt_recovery_v1.sha
+	@status=0; $(V1_CHECK) --gds $(FLOW_DIR)/12_vt_recovery.gds --work $(FLOW_DIR)/v1_12 --out $@ || status=$$?; \
+		test $$status -le 1
+STAMP_INPUTS_13_drc_eco = $(FLOW_DIR)/12_vt_recovery.odb $(FLOW_DIR)/12_vt_recovery_v1.txt flow/13_drc_eco.tcl \
+	$(LAYOUT_COMMON) $(LAYOUT_CORNERS) $(LAYOUT_SHIFT)
+$(STAMP_DIR)/13_drc_eco.sha: $(FLOW_DIR)/12_vt_recovery.odb $(FLOW_DIR)/12_vt_recovery_v1.txt
+$(FLOW_DIR)/13_drc_eco.odb: export ECO_MARKERS = $(FLOW_DIR)/12_vt_recovery_v1.txt
+$(FLOW_DIR)/13_drc_eco.def: $(FLOW_DIR)/13_drc_eco.odb ;
+STAMP_INPUTS_13_drc_eco_gds = $(FLOW_DIR)/13_drc_eco.def flow/merge_gds.py flow/config.mk
+$(STAMP_DIR)/13_drc_eco_gds.sha: $(FLOW_DIR)/13_drc_eco.def
+$(FLOW_DIR)/13_drc_eco.gds: $(STAMP_DIR)/13_drc_eco_gds.sha
+	$(PYTHON) flow/merge_gds.py --def $(FLOW_DIR)/13_drc_eco.def --top $(DESIGN_TOP) $(MERGE_GDS_VIEWS) \
+		--out $@ > $(FLOW_DIR)/13_drc_eco_gds.log 2>&1 || (tail -20 $(FLOW_DIR)/13_drc_eco_gds.log; exit 1)
+	@tail -1 $(FLOW_DIR)/13_drc_eco_gds.log
+	$(V1_CHECK) --gds $@ --work $(FLOW_DIR)/v1_13 --out $(FLOW_DIR)/13_drc_eco_v1.txt || { rm -f $@; exit 1; }
+eco: $(FLOW_DIR)/13_drc_eco.gds
+	@grep -E "^DRC ECO|^Detailed route|^wns|^tns|^worst slack" $(FLOW_DIR)/13_drc_eco.log
+
 # Slack, Vt mix and limits before and after, then the TT leakage of both databases in the record
 vt-recovery: $(FLOW_DIR)/12_vt_recovery.odb $(FLOW_DIR)/12_vt_recovery.gds
 	@grep -E "^Vt recovery" $(FLOW_DIR)/12_vt_recovery.log
@@ -153,30 +180,59 @@ vt-recovery: $(FLOW_DIR)/12_vt_recovery.odb $(FLOW_DIR)/12_vt_recovery.gds
 	done; \
 	exit $$status
 
-# Hand-off views of HANDOFF_STAGE: the routed database by default, or 12_vt_recovery for the
-# recovered one. Each corner's Liberty and SPEF come from a session of their own. The leakage record
-# holds the routed database and, where it differs, the one handed off.
-HANDOFF_STAGE ?= 12_vt_recovery
+# Hand-off views of HANDOFF_STAGE, the database after the V1 spacing ECO by default. Each corner's Liberty and
+# SPEF, and each mode's constraints at each corner, come from a session of their own. The leakage
+# record holds the closed design and the one handed off. Every view is written to HANDOFF_DIR,
+# and the check then holds every view to the netlist and the die. The text views are copied to
+# VIEWS_DIR too; `make views` puts them into views/, which is committed. make handoff leaves views/
+# as it is, so that the sign-off's rebuilt check compares the committed views with a fresh build.
+HANDOFF_STAGE ?= 13_drc_eco
 export HANDOFF_DIR = $(BUILD)/handoff
 export HANDOFF_WORK = $(BUILD)/handoff_work
 export HANDOFF_DB = $(FLOW_DIR)/$(HANDOFF_STAGE).odb
 export HANDOFF_GDS = $(FLOW_DIR)/$(HANDOFF_STAGE).gds
+export HANDOFF_MODES = func shift
+export HANDOFF_CORNERS = ss tt ff
+export VIEWS_DIR = $(BUILD)/views
+HANDOFF_DEF = $(FLOW_DIR)/$(HANDOFF_STAGE).def
 HANDOFF_LEAKAGE_DBS = $(FLOW_DIR)/final.odb $(filter-out $(FLOW_DIR)/final.odb,$(HANDOFF_DB))
 
-handoff: $(HANDOFF_LEAKAGE_DBS) $(HANDOFF_GDS)
+handoff: $(HANDOFF_LEAKAGE_DBS) $(HANDOFF_GDS) $(HANDOFF_DEF)
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	@for database in $(HANDOFF_LEAKAGE_DBS); do \
 		$(PYTHON) flow/check_vt.py --db $$database --sdc $(FUNC_SDC) --run "$(CHECK_LAYOUT_RUN)" --out-dir $(HANDOFF_WORK)/vt \
-			--record $(HANDOFF_DIR)/leakage.txt --macros $(MACRO_NAMES) --slvt-max 25 --rvt-min 35 || exit 1; \
+			--record $(HANDOFF_WORK)/leakage_rows.txt --macros $(MACRO_NAMES) --slvt-max 25 --rvt-min 35 || exit 1; \
 	done
-	@for step in ss tt ff block; do \
+	@$(PYTHON) flow/leakage_record.py --rows $(HANDOFF_WORK)/leakage_rows.txt --closed $(FLOW_DIR)/final.odb \
+		--final $(HANDOFF_DB) --out $(HANDOFF_DIR)/leakage.txt
+	@for step in $(HANDOFF_CORNERS) block; do \
 		HANDOFF_STEP=$$step $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/$$step.log 2>&1 || \
 			{ tail -20 $(HANDOFF_WORK)/$$step.log; exit 1; }; \
-		grep -A20 "^Handoff" $(HANDOFF_WORK)/$$step.log; \
+		grep "^Handoff" $(HANDOFF_WORK)/$$step.log; \
 	done
+	@for mode in $(HANDOFF_MODES); do \
+		for corner in $(HANDOFF_CORNERS); do \
+			log=$(HANDOFF_WORK)/sdc_$${mode}_$$corner.log; \
+			HANDOFF_STEP=sdc HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(LAYOUT_RUN) flow/handoff.tcl > $$log 2>&1 || \
+				{ tail -20 $$log; exit 1; }; \
+			grep "^Handoff" $$log; \
+		done; \
+	done
+	@HANDOFF_STEP=views $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/views.log 2>&1 || \
+		{ tail -20 $(HANDOFF_WORK)/views.log; exit 1; }
+	@grep -A20 "^Handoff" $(HANDOFF_WORK)/views.log
+	@$(PYTHON) flow/pin_table.py --def $(HANDOFF_DEF) --out $(HANDOFF_DIR)/pins.txt
+	@cp $(HANDOFF_DIR)/pins.txt $(VIEWS_DIR)/pins.txt
+	@cd $(HANDOFF_DIR) && sha256sum $$(ls | grep -vx SHA256SUMS) > SHA256SUMS
+	$(PYTHON) flow/check_views.py --dir $(HANDOFF_DIR) --top $(DESIGN_TOP) --def $(HANDOFF_DEF) \
+		--corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
 
-.PHONY: vt-recovery handoff
+views: handoff
+	rm -rf views
+	cp -r $(VIEWS_DIR) views
+
+.PHONY: vt-recovery eco handoff views
 
 # Continuous integration
 # Synthesis through placement, whose stages stop on a constraint that names nothing, an
@@ -205,7 +261,8 @@ clean:
 # Own checks
 # What sign-off does not measure. check-clocks, check-vt and check-utilization need the routed
 # database (CHECK_DB, CHECK_DEF); give them another, such as the clock tree stage's, to look ahead.
-# check-scan reads the stitched netlist and check-xstate the RTL. None of them builds its input.
+# check-scan reads the stitched netlist, check-scan-reset that netlist and the RTL, and check-xstate
+# the RTL. None of them builds its input.
 CHECK_DIR = $(BUILD)/checks
 REPORT_DIR = $(BUILD)/reports
 CHECK_DEF ?= $(FLOW_DIR)/final.def
@@ -217,10 +274,15 @@ CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 SCAN_NETLIST ?= $(FLOW_DIR)/8_place.v
 SCAN_CHAIN_REPORT ?= $(FLOW_DIR)/scan_chains.txt
 SCAN_DIR ?= $(CHECK_DIR)/scan
+SCAN_RESET_DIR ?= $(CHECK_DIR)/scan_reset
+RESET_VALUES ?= $(SCAN_RESET_DIR)/reset_values.txt
+RESET_LIBS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
+	$(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+RESET_NETS = u_clocking.core_reset_n u_clocking.csr_reset_n u_clocking.core_reset_csr_n
 XCHECK_DIR ?= $(CHECK_DIR)/xcheck
 XCHECK_REPLACE ?=
 
-.PHONY: check-clocks check-vt check-utilization check-scan check-xstate check-own checks-test
+.PHONY: check-clocks check-vt check-utilization check-scan check-scan-reset check-xstate check-own checks-test worst-paths
 
 # Insertion delay and skew of clk and clk_csr at SS, TT and FF, from CHECK_SPEF_DIR/CORNER.spef
 # where given, else from placement estimates
@@ -243,6 +305,16 @@ check-scan:
 		--cells-dir $(CELL_MODELS) --models $(MACRO_MODELS) --bench tb/scan_shift_tb.sv --file-list $(SCAN_DIR)/run.f \
 		--run "$(SCAN_SIM)"
 
+# Reset capture through every chain of the stitched netlist, in reset and just after the release,
+# against each register's values in the RTL
+$(SCAN_RESET_DIR)/reset_values.txt: design.json $(RTL_FILES) tb/reset_values.py
+	$(PYTHON) tb/reset_values.py --design design.json --lib $(RESET_LIBS) --reset-nets $(RESET_NETS) \
+		--hold test_mode=1 scan_en=0 --exclude 'u_clocking.u_*_reset*.*' --out $@
+check-scan-reset: $(RESET_VALUES)
+	$(PYTHON) tb/scan_reset.py --netlist $(SCAN_NETLIST) --reset-values $(RESET_VALUES) \
+		$(if $(SCAN_CHAIN_REPORT),--chains $(SCAN_CHAIN_REPORT)) --count $(SCAN_CHAINS) --cells-dir $(CELL_MODELS) \
+		--models $(MACRO_MODELS) --bench tb/scan_reset_tb.sv --file-list $(SCAN_RESET_DIR)/run.f --run "$(SCAN_RESET_SIM)"
+
 # Control outputs after both resets, from all X and from random two-state starts
 check-xstate:
 	$(PYTHON) tb/xcheck.py --design design.json $(if $(XCHECK_REPLACE),--replace $(XCHECK_REPLACE)) \
@@ -252,10 +324,19 @@ check-xstate:
 # Every check runs, and the target fails if one did
 check-own:
 	@status=0; \
-	for check in check-xstate check-scan check-clocks check-vt check-utilization; do \
+	for check in check-xstate check-scan check-scan-reset check-clocks check-vt check-utilization; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# Worst setup and hold paths of the last whole sign-off, as an excerpt for its run record. The
+# timing sessions read the sign-off run's own database, parasitics, Liberty and constraints with
+# the timer that the sign-off runs, and fail unless they reproduce its figures.
+SIGNOFF_TIMER_RUN = openroad -no_init -threads $(CHECK_THREADS) -no_splash -exit
+WORST_PATHS_RUN ?= $(BUILD)/signoff/$(DESIGN_TOP)
+worst-paths:
+	$(PYTHON) flow/worst_paths.py --signoff-dir $(WORST_PATHS_RUN) --run "$(SIGNOFF_TIMER_RUN)" \
+		--work $(BUILD)/worstpaths --out $(REPORT_DIR)/worst_paths.rst
 
 checks-test:
 	$(PYTHON) -m pytest -q tests/checks
@@ -267,6 +348,7 @@ ci: model-test flow-test checks-test ci-flow early equiv equiv-test
 
 # Sign-off of the database at the final Vt mix, then the project's own checks on it
 SIGNOFF_JOBS ?= 4
-signoff: vt-recovery handoff
+signoff: vt-recovery eco handoff
 	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --out $(BUILD)/signoff/$(DESIGN_TOP) -j $(SIGNOFF_JOBS)
-	$(MAKE) check-own CHECK_DB=$(FLOW_DIR)/12_vt_recovery.odb CHECK_DEF=$(FLOW_DIR)/12_vt_recovery.def
+	$(MAKE) check-own CHECK_DB=$(FLOW_DIR)/13_drc_eco.odb CHECK_DEF=$(FLOW_DIR)/13_drc_eco.def \
+		SCAN_NETLIST=$(FLOW_DIR)/13_drc_eco.v CHECK_SPEF_DIR=$(BUILD)/signoff/$(DESIGN_TOP)/parasitics

@@ -60,7 +60,11 @@ def main():
     if unexpected:
         sys.exit(f"merge: {len(unexpected)} cells have no layout")
 
-    merged.write(args.out)
+    # No time stamps in the library and structure records, so that the same layout gives the
+    # same bytes.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(args.out, options)
     print(f"merge: wrote {args.out}, {merged.cells()} cells")
 
 

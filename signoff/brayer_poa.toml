@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/brayer_poa.v"
-def = "build/flow/12_vt_recovery.def"
-gds = "build/flow/12_vt_recovery.gds"
+def = "build/flow/13_drc_eco.def"
+gds = "build/flow/13_drc_eco.gds"
 
 [[mode]]
 name = "func"
