@@ -282,7 +282,7 @@ RESET_NETS = u_clocking.core_reset_n u_clocking.csr_reset_n u_clocking.core_rese
 XCHECK_DIR ?= $(CHECK_DIR)/xcheck
 XCHECK_REPLACE ?=
 
-.PHONY: check-clocks check-vt check-utilization check-scan check-scan-reset check-xstate check-own checks-test worst-paths
+.PHONY: check-clocks check-vt check-utilization check-scan check-scan-reset check-xstate check-own checks-test worst-paths check-handoff-sdc
 
 # Insertion delay and skew of clk and clk_csr at SS, TT and FF, from CHECK_SPEF_DIR/CORNER.spef
 # where given, else from placement estimates
@@ -338,6 +338,18 @@ worst-paths:
 	$(PYTHON) flow/worst_paths.py --signoff-dir $(WORST_PATHS_RUN) --run "$(SIGNOFF_TIMER_RUN)" \
 		--work $(BUILD)/worstpaths --out $(REPORT_DIR)/worst_paths.rst
 
+# Hand-off constraints read in a fresh timer with the hand-off netlist, SPEF and the kit's Liberty
+# alone, against the whole sign-off run of the same database: setup at SS and hold at FF within 2 ps
+HANDOFF_SDC_TIMER_RUN = sta -threads $(CHECK_THREADS) -no_splash -exit
+check-handoff-sdc:
+	@mkdir -p $(REPORT_DIR)
+	$(PYTHON) flow/check_handoff_sdc.py --sdc-dir $(HANDOFF_DIR) --top $(DESIGN_TOP) --source func=$(FUNC_SDC) \
+		shift=$(SHIFT_SDC) --netlist $(HANDOFF_DIR)/$(DESIGN_TOP).v --spef-dir $(HANDOFF_DIR) \
+		--signoff-dir $(BUILD)/signoff/$(DESIGN_TOP) --def $(HANDOFF_DEF) --lib-dir $(PLATFORM_DIR)/lib/NLDM \
+		--macros $(MACRO_NAMES) --physical-cells TAPCELL_ASAP7_75t_R --run "$(HANDOFF_SDC_TIMER_RUN)" \
+		--work $(CHECK_DIR)/handoff_sdc > $(REPORT_DIR)/handoff_sdc.txt; status=$$?; tail -20 $(REPORT_DIR)/handoff_sdc.txt; \
+		exit $$status
+
 checks-test:
 	$(PYTHON) -m pytest -q tests/checks
 
@@ -348,7 +360,12 @@ ci: model-test flow-test checks-test ci-flow early equiv equiv-test
 
 # Sign-off of the database at the final Vt mix, then the project's own checks on it
 SIGNOFF_JOBS ?= 4
+# SIGNOFF_FLAGS takes --record or --release. The hand-off constraints and the worst paths are then
+# held to the run.
+SIGNOFF_FLAGS ?=
 signoff: vt-recovery eco handoff
-	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --out $(BUILD)/signoff/$(DESIGN_TOP) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --out $(BUILD)/signoff/$(DESIGN_TOP) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) check-handoff-sdc
+	$(MAKE) worst-paths
 	$(MAKE) check-own CHECK_DB=$(FLOW_DIR)/13_drc_eco.odb CHECK_DEF=$(FLOW_DIR)/13_drc_eco.def \
 		SCAN_NETLIST=$(FLOW_DIR)/13_drc_eco.v CHECK_SPEF_DIR=$(BUILD)/signoff/$(DESIGN_TOP)/parasitics

@@ -14,6 +14,27 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Committed hand-off views, proved equal to the ones that make handoff builds from the final database
+[[rebuilt]]
+committed = "views/brayer_poa.lef"
+built = "build/handoff/brayer_poa.lef"
+
+[[rebuilt]]
+committed = "views/brayer_poa_*.lib"
+built = "build/handoff/brayer_poa_*.lib"
+
+[[rebuilt]]
+committed = "views/brayer_poa_*.sdc"
+built = "build/handoff/brayer_poa_*.sdc"
+
+[[rebuilt]]
+committed = "views/leakage.txt"
+built = "build/handoff/leakage.txt"
+
+[[rebuilt]]
+committed = "views/pins.txt"
+built = "build/handoff/pins.txt"
+
 [[macro]]
 name = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.sv"]
