@@ -339,14 +339,17 @@ worst-paths:
 		--work $(BUILD)/worstpaths --out $(REPORT_DIR)/worst_paths.rst
 
 # Hand-off constraints read in a fresh timer with the hand-off netlist, SPEF and the kit's Liberty
-# alone, against the whole sign-off run of the same database: setup at SS and hold at FF within 2 ps
+# alone, against the whole sign-off run of the same database: setup at SS and hold at FF within 2 ps.
+# With the kit's Liberty the timer passes no clock edge through the clk_csr gate, whose test enable
+# shift mode holds at 1, so the 127 clk_csr registers stay unclocked there; the check notes exactly
+# that many and fails on any other shortfall.
 HANDOFF_SDC_TIMER_RUN = sta -threads $(CHECK_THREADS) -no_splash -exit
 check-handoff-sdc:
 	@mkdir -p $(REPORT_DIR)
 	$(PYTHON) flow/check_handoff_sdc.py --sdc-dir $(HANDOFF_DIR) --top $(DESIGN_TOP) --source func=$(FUNC_SDC) \
 		shift=$(SHIFT_SDC) --netlist $(HANDOFF_DIR)/$(DESIGN_TOP).v --spef-dir $(HANDOFF_DIR) \
 		--signoff-dir $(BUILD)/signoff/$(DESIGN_TOP) --def $(HANDOFF_DEF) --lib-dir $(PLATFORM_DIR)/lib/NLDM \
-		--macros $(MACRO_NAMES) --physical-cells TAPCELL_ASAP7_75t_R --run "$(HANDOFF_SDC_TIMER_RUN)" \
+		--macros $(MACRO_NAMES) --physical-cells TAPCELL_ASAP7_75t_R --known-unclocked shift=127 --run "$(HANDOFF_SDC_TIMER_RUN)" \
 		--work $(CHECK_DIR)/handoff_sdc > $(REPORT_DIR)/handoff_sdc.txt; status=$$?; tail -20 $(REPORT_DIR)/handoff_sdc.txt; \
 		exit $$status
 

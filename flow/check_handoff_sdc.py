@@ -45,6 +45,7 @@ RESULTS = {
     "Check slack": re.compile(r"^Check slack: (max|min) (-?[\d.]+) (\S+) (\S+)$"),
     "Check arrival": re.compile(r"^Check arrival: (\S+) (-?[\d.]+) (\d+)$"),
     "Check source": re.compile(r"^Check source: (\S+) (-?[\d.]+)$"),
+    "Check unreached": re.compile(r"^Check unreached: (\S+) (\d+) (\S+)$"),
     "Check path": re.compile(r"^Check path: (max|min) (-?[\d.]+|none) (\S+)\t(\S+)$"),
     "Check done": re.compile(r"^Check done$"),
 }
@@ -145,7 +146,7 @@ def number(word, where):
 
 def delay_of(command, words, where):
     """(kind, side, clock, value, reference, objects) of a set_input_delay or set_output_delay."""
-    side = "both"
+    sides = set()
     clock = None
     value = None
     reference = False
@@ -154,7 +155,7 @@ def delay_of(command, words, where):
     while index < len(words):
         word = words[index]
         if word in ("-max", "-min"):
-            side = "max" if side == "both" and word == "-max" else "min" if side == "both" else "both"
+            sides.add(word[1:])
         elif word == "-clock":
             index += 1
             query = query_of(words[index], where)
@@ -175,6 +176,7 @@ def delay_of(command, words, where):
         index += 1
     if clock is None or value is None or objects is None or objects[0] != "get_ports":
         raise CheckError("%s: %s needs a clock, a number and ports" % (where, command))
+    side = sides.pop() if len(sides) == 1 else "both"
     return DELAYS[command], side, clock, value, reference, objects[1]
 
 
@@ -182,7 +184,7 @@ def read_handoff(text, source_text, units):
     """Header figures, port delays and rule failures of a hand-off SDC."""
     lines = text.splitlines()
     failures = []
-    header = {"arrivals": {}, "sources": {}}
+    header = {"arrivals": {}, "sources": {}, "counts": {}}
     match = HEADER.match(lines[0]) if lines else None
     if not match:
         raise CheckError("line 1 does not name the generator, source, mode, corner and units")
@@ -215,6 +217,7 @@ def read_handoff(text, source_text, units):
             elif arrival:
                 last_clock = arrival.group(1)
                 header["arrivals"][last_clock] = float(arrival.group(2))
+                header["counts"][last_clock] = int(arrival.group(3))
             elif source and last_clock:
                 header["sources"][last_clock] = float(source.group(1))
             elif units_seen and not BUDGET.match(body) and body not in source_lines:
@@ -265,7 +268,7 @@ def read_handoff(text, source_text, units):
             try:
                 kind, side, clock, value, reference, patterns = delay_of(command, words[1:], where)
                 if reference:
-                    raise CheckError("%s: a reference pin, which is the helper's form" % where)
+                    raise CheckError("%s: a reference pin, which is the form of sign-off's budget procedures" % where)
                 above = [entry for entry in previous if entry[2] != command]
                 comment = BUDGET.match(above[-1][1]) if above else None
                 if not comment:
@@ -555,7 +558,7 @@ def run_timer(args, mode, corner, sdc, requests, work):
 
 def parse_timer(lines, log_path, physical_cells):
     """Results of one session, and the messages that a good hand-off does not give."""
-    results = {"slack": {}, "arrival": {}, "source": {}, "path": {}, "done": False}
+    results = {"slack": {}, "arrival": {}, "source": {}, "unreached": {}, "path": {}, "done": False}
     messages = []
     step = None
     for line in lines:
@@ -582,6 +585,8 @@ def parse_timer(lines, log_path, physical_cells):
             results["arrival"][fields[0]] = (float(fields[1]), int(fields[2]))
         elif kind == "Check source":
             results["source"][fields[0]] = float(fields[1])
+        elif kind == "Check unreached":
+            results["unreached"][fields[0]] = (int(fields[1]), fields[2])
         elif kind == "Check path":
             results["path"][(fields[0], fields[2], fields[3])] = None if fields[1] == "none" else float(fields[1])
         else:
@@ -654,6 +659,18 @@ def check_one(args, mode, corner, signoff, work, rows, table, failures, notes):
         if not measured or not measured[1]:
             failures.append("%s: the timer finds no register of %s" % (label, clock))
             continue
+        # Registers that the layout tool clocks and this timer does not are left untimed here.
+        shortfall = header["counts"][clock] - measured[1]
+        if shortfall and shortfall == args.known_unclocked.get(mode):
+            count, first = results["unreached"].get(clock, (0, "-"))
+            notes.append("KNOWN %s: the timer clocks %d registers of %s and the header %d; the %d left out, such as "
+                         "%s, lie behind a clock gate whose test enable the mode holds at 1, which the timer with "
+                         "the kit's Liberty passes no edge through; their paths are untimed here"
+                         % (label, measured[1], clock, header["counts"][clock], shortfall, first))
+        elif measured[1] != header["counts"][clock]:
+            count, first = results["unreached"].get(clock, (0, "-"))
+            failures.append("%s: the timer clocks %d registers of %s and the header %d; %d have no clock arrival, "
+                            "such as %s" % (label, measured[1], clock, header["counts"][clock], count, first))
         if abs(measured[0] - mean) > args.arrival_tolerance:
             failures.append("%s: mean arrival of %s is %.1f ps in the header and %.1f ps in the timer"
                             % (label, clock, mean, measured[0]))
@@ -736,7 +753,14 @@ def main():
     parser.add_argument("--setup-corner", default="ss")
     parser.add_argument("--hold-corner", default="ff")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each timer session")
+    parser.add_argument("--known-unclocked", nargs="*", default=[], metavar="MODE=COUNT",
+                        help="registers that the timer is known to leave unclocked in a mode, noted and not failed "
+                             "when exactly that many are")
     args = parser.parse_args()
+    try:
+        args.known_unclocked = {mode: int(count) for mode, count in (item.split("=") for item in args.known_unclocked)}
+    except ValueError:
+        parser.error("--known-unclocked takes MODE=COUNT")
 
     work = pathlib.Path(args.work)
     work.mkdir(parents=True, exist_ok=True)

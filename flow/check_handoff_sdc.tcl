@@ -58,20 +58,27 @@ foreach clock [all_clocks] {
   set name [get_name $clock]
   set sum 0.0
   set count 0
+  set unreached {}
   foreach edge {rise fall} edge_time [lmap time [$clock waveform] { sta::time_sta_ui $time }] {
     foreach pin [all_registers -clock_pins -${edge}_clock $clock] {
       if {$name ni [lmap found [get_property $pin clocks] { get_name $found }]} continue
       set cell [$pin instance]
       if {[get_property $cell ref_name] in $::env(CHECK_MACROS)} continue
       if {1 in [lmap output [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $output }]} continue
-      # A register that the clock reaches in no path has no arrival, as for the constraints' helper.
+      # A register that the clock reaches in no path has no arrival; the check counts it.
       if {[catch {expr {([get_property $pin arrival_min_$edge] + [get_property $pin arrival_max_$edge]) / 2.0}} mid]
-          || abs($mid) > 1e20} continue
+          || abs($mid) > 1e20} {
+        lappend unreached [get_full_name $pin]
+        continue
+      }
       set sum [expr {$sum + $mid - $edge_time}]
       incr count
     }
   }
   puts [format "Check arrival: %s %.3f %d" $name [expr {$count ? $sum / $count : 0.0}] $count]
+  if {[llength $unreached]} {
+    puts "Check unreached: $name [llength $unreached] [lindex [lsort $unreached] 0]"
+  }
   if {[$clock is_generated]} {
     set pins [$clock sources]
     set latency 0.0

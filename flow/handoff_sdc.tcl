@@ -1,6 +1,6 @@
 # Hand-off constraints of one mode at one corner, with every port budget resolved to a number
-# The project's SDC counts port budgets from the mean clock arrival at the registers, through a
-# helper that a chip team does not have. This script reads that SDC on the routed block, measures
+# The project's SDC counts port budgets from the mean clock arrival at the registers, through
+# sign-off's budget procedures, which a chip team does not have. This script reads that SDC on the routed block, measures
 # the mean arrival of each clock and writes the same constraints in plain SDC.
 set top $::env(DESIGN_TOP)
 set mode $::env(HANDOFF_MODE)
@@ -58,7 +58,7 @@ proc register_arrival {clock_name} {
       if {[get_property $cell ref_name] in $::env(MACRO_NAMES)} continue
       set outputs [get_pins -of_objects $cell -filter "direction == output"]
       if {1 in [lmap output $outputs { sta::is_clock $output }]} continue
-      # A register that the clock reaches in no path has no arrival, as for the constraints' helper.
+      # A register that the clock reaches in no path has no arrival, as for sign-off's budget procedures.
       if {[catch {expr {([get_property $pin arrival_min_$edge] + [get_property $pin arrival_max_$edge]) / 2.0}} mid]
           || abs($mid) > 1e20} continue
       set sum [expr {$sum + $mid - $edge_time}]
@@ -92,12 +92,12 @@ foreach clock [all_clocks] {
       "" $latency [join [lmap pin $pins { get_full_name $pin }] ", "]]
   }
 
-  # The constraints' own helper, where it gives a figure, has to agree.
-  set helper [expr {[info commands ::mean_clock_arrival] ne "" ? [::mean_clock_arrival $name] : $mean}]
-  puts [format "Handoff SDC: %s %s mean arrival of %s %.2f ps over %d registers, helper %.2f ps%s" $mode $tag \
-    $name $mean $count $helper [expr {[dict exists $sources $name] ? ", source latency [dict get $sources $name] ps" : ""}]]
-  if {abs($helper - $mean) > 0.5} {
-    error "handoff sdc: mean arrival of $name is $mean ps here and $helper ps by the constraints' helper"
+  # Sign-off's own mean_clock_arrival, where the session has it, has to agree.
+  set reference [expr {[info commands ::mean_clock_arrival] ne "" ? [::mean_clock_arrival $name] : $mean}]
+  puts [format "Handoff SDC: %s %s mean arrival of %s %.2f ps over %d registers, sign-off's procedure %.2f ps%s" $mode $tag \
+    $name $mean $count $reference [expr {[dict exists $sources $name] ? ", source latency [dict get $sources $name] ps" : ""}]]
+  if {abs($reference - $mean) > 0.5} {
+    error "handoff sdc: mean arrival of $name is $mean ps here and $reference ps by sign-off's mean_clock_arrival"
   }
 }
 
@@ -108,8 +108,8 @@ set capacitance_unit [dict get {1e-15 fF 1e-12 pF} [format %.0e [sta::unit_scale
 # Translation
 # Each command of the project's SDC runs again in an interpreter of its own, where the SDC commands
 # are writers and only the object queries reach the session. Their results are written out by name,
-# one command for each port, bus or other object, so the hand-off reads without variables or the
-# helper. A command with no writer stops the script.
+# one command for each port, bus or other object, so the hand-off reads without variables or
+# sign-off's procedures. A command with no writer stops the script.
 namespace eval ::handoff_sdc {
   variable lines {}
   variable arrivals {}
@@ -183,7 +183,7 @@ proc ::handoff_sdc::query {objects} {
   return "\[$query {[join $names]}\]"
 }
 
-# The helper's words become the clock and a mark that the writer resolves
+# at_mean_arrival's words become the clock and a mark that the writer resolves
 proc ::handoff_sdc::at_mean_arrival {clock} {
   return [list -clock $clock -mean_arrival_of $clock]
 }
@@ -193,7 +193,7 @@ proc ::handoff_sdc::source {path} {
   set text [read $channel]
   close $channel
   if {![regexp {proc at_mean_arrival\M} $text]} {
-    error "handoff sdc: $path is sourced, and only the port budget helper can be left out"
+    error "handoff sdc: $path is sourced, and only sign-off's budget procedures can be left out"
   }
 }
 

@@ -90,7 +90,7 @@ set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 """
 
-# The sign-off's constraints as its timer read them, in ns, with the helper's reference pins
+# The sign-off's constraints as its timer read them, in ns, with at_mean_arrival's reference pins
 SIGNOFF_EFFECTIVE = """\
 ###############################################################################
 # Created by write_sdc
@@ -181,7 +181,7 @@ BROKEN = [
      "set_output_delay -clock clk -max 260.0 [get_ports cn_tvalid\n", "unbalanced brackets"),
     ("= 260.0\nset_output_delay -clock clk -max 260.0 [get_ports cn_tvalid]",
      "= 260.0\nset_output_delay -clock clk -max 260.0 -reference_pin [get_pins r1/CLK] [get_ports cn_tvalid]",
-     "a reference pin, which is the helper's form"),
+     "a reference pin, which is the form of sign-off's budget procedures"),
     ("# -max budget 560 - mean", "# -max budget 560 + mean", "an output delay with the mean added"),
     ("set_propagated_clock [get_clocks clk_csr]\n", "", "clock clk_csr is not propagated"),
     ("[get_ports {sr_tdata[*]}]", "[get_ports {sr_data[*]}]", "sr_data[*] matches no port"),
@@ -248,7 +248,8 @@ lines = ["Check step: liberty", "Warning 1212: kit.lib line 3, timing group from
          "Warning 198: tiny.v line 9, module TAPCELL_ASAP7_75t_R not found. Creating black box for tap_1.",
          "Check step: parasitics", "Check step: constraints", os.environ.get("FAKE_MESSAGE", ""), "Check step: timing",
          "Check slack: max %s a/QN b/D" % os.environ.get("FAKE_SETUP", "10.300"), "Check slack: min 20.100 a/QN c/D",
-         "Check arrival: clk 300.020 10", "Check arrival: clk_csr 290.010 4", "Check source: clk_csr 240.020"]
+         "Check arrival: clk 300.020 %s" % os.environ.get("FAKE_COUNT", "10"), "Check arrival: clk_csr 290.010 4",
+         "Check source: clk_csr 240.020", os.environ.get("FAKE_UNREACHED", "")]
 for request in open(os.environ["CHECK_PATHS"]).read().splitlines():
     side, start, end = request.split("\\t")
     lines.append("Check path: %s %s %s\\t%s" % (side, "10.300" if side == "max" else "20.100", start, end))
@@ -324,6 +325,8 @@ def test_whole_check_passes(tmp_path):
      "func SS: the timer said, while reading constraints: Warning 403"),
     ({"FAKE_MESSAGE": "Error: tiny_func_ss.sdc, 12 invalid command name \"at_mean_arrival\""},
      "the timer said, while reading constraints: Error"),
+    ({"FAKE_COUNT": "9", "FAKE_UNREACHED": "Check unreached: clk 1 r9/CLK"},
+     "func SS: the timer clocks 9 registers of clk and the header 10; 1 have no clock arrival, such as r9/CLK"),
     ({"FAKE_LAST": "Check ended"}, "Handoff SDC check FAIL unparsed line"),
     ({"FAKE_LAST": "bye"}, "Handoff SDC check FAIL the timer's results are incomplete"),
 ])
@@ -356,7 +359,7 @@ def test_changed_budget_fails_whole_check(tmp_path):
 
 
 # The real timer on the hand-off views, where they lie in build/
-# HANDOFF_CHECK_DIR and the other variables name another set of inputs, such as a kept run's.
+# HANDOFF_CHECK_SDC_DIR, _VIEWS, _SIGNOFF and _DEF name another set of inputs, such as a kept run's.
 INPUTS = {
     "sdc_dir": os.environ.get("HANDOFF_CHECK_SDC_DIR", str(ROOT / "build" / "handoff")),
     "views": os.environ.get("HANDOFF_CHECK_VIEWS", str(ROOT / "build" / "handoff")),
