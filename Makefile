@@ -363,12 +363,15 @@ ci: model-test flow-test checks-test ci-flow early equiv equiv-test
 
 # Sign-off of the database at the final Vt mix, then the project's own checks on it
 SIGNOFF_JOBS ?= 4
-# SIGNOFF_FLAGS takes --record or --release. The hand-off constraints and the worst paths are then
-# held to the run.
+# SIGNOFF_FLAGS takes --record or --release. The project's own checks, the hand-off constraints
+# and the worst paths are then held to the run's database; each runs, and the target fails if one
+# did.
 SIGNOFF_FLAGS ?=
 signoff: vt-recovery eco handoff
 	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --out $(BUILD)/signoff/$(DESIGN_TOP) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) check-handoff-sdc
-	$(MAKE) worst-paths
-	$(MAKE) check-own CHECK_DB=$(FLOW_DIR)/13_drc_eco.odb CHECK_DEF=$(FLOW_DIR)/13_drc_eco.def \
-		SCAN_NETLIST=$(FLOW_DIR)/13_drc_eco.v CHECK_SPEF_DIR=$(BUILD)/signoff/$(DESIGN_TOP)/parasitics
+	@status=0; \
+	for check in check-own check-handoff-sdc worst-paths; do \
+		$(MAKE) --no-print-directory $$check CHECK_DB=$(FLOW_DIR)/13_drc_eco.odb CHECK_DEF=$(FLOW_DIR)/13_drc_eco.def \
+			SCAN_NETLIST=$(FLOW_DIR)/13_drc_eco.v CHECK_SPEF_DIR=$(BUILD)/signoff/$(DESIGN_TOP)/parasitics || status=1; \
+	done; \
+	exit $$status

@@ -1,16 +1,16 @@
 name,figure,value
 brayer_poa,bench_cycles,78991
 brayer_poa,bench_rows_per_kcycle,68.68
-brayer_poa,cell_area_um2,12891.9
+brayer_poa,cell_area_um2,12865.9
 brayer_poa,core_area_um2,52666.9
 brayer_poa,die_area_um2,55123.3
-brayer_poa,excepted_endpoints,8
+brayer_poa,excepted_endpoints,12
 brayer_poa,exceptions,8
-brayer_poa,hold_slack_ns,0.006993
+brayer_poa,hold_slack_ns,0.006611
 brayer_poa,max_delays_ns,3.75
 brayer_poa,period_ns,1.25
-brayer_poa,power_mw,41.9126
-brayer_poa,setup_slack_ns,0.00834
-brayer_poa,synth_cells,76621
-brayer_poa,timed_endpoints,86519
-brayer_poa,wire_length_um,861441
+brayer_poa,power_mw,41.9639
+brayer_poa,setup_slack_ns,0.012306
+brayer_poa,synth_cells,76334
+brayer_poa,timed_endpoints,86521
+brayer_poa,wire_length_um,879825
