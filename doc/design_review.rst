@@ -75,7 +75,7 @@ from a second reading of the plan and the interface, done by reading only.
      - Trunk on M6 and M7 with double spacing at minimum width (the width
        table has no double width) and LVT buffers. The graph update sits
        beside the sequencer.
-     - ``make check-clocks`` in run 006: clk insertion 334.5 ps at SS with 43.9 ps of skew, extracted
+     - ``make check-clocks`` on run 009's database: clk insertion 331.5 ps at SS with 51.6 ps of skew (31.8 ps between registers), extracted
    * - DR-10
      - The lane array was underestimated, and 24 lanes would give three
        score macros that cannot all pair.

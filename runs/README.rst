@@ -130,3 +130,23 @@ diagnosis and the figures before and after.
      - 0
      - 12,892
      - 007-signoff-record.rst
+   * - 008
+     - 9dca880
+     - sign-off (drc, record failed)
+     - +12.3
+     - 0
+     - +6.6
+     - 0
+     - 1 (V1.S.3)
+     - 12,866
+     - 008-closure-fixed-outline.rst
+   * - 009
+     - 3b48c0b
+     - sign-off with --record, SIGNOFF PASS
+     - +12.3
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 12,866
+     - 008-closure-fixed-outline.rst, 009-worst-paths.rst
