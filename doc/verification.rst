@@ -165,3 +165,20 @@ register port. How long the register port waits after rst_n is not specified,
 so there the bench only allows 4 master cycles. Scan shift is not exercised
 here, and starts from a random state are left to the gate-level runs of
 sign-off.
+
+Gate-level test mode
+~~~~~~~~~~~~~~~~~~~~
+
+Test mode is checked on the final netlist by the project's own benches, not
+by the top-level bench. ``make check-scan`` shifts a pattern through each of
+the 16 chains and compares it at scan_out. ``make check-scan-reset`` loads
+every chain with the complement of each register's reset value, runs one
+capture clock with rst_n and rst_csr_n low through the synchronizers' test
+bypass, and checks at the unload that all 648 registers with a reset value in
+the RTL hold it; a second pass releases the resets half a cycle before the
+capture and checks the 593 registers whose value one clock after the release
+the RTL fixes. The expected values come from the RTL, with the synchronized
+resets tied low. Not covered there: core_reset_csr_n, which sets no register
+of the chains, the 89 registers behind clock gates that scan_en keeps closed
+in capture, and any delay (the runs have no timing). On the netlist of run
+007, which had no bypass, the release pass fails with 368 mismatches.

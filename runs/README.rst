@@ -150,3 +150,13 @@ diagnosis and the figures before and after.
      - 0
      - 12,866
      - 008-closure-fixed-outline.rst, 009-worst-paths.rst
+   * - 010
+     - 46472ed
+     - release run from a fresh clone, SIGNOFF PASS
+     - +12.3
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 12,866
+     - doc/release-1.0.rst
