@@ -147,15 +147,17 @@ def check_floorplan(design, masters, settings, report):
     report.check(utilization <= limit, "utilization at the floorplan %.2f%% of the fixed core, limit %.0f%% "
                  "(cells %.0f um2, macros %.0f um2)" % (utilization, limit, cells, macros))
 
-    # Outline: the fixed rows and sites, with the margins on every side
-    row_sites = {round((r[2] - r[0]) / (design["site"][0])) for r in design["rows"]} if design.get("site") else set()
+    # Outline: the fixed rows and sites, with the margins on every side. Macros cut rows into
+    # segments, so rows are counted by their height and sites across the core.
     site_width, row_height = design.get("site", (0.0, 0.0))
+    row_count = len({round(r[1], 4) for r in design["rows"]})
+    site_count = round((x1 - x0) / site_width) if site_width else 0
     expected_core = (margin_x, margin_y, margin_x + sites * site_width, margin_y + rows * row_height)
     expected_die = (0.0, 0.0, expected_core[2] + margin_x, expected_core[3] + margin_y)
-    core_ok = len(design["rows"]) == rows and row_sites == {sites} and \
+    core_ok = row_count == rows and site_count == sites and \
         all(abs(a - b) < 1e-3 for a, b in zip((x0, y0, x1, y1), expected_core))
-    report.check(core_ok, "core %.2f x %.2f um in %d rows of %s sites, fixed at %.2f x %.2f um in %d rows of %d sites"
-                 % (x1 - x0, y1 - y0, len(design["rows"]), "/".join(str(n) for n in sorted(row_sites)),
+    report.check(core_ok, "core %.2f x %.2f um in %d rows of %d sites, fixed at %.2f x %.2f um in %d rows of %d sites"
+                 % (x1 - x0, y1 - y0, row_count, site_count,
                     expected_core[2] - expected_core[0], expected_core[3] - expected_core[1], rows, sites))
     die = design["die"]
     die_ok = all(abs(a - b) < 1e-3 for a, b in zip(die, expected_die))
