@@ -1,7 +1,7 @@
 Brayer-POA release 1.0
 ======================
 
-Release 1.0 is commit 46472ed. Its release run, run 010, is
+Release 1.0 is the design of commit 46472ed. Its release run, run 010, is
 ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` in a fresh clone of that
 commit with an empty build/ and an empty HOME: synthesis, the layout to GDS,
 the Vt recovery, the V1 spacing ECO, the hand-off views, the whole sign-off
@@ -46,6 +46,18 @@ runs are equal but a simulation run time. Main figures of the release run:
      - 68.68 rows per 1,000 cycles
    * - coverage; mutants all and control
      - 99.3% lines, 98.2% branches; 28 of 30, 18 of 20
+
+The project's checks after it, in the same run: reset X-check, scan shift,
+reset capture (648 and 593 registers, 0 mismatches), clock insertion and
+skew, Vt mix, utilization, the V1 spacing of the whole die (0 markers apart
+from the kit cell's 12) and the agreement of the views pass, and the worst
+paths reproduce the run. The hand-off SDC check fails (next sections), so
+``make signoff`` ended with exit status 1 after the SIGNOFF PASS line.
+
+The commits after 46472ed change documents, run records and the CI's
+floorplan check script (which counted row segments as rows and failed in CI
+on the release commit), none of which the sign-off reads; the design, flow,
+constraints, views and runs/signoff.csv are those of the release run.
 
 Hand-off views
 --------------

@@ -19,9 +19,10 @@ update (teal) and consensus (green) around them, and the subread input
 
 ## Release 1.0
 
-Release 1.0 is commit 46472ed, signed off by the release run 010
-(`make signoff SIGNOFF_FLAGS=--release` from a fresh clone with an empty
-build/). doc/release-1.0.rst gives its verdict, the hand-off views with their
+Release 1.0 is the design of commit 46472ed, signed off by the release run
+010 (`make signoff SIGNOFF_FLAGS=--release` from a fresh clone with an empty
+build/): SIGNOFF PASS, 30 passed. Later commits change documents, run records
+and the CI's floorplan check script only. doc/release-1.0.rst gives its verdict, the hand-off views with their
 checksums, and what is open. The hand-off text views are committed in views/.
 
 ## Targets and results
@@ -55,8 +56,9 @@ leakage) is an estimate.
 ## Status
 
 Signed off: run 009 (`make signoff SIGNOFF_FLAGS=--record`, commit 3b48c0b)
-and the release run 010 end in **SIGNOFF PASS**. The project's own checks pass
-on the same database: clock insertion and skew, the Vt mix, the final
+and the release run 010 (commit 46472ed) end in **SIGNOFF PASS**. The
+project's own checks pass on the same database, but for the hand-off SDC
+check below, which makes `make signoff` end with exit status 1: clock insertion and skew, the Vt mix, the final
 utilization, scan shift, reset capture through the chains in test mode, the
 reset X-check, the V1 spacing of the whole die and the agreement of the
 hand-off views.
