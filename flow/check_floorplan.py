@@ -16,12 +16,14 @@ NORTH_PORTS = ("scan_*", "test_mode")
 CLOCK_CORNER_UM = 5.0
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Flow settings; a later file overrides an earlier one, as make reads them."""
     settings = {}
-    for line in open(path):
-        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -185,7 +187,8 @@ def check_macros(design, masters, settings, report):
         start = boxes[band[0]][0] - x0
         report.check(abs(start - float(settings["MACRO_BAND_WEST"])) <= 1, "band starts %.2f um from the west" % start)
 
-    # North tables near the middle
+    # North tables near the middle, or centred TABLE_CENTER_X from the core's west edge where the
+    # settings place them
     tables = sorted((n for n in blocks if blocks[n]["master"] == "fakeram_256x64"), key=lambda n: boxes[n][0])
     orients = tuple(blocks[n]["orient"] for n in tables)
     names_ok = len(tables) == 2 and "node" in tables[0] and "edge" in tables[1]
@@ -193,8 +196,12 @@ def check_macros(design, masters, settings, report):
     if tables:
         middle = (boxes[tables[0]][0] + boxes[tables[-1]][2]) / 2
         top = max(boxes[n][3] for n in tables)
-        report.check(abs(middle - (x0 + x1) / 2) <= 0.1 * (x1 - x0) and top >= y1 - 1,
-                     "tables at the north edge, centred %.1f um from the middle" % (middle - (x0 + x1) / 2))
+        if "TABLE_CENTER_X" in settings:
+            target, tolerance, where = x0 + float(settings["TABLE_CENTER_X"]), 1.0, "TABLE_CENTER_X"
+        else:
+            target, tolerance, where = (x0 + x1) / 2, 0.1 * (x1 - x0), "the middle"
+        report.check(abs(middle - target) <= tolerance and top >= y1 - 1,
+                     "tables at the north edge, centred %.1f um from %s" % (middle - target, where))
 
     # Keep-outs
     for name, component in blocks.items():
@@ -239,6 +246,32 @@ def check_pins(design, band, masters, report):
     clock = design["pins"].get("clk")
     report.check(clock is not None and (clock[0] - dx0) + (clock[1] - dy0) <= CLOCK_CORNER_UM,
                  "clock pin at the southwest corner %s" % (clock,))
+
+
+def check_bus_order(design, report):
+    """Each bus of two bits or more on one edge, its bits in index order along it."""
+    dx0, dy0, dx1, dy1 = design["die"]
+    buses = {}
+    for name, (x, y) in design["pins"].items():
+        match = re.match(r"^(.+)\[(\d+)\]$", name.replace("\\", ""))
+        if match:
+            buses.setdefault(match.group(1), []).append((int(match.group(2)), x, y))
+    broken = []
+    for base, bits in sorted(buses.items()):
+        if len(bits) < 2:
+            continue
+        bits.sort()
+        vertical = all(abs(x - dx0) < 0.5 for _, x, _ in bits) or all(abs(x - dx1) < 0.5 for _, x, _ in bits)
+        horizontal = all(abs(y - dy0) < 0.5 for _, _, y in bits) or all(abs(y - dy1) < 0.5 for _, _, y in bits)
+        if not (vertical or horizontal):
+            broken.append("%s spans two edges" % base)
+            continue
+        offsets = [y if vertical else x for _, x, y in bits]
+        steps = [b - a for a, b in zip(offsets, offsets[1:])]
+        if not (all(step > 0 for step in steps) or all(step < 0 for step in steps)):
+            broken.append(base)
+    report.check(not broken and buses, "%d buses, each in index order along its edge%s"
+                 % (len(buses), (": not " + ", ".join(broken[:6])) if broken else ""))
 
 
 def scan_loads(net, loads, net_of, components):
@@ -351,7 +384,7 @@ def final_utilization(path, masters):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings")
+    parser.add_argument("--settings", nargs="+", help="flow settings, later files over earlier ones")
     parser.add_argument("--floorplan", help="DEF after the scan swap, before placement")
     parser.add_argument("--placed", help="placed DEF")
     parser.add_argument("--final", help="final DEF, whose utilization is printed alone")
@@ -375,6 +408,8 @@ def main():
     placed = read_def(args.placed, masters)
     band = check_macros(placed, masters, settings, report)
     check_pins(placed, band, masters, report)
+    if settings.get("PIN_ORDER") == "index":
+        check_bus_order(placed, report)
     check_chains(placed, settings, report)
     print("%d failed" % report.failures if report.failures else "all passed")
     return 1 if report.failures else 0

@@ -64,7 +64,8 @@ SETTINGS = {
 CORE = (2, 2, 92, 62)
 
 
-def layout(orient_sm1="FS", pin_cn=None, chain_cut=False, intruder=False, rows=60, logic=17):
+def layout(orient_sm1="FS", pin_cn=None, chain_cut=False, intruder=False, rows=60, logic=17, table_x=None,
+           swap_scan_in=False):
     """DEF text of a small layout that meets the targets unless told otherwise."""
     x0, y0, x1, y1 = CORE
     components = []
@@ -78,7 +79,7 @@ def layout(orient_sm1="FS", pin_cn=None, chain_cut=False, intruder=False, rows=6
     for index, (name, master, width, orient) in enumerate(band):
         components.append((name, master, x, y0, orient, True))
         x += width + (3 if index % 2 == 0 else 0)
-    middle = (x0 + x1) / 2
+    middle = (x0 + x1) / 2 if table_x is None else x0 + table_x
     components.append(("u_node_mem.u_macro", "fakeram_256x64", middle - 6.5, y1 - 10, "FN", True))
     components.append(("u_edge_mem.u_macro", "fakeram_256x64", middle + 1.5, y1 - 10, "N", True))
     for index in range(logic):
@@ -100,6 +101,9 @@ def layout(orient_sm1="FS", pin_cn=None, chain_cut=False, intruder=False, rows=6
     pins = [("clk", 0, y0 + 1), ("sr_tdata[0]", 0, y0 + 30), ("csr_awvalid", 0, y0 + 40),
             ("cn_tdata[0]",) + (pin_cn or (94, 30)), ("scan_en", 40, 64), ("test_mode", 44, 64)]
     pins += [("scan_in[%d]" % c, 10 + c, 64) for c in range(16)]
+    if swap_scan_in:
+        # Bits 4 and 5 change places on the edge.
+        pins = [(name, {"scan_in[4]": 15, "scan_in[5]": 14}.get(name, x), y) for name, x, y in pins]
     pins += [("scan_out[%d]" % c, 50 + c, 64) for c in range(16)]
 
     lines = ["VERSION 5.8 ;", "DESIGN brayer_poa ;", "UNITS DISTANCE MICRONS 1000 ;",
@@ -125,17 +129,22 @@ def layout(orient_sm1="FS", pin_cn=None, chain_cut=False, intruder=False, rows=6
     return "\n".join(lines) + "\n"
 
 
-def run_check(tmp_path, settings=None, floorplan_broken=None, **broken):
+def run_check(tmp_path, settings=None, floorplan_broken=None, overrides=None, **broken):
     lef_dir = tmp_path / "lef"
     lef_dir.mkdir(exist_ok=True)
     (lef_dir / "cells.lef").write_text(LEF)
     config = tmp_path / "config.mk"
     config.write_text("".join("export %s = %s\n" % item for item in (settings or SETTINGS).items()))
+    settings_files = [config]
+    if overrides:
+        extra = tmp_path / "outline.mk"
+        extra.write_text("".join("export %s = %s\n" % item for item in overrides.items()))
+        settings_files.append(extra)
     floorplan = tmp_path / "floorplan.def"
     floorplan.write_text(layout(**(floorplan_broken or {})))
     placed = tmp_path / "placed.def"
     placed.write_text(layout(**broken))
-    result = subprocess.run([sys.executable, str(CHECK), "--settings", str(config), "--floorplan", str(floorplan),
+    result = subprocess.run([sys.executable, str(CHECK), "--settings", *map(str, settings_files), "--floorplan", str(floorplan),
                              "--placed", str(placed), "--lef-dir", str(lef_dir)], capture_output=True, text=True)
     return result.returncode, result.stdout
 
@@ -189,3 +198,40 @@ def test_fixed_outline_matches_the_frozen_die():
     assert (round(core_w, 2), round(core_h, 2)) == (281.07, 187.38)
     assert (round(die_w, 2), round(die_h, 2)) == (287.55, 191.70)
     assert die_w * die_h <= 55124
+
+
+# The compact outline: its settings over the frozen ones, tables west of the middle, buses in index order
+COMPACT = {"CORE_ROWS": "60", "TABLE_CENTER_X": "30", "PIN_ORDER": "index"}
+
+
+def test_compact_layout_passes(tmp_path):
+    code, output = run_check(tmp_path, overrides=COMPACT, floorplan_broken={"table_x": 30}, table_x=30)
+    assert code == 0, output
+    assert "in index order" in output
+
+
+@pytest.mark.parametrize("floorplan_broken, broken, symptom", [
+    ({"table_x": 30, "rows": 61}, {"table_x": 30}, "fixed at 90.00 x 60.00 um in 60 rows"),
+    ({"table_x": 30}, {}, "centred 15.0 um from TABLE_CENTER_X"),
+    ({"table_x": 30}, {"table_x": 30, "swap_scan_in": True}, "not scan_in"),
+])
+def test_broken_compact_layout_fails(tmp_path, floorplan_broken, broken, symptom):
+    """A compact core one row off, tables at the middle, or a bus out of index order fails."""
+    code, output = run_check(tmp_path, overrides=COMPACT, floorplan_broken=floorplan_broken, **broken)
+    assert code == 1
+    assert any(line.startswith("FAIL") and symptom in line for line in output.splitlines()), output
+
+
+def test_compact_outline_matches_its_derivation():
+    """The compact outline: 65% of the frozen netlist's 27,420 um2 in a 1.5:1 core, within its die-area goal."""
+    values = {}
+    for path in (ROOT / "flow" / "config.mk", ROOT / "flow" / "compact" / "config.mk"):
+        values.update(re.findall(r"export (CORE_\w+) = (\S+)", path.read_text()))
+    core_w = int(values["CORE_SITES"]) * 0.054
+    core_h = int(values["CORE_ROWS"]) * 0.27
+    die_w = core_w + 2 * float(values["CORE_MARGIN_X"])
+    die_h = core_h + 2 * float(values["CORE_MARGIN_Y"])
+    assert (int(values["CORE_ROWS"]), int(values["CORE_SITES"])) == (621, 4657)
+    assert abs(100 * (12034.6 + 15385.4) / (core_w * core_h) - 65) < 0.1
+    assert abs(core_w / core_h - 1.5) < 0.01
+    assert die_w * die_h <= 44400
