@@ -4,12 +4,40 @@ include flow/config.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
-BUILD ?= build
+
+# Outline
+# OUTLINE=frozen (the default) builds release 1.0's block on the outline fixed at the RTL freeze;
+# OUTLINE=compact builds the compact derivative of release 1.1 from the same synthesized netlist,
+# in a build folder of its own, with the settings of flow/compact/config.mk over flow/config.mk and
+# the stage scripts of flow/compact/ where that folder has one.
+OUTLINE ?= frozen
+BUILD_ROOT ?= build
+ifeq ($(OUTLINE),frozen)
+BUILD = $(BUILD_ROOT)
+CONFIG_NAME = brayer_poa
+export HANDOFF_NAME = brayer_poa
+OUTLINE_SETTINGS =
+STAGE_SCRIPT_DIR =
+VIEWS_COMMITTED = views
+else ifeq ($(OUTLINE),compact)
+include flow/compact/config.mk
+BUILD = $(BUILD_ROOT)/compact
+CONFIG_NAME = brayer_poa_compact
+export HANDOFF_NAME = brayer_poa_compact
+OUTLINE_SETTINGS = flow/compact/config.mk
+STAGE_SCRIPT_DIR = flow/compact
+VIEWS_COMMITTED = views_compact
+else
+$(error OUTLINE is frozen or compact, not $(OUTLINE))
+endif
+export OUTLINE CONFIG_NAME
 STAMP_DIR = $(BUILD)/stamps
+# Script of a layout stage: the outline's own where it has one
+stage_script = $(firstword $(wildcard $(STAGE_SCRIPT_DIR)/$(1).tcl) flow/$(1).tcl)
 
 export THREADS
 export DESIGN_TOP = brayer_poa
-export SYNTH_DIR = $(BUILD)/synth
+export SYNTH_DIR = $(BUILD_ROOT)/synth
 export FLOW_DIR = $(BUILD)/flow
 export FLOW_SCRIPTS = flow
 export FUNC_SDC = constraints/func.sdc
@@ -19,7 +47,7 @@ export NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
 export RTL_FILES = rtl/poa_pkg.sv $(filter-out rtl/poa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 STAGES = 1_floorplan 2_pins 3_tapcell 4_pdn 5_scan_swap 6_global_place 7_scan_stitch 8_place
-LAYOUT_COMMON = flow/libraries.tcl flow/open.tcl flow/constraints.tcl flow/wires.tcl $(FUNC_SDC) flow/config.mk
+LAYOUT_COMMON = flow/libraries.tcl flow/open.tcl flow/constraints.tcl flow/wires.tcl $(FUNC_SDC) flow/config.mk $(OUTLINE_SETTINGS)
 
 .PHONY: signoff all model-test flow-test synth floorplan pins tapcell pdn scan-swap global-place scan-stitch place \
 	clock route finish gds picture layout ci-flow equiv equiv-fault equiv-test early clean FORCE
@@ -30,8 +58,8 @@ all: place
 # content of its inputs changes and not their dates.
 $(STAMP_DIR)/%.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(STAMP_INPUTS_$*) | sed 's/ .*//' | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(STAMP_INPUTS_$*) | sed 's/ .*//' | sha256sum > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 FORCE:
 
 # Reference model
@@ -43,8 +71,14 @@ flow-test:
 	$(PYTHON) -m pytest -q tests/flow
 
 # Synthesis
+# Both outlines take the netlist of the build root, whose stamp stays there too.
+SYNTH_STAMP = $(BUILD_ROOT)/stamps/synth.sha
 STAMP_INPUTS_synth = $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) flow/config.mk
-$(NETLIST): $(STAMP_DIR)/synth.sha
+$(SYNTH_STAMP): FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(STAMP_INPUTS_synth) | sed 's/ .*//' | sha256sum > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
+$(NETLIST): $(SYNTH_STAMP)
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	@grep -E "^(cells|registers|area|worst slack|total negative slack) " $(SYNTH_DIR)/synth.log
@@ -53,10 +87,10 @@ synth: $(NETLIST)
 
 # Layout stages
 # Each stage reads the database of the one before and writes its own.
-STAMP_INPUTS_1_floorplan = $(NETLIST) flow/1_floorplan.tcl $(LAYOUT_COMMON)
+STAMP_INPUTS_1_floorplan = $(NETLIST) $(call stage_script,1_floorplan) $(LAYOUT_COMMON)
 $(STAMP_DIR)/1_floorplan.sha: $(NETLIST)
 define stage_rule
-STAMP_INPUTS_$(2) ?= $(FLOW_DIR)/$(1).odb flow/$(2).tcl $(LAYOUT_COMMON)
+STAMP_INPUTS_$(2) ?= $(FLOW_DIR)/$(1).odb $(call stage_script,$(2)) $(LAYOUT_COMMON)
 $(STAMP_DIR)/$(2).sha: $(FLOW_DIR)/$(1).odb
 endef
 $(eval $(call stage_rule,1_floorplan,2_pins))
@@ -70,7 +104,7 @@ $(eval $(call stage_rule,7_scan_stitch,8_place))
 
 $(FLOW_DIR)/%.odb: $(STAMP_DIR)/%.sha
 	@mkdir -p $(FLOW_DIR)
-	$(LAYOUT_RUN) flow/$*.tcl > $(FLOW_DIR)/$*.log 2>&1 || (tail -30 $(FLOW_DIR)/$*.log; exit 1)
+	$(LAYOUT_RUN) $(call stage_script,$*) > $(FLOW_DIR)/$*.log 2>&1 || (tail -30 $(FLOW_DIR)/$*.log; exit 1)
 
 # Clock tree, routing and finish, kept out of CI
 # These stages load the slow and the fast corner together, and routing and finish the shift mode too.
@@ -129,7 +163,7 @@ place: $(FLOW_DIR)/8_place.odb
 export SHIFT_SDC = constraints/shift.sdc
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.def ;
 STAMP_INPUTS_12_vt_recovery = $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef flow/12_vt_recovery.tcl flow/wires.tcl \
-	$(FUNC_SDC) $(SHIFT_SDC) flow/config.mk
+	$(FUNC_SDC) $(SHIFT_SDC) flow/config.mk $(OUTLINE_SETTINGS)
 $(STAMP_DIR)/12_vt_recovery.sha: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef
 $(FLOW_DIR)/12_vt_recovery.def: $(FLOW_DIR)/12_vt_recovery.odb ;
 
@@ -194,7 +228,12 @@ export HANDOFF_GDS = $(FLOW_DIR)/$(HANDOFF_STAGE).gds
 export HANDOFF_MODES = func shift
 export HANDOFF_CORNERS = ss tt ff
 export VIEWS_DIR = $(BUILD)/views
-HANDOFF_DEF = $(FLOW_DIR)/$(HANDOFF_STAGE).def
+export HANDOFF_DEF = $(FLOW_DIR)/$(HANDOFF_STAGE).def
+# The hand-off parasitics come from the open timer's extractor, as the sign-off's do (see
+# flow/handoff_parasitics.tcl); the layout tool writes every other view.
+HANDOFF_EXTRACT_RUN = openroad -no_init -threads 1 -no_splash -exit
+# Cells of the kit's integrated clock gates, whose pins the hand-off constraints keep free of constants
+export CLOCK_GATE_CELLS = ICGx*
 HANDOFF_LEAKAGE_DBS = $(FLOW_DIR)/final.odb $(filter-out $(FLOW_DIR)/final.odb,$(HANDOFF_DB))
 
 handoff: $(HANDOFF_LEAKAGE_DBS) $(HANDOFF_GDS) $(HANDOFF_DEF)
@@ -206,6 +245,9 @@ handoff: $(HANDOFF_LEAKAGE_DBS) $(HANDOFF_GDS) $(HANDOFF_DEF)
 	done
 	@$(PYTHON) flow/leakage_record.py --rows $(HANDOFF_WORK)/leakage_rows.txt --closed $(FLOW_DIR)/final.odb \
 		--final $(HANDOFF_DB) --out $(HANDOFF_DIR)/leakage.txt
+	@$(HANDOFF_EXTRACT_RUN) flow/handoff_parasitics.tcl > $(HANDOFF_WORK)/parasitics.log 2>&1 || \
+		{ tail -20 $(HANDOFF_WORK)/parasitics.log; exit 1; }
+	@grep "^Handoff" $(HANDOFF_WORK)/parasitics.log
 	@for step in $(HANDOFF_CORNERS) block; do \
 		HANDOFF_STEP=$$step $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/$$step.log 2>&1 || \
 			{ tail -20 $(HANDOFF_WORK)/$$step.log; exit 1; }; \
@@ -222,15 +264,17 @@ handoff: $(HANDOFF_LEAKAGE_DBS) $(HANDOFF_GDS) $(HANDOFF_DEF)
 	@HANDOFF_STEP=views $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/views.log 2>&1 || \
 		{ tail -20 $(HANDOFF_WORK)/views.log; exit 1; }
 	@grep -A20 "^Handoff" $(HANDOFF_WORK)/views.log
+	@$(if $(filter-out $(DESIGN_TOP),$(HANDOFF_NAME)),$(PYTHON) flow/rename_gds.py --gds $(HANDOFF_DIR)/$(HANDOFF_NAME).gds \
+		--top $(DESIGN_TOP) --name $(HANDOFF_NAME),true)
 	@$(PYTHON) flow/pin_table.py --def $(HANDOFF_DEF) --out $(HANDOFF_DIR)/pins.txt
 	@cp $(HANDOFF_DIR)/pins.txt $(VIEWS_DIR)/pins.txt
 	@cd $(HANDOFF_DIR) && sha256sum $$(ls | grep -vx SHA256SUMS) > SHA256SUMS
-	$(PYTHON) flow/check_views.py --dir $(HANDOFF_DIR) --top $(DESIGN_TOP) --def $(HANDOFF_DEF) \
+	$(PYTHON) flow/check_views.py --dir $(HANDOFF_DIR) --top $(HANDOFF_NAME) --def $(HANDOFF_DEF) \
 		--corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
 
 views: handoff
-	rm -rf views
-	cp -r $(VIEWS_DIR) views
+	rm -rf $(VIEWS_COMMITTED)
+	cp -r $(VIEWS_DIR) $(VIEWS_COMMITTED)
 
 .PHONY: vt-recovery eco handoff views
 
@@ -238,7 +282,7 @@ views: handoff
 # Synthesis through placement, whose stages stop on a constraint that names nothing, an
 # unconstrained endpoint, an illegal macro or an open supply pin, then the floorplan and scan targets.
 ci-flow: place
-	$(PYTHON) flow/check_floorplan.py --settings flow/config.mk --floorplan $(FLOW_DIR)/5_scan_swap.def \
+	$(PYTHON) flow/check_floorplan.py --settings flow/config.mk $(OUTLINE_SETTINGS) --floorplan $(FLOW_DIR)/5_scan_swap.def \
 		--placed $(FLOW_DIR)/8_place.def --lef-dir $(PLATFORM_DIR)/lef
 
 # Equivalence
@@ -253,7 +297,7 @@ equiv-test:
 
 # Constraints and taps on the placed design
 early: place
-	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --early $(FLOW_DIR)/8_place.def --out $(BUILD)/signoff/early
+	$(SIGNOFF) run signoff/$(CONFIG_NAME).toml --early $(FLOW_DIR)/8_place.def --out $(BUILD)/signoff/early
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMP_DIR)
@@ -333,7 +377,7 @@ check-own:
 # timing sessions read the sign-off run's own database, parasitics, Liberty and constraints with
 # the timer that the sign-off runs, and fail unless they reproduce its figures.
 SIGNOFF_TIMER_RUN = openroad -no_init -threads $(CHECK_THREADS) -no_splash -exit
-WORST_PATHS_RUN ?= $(BUILD)/signoff/$(DESIGN_TOP)
+WORST_PATHS_RUN ?= $(BUILD)/signoff/$(CONFIG_NAME)
 worst-paths:
 	$(PYTHON) flow/worst_paths.py --signoff-dir $(WORST_PATHS_RUN) --run "$(SIGNOFF_TIMER_RUN)" \
 		--work $(BUILD)/worstpaths --out $(REPORT_DIR)/worst_paths.rst
@@ -348,7 +392,7 @@ check-handoff-sdc:
 	@mkdir -p $(REPORT_DIR)
 	$(PYTHON) flow/check_handoff_sdc.py --sdc-dir $(HANDOFF_DIR) --top $(DESIGN_TOP) --source func=$(FUNC_SDC) \
 		shift=$(SHIFT_SDC) --netlist $(HANDOFF_DIR)/$(DESIGN_TOP).v --spef-dir $(HANDOFF_DIR) \
-		--signoff-dir $(BUILD)/signoff/$(DESIGN_TOP) --def $(HANDOFF_DEF) --lib-dir $(PLATFORM_DIR)/lib/NLDM \
+		--signoff-dir $(BUILD)/signoff/$(CONFIG_NAME) --def $(HANDOFF_DEF) --lib-dir $(PLATFORM_DIR)/lib/NLDM \
 		--macros $(MACRO_NAMES) --physical-cells TAPCELL_ASAP7_75t_R --known-unclocked shift=127 --run "$(HANDOFF_SDC_TIMER_RUN)" \
 		--work $(CHECK_DIR)/handoff_sdc > $(REPORT_DIR)/handoff_sdc.txt; status=$$?; tail -20 $(REPORT_DIR)/handoff_sdc.txt; \
 		exit $$status
@@ -358,7 +402,9 @@ checks-test:
 
 # Test command of the README, run by CI
 # Mutants joined once the bench passed, and coverage at RTL freeze.
+# The compact outline's flow through placement and its floorplan check run too.
 ci: model-test flow-test checks-test ci-flow early equiv equiv-test
+	$(MAKE) --no-print-directory OUTLINE=compact ci-flow
 	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci -j 4
 
 # Sign-off of the database at the final Vt mix, then the project's own checks on it
@@ -368,10 +414,10 @@ SIGNOFF_JOBS ?= 4
 # did.
 SIGNOFF_FLAGS ?=
 signoff: vt-recovery eco handoff
-	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --out $(BUILD)/signoff/$(DESIGN_TOP) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/$(CONFIG_NAME).toml --out $(BUILD)/signoff/$(CONFIG_NAME) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	@status=0; \
 	for check in check-own check-handoff-sdc worst-paths; do \
 		$(MAKE) --no-print-directory $$check CHECK_DB=$(FLOW_DIR)/13_drc_eco.odb CHECK_DEF=$(FLOW_DIR)/13_drc_eco.def \
-			SCAN_NETLIST=$(FLOW_DIR)/13_drc_eco.v CHECK_SPEF_DIR=$(BUILD)/signoff/$(DESIGN_TOP)/parasitics || status=1; \
+			SCAN_NETLIST=$(FLOW_DIR)/13_drc_eco.v CHECK_SPEF_DIR=$(BUILD)/signoff/$(CONFIG_NAME)/parasitics || status=1; \
 	done; \
 	exit $$status

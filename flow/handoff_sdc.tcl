@@ -1,8 +1,9 @@
 # Hand-off constraints of one mode at one corner, with every port budget resolved to a number
-# The project's SDC counts port budgets from the mean clock arrival at the registers, through
-# sign-off's budget procedures, which a chip team does not have. This script reads that SDC on the routed block, measures
-# the mean arrival of each clock and writes the same constraints in plain SDC.
-set top $::env(DESIGN_TOP)
+# The project's SDC counts port budgets from the clock arrival at a reference register, through
+# sign-off's budget procedures, which a chip team does not have. This script reads that SDC on the
+# routed block, measures each reference register's early and late clock arrival and writes the same
+# constraints in plain SDC, with numbers for those arrivals.
+set top $::env(HANDOFF_NAME)
 set mode $::env(HANDOFF_MODE)
 set corner [string tolower $::env(HANDOFF_CORNER)]
 set tag [string toupper $corner]
@@ -42,14 +43,13 @@ if {[regexp {not found|does nothing|keeps nothing|matches nothing} $messages]} {
 # A load read after the parasitics is timed wrongly until they are read again.
 read_spef $spef
 
-# Mean clock arrival at the registers
-# As the constraints mean it: for each register clock pin, the arrival of its active edge midway
-# between early and late, from the clock edge. Macros and clock gates are no sinks of the tree.
-proc register_arrival {clock_name} {
+# Clock arrival at the registers
+# As the constraints mean it: for each register clock pin, the arrival of its active edge, early,
+# late and midway between them, from the clock edge. Macros and clock gates are no sinks of the tree.
+proc register_arrivals {clock_name} {
   set clock [get_clocks $clock_name]
   set edge_times [lmap time [$clock waveform] { sta::time_sta_ui $time }]
-  set sum 0.0
-  set count 0
+  set arrivals {}
   foreach edge {rise fall} edge_time $edge_times {
     foreach pin [all_registers -clock_pins -${edge}_clock $clock] {
       # all_registers follows the clock through the clk_csr gate, whose registers take clk_csr alone.
@@ -59,46 +59,116 @@ proc register_arrival {clock_name} {
       set outputs [get_pins -of_objects $cell -filter "direction == output"]
       if {1 in [lmap output $outputs { sta::is_clock $output }]} continue
       # A register that the clock reaches in no path has no arrival, as for sign-off's budget procedures.
-      if {[catch {expr {([get_property $pin arrival_min_$edge] + [get_property $pin arrival_max_$edge]) / 2.0}} mid]
-          || abs($mid) > 1e20} continue
-      set sum [expr {$sum + $mid - $edge_time}]
-      incr count
+      if {[catch {list [get_property $pin arrival_min_$edge] [get_property $pin arrival_max_$edge]} times]
+          || abs([lindex $times 0]) > 1e20 || abs([lindex $times 1]) > 1e20} continue
+      lassign $times early late
+      lappend arrivals [list [expr {$early - $edge_time}] [expr {$late - $edge_time}]]
     }
   }
-  if {$count == 0} {
+  if {![llength $arrivals]} {
     error "handoff sdc: clock $clock_name reaches no register"
   }
-  return [list [expr {$sum / $count}] $count]
+  return $arrivals
 }
-set arrivals [dict create]
+
+# Reference arrival of each clock
+# Sign-off's at_mean_arrival counts a clock's budgets from one register's clock pin, the one whose
+# arrival midway between early and late lies nearest the mean of all, and the timer then takes that
+# pin's late arrival for a -max delay and its early arrival for a -min delay. Which register that
+# is turns on hundredths of a picosecond between timers, and the spread between early and late
+# differs by a picosecond or more among the registers at the mean. So the hand-off takes every
+# register within reference_window (0.5 ps) of the mean, and counts from the least early and the most late
+# arrival among them: a budget then starts no later for hold and no earlier for setup than from any
+# register that the sign-off could pick. The mean has to agree with sign-off's mean_clock_arrival.
+set reference_window 0.5
+set references [dict create]
 set sources [dict create]
 set arrival_lines {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  lassign [register_arrival $name] mean count
-  dict set arrivals $name [format %.1f $mean]
-  lappend arrival_lines [format "#   %-8s %6.1f ps over %d registers" $name $mean $count]
+  set arrivals [register_arrivals $name]
+  set count [llength $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}[lmap pair $arrivals { expr {([lindex $pair 0] + [lindex $pair 1]) / 2.0} }]] / $count}]
+  set near [lmap pair $arrivals {
+    expr {abs(([lindex $pair 0] + [lindex $pair 1]) / 2.0 - $mean) <= $reference_window ? $pair : [continue]}
+  }]
+  if {![llength $near]} {
+    error "handoff sdc: no register of $name lies within $reference_window ps of the mean arrival"
+  }
+  set early [tcl::mathfunc::min {*}[lmap pair $near { lindex $pair 0 }]]
+  set late [tcl::mathfunc::max {*}[lmap pair $near { lindex $pair 1 }]]
+  lappend arrival_lines [format "#   %-8s early %.1f ps, late %.1f ps over %d registers within %.1f ps of the mean %.1f ps (%d registers)" \
+    $name $early $late [llength $near] $reference_window $mean $count]
 
   # Source latency of a generated clock
-  # The timer starts a generated clock at its source pin, with the delay from the master clock to that
-  # pin, and applies it to port delays too. A budget on the clock therefore carries the mean less that
-  # delay, taken midway between early and late like the mean.
+  # The timer starts a generated clock at its source pin, with the delay from the master clock to
+  # that pin, and adds it to port delays too. A budget on the clock therefore carries the reference
+  # arrival less that delay, early from early and late from late.
+  set source_early 0.0
+  set source_late 0.0
   if {[$clock is_generated]} {
     set pins [$clock sources]
-    set latency [expr {([tcl::mathop::+ {*}[lmap pin $pins { get_property $pin arrival_min_rise }]] + \
-      [tcl::mathop::+ {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]) / (2.0 * [llength $pins])}]
-    dict set sources $name [format %.1f $latency]
-    lappend arrival_lines [format "#   %-8s %6.1f ps of it is the source latency at %s, which the timer adds itself" \
-      "" $latency [join [lmap pin $pins { get_full_name $pin }] ", "]]
+    if {[llength $pins] != 1} {
+      error "handoff sdc: generated clock $name has [llength $pins] source pins"
+    }
+    set source_early [get_property [lindex $pins 0] arrival_min_rise]
+    set source_late [get_property [lindex $pins 0] arrival_max_rise]
+    lappend arrival_lines [format "#   %-8s source latency early %.1f ps, late %.1f ps at %s, which the timer adds itself" \
+      "" $source_early $source_late [get_full_name [lindex $pins 0]]]
   }
+  dict set sources $name [$clock is_generated]
+  dict set references $name [dict create early [format %.1f [expr {$early - $source_early}]] \
+    late [format %.1f [expr {$late - $source_late}]]]
 
   # Sign-off's own mean_clock_arrival, where the session has it, has to agree.
-  set reference [expr {[info commands ::mean_clock_arrival] ne "" ? [::mean_clock_arrival $name] : $mean}]
-  puts [format "Handoff SDC: %s %s mean arrival of %s %.2f ps over %d registers, sign-off's procedure %.2f ps%s" $mode $tag \
-    $name $mean $count $reference [expr {[dict exists $sources $name] ? ", source latency [dict get $sources $name] ps" : ""}]]
-  if {abs($reference - $mean) > 0.5} {
-    error "handoff sdc: mean arrival of $name is $mean ps here and $reference ps by sign-off's mean_clock_arrival"
+  set helper [expr {[info commands ::mean_clock_arrival] ne "" ? [::mean_clock_arrival $name] : $mean}]
+  puts [format "Handoff SDC: %s %s clock %s early %.2f ps, late %.2f ps over %d registers near the mean %.2f ps of %d, sign-off's procedure %.2f ps" \
+    $mode $tag $name $early $late [llength $near] $mean $count $helper]
+  if {abs($helper - $mean) > 0.5} {
+    error "handoff sdc: mean arrival of $name is $mean ps here and $helper ps by sign-off's mean_clock_arrival"
   }
+}
+
+# Constants held on a port that reaches a clock gate
+# The kit's integrated clock gates have one CLK to GCLK arc with both edges, which holds unless
+# a constant decides the condition of the gate's conditional arcs; a constant on the test enable
+# or the enable does, and the timer then keeps only the falling arc, so the gate passes no rising
+# clock edge and every register behind it is unclocked. Where a port's constant reaches such a
+# gate through buffers as a 1, it is written on the other pins that it reaches instead, and the
+# gate's pin is timed as a data input from the port, whose budget the project's SDC gives. A 0 on
+# the test enable leaves the enable to decide, and the arc stands.
+proc case_leaves {net value} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[regexp {^(BUF|HB)} $master] || [regexp {^INV} $master]} {
+      set next [expr {[regexp {^INV} $master] ? 1 - $value : $value}]
+      foreach output [$inst getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend found {*}[case_leaves [$output getNet] $next]
+        }
+      }
+    } else {
+      lappend found [list $pin_name $value [string match $::env(CLOCK_GATE_CELLS) $master]]
+    }
+  }
+  return $found
+}
+proc gated_case {port value} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    return {}
+  }
+  set leaves [case_leaves [$bterm getNet] $value]
+  foreach leaf $leaves {
+    if {[lindex $leaf 2] && [lindex $leaf 1] == 1} {
+      return $leaves
+    }
+  }
+  return {}
 }
 
 # Units of the session, in which the project's SDC is written
@@ -112,7 +182,7 @@ set capacitance_unit [dict get {1e-15 fF 1e-12 pF} [format %.0e [sta::unit_scale
 # sign-off's procedures. A command with no writer stops the script.
 namespace eval ::handoff_sdc {
   variable lines {}
-  variable arrivals {}
+  variable references {}
   variable sources {}
   # Commands that are written out, and those that may be split by object
   variable writers {create_clock create_generated_clock set_clock_uncertainty set_clock_latency set_propagated_clock
@@ -199,7 +269,7 @@ proc ::handoff_sdc::source {path} {
 
 proc ::handoff_sdc::write {command args} {
   variable lines
-  variable arrivals
+  variable references
   variable sources
   variable split
   set words {}
@@ -227,32 +297,64 @@ proc ::handoff_sdc::write {command args} {
     }
   }
 
-  # Budget from the mean arrival
-  # An input is launched the budget after the clock reaches the registers, so the mean is added. An
-  # output is captured outside when the clock reaches the registers, so the budget counts back from
-  # the mean, and the mean is taken off.
+  # Budget from the reference register
+  # An input is launched the budget after the clock reaches the reference register, so that
+  # arrival is added: the late one to a -max delay and the early one to a -min delay. An output is
+  # captured outside when the clock reaches the register, so the budget counts back from the same
+  # figures, which are taken off.
   if {$arrival_clock ne ""} {
     if {$command ni {set_input_delay set_output_delay}} {
-      error "handoff sdc: the mean clock arrival is used by $command"
+      error "handoff sdc: the reference clock arrival is used by $command"
+    }
+    set side [lsearch -inline -regexp $words {^-(max|min)$}]
+    if {$side eq ""} {
+      error "handoff sdc: $command has neither -max nor -min, whose reference arrivals differ"
     }
     set at [lsearch -regexp $words {^-?[0-9.]+(e[-+]?[0-9]+)?$}]
     set budget [lindex $words $at]
-    set mean [dict get $arrivals $arrival_clock]
-    set offset "mean arrival of $arrival_clock $mean"
-    set shift $mean
-    if {[dict exists $sources $arrival_clock]} {
-      set latency [dict get $sources $arrival_clock]
-      set offset "($offset - source latency $latency)"
-      set shift [expr {$mean - $latency}]
-    }
+    set kind [expr {$side eq "-max" ? "late" : "early"}]
+    set figure [dict get $references $arrival_clock $kind]
     set sign [expr {$command eq "set_input_delay" ? "+" : "-"}]
-    set delay [format %.1f [expr "$budget $sign $shift"]]
+    set delay [format %.1f [expr "$budget $sign $figure"]]
     set words [lreplace $words $at $at $delay]
-    set side [lsearch -inline -regexp $words {^-(max|min)$}]
-    if {$side eq ""} {
-      set side "-max and -min"
+    set less [expr {[dict get $sources $arrival_clock] ? " less source latency" : ""}]
+    lappend lines "# $side budget $budget $sign $kind arrival of $arrival_clock$less $figure = $delay"
+  }
+
+  # A constant that reaches a clock gate is held on the pins ahead of it instead
+  if {$command eq "set_case_analysis" && [llength $targets]} {
+    set value [lindex $words 0]
+    set kept {}
+    foreach object [lindex $args end] {
+      if {[sta::object_type $object] ne "Port"} {
+        lappend kept $object
+        continue
+      }
+      set leaves [::gated_case [get_full_name $object] $value]
+      if {![llength $leaves]} {
+        lappend kept $object
+        continue
+      }
+      set gates {}
+      foreach leaf $leaves {
+        if {[lindex $leaf 2]} {
+          lappend gates [lindex $leaf 0]
+        }
+      }
+      lappend lines "# Held on the pins ahead of the clock gate: [get_full_name $object] reaches [join $gates {, }],\
+ whose arc passes no rising clock edge once a constant holds it, so that pin is timed from the port."
+      foreach leaf $leaves {
+        lassign $leaf pin pin_value gate
+        if {!$gate} {
+          lappend lines "set_case_analysis $pin_value \[get_pins [quote $pin]\]"
+        }
+      }
     }
-    lappend lines "# $side budget $budget $sign $offset = $delay"
+    if {![llength $kept]} {
+      return
+    }
+    lassign [patterns $kept] query names
+    set targets [lmap name $names { string cat "\[$query " [quote $name] "\]" }]
   }
 
   if {[llength $targets]} {
@@ -308,7 +410,7 @@ proc ::handoff_sdc::translate {path} {
   }
 }
 
-set ::handoff_sdc::arrivals $arrivals
+set ::handoff_sdc::references $references
 set ::handoff_sdc::sources $sources
 ::handoff_sdc::translate $source_sdc
 
@@ -324,10 +426,13 @@ while {[llength $body] && [lindex $body end] eq ""} {
 set header [list \
   "# Generated by flow/handoff_sdc.tcl from $source_sdc: $mode mode of $top at $tag, in $time_unit and $capacitance_unit" \
   "# Database [file tail $::env(HANDOFF_DB)], parasitics [file tail $spef]" \
-  "# Port budgets count from the mean clock arrival at the registers. Measured on the routed block at $tag:" \
+  "# Port budgets count from the clock arrival at a reference register, the one nearest the mean arrival" \
+  "# of its clock, as the project's SDC counts them; here from the least early and the most late arrival" \
+  "# of the registers near the mean. Measured on the routed block at $tag, from the clock edge:" \
   {*}$arrival_lines \
-  "# Each input delay below is its budget plus that figure and each output delay its budget less it, as" \
-  "# the comment above it shows." \
+  "# An input delay is its budget plus the late arrival (-max) or the early arrival (-min), less the" \
+  "# source latency of a generated clock, and an output delay its budget less the same figure, as the" \
+  "# comment above each delay shows." \
   "set_units -time $time_unit -capacitance $capacitance_unit"]
 set channel [open $sdc w]
 fconfigure $channel -translation lf
