@@ -383,19 +383,22 @@ worst-paths:
 		--work $(BUILD)/worstpaths --out $(REPORT_DIR)/worst_paths.rst
 
 # Hand-off constraints read in a fresh timer with the hand-off netlist, SPEF and the kit's Liberty
-# alone, against the whole sign-off run of the same database: setup at SS and hold at FF within 2 ps.
-# With the kit's Liberty the timer passes no clock edge through the clk_csr gate, whose test enable
-# shift mode holds at 1, so the 127 clk_csr registers stay unclocked there; the check notes exactly
-# that many and fails on any other shortfall.
+# alone, against the whole sign-off run of the same database: setup at SS and hold at FF within 2 ps,
+# no register unclocked and no endpoint unconstrained in any mode and corner, each port group and
+# each of sign-off's port paths at most 2 ps more optimistic than at sign-off, and the SPEF equal to
+# the sign-off's parasitics.
 HANDOFF_SDC_TIMER_RUN = sta -threads $(CHECK_THREADS) -no_splash -exit
+HANDOFF_PORT_GROUPS = --port-group 'sr=sr_*' --port-group 'cn=cn_*' --port-group 'csr=csr_*' \
+	--port-group clk_csr_en=clk_csr_en --port-group 'shift=scan_*,test_mode' --port-group reset=rst_n,rst_csr_n
 check-handoff-sdc:
 	@mkdir -p $(REPORT_DIR)
-	$(PYTHON) flow/check_handoff_sdc.py --sdc-dir $(HANDOFF_DIR) --top $(DESIGN_TOP) --source func=$(FUNC_SDC) \
-		shift=$(SHIFT_SDC) --netlist $(HANDOFF_DIR)/$(DESIGN_TOP).v --spef-dir $(HANDOFF_DIR) \
-		--signoff-dir $(BUILD)/signoff/$(CONFIG_NAME) --def $(HANDOFF_DEF) --lib-dir $(PLATFORM_DIR)/lib/NLDM \
-		--macros $(MACRO_NAMES) --physical-cells TAPCELL_ASAP7_75t_R --known-unclocked shift=127 --run "$(HANDOFF_SDC_TIMER_RUN)" \
-		--work $(CHECK_DIR)/handoff_sdc > $(REPORT_DIR)/handoff_sdc.txt; status=$$?; tail -20 $(REPORT_DIR)/handoff_sdc.txt; \
-		exit $$status
+	$(PYTHON) flow/check_handoff_sdc.py --sdc-dir $(HANDOFF_DIR) --top $(HANDOFF_NAME) --source func=$(FUNC_SDC) \
+		shift=$(SHIFT_SDC) --netlist $(HANDOFF_DIR)/$(HANDOFF_NAME).v --spef-dir $(HANDOFF_DIR) \
+		--signoff-dir $(BUILD)/signoff/$(CONFIG_NAME) --signoff-spef-dir $(BUILD)/signoff/$(CONFIG_NAME)/parasitics \
+		--def $(HANDOFF_DEF) --lib-dir $(PLATFORM_DIR)/lib/NLDM --macros $(MACRO_NAMES) \
+		--physical-cells TAPCELL_ASAP7_75t_R $(HANDOFF_PORT_GROUPS) --run "$(HANDOFF_SDC_TIMER_RUN)" \
+		--work $(CHECK_DIR)/handoff_sdc > $(REPORT_DIR)/handoff_sdc.txt; status=$$?; \
+		grep -E "^Handoff SDC check|^FAIL" $(REPORT_DIR)/handoff_sdc.txt | tail -20; exit $$status
 
 checks-test:
 	$(PYTHON) -m pytest -q tests/checks

@@ -76,10 +76,13 @@ proc register_arrivals {clock_name} {
 # arrival midway between early and late lies nearest the mean of all, and the timer then takes that
 # pin's late arrival for a -max delay and its early arrival for a -min delay. Which register that
 # is turns on hundredths of a picosecond between timers, and the spread between early and late
-# differs by a picosecond or more among the registers at the mean. So the hand-off takes every
-# register within reference_window (0.5 ps) of the mean, and counts from the least early and the most late
-# arrival among them: a budget then starts no later for hold and no earlier for setup than from any
-# register that the sign-off could pick. The mean has to agree with sign-off's mean_clock_arrival.
+# differs by a few picoseconds among the registers at the mean. So the hand-off takes every register
+# within reference_window (0.5 ps) of the mean and counts each budget from the median of their late
+# arrivals (-max) or of their early arrivals (-min), which lies nearest, in the worst case, to any
+# register that the sign-off may pick. Inputs and outputs count from the same figure, so a path
+# from an input to an output keeps its sign-off slack. Counting every budget from the worst arrival
+# of the window instead was 4.2 ps pessimistic on such paths, beyond the 2 ps within which the
+# hand-off has to agree with the sign-off. The mean has to agree with sign-off's mean_clock_arrival.
 set reference_window 0.5
 set references [dict create]
 set sources [dict create]
@@ -95,10 +98,16 @@ foreach clock [all_clocks] {
   if {![llength $near]} {
     error "handoff sdc: no register of $name lies within $reference_window ps of the mean arrival"
   }
-  set early [tcl::mathfunc::min {*}[lmap pair $near { lindex $pair 0 }]]
-  set late [tcl::mathfunc::max {*}[lmap pair $near { lindex $pair 1 }]]
-  lappend arrival_lines [format "#   %-8s early %.1f ps, late %.1f ps over %d registers within %.1f ps of the mean %.1f ps (%d registers)" \
-    $name $early $late [llength $near] $reference_window $mean $count]
+  set earlies [lsort -real [lmap pair $near { lindex $pair 0 }]]
+  set lates [lsort -real [lmap pair $near { lindex $pair 1 }]]
+  set middle [expr {[llength $near] / 2}]
+  set extents [dict create early_least [lindex $earlies 0] early_median [lindex $earlies $middle] \
+    early_most [lindex $earlies end] late_least [lindex $lates 0] late_median [lindex $lates $middle] \
+    late_most [lindex $lates end]]
+  lappend arrival_lines [format "#   %-8s early %.1f to %.1f ps (median %.1f), late %.1f to %.1f ps (median %.1f) over %d registers within %.1f ps of the mean %.1f ps (%d registers)" \
+    $name [dict get $extents early_least] [dict get $extents early_most] [dict get $extents early_median] \
+    [dict get $extents late_least] [dict get $extents late_most] [dict get $extents late_median] \
+    [llength $near] $reference_window $mean $count]
 
   # Source latency of a generated clock
   # The timer starts a generated clock at its source pin, with the delay from the master clock to
@@ -117,13 +126,17 @@ foreach clock [all_clocks] {
       "" $source_early $source_late [get_full_name [lindex $pins 0]]]
   }
   dict set sources $name [$clock is_generated]
-  dict set references $name [dict create early [format %.1f [expr {$early - $source_early}]] \
-    late [format %.1f [expr {$late - $source_late}]]]
+  set figures [dict create]
+  foreach key {early_median late_median} {
+    set source [expr {[string match early* $key] ? $source_early : $source_late}]
+    dict set figures $key [format %.1f [expr {[dict get $extents $key] - $source}]]
+  }
+  dict set references $name $figures
 
   # Sign-off's own mean_clock_arrival, where the session has it, has to agree.
   set helper [expr {[info commands ::mean_clock_arrival] ne "" ? [::mean_clock_arrival $name] : $mean}]
-  puts [format "Handoff SDC: %s %s clock %s early %.2f ps, late %.2f ps over %d registers near the mean %.2f ps of %d, sign-off's procedure %.2f ps" \
-    $mode $tag $name $early $late [llength $near] $mean $count $helper]
+  puts [format "Handoff SDC: %s %s clock %s early median %.2f ps, late median %.2f ps over %d registers near the mean %.2f ps of %d, sign-off's procedure %.2f ps" \
+    $mode $tag $name [dict get $extents early_median] [dict get $extents late_median] [llength $near] $mean $count $helper]
   if {abs($helper - $mean) > 0.5} {
     error "handoff sdc: mean arrival of $name is $mean ps here and $helper ps by sign-off's mean_clock_arrival"
   }
@@ -297,11 +310,11 @@ proc ::handoff_sdc::write {command args} {
     }
   }
 
-  # Budget from the reference register
+  # Budget from the reference arrival
   # An input is launched the budget after the clock reaches the reference register, so that
-  # arrival is added: the late one to a -max delay and the early one to a -min delay. An output is
-  # captured outside when the clock reaches the register, so the budget counts back from the same
-  # figures, which are taken off.
+  # arrival is added: the median late one to a -max delay and the median early one to a -min delay.
+  # An output is captured outside when the clock reaches the register, so the budget counts back
+  # from the same figures, which are taken off.
   if {$arrival_clock ne ""} {
     if {$command ni {set_input_delay set_output_delay}} {
       error "handoff sdc: the reference clock arrival is used by $command"
@@ -312,9 +325,11 @@ proc ::handoff_sdc::write {command args} {
     }
     set at [lsearch -regexp $words {^-?[0-9.]+(e[-+]?[0-9]+)?$}]
     set budget [lindex $words $at]
+    set input [expr {$command eq "set_input_delay"}]
     set kind [expr {$side eq "-max" ? "late" : "early"}]
-    set figure [dict get $references $arrival_clock $kind]
-    set sign [expr {$command eq "set_input_delay" ? "+" : "-"}]
+    set figure [dict get $references $arrival_clock ${kind}_median]
+    set kind "median $kind"
+    set sign [expr {$input ? "+" : "-"}]
     set delay [format %.1f [expr "$budget $sign $figure"]]
     set words [lreplace $words $at $at $delay]
     set less [expr {[dict get $sources $arrival_clock] ? " less source latency" : ""}]
@@ -427,12 +442,12 @@ set header [list \
   "# Generated by flow/handoff_sdc.tcl from $source_sdc: $mode mode of $top at $tag, in $time_unit and $capacitance_unit" \
   "# Database [file tail $::env(HANDOFF_DB)], parasitics [file tail $spef]" \
   "# Port budgets count from the clock arrival at a reference register, the one nearest the mean arrival" \
-  "# of its clock, as the project's SDC counts them; here from the least early and the most late arrival" \
-  "# of the registers near the mean. Measured on the routed block at $tag, from the clock edge:" \
+  "# of its clock, as the project's SDC counts them; here from the median arrival of the registers near" \
+  "# the mean. Measured on the routed block at $tag, from the clock edge:" \
   {*}$arrival_lines \
-  "# An input delay is its budget plus the late arrival (-max) or the early arrival (-min), less the" \
-  "# source latency of a generated clock, and an output delay its budget less the same figure, as the" \
-  "# comment above each delay shows." \
+  "# An input delay is its budget plus the median late (-max) or early arrival (-min), an output delay its" \
+  "# budget less the same figure, each less the source latency of a generated clock, as the comment above" \
+  "# each delay shows." \
   "set_units -time $time_unit -capacitance $capacitance_unit"]
 set channel [open $sdc w]
 fconfigure $channel -translation lf
