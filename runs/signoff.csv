@@ -14,3 +14,18 @@ brayer_poa,setup_slack_ns,0.012306
 brayer_poa,synth_cells,76334
 brayer_poa,timed_endpoints,86521
 brayer_poa,wire_length_um,879825
+brayer_poa_compact,bench_cycles,78991
+brayer_poa_compact,bench_rows_per_kcycle,68.68
+brayer_poa_compact,cell_area_um2,12887.5
+brayer_poa_compact,core_area_um2,42165.3
+brayer_poa_compact,die_area_um2,44366.2
+brayer_poa_compact,excepted_endpoints,12
+brayer_poa_compact,exceptions,8
+brayer_poa_compact,hold_slack_ns,0.007289
+brayer_poa_compact,max_delays_ns,3.75
+brayer_poa_compact,period_ns,1.25
+brayer_poa_compact,power_mw,42.0358
+brayer_poa_compact,setup_slack_ns,0.015865
+brayer_poa_compact,synth_cells,76334
+brayer_poa_compact,timed_endpoints,86521
+brayer_poa_compact,wire_length_um,906182
