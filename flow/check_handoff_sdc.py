@@ -743,9 +743,10 @@ def spef_header(handle):
         lines.append(line.rstrip(b"\r\n").decode(errors="replace"))
 
 
-def compare_spef(handoff_path, signoff_path, chunk=1 << 20):
+def compare_spef(handoff_path, signoff_path, top=None, chunk=1 << 20):
     """(lines, header keywords that differ) of two SPEF files that agree outside *DATE, *VENDOR, *PROGRAM and
-    *VERSION; CheckError with the first differing line otherwise. Both are read in chunks."""
+    *VERSION, and *DESIGN where the hand-off's names the hand-off's block, top; CheckError with the first differing
+    line otherwise. Both are read in chunks."""
     with open(handoff_path, "rb") as handoff, open(signoff_path, "rb") as signoff:
         headers = (spef_header(handoff), spef_header(signoff))
         differing = []
@@ -755,7 +756,8 @@ def compare_spef(handoff_path, signoff_path, chunk=1 << 20):
                 raise CheckError("%s line %d: %s, and %s has %s" % (handoff_path, number_at, ours, signoff_path,
                                                                     theirs))
             if ours != theirs:
-                if keyword not in SPEF_FREE:
+                renamed = keyword == "*DESIGN" and top is not None and ours == '*DESIGN "%s"' % top
+                if keyword not in SPEF_FREE and not renamed:
                     raise CheckError("%s line %d: %s, and %s has %s" % (handoff_path, number_at, ours, signoff_path,
                                                                         theirs))
                 differing.append(keyword)
@@ -1253,7 +1255,7 @@ def main():
                 if not path.is_file():
                     raise CheckError("missing input %s" % path)
             try:
-                count, differing = compare_spef(handoff_spef, signoff_spef)
+                count, differing = compare_spef(handoff_spef, signoff_spef, args.top)
                 out["spef"].append("%s: %s equals %s over %d lines; header lines that differ: %s" % (
                     corner.upper(), handoff_spef, signoff_spef, count, ", ".join(differing) or "none"))
             except CheckError as error:

@@ -413,7 +413,7 @@ def test_spef_comparison(tmp_path):
     handoff.write_text(HANDOFF_SPEF)
     signoff.write_text(SPEF)
     for chunk in (7, 1 << 20):
-        assert check.compare_spef(handoff, signoff, chunk) == (SPEF.count("\n"), ["*DATE"])
+        assert check.compare_spef(handoff, signoff, chunk=chunk) == (SPEF.count("\n"), ["*DATE"])
 
     # One capacitance changed, found at its line whatever the chunk
     lines = SPEF.splitlines()
@@ -422,7 +422,13 @@ def test_spef_comparison(tmp_path):
     for chunk in (5, 64, 1 << 20):
         with pytest.raises(check.CheckError, match=r"handoff.spef line %d: 2 \*3:A 0.0012, and .* has 2 \*3:A 0.0010"
                                                    % (at + 1)):
-            check.compare_spef(handoff, signoff, chunk)
+            check.compare_spef(handoff, signoff, chunk=chunk)
+
+    # The design renamed to the hand-off's block passes; to another name it fails.
+    handoff.write_text(HANDOFF_SPEF.replace('*DESIGN "tiny"', '*DESIGN "tiny_compact"'))
+    assert check.compare_spef(handoff, signoff, "tiny_compact") == (SPEF.count("\n"), ["*DESIGN", "*DATE"])
+    with pytest.raises(check.CheckError, match='line 2: .DESIGN "tiny_compact"'):
+        check.compare_spef(handoff, signoff, "tiny")
 
     # A header line that names the extraction, and a file cut short
     handoff.write_text(HANDOFF_SPEF.replace("*C_UNIT 1 PF", "*C_UNIT 1 FF"))
