@@ -19,6 +19,7 @@ export HANDOFF_NAME = brayer_poa
 OUTLINE_SETTINGS =
 STAGE_SCRIPT_DIR =
 VIEWS_COMMITTED = views
+PICTURE = doc/layout.png
 else ifeq ($(OUTLINE),compact)
 include flow/compact/config.mk
 BUILD = $(BUILD_ROOT)/compact
@@ -27,6 +28,7 @@ export HANDOFF_NAME = brayer_poa_compact
 OUTLINE_SETTINGS = flow/compact/config.mk
 STAGE_SCRIPT_DIR = flow/compact
 VIEWS_COMMITTED = views_compact
+PICTURE = doc/layout-compact.png
 else
 $(error OUTLINE is frozen or compact, not $(OUTLINE))
 endif
@@ -135,7 +137,7 @@ $(FLOW_DIR)/final.gds: $(STAMP_DIR)/gds.sha
 # Layout picture for the README
 PICTURE_LEFS = $(foreach flavour,R L SL SRAM,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
-doc/layout.png: $(FLOW_DIR)/13_drc_eco.def flow/picture.py
+$(PICTURE): $(FLOW_DIR)/13_drc_eco.def flow/picture.py
 	$(PYTHON) flow/picture.py --def $(FLOW_DIR)/13_drc_eco.def --lef $(PICTURE_LEFS) --out $@
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -152,7 +154,7 @@ route: $(FLOW_DIR)/10_route.odb
 finish: $(FLOW_DIR)/final.def
 	@grep -E "^Fill|^Design area|^wns|^tns|^worst slack" $(FLOW_DIR)/11_finish.log
 gds: $(FLOW_DIR)/final.gds
-picture: doc/layout.png
+picture: $(PICTURE)
 layout: route finish gds
 place: $(FLOW_DIR)/8_place.odb
 	@grep -E "^Floorplan: cells|^Scan|^Design area|^wns|^tns|^Checks" $(foreach stage,$(STAGES),$(FLOW_DIR)/$(stage).log) | sed 's/^[^:]*://'
