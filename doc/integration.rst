@@ -50,8 +50,11 @@ sign-off's ``rebuilt`` check proves them equal to a fresh build. The Liberty
 models are written one corner a session, from the functional constraints
 without the input driving cell, so that the fast model carries the fast
 clock-to-output. The hand-off SDCs use standard commands only, in ps and fF,
-with every port budget resolved against the mean clock arrival that the
-routed block measures at that corner (next sections).
+with every port budget resolved against the clock arrival that the routed
+block measures at that corner (next sections). The SPEF is extracted as the
+sign-off extracts it (the open timer's extractor with the kit's rules and
+the platform's cut resistances), and equals the sign-off's parasitics below
+its header.
 
 Pins
 ----
@@ -75,7 +78,10 @@ edge; the south edge has none. views/pins.txt lists each pin with its offset.
      - scan_in[*], test_mode, scan_out[*] and scan_en, spread along the edge
 
 Bits of a bus are not in index order: the pin placer ordered them by the
-logic they meet. A spine that abuts copies routes to the offsets in the table.
+logic they meet. A spine that abuts copies routes to the offsets in the table,
+and has to cross bits of a bus to reach them; release 1.0.1 keeps this layout
+and lists it open. The compact derivative of release 1.1 places every bus in
+index order (its own integration notes).
 
 Clocks
 ------
@@ -113,37 +119,82 @@ clk_csr is made inside the block from clk by a clock gate and a registered
 copy of clk_csr_en. The spine delivers clk_csr_en in phase with the AXI4-Lite
 master's 400 MHz clock: high in the clk cycle that begins at each rising edge
 of the master's clock, and alternating every cycle. Its input budget is
-0.5 ns of the 1.25 ns clk period, counted from the mean clock arrival. A copy
+0.5 ns of the 1.25 ns clk period, counted from the reference clock arrival (next section). A copy
 that sees clk_csr_en high or low in two cycles in a row sets
 STATUS.PHASE_FAULT.
 
 Port budgets
 ------------
 
-Each budget is the share of the period used outside the block. It counts from
-the mean clock arrival at the block's registers: an input delay is the budget
-plus that arrival, an output delay the budget less it. The hand-off SDCs carry
-the resolved numbers; the means measured on the final database are:
+Each budget is the share of the period used outside the block. The project's
+constraints count it from the clock arrival at one reference register, the
+one whose arrival (midway between early and late) lies nearest the mean of
+the clock's registers: an input delay is the budget plus that register's
+arrival, an output delay the budget less it, and the timer takes the late
+arrival for a -max delay and the early arrival for a -min delay.
+
+The hand-off SDCs carry these as numbers, with no reference pin. Which
+register lies nearest the mean turns on hundredths of a picosecond between
+timers, while the early and late arrivals differ by up to 4 ps among the
+registers there, so each hand-off SDC counts from the median late arrival
+(-max) and the median early arrival (-min) of all registers within 0.5 ps of
+the mean, inputs and outputs alike. A path from an input to an output then
+keeps its sign-off slack, and one end of a path is at most as far off as the
+median from the sign-off's register: 1.6 ps at most on this database
+(``make check-handoff-sdc``, which fails above 2 ps). The header of each SDC
+states the figures and each delay has its sum in the comment above it. For
+clk_csr, which the timer starts at the clock gate's output with its own
+source latency, the figure is the arrival less that latency, early from early
+and late from late, since the timer adds the latency to the port delays
+itself.
+
+A chip team's timer should read the hand-off SDC of the mode and corner as it
+stands, with the hand-off netlist and SPEF of that corner and propagated
+clocks: the numbers are then in step with the block's own clock tree. At the
+top level the budgets are the spine's share, counted from the clock at the
+block's clk pin; a flat top-level timing that adds the spine's latency to the
+clk pin keeps them. The check of the hand-off holds every port group to at
+most 2 ps more optimistic than the sign-off; on this database the groups lie
+within 0.8 ps (release 1.0.1 notes).
+
+In shift mode the hand-off SDC holds test_mode at 1 on the pins it reaches
+ahead of logic (the reset synchronizers' bypass arms), not on the port: with
+the kit's Liberty, a constant on the clk_csr gate's test enable leaves the
+gate only its falling CLK to GCLK arc, so a timer would clock none of the 127
+clk_csr registers. The gate's SE pin is then timed as a data input from
+test_mode, whose budget the shift constraints give.
+
+Median arrivals on the final database of release 1.0.1 (hand-off SDC headers,
+in ps from the clock edge at the clk pin):
 
 .. list-table::
    :header-rows: 1
 
-   * - Mean arrival
-     - SS
-     - TT
-     - FF
+   * - Clock, mode
+     - SS early / late
+     - TT early / late
+     - FF early / late
+     - Mean SS / TT / FF
    * - clk, func (16,546 registers)
-     - 304.8 ps
-     - 230.0 ps
-     - 188.5 ps
+     - 281.3 / 331.0
+     - 213.4 / 249.4
+     - 175.5 / 204.1
+     - 306.1 / 231.3 / 189.8
    * - clk_csr, func (127 registers)
-     - 310.0 ps
-     - 235.6 ps
-     - 194.4 ps
+     - 287.2 / 337.8
+     - 219.0 / 256.5
+     - 181.3 / 211.3
+     - 312.3 / 237.7 / 196.3
+   * - clk_csr source latency at the gate output
+     - 223.5 / 262.2
+     - 171.4 / 200.5
+     - 142.7 / 166.3
+     -
    * - clk, shift (16,673 registers)
-     - 304.9 ps
-     - 230.1 ps
-     - 188.5 ps
+     - 281.3 / 331.0
+     - 213.4 / 249.5
+     - 175.6 / 204.2
+     - 306.2 / 231.4 / 189.9
 
 .. list-table::
    :header-rows: 1

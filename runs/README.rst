@@ -160,3 +160,43 @@ diagnosis and the figures before and after.
      - 0
      - 12,866
      - doc/release-1.0.rst
+   * - 011 (C1 to C6, T70)
+     - 57222b4
+     - compact outline trials, placement and global route; C6 routed
+     - +45.7 (C6, global route)
+     - 0
+     - -
+     - 6, 1, -, 5, 2, 1, 0 edges (C1 to C6); T70 1 edge
+     - 0 (C6)
+     - -
+     - 011-compact-outline.rst
+   * - 012
+     - 0a92910
+     - compact sign-off with --record, SIGNOFF PASS
+     - +15.9
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 12,887
+     - 011-compact-outline.rst
+   * - 013
+     - e4bdc25
+     - release 1.0.1 run from a fresh clone
+     - +12.3
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 12,866
+     - doc/release-1.0.1.rst
+   * - 014
+     - (release 1.1 commit)
+     - release 1.1 run from a fresh clone
+     - +15.9
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 12,887
+     - doc/release-1.1.rst
