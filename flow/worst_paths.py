@@ -3,6 +3,7 @@
 limit the clock, as a reStructuredText excerpt for a run record."""
 
 import argparse
+import collections
 import hashlib
 import json
 import pathlib
@@ -459,16 +460,21 @@ def parse_results(path):
 
 
 def first_difference(own, run):
-    """The first line in which two SDC files written by the timer differ, comments aside, or None."""
+    """The first line that one of two SDC files written by the timer holds and the other does not, comments aside,
+    or None. Each written line sets one object, and the timer writes the objects of one command in the order of its
+    own tables, which differs between sessions (the memories' derates were seen in two orders), so the order of the
+    lines is left out."""
     if not own.is_file():
         return "%s is missing" % own
     lines = [[line for line in path.read_text(errors="replace").splitlines() if line.strip() and not line.startswith("#")]
              for path in (own, run)]
-    for index, (mine, theirs) in enumerate(zip(*lines)):
-        if mine != theirs:
-            return "line %d is %r, the run's %r" % (index + 1, mine[:100], theirs[:100])
-    if len(lines[0]) != len(lines[1]):
-        return "%d lines against the run's %d" % (len(lines[0]), len(lines[1]))
+    mine, theirs = (collections.Counter(found) for found in lines)
+    for index, line in enumerate(lines[0]):
+        if mine[line] > theirs[line]:
+            return "line %d is %r, which the run's lacks" % (index + 1, line[:100])
+    for index, line in enumerate(lines[1]):
+        if theirs[line] > mine[line]:
+            return "the run's line %d is %r, which this one lacks" % (index + 1, line[:100])
     return None
 
 

@@ -259,3 +259,23 @@ def test_blocks_read_as_timed():
         # the first row whose time does not follow from the one before.
         ("u_csr.r_data_q[6]$_DFFE_PP_/D", "clk_csr", "clk_csr", 742.1, 13, 3, None, 277.2, True, True),
     ]
+
+
+def test_constraint_listings_compare_without_order(tmp_path):
+    """Two listings of the same lines in another order agree; a changed or a missing line does not."""
+    import importlib.util
+    spec = importlib.util.spec_from_file_location("worst_paths", SCRIPT)
+    worst_paths = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(worst_paths)
+    own = tmp_path / "own.sdc"
+    run = tmp_path / "run.sdc"
+    lines = ["# written by the timer", "set_timing_derate -cell_delay -early 0.900000 [get_lib_cells {a/a}]",
+             "set_timing_derate -cell_delay -early 0.900000 [get_lib_cells {b/b}]", "create_clock -period 1.25 clk"]
+    run.write_text("\n".join(lines) + "\n")
+    own.write_text("\n".join([lines[0], lines[2], lines[1], lines[3]]) + "\n")
+    assert worst_paths.first_difference(own, run) is None
+    own.write_text("\n".join([lines[0], lines[2], lines[2], lines[3]]) + "\n")
+    assert "which the run's lacks" in worst_paths.first_difference(own, run)
+    own.write_text("\n".join(lines[:3]) + "\n")
+    assert "create_clock" in worst_paths.first_difference(own, run)
+    assert "missing" in worst_paths.first_difference(tmp_path / "none.sdc", run)
