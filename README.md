@@ -66,7 +66,7 @@ figure that rests on them (macro paths, power, leakage) is an estimate.
 | Power on the workload | recorded | 42.0 mW, 34.4 mW of it in the macros | 42.0 mW, 34.4 mW of it in the macros | signoff power |
 | Throughput, sustained workload | >= 50 rows per 1,000 cycles | 68.68 | 68.68 | bench test=workload |
 | Die area | goal <= 55,124 um2 (1.0.1), <= 44,400 um2 (1.1) | 55,123 um2: 287.55 x 191.70 um | 44,366 um2: 257.96 x 171.99 um | signoff goals |
-| Utilization | 52% (1.0.1), 65% (1.1) at the floorplan | 51.96% at the floorplan, 54.02% final | 64.90% at the floorplan, 67.05% final | floorplan stage, make check-utilization |
+| Utilization | 52% (1.0.1), 65% (1.1) at the floorplan | 51.96% at the floorplan, 53.64% final | 64.90% at the floorplan, 67.05% final | floorplan stage, make check-utilization |
 | Cells | about 50,000 | 76,334 after synthesis, 84,954 placed | 76,334 after synthesis, 85,045 placed | signoff size, placement |
 | Router violations, DRC, LVS | none | 0, 0 markers in the sampled die, LVS clean | 0, 0 markers in the sampled die, LVS clean | signoff routing, drc, lvs |
 | Hand-off SDCs in a fresh timer | within 2 ps of the sign-off | WNS equal at SS setup and FF hold; port groups within 0.8 ps; 0 unclocked, 0 unconstrained | WNS within 0.1 ps; port groups within 2.0 ps (0.4 ps at most optimistic); 0 unclocked, 0 unconstrained | make check-handoff-sdc |
@@ -76,15 +76,19 @@ figure that rests on them (macro paths, power, leakage) is an estimate.
 
 ## Status
 
-Signed off: release 1.0.1 (run 013) and the compact design (run 012 with
-`--record`, run 014 with `--release`) end in **SIGNOFF PASS**, and `make
-signoff` exits with status 0 after each: every own check, the hand-off SDC
-check, the views' agreement and the worst paths pass. `make signoff` reports
-a failing own check with make's exit status 2 (the recipe's failure). On
-record before these releases: a whole `make signoff` in a fresh clone of
-3b2a35a (release 1.0 with later documents) at THREADS=8 ended in SIGNOFF
-PASS, 30 passed, after 62 minutes, and make then exited with status 2,
-because the hand-off SDC check failed (the items that release 1.0.1 fixes).
+Signed off: release 1.0.1 (run 013, commit e4bdc25) and the compact design
+(run 012 with `--record`, commit 0a92910; run 014 with `--release`) end in
+**SIGNOFF PASS**. In run 013 every own check after the sign-off passed (reset
+X-check, scan shift, reset capture, clocks, Vt mix, utilization, full-die V1,
+views' agreement, hand-off SDC check) but the worst-paths excerpt, whose
+comparison of constraint listings took the timer's varying line order for a
+difference, so `make signoff` exited with make's status 2; with that fixed
+(commit cdb4ad4) the excerpt reproduces run 013. `make signoff` reports any
+failing own check with make's exit status 2 (a failed recipe). On record
+before these releases: a whole `make signoff` in a fresh clone of 3b2a35a
+(release 1.0 with later documents) at THREADS=8 ended in SIGNOFF PASS, 30
+passed, after 62 minutes, and make then exited with status 2, because the
+hand-off SDC check failed (the items that release 1.0.1 fixes).
 
 Open:
 
