@@ -191,7 +191,7 @@ diagnosis and the figures before and after.
      - 12,866
      - doc/release-1.0.1.rst
    * - 014
-     - (release 1.1 commit)
+     - 3f24e35
      - release 1.1 run from a fresh clone
      - +15.9
      - 0

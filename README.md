@@ -31,7 +31,7 @@ Two designs of the same frozen RTL, each with its own sign-off configuration:
 | Release | Design | Commit | Release run | Notes |
 |---|---|---|---|---|
 | 1.0.1 | brayer_poa, the outline fixed at the RTL freeze (`make ...`) | e4bdc25 | run 013 | doc/release-1.0.1.rst |
-| 1.1 | brayer_poa_compact, the compact outline at 65% (`make OUTLINE=compact ...`) | RELEASE11 | run 014 | doc/release-1.1.rst |
+| 1.1 | brayer_poa_compact, the compact outline at 65% (`make OUTLINE=compact ...`) | 3f24e35 | run 014 | doc/release-1.1.rst |
 
 Release 1.0.1 keeps release 1.0's layout (commit 46472ed, run 010) and
 changes its hand-off: the SPEF is now the sign-off's own extraction, the
@@ -41,7 +41,8 @@ release 1.0.1 stays buildable and signed off beside it. Each release run is
 `make signoff SIGNOFF_FLAGS=--release` (with `OUTLINE=compact` for 1.1) in a
 fresh clone of its commit with an empty build/ and an empty HOME.
 The hand-off text views are committed in views/ (1.0.1) and views_compact/
-(1.1).
+(1.1). CI (`bash .ci/run`, `make ci`: both outlines' floorplans among its
+checks) passed in a fresh clone of e7a8180 with an empty HOME in 13 minutes.
 
 ## Targets and results
 
@@ -77,13 +78,15 @@ figure that rests on them (macro paths, power, leakage) is an estimate.
 ## Status
 
 Signed off: release 1.0.1 (run 013, commit e4bdc25) and the compact design
-(run 012 with `--record`, commit 0a92910; run 014 with `--release`) end in
+(run 012 with `--record`, commit 0a92910; run 014 with `--release`, commit
+3f24e35) end in
 **SIGNOFF PASS**. In run 013 every own check after the sign-off passed (reset
 X-check, scan shift, reset capture, clocks, Vt mix, utilization, full-die V1,
 views' agreement, hand-off SDC check) but the worst-paths excerpt, whose
 comparison of constraint listings took the timer's varying line order for a
 difference, so `make signoff` exited with make's status 2; with that fixed
-(commit cdb4ad4) the excerpt reproduces run 013. `make signoff` reports any
+(commit cdb4ad4) the excerpt reproduces run 013. In run 014 (3f24e35) every
+own check passed and `make OUTLINE=compact signoff` exited 0. `make signoff` reports any
 failing own check with make's exit status 2 (a failed recipe). On record
 before these releases: a whole `make signoff` in a fresh clone of 3b2a35a
 (release 1.0 with later documents) at THREADS=8 ended in SIGNOFF PASS, 30
