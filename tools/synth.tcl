@@ -44,7 +44,9 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 read_sdc -read_dir $env(SIGNOFF_SDC_DIR) $env(FUNC_SDC)
 
 # The inner stages guide the equivalence check and leave the netlist as it is.
-synthesize -effort medium -stages $out_dir/stages
+# Effort: medium unless the build sets SYNTH_EFFORT (the speed grade takes high).
+set effort [expr {[info exists env(SYNTH_EFFORT)] ? $env(SYNTH_EFFORT) : "medium"}]
+synthesize -effort $effort -stages $out_dir/stages
 report_results
 write_netlist -flat -paths $out_dir/$top.v
 
