@@ -10,9 +10,32 @@ THREADS ?= 8
 # OUTLINE=compact builds the compact derivative of release 1.1 from the same synthesized netlist,
 # in a build folder of its own, with the settings of flow/compact/config.mk over flow/config.mk and
 # the stage scripts of flow/compact/ where that folder has one.
+# GRADE=800 (the default) builds the 800 MHz designs; GRADE=900 builds the 900 MHz speed grade of
+# release 1.2, brayer_poa_900, on the frozen outline: its own synthesis at the grade's clock, the
+# settings of flow/900/config.mk over flow/config.mk and the stage scripts that file names, in a
+# build folder of its own.
 OUTLINE ?= frozen
+GRADE ?= 800
 BUILD_ROOT ?= build
-ifeq ($(OUTLINE),frozen)
+FUNC_SDC = constraints/func.sdc
+DESIGN_JSON = design.json
+ifeq ($(GRADE),900)
+ifneq ($(OUTLINE),frozen)
+$(error GRADE=900 is built on the frozen outline only)
+endif
+include flow/900/config.mk
+BUILD = $(BUILD_ROOT)/900
+SYNTH_ROOT = $(BUILD)
+CONFIG_NAME = brayer_poa_900
+export HANDOFF_NAME = brayer_poa_900
+OUTLINE_SETTINGS = flow/900/config.mk
+VIEWS_COMMITTED = views_900
+PICTURE = doc/layout-900.png
+FUNC_SDC = constraints/func_900.sdc
+DESIGN_JSON = design_900.json
+else ifneq ($(GRADE),800)
+$(error GRADE is 800 or 900, not $(GRADE))
+else ifeq ($(OUTLINE),frozen)
 BUILD = $(BUILD_ROOT)
 CONFIG_NAME = brayer_poa
 export HANDOFF_NAME = brayer_poa
@@ -32,17 +55,19 @@ PICTURE = doc/layout-compact.png
 else
 $(error OUTLINE is frozen or compact, not $(OUTLINE))
 endif
-export OUTLINE CONFIG_NAME
+export OUTLINE GRADE CONFIG_NAME
 STAMP_DIR = $(BUILD)/stamps
-# Script of a layout stage: the outline's own where it has one
-stage_script = $(firstword $(wildcard $(STAGE_SCRIPT_DIR)/$(1).tcl) flow/$(1).tcl)
+# Both 800 MHz outlines take the netlist of the build root; the speed grade has its own.
+SYNTH_ROOT ?= $(BUILD_ROOT)
+# Script of a layout stage: the first of the outline's or grade's folders that has one, else flow/
+stage_script = $(firstword $(foreach dir,$(STAGE_SCRIPT_DIR),$(wildcard $(dir)/$(1).tcl)) flow/$(1).tcl)
 
 export THREADS
 export DESIGN_TOP = brayer_poa
-export SYNTH_DIR = $(BUILD_ROOT)/synth
+export SYNTH_DIR = $(SYNTH_ROOT)/synth
 export FLOW_DIR = $(BUILD)/flow
 export FLOW_SCRIPTS = flow
-export FUNC_SDC = constraints/func.sdc
+export FUNC_SDC
 export SHIFT_SDC = constraints/shift.sdc
 export SIGNOFF_SDC_DIR = /opt/signoff
 export NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
@@ -73,9 +98,10 @@ flow-test:
 	$(PYTHON) -m pytest -q tests/flow
 
 # Synthesis
-# Both outlines take the netlist of the build root, whose stamp stays there too.
-SYNTH_STAMP = $(BUILD_ROOT)/stamps/synth.sha
-STAMP_INPUTS_synth = $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) flow/config.mk
+# Both outlines take the netlist of the build root, whose stamp stays there too; the speed grade
+# synthesizes at its own clock into its own folder.
+SYNTH_STAMP = $(SYNTH_ROOT)/stamps/synth.sha
+STAMP_INPUTS_synth = $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) flow/config.mk $(if $(filter 900,$(GRADE)),$(OUTLINE_SETTINGS))
 $(SYNTH_STAMP): FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(STAMP_INPUTS_synth) | sed 's/ .*//' | sha256sum > $@.$$$$.new; \
@@ -407,9 +433,11 @@ checks-test:
 
 # Test command of the README, run by CI
 # Mutants joined once the bench passed, and coverage at RTL freeze.
-# The compact outline's flow through placement and its floorplan check run too.
+# The compact outline's flow through placement and its floorplan check run too, and the speed
+# grade's, whose own netlist is also proved equal to the RTL.
 ci: model-test flow-test checks-test ci-flow early equiv equiv-test
 	$(MAKE) --no-print-directory OUTLINE=compact ci-flow
+	$(MAKE) --no-print-directory GRADE=900 ci-flow equiv
 	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci -j 4
 
 # Sign-off of the database at the final Vt mix, then the project's own checks on it
