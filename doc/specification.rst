@@ -631,3 +631,72 @@ cycles from the first subread beat accepted to the last consensus beat sent.
 The goal is at least 50. A 170-node graph costs about 1,700 cycles of DP,
 about 850 of traceback and fusion at 5 cycles a step, and a share of the
 window's consensus, which gives an estimated 60 rows per thousand cycles.
+
+Speed grades
+------------
+
+The engine comes in two speed grades of the same RTL, architecture and cycle
+counts. Each is synthesized, laid out and signed off as its own design: the
+800 MHz grade as brayer_poa (and its compact derivative brayer_poa_compact),
+the 900 MHz grade as brayer_poa_900, on the outline fixed at the RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - 800 MHz grade
+     - 900 MHz grade
+   * - clk period (core clock)
+     - 1.25 ns (800 MHz)
+     - 1.111 ns (900 MHz)
+   * - clk_csr period (AXI4-Lite clock, clk divided by 2)
+     - 2.5 ns (400 MHz)
+     - 2.222 ns (450 MHz)
+   * - Setup corner
+     - SS, 0.63 V, 100 C, 5% OCV
+     - the same
+   * - Hold corners
+     - SS and FF
+     - the same
+   * - Insertion delay, clk / clk_csr
+     - at most 350 / 420 ps
+     - the same
+   * - Skew, each clock
+     - at most 80 ps
+     - the same
+   * - Port budgets
+     - subread 0.50 ns, consensus 0.56 ns, AXI4-Lite 1.1 ns
+     - the same, in ns
+   * - Clock uncertainty, setup / hold
+     - 40 / 8 ps
+     - the same
+   * - Vt mix at sign-off
+     - SLVT at most 25% of cells, RVT at least 35%
+     - the same
+   * - TT leakage
+     - recorded for the closed design and the final mix
+     - the same
+   * - Macro power at full rate, for the IR drop
+     - 3.0 mW a score macro, 1.0 mW a smaller macro
+     - 3.375 mW and 1.125 mW (the 800 MHz figures times 900/800)
+   * - Static IR drop
+     - at most 3% per rail
+     - the same
+   * - Die area
+     - 55,124 um2 at most (the frozen outline)
+     - the same outline
+   * - Shift mode
+     - 10 ns
+     - 10 ns
+
+Every other target of this specification holds for both grades: the scan
+chains, the modes and their constraints (constraints/func.sdc and
+constraints/func_900.sdc differ only in the clock periods and the reset
+release bounds that follow them), the pins, and the throughput in cycles.
+
+The throughput in cycles does not change with the grade, so the rate scales
+with the clock. The goal of at least 50 rows per 1,000 cycles is 40 million
+rows per second a copy at 800 MHz and 45 million at 900 MHz. The sustained
+workload's 68.68 rows per 1,000 cycles (bench test=workload) is 54.9 million
+rows per second a copy at 800 MHz and 61.8 million at 900 MHz, or 3.52 and
+3.96 billion rows per second for the processor's 64 copies.
