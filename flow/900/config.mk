@@ -21,9 +21,13 @@ export TABLE_CENTER_X = 140.535
 # high effort, with 2% fewer cells.
 export SYNTH_EFFORT = high
 
-# Routing
-# Trial G1 (the frozen outline's reserves) ended global routing one track over the adjusted
-# capacity at one vertical gcell edge in the lane array, in the column of an M9 strap, whose supply
-# via stacks leave four vertical tracks there; as on the compact outline, the vertical layers M5
-# and M7 keep no reserve.
+# Routing and placement density
+# Trial G1 (the frozen outline's settings) ended global routing one track over the adjusted
+# capacity at one vertical gcell edge in the realignment's logic in the middle of the lane array,
+# in the column of a supply via stack that leaves four vertical tracks there. As on the compact
+# outline, the vertical layers M5 and M7 keep no reserve; in trial G2 that alone still left two
+# edges in the same column, one track over after the repair's buffers on the realignment's wide
+# nets, so the placement target density is lowered as on the compact outline, which spreads the
+# lane array over the free core.
 export ROUTING_LAYER_ADJUSTMENTS = M2 0.1 M3 0.05 M4 0.05 M5 0.0 M6 0.0 M7 0.0
+export PLACE_DENSITY = 0.58
