@@ -172,9 +172,10 @@ def summarize(rows):
     return table
 
 
-def format_table(table, endpoints, title, scale):
+def format_table(table, endpoints, title, scale, slack_max=0.0):
     lines = [title, "", ".. list-table::", "   :header-rows: 1", ""]
-    header = ["Class", "Endpoints short", "Worst (ps)", "Median (ps)", "Total (ps)", "Starting at a QN inverter"]
+    counted = "Endpoints short" if slack_max == 0 else "Endpoints below %g ps" % (slack_max * scale)
+    header = ["Class", counted, "Worst (ps)", "Median (ps)", "Total (ps)", "Starting at a QN inverter"]
     lines.append("   * - " + header[0])
     lines += ["     - " + word for word in header[1:]]
     total_count = 0
@@ -191,7 +192,11 @@ def format_table(table, endpoints, title, scale):
     for value in [str(total_count), "%.1f" % (worst * scale) if table else "-", "-", "%.0f" % (total_slack * scale),
                   str(sum(item["qn_inverter"] for item in table))]:
         lines.append("     - " + value)
-    lines += ["", "%d of %d timed endpoints fall short." % (total_count, endpoints), ""]
+    if slack_max == 0:
+        lines += ["", "%d of %d timed endpoints fall short." % (total_count, endpoints), ""]
+    else:
+        lines += ["", "%d of %d timed endpoints have less than %g ps of slack." % (total_count, endpoints,
+                                                                                  slack_max * scale), ""]
     return "\n".join(lines)
 
 
@@ -242,7 +247,7 @@ def main(argv=None):
                 raise ClassError("timing session failed (status %d), see %s" % (status, log))
         rows, endpoints = read_rows(rows_path)
         table = summarize(rows)
-        pathlib.Path(args.out).write_text(format_table(table, endpoints, args.title, args.scale))
+        pathlib.Path(args.out).write_text(format_table(table, endpoints, args.title, args.scale, args.slack_max))
         print(pathlib.Path(args.out).read_text())
     except ClassError as error:
         print("Closure classes: FAIL: %s" % error, file=sys.stderr)

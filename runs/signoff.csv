@@ -14,6 +14,21 @@ brayer_poa,setup_slack_ns,0.012306
 brayer_poa,synth_cells,76334
 brayer_poa,timed_endpoints,86521
 brayer_poa,wire_length_um,879825
+brayer_poa_900,bench_cycles,78991
+brayer_poa_900,bench_rows_per_kcycle,68.68
+brayer_poa_900,cell_area_um2,12867.6
+brayer_poa_900,core_area_um2,52666.9
+brayer_poa_900,die_area_um2,55123.3
+brayer_poa_900,excepted_endpoints,12
+brayer_poa_900,exceptions,8
+brayer_poa_900,hold_slack_ns,0.008145
+brayer_poa_900,max_delays_ns,3.333
+brayer_poa_900,period_ns,1.111
+brayer_poa_900,power_mw,47.0851
+brayer_poa_900,setup_slack_ns,0.008648
+brayer_poa_900,synth_cells,75399
+brayer_poa_900,timed_endpoints,86521
+brayer_poa_900,wire_length_um,902906
 brayer_poa_compact,bench_cycles,78991
 brayer_poa_compact,bench_rows_per_kcycle,68.68
 brayer_poa_compact,cell_area_um2,12887.5
