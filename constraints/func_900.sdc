@@ -1,7 +1,7 @@
 # Functional mode of brayer_poa_900, the 900 MHz speed grade, in ps and fF
-# The same constraints as constraints/func.sdc with the grade's periods: clk at 1,111 ps and clk_csr
-# at twice that, and each reset's release bound to its clock's period. The port budgets are the
-# specification's, in ns, at both grades. tests/flow holds the two files to each other.
+# Release 1.0.1's functional constraints at the grade's periods: clk at 1,111 ps, clk_csr at twice
+# that, and each reset's release bounded by its clock's period. The port budgets are the
+# specification's, in ns, at both grades.
 source /opt/signoff/sdc.tcl
 
 # clk

@@ -10,9 +10,9 @@
 # budget less the same figure, each less the source latency of a generated clock, as the comment above
 # each delay shows.
 set_units -time ps -capacitance fF
-# The same constraints as constraints/func.sdc with the grade's periods: clk at 1,111 ps and clk_csr
-# at twice that, and each reset's release bound to its clock's period. The port budgets are the
-# specification's, in ns, at both grades. tests/flow holds the two files to each other.
+# Release 1.0.1's functional constraints at the grade's periods: clk at 1,111 ps, clk_csr at twice
+# that, and each reset's release bounded by its clock's period. The port budgets are the
+# specification's, in ns, at both grades.
 
 # clk
 create_clock -name clk -period 1111 [get_ports clk]

@@ -72,7 +72,7 @@ BROKEN_SDC = {
                                      "set_max_delay 2222 -ignore_clock_latency -from [get_ports rst_n]"),
     "line added": ("set_load 5 [all_outputs]\n", "set_load 5 [all_outputs]\nset_max_fanout 16 [current_design]\n",
                    "set_max_fanout 16 [current_design]"),
-    "command in the comment block": ("# at twice that", "set_clock_latency 350 [get_clocks clk]\n# at twice that",
+    "command in the comment block": ("# that, and each reset", "set_clock_latency 350 [get_clocks clk]\n# that, and each reset",
                                      "set_clock_latency 350 [get_clocks clk]"),
     "first line": ("# Functional mode of brayer_poa_900,", "# Functional mode of brayer_poa,",
                    "# Functional mode of brayer_poa, the 900 MHz"),
