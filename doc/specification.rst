@@ -692,7 +692,10 @@ the 900 MHz grade as brayer_poa_900, on the outline fixed at the RTL freeze.
 Every other target of this specification holds for both grades: the scan
 chains, the modes and their constraints (constraints/func.sdc and
 constraints/func_900.sdc differ only in the clock periods and the reset
-release bounds that follow them), the pins, and the throughput in cycles.
+release bounds that follow them), the pins' edges and layers, and the
+throughput in cycles. The 900 MHz grade places the bits of each bus in index
+order along its edge, as the compact derivative does, with clk at the
+southwest corner.
 
 The throughput in cycles does not change with the grade, so the rate scales
 with the clock. The goal of at least 50 rows per 1,000 cycles is 40 million

@@ -13,8 +13,11 @@ Test plan
 How the bench works
 ~~~~~~~~~~~~~~~~~~~
 
-clk runs at the period given by ``+period_ns``. The bench's AXI4-Lite master
-runs on a 400 MHz clock of its own that rises with every second clk edge, and
+clk runs at the period given by ``+period_ns``: 1.25 ns in the sign-off of
+the 800 MHz designs and 1.111 ns in that of the 900 MHz speed grade, which
+runs the same bench, coverage and mutants on the same RTL. The bench's
+AXI4-Lite master runs on a clock of its own at half the clk rate (400 or
+450 MHz) that rises with every second clk edge, and
 clk_csr_en is a copy of that clock, high in the clk cycle that begins at each
 of its rising edges. Inputs change 0.2 of a clk period after an edge and
 outputs are read 0.7 of a period after it, so no check depends on the order of

@@ -200,3 +200,14 @@ diagnosis and the figures before and after.
      - 0
      - 12,887
      - doc/release-1.1.rst
+   * - 015 (G1 to G3)
+     - cd25d69
+     - 900 MHz speed grade: closure plan on release 1.0.1's database, trials at the clock tree
+       stage and global route, G3 routed; sign-off with --record, SIGNOFF PASS at 1.111 ns
+     - +8.6 (at 1.111 ns)
+     - 0
+     - +8.1
+     - 1, 2, 0 edges (G1 to G3)
+     - 0
+     - 12,868
+     - 015-speed-grade-900.rst
