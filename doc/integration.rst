@@ -80,8 +80,9 @@ edge; the south edge has none. views/pins.txt lists each pin with its offset.
 Bits of a bus are not in index order: the pin placer ordered them by the
 logic they meet. A spine that abuts copies routes to the offsets in the table,
 and has to cross bits of a bus to reach them; release 1.0.1 keeps this layout
-and lists it open. The compact derivative of release 1.1 places every bus in
-index order (its own integration notes).
+and lists it open. The compact derivative of release 1.1 and the 900 MHz
+speed grade of release 1.2, on this outline, place every bus in index order
+(their own integration notes).
 
 Clocks
 ------
