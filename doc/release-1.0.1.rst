@@ -83,6 +83,13 @@ FF +6.6 ps). So ``make signoff`` exiting 0 was not seen in one fresh run of
 a single commit: the sign-off and every check passed in run 013 on
 e4bdc25, and the worst paths with the fixed comparison on its database.
 
+Later, run 017 on commit d3e3619 (release 1.2's commit) rebuilt release 1.0.1
+in a fresh clone with an empty build/ and HOME: ``make handoff``, then ``make
+signoff``, ended in SIGNOFF PASS (30 passed, record 17 of 17), every own
+check and the worst paths passed (func SS +12.3 ps, 81 and 559 endpoints
+within 25 and 50 ps), make exited 0, and all 17 hand-off views equal the
+sums below byte for byte. That closes the item above.
+
 Hand-off SDC check on the release run's database (worst slack in ps):
 
 .. list-table::

@@ -1,8 +1,8 @@
 Brayer-POA release 1.2
 ======================
 
-Release 1.2 is the 900 MHz speed grade brayer_poa_900 of the commit of
-its release run 016: the frozen RTL, bench and architecture of release 1.0.1,
+Release 1.2 is the 900 MHz speed grade brayer_poa_900 of commit d3e3619:
+the frozen RTL, bench and architecture of release 1.0.1,
 synthesized at the grade's clock (1.111 ns, clk_csr 2.222 ns) and laid out
 on the outline fixed at the RTL freeze. It raises the stream rate of the
 processor's 64 copies by an eighth at the same cycle counts: 61.8 million
@@ -39,14 +39,32 @@ Design
 Verdict
 -------
 
-Sign-off run 015 (``--record``, the inputs of commit cd25d69)::
+The release run, run 016, is ``make GRADE=900 signoff SIGNOFF_FLAGS=--release
+THREADS=8`` in a fresh clone of commit d3e3619 with an empty build/ (a link
+to an empty folder) and an empty HOME: synthesis, the layout to GDS, the Vt
+recovery, the V1 spacing ECO, the hand-off views, the whole sign-off with
+``--release``, the project's own checks, the hand-off SDC check and the worst
+paths, in 70.5 minutes (4,231 s) while the layouts of releases 1.0.1 and 1.1
+ran beside it. Its verdict line::
 
-    SIGNOFF PASS brayer_poa_900: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS brayer_poa_900: 30 passed; not applicable: frozen, antenna, levels, faults
 
-The release run is run 016, ``make GRADE=900 signoff SIGNOFF_FLAGS=--release``
-on the release commit in a fresh clone with an empty build/ and HOME; its
-verdict and the fresh-clone ``make signoff`` of release 1.0.1 beside it are
-recorded in the README and in the section below once run.
+The record check passed 17 of 17 items against the grade's rows of
+runs/signoff.csv, which run 015 wrote; all 90 figures equal run 015's but a
+simulation run time. The project's checks after it passed and make exited
+0: reset X-check, scan shift, reset capture (648 and 593 registers, 0
+mismatches), clock insertion and skew, Vt mix, utilization (53.64%), the
+full-die V1 check (0 markers apart from the kit cell's), the views'
+agreement (24 items), the hand-off SDC check and the worst paths
+(runs/016-worst-paths-900.rst: func SS +8.6 ps, 239 of 1,105 endpoints within
+25 and 50 ps; func FF hold +8.1 ps).
+
+The sign-off's comparison of the netlist with the RTL (its rtl check) passed
+with 34 of 51,618 compare points, bits of the update's position product,
+resting on 20,000 random cycles rather than a proof, as it does for release
+1.0.1's netlist (run 017). The project's
+equivalence check (``make GRADE=900 equiv``, in CI) proves the grade's placed
+netlist equal to the RTL (exit 0).
 
 Targets, from run 015:
 
@@ -134,7 +152,10 @@ Open
 
 - The margin is thinner than release 1.0.1's: +8.6 ps of setup at SS with
   1,105 endpoints within 50 ps (559 at 800 MHz); the prefix maximum and the
-  lanes' compare-and-select lead.
+  lanes' compare-and-select lead. The worst paths launch from prefix-network
+  registers clocked late and capture at registers clocked early (339.1 and
+  283.0 ps with the OCV derates, which make some 31 ps of the difference):
+  useful skew on those registers is a lever left unused.
 - clk insertion at SS is 336.5 ps, 5.0 ps later than release 1.0.1's; a
   spine balanced for one grade has to allow the difference for the other.
 - As for release 1.0.1: the kit cell DFFASRHQNx1's own V1.S.4 markers,

@@ -206,9 +206,10 @@ At the final mix the sign-off's endpoint table has 239 endpoints within 25 ps
 and 1,105 within 50 ps of setup at SS (``make GRADE=900 worst-paths``; release
 1.0.1: 81 and 559). The closure session on the same database and the
 sign-off's SS parasitics finds the same worst slack (+8.5 against +8.6 ps)
-but counts more endpoints near it (1,254 within 50 ps), as it takes every
-path end of each register and memory pin; why its count is larger was not
-analysed. By class, from that session (0 short):
+but counts more endpoints near it (1,254 within 50 ps: 1,231 register data
+pins, 22 memory pins and one port); why its count is larger was not
+analysed, so the class counts below are the session's, not the sign-off's.
+By class, from that session (0 short):
 
 .. list-table:: Endpoints with less than 50 ps of setup slack at SS, G3 final mix
    :header-rows: 1
@@ -260,8 +261,9 @@ Release 1.0.1 and the grade side by side
 ----------------------------------------
 
 Both at the final Vt mix after the V1 spacing ECO; release 1.0.1's figures
-are those of its release run 013 (and run 010 for the wire by layer, on the
-same layout), the grade's those of run 015. The cell rows come from
+are those of its release run 013 (run 010 for the wire by layer, and run 017
+for the clock power and the workload's energy, all on the same layout), the
+grade's those of run 015. The cell rows come from
 ``flow/cell_summary.py`` on both final DEFs.
 
 .. list-table::
@@ -312,9 +314,12 @@ same layout), the grade's those of run 015. The cell rows come from
    * - static IR drop
      - 1.03% (7.2 mV), 3.0 / 1.0 mW a macro
      - 1.18% (8.3 mV), 3.375 / 1.125 mW a macro
-   * - power on the workload (TT)
-     - 42.0 mW, of it 34.4 mW in the macros (estimate)
+   * - power on the workload (TT); clock
+     - 42.0 mW, of it 34.4 mW in the macros (estimate); clock 2.4 mW
      - 47.1 mW, of it 38.6 mW in the macros (estimate); clock 2.7 mW
+   * - the workload's time and energy (TT)
+     - 98,878 ns, 4,149 nJ
+     - 87,803 ns, 4,134 nJ
    * - TT leakage, closed / final mix
      - 1,051.7 / 1,047.0 uW (standard cells 20.5 / 15.8 uW)
      - 1,056.2 / 1,049.2 uW (standard cells 25.0 / 18.0 uW)
@@ -332,8 +337,26 @@ repairs; 1.6 points more LVT (1,279 cells) at the final mix, which is
 2.2 uW (+14%) more standard-cell leakage, 0.14 mW over 64 copies, and 0.3% of
 the block's leakage with the memories' estimate; 2.6% more signal wire; and
 5.1 mW (+12%) more power on the workload, 4.2 mW of it in the memories,
-whose power follows the rate (an estimate on their typical views). The
+whose power follows the rate (an estimate on their typical views), for the
+same energy per workload (4,134 against 4,149 nJ), done in 11% less time. The
 margin is smaller: the worst setup slack is +8.6 ps against +12.3 ps, and
 1,105 endpoints lie within 50 ps of the limit in the sign-off's table against
 559 in release 1.0.1. The grade has 1,036 fewer hold buffers; why was not
 analysed.
+
+The sign-off's comparison of the netlist with the RTL (its rtl check) passed
+with 34 of 51,618 compare points, bits of the update's position product,
+resting on 20,000 random cycles rather than a proof, as it does for release
+1.0.1's netlist (run 017). The project's equivalence check proves the grade's
+placed netlist equal to the RTL (``make GRADE=900 equiv``, exit 0, in CI).
+
+Release run 016
+---------------
+
+``make GRADE=900 signoff SIGNOFF_FLAGS=--release THREADS=8`` in a fresh clone
+of commit d3e3619 with an empty build/ and HOME: SIGNOFF PASS, 30 passed,
+record 17 of 17; every own check, the hand-off SDC check and the worst paths
+passed, and make exited 0 after 70.5 minutes. Its 90 figures equal run 015's
+but a simulation time, and its 17 hand-off views equal the working build's
+byte for byte (sums in doc/release-1.2.rst). The worst-paths excerpt of that
+run is runs/016-worst-paths-900.rst.

@@ -211,3 +211,23 @@ diagnosis and the figures before and after.
      - 0
      - 12,868
      - 015-speed-grade-900.rst
+   * - 016
+     - d3e3619
+     - release 1.2 run from a fresh clone (make GRADE=900 signoff SIGNOFF_FLAGS=--release), SIGNOFF PASS
+     - +8.6 (at 1.111 ns)
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 12,868
+     - doc/release-1.2.rst, 016-worst-paths-900.rst
+   * - 017
+     - d3e3619
+     - release 1.0.1 rebuilt from a fresh clone (make signoff), SIGNOFF PASS, make exit 0
+     - +12.3
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 12,866
+     - README (status)
