@@ -231,3 +231,13 @@ diagnosis and the figures before and after.
      - 0
      - 12,866
      - README (status)
+   * - 018
+     - d3e3619
+     - release 1.1 rebuilt from a fresh clone (make OUTLINE=compact signoff), SIGNOFF PASS, make exit 0
+     - +15.9
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 12,887
+     - README (status)

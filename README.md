@@ -39,7 +39,7 @@ Three designs of the same frozen RTL, each with its own sign-off configuration:
 |---|---|---|---|---|
 | 1.0.1 | brayer_poa, 800 MHz, the outline fixed at the RTL freeze (`make ...`) | e4bdc25 | run 013 | doc/release-1.0.1.rst |
 | 1.1 | brayer_poa_compact, 800 MHz, the compact outline at 65% (`make OUTLINE=compact ...`) | 3f24e35 | run 014 | doc/release-1.1.rst |
-| 1.2 | brayer_poa_900, the 900 MHz speed grade on the frozen outline (`make GRADE=900 ...`) | the commit of run 016 (below) | run 016 | doc/release-1.2.rst |
+| 1.2 | brayer_poa_900, the 900 MHz speed grade on the frozen outline (`make GRADE=900 ...`) | d3e3619 | run 016 | doc/release-1.2.rst |
 
 Release 1.0.1 keeps release 1.0's layout (commit 46472ed, run 010) and
 changes its hand-off: the SPEF is now the sign-off's own extraction, the
@@ -52,7 +52,8 @@ SIGNOFF_FLAGS=--release` (with `OUTLINE=compact` for 1.1, `GRADE=900` for
 The hand-off text views are committed in views/ (1.0.1), views_compact/
 (1.1) and views_900/ (1.2). CI (`bash .ci/run`, `make ci`: the floorplans of
 all three designs and the equivalence of both netlists among its checks)
-passed in a fresh clone of cd25d69 with an empty HOME in 11 minutes.
+passed in a fresh clone of 9694bed with an empty HOME in 17 minutes, beside
+a sign-off run (11 minutes alone, on cd25d69).
 
 ## Targets and results
 
@@ -60,9 +61,10 @@ Figures of release 1.0.1 come from its release run 013 (commit e4bdc25), and
 equal those of run 010 on the same layout; figures of release 1.1 come from
 the compact design's sign-off run 012 (commit 0a92910) and its release run
 014; figures of release 1.2 come from the speed grade's sign-off run 015
-(the inputs of commit cd25d69) and its release run 016. Each run is the whole sign-off of the database at the final Vt mix after
-the V1 spacing ECO (13_drc_eco), with the project's own checks on that
-database. runs/ has the records. The SRAM views are typical only, so every
+(the inputs of commit cd25d69) and its release run 016 (commit d3e3619),
+whose 90 figures equal run 015's but a simulation time. Each run is the
+whole sign-off of the database at the final Vt mix after the V1 spacing ECO
+(13_drc_eco), with the project's own checks on that database. runs/ has the records. The SRAM views are typical only, so every
 figure that rests on them (macro paths, power, leakage) is an estimate.
 
 | Target | Limit (800 MHz; 900 MHz where it differs) | Release 1.0.1 | Release 1.1 (compact) | Release 1.2 (900 MHz) | Source |
@@ -92,18 +94,24 @@ figure that rests on them (macro paths, power, leakage) is an estimate.
 Signed off: release 1.0.1 (run 013, commit e4bdc25), the compact design of
 release 1.1 (run 012 with `--record`, commit 0a92910; run 014 with
 `--release`, commit 3f24e35) and the 900 MHz speed grade of release 1.2 (run
-015 with `--record`, the inputs of commit cd25d69) end in **SIGNOFF PASS**.
-The release run of 1.2 (run 016) and a fresh-clone `make signoff` of release
-1.0.1 on the same commit are recorded below when they have run. In run 015
-every own check on the grade's database passed (reset X-check, scan shift,
-reset capture, clocks, Vt mix, utilization, full-die V1, views' agreement,
-hand-off SDC check, worst paths). In run 013 every own check passed but the
-worst-paths excerpt, whose comparison of constraint listings took the
-timer's varying line order for a difference, so `make signoff` exited with
-make's status 2; with that fixed (commit cdb4ad4) the excerpt reproduces run
-013. In run 014 every own check passed and `make OUTLINE=compact signoff`
-exited 0. `make signoff` reports any failing own check with make's exit
-status 2 (a failed recipe).
+015 with `--record`, the inputs of commit cd25d69; release run 016 with
+`--release`, commit d3e3619) end in **SIGNOFF PASS**.
+
+Release runs on commit d3e3619, each in a fresh clone with an empty build/
+and an empty HOME at THREADS=8, started together at 00:10 UTC on 2026-12-24,
+with one whole sign-off at a time:
+
+| Run | Command | Verdict | Own checks | make exit | Time |
+|---|---|---|---|---|---|
+| 016 | `make GRADE=900 signoff SIGNOFF_FLAGS=--release` (release 1.2) | SIGNOFF PASS brayer_poa_900: 30 passed; record 17 of 17 | all pass | 0 | 70.5 min |
+| 017 | `make handoff`, then `make signoff` once run 016's sign-off had ended (release 1.0.1) | SIGNOFF PASS brayer_poa: 30 passed; record 17 of 17 | all pass | 0 and 0 | 10.8 min and 58.7 min |
+| 018 | `make OUTLINE=compact handoff`, then `make OUTLINE=compact signoff` after run 017 (release 1.1) | SIGNOFF PASS brayer_poa_compact: 30 passed; record 17 of 17 | all pass | 0 and 0 | 10.8 min and 43.6 min |
+
+Run 017 is the fresh-clone `make signoff` of release 1.0.1 that ends with
+make exiting 0 (in run 013 the worst-paths excerpt had stopped it), and it
+rebuilt all 17 hand-off views of release 1.0.1 byte for byte; run 018 did the
+same for release 1.1's 17 views. `make signoff` reports any failing own check
+with make's exit status 2 (a failed recipe).
 
 Open:
 
