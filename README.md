@@ -52,8 +52,8 @@ SIGNOFF_FLAGS=--release` (with `OUTLINE=compact` for 1.1, `GRADE=900` for
 The hand-off text views are committed in views/ (1.0.1), views_compact/
 (1.1) and views_900/ (1.2). CI (`bash .ci/run`, `make ci`: the floorplans of
 all three designs and the equivalence of both netlists among its checks)
-passed in a fresh clone of 9694bed with an empty HOME in 17 minutes, beside
-a sign-off run (11 minutes alone, on cd25d69).
+passed in a fresh clone of 83e5a04 with an empty HOME in 12 minutes; later
+commits change only this README.
 
 ## Targets and results
 
@@ -128,7 +128,7 @@ Open:
   timing did (runs/011-compact-outline.rst).
 - The kit's own layout of DFFASRHQNx1, its only flop with an asynchronous
   reset, breaks V1.S.4 twice in each instance (12 markers on the six
-  synchronizer stages, in both designs). The sign-off's DRC samples a fifth of
+  synchronizer stages, in every design). The sign-off's DRC samples a fifth of
   the die and did not draw them; the project's full-die V1 check lists them
   apart.
 - The fakeram views are typical only: macro timing, power and leakage are
