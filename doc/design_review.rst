@@ -125,3 +125,128 @@ from a second reading of the plan and the interface, done by reading only.
      - Parameters are captured with a window's first header and held with
        its subreads.
      - bench ``test=random`` and ``test=registers`` (SCORING writes after a window's first header); model test ``test_parameters_are_captured_at_the_first_header``
+
+Revision 2
+----------
+
+The input hold of revision 2 was reviewed the same way, from the
+requirements, its specification text and the ECO plan alone. Rows ER-1 to
+ER-11 are that review's findings. Rows EB-1 and EB-2 came up while the
+testbench was written from the specification. Bench runs are named by their
+plusargs, and the revision 2 bench is the locked bench with the patch of
+eco/ applied.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ER-1
+     - "No window open" in the sr_tready term could be read as "no window
+       begun and unsent". A hold set inside window A would then keep
+       sr_tready high after A's last sr_tlast while A is aligned, and take
+       window B.
+     - high
+     - The boundary is the input's own state (its last header closed the
+       window and no packet is in progress). The count of open windows
+       feeds HELD only.
+     - ``test=registers +hold`` (``test_hold_inside``) and the per-cycle
+       check of sr_tready at every boundary in every hold run
+   * - ER-2
+     - An asynchronous clear of HOLD by rst_csr_n would move sr_tready
+       between clk edges, inside the setup window of the source and of the
+       block's own input registers.
+     - high
+     - None needed: HOLD is a clk_csr register with a synchronous clear,
+       so it falls at the first clk_csr edge of the reset. The
+       specification now says so.
+     - ``test=reset_csr +hold`` (``test_hold_reset_csr``, rst_csr_n at
+       both clk phases)
+   * - ER-3
+     - A new flop hung on the nearest leaf of a gated branch would miss
+       the decrement or the INPUT write while the gate is closed.
+     - medium
+     - The ECO hangs each new flop on the nearest leaf with the same clock
+       root as the register that shares its synthesized clock net: the
+       clk_csr gate for HOLD and the clk port for the count.
+     - ECO scan stage log; sign-off equiv, gatesim and clocks on the ECO
+       database (run record 019)
+   * - ER-4
+     - A structural comparison of cones would miss the clock-gate enables
+       and every register loaded on the subread handshake, or copy about a
+       thousand cones.
+     - medium
+     - The plan compares every endpoint (register and clock-gate inputs,
+       macro pins, output ports) by value in both netlists, patches the
+       handshake's accept net and sr_tready's driver, and proves every
+       restructured endpoint of the changed units with an SMT solver.
+     - ECO plan report (12 patch points, 1,157 endpoints proved); sign-off
+       equiv and the project's equivalence check (run record 019)
+   * - ER-5
+     - The new sr_tready term starts at a clk_csr register, whose insertion
+       is larger, and could use up the 0.5 ns port budget.
+     - medium
+     - None needed: the path keeps more than 250 ps of slack at SS.
+     - sign-off slack and the sr_tready row of the targets (run record 019)
+   * - ER-6
+     - The two-bit count is bounded by three only if a window whose packets
+       were all dropped keeps a read buffer.
+     - medium
+     - The specification states that every packet, dropped ones too, takes
+       a buffer until its window starts.
+     - ``test=lengths +hold`` (``test_hold_drop_queue``: three length-0
+       windows behind a stalled packet) and the bench's check that at most
+       three windows are ever open
+   * - ER-7
+     - With HOLD at 0, revision 2 was said to behave as revision 1 but for
+       the ID, yet 0x00c now answers OKAY.
+     - low
+     - Reworded, and the bench's unmapped-address probe moves from 0x00c
+       to 0x018 (see EB-1).
+     - ``test=registers +hold``
+   * - ER-8
+     - "rst_n while HELD loses nothing" read against a reset that clears
+       the counters and PHASE_FAULT.
+     - low
+     - It loses no window and no packet; the counters and PHASE_FAULT are
+       cleared as by any rst_n.
+     - ``test=reset_core +hold`` (``test_hold_reset_core``)
+   * - ER-9
+     - Whether an INPUT write already held by the port takes effect while
+       rst_n is asserted.
+     - low
+     - It does, since the port runs on clk_csr; a new write is not
+       accepted.
+     - ``test=reset_core +hold`` (``test_hold_write_in_reset``)
+   * - ER-10
+     - Four phrases could be read two ways: a header taken in the cycle
+       that ends at W, "and not before", "after a reset", and where W lies.
+     - low
+     - Reworded in the interface description, with W defined from the
+       write handshake.
+     - ``test=registers +hold`` (``test_hold_meets_header``)
+   * - ER-11
+     - The new scan connections are timed only in shift mode, and "nearest
+       chain" could unbalance the chains.
+     - low
+     - Chains of the shortest length first, then the nearest flop of the
+       same clock root. Hold is judged in both modes at sign-off.
+     - ECO scan stage log (chains of 1,041 to 1,042 flops), the scan
+       shift check, sign-off slack in shift mode
+   * - EB-1
+     - The revision 1 bench probes 0x00c as unmapped and writes 0x01010101
+       to it, which in revision 2 sets HOLD.
+     - medium
+     - The bench patch moves the probe to 0x018, still unmapped, besides
+       changing the expected ID.
+     - ``test=registers +hold``
+   * - EB-2
+     - The first AXI4-Lite transfer after both resets end together was not
+       specified.
+     - low
+     - The interface description gives the second clk_csr cycle.
+     - ``test=reset_csr +hold`` (``test_hold_reset_csr``)

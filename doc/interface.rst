@@ -125,7 +125,9 @@ window's first header. Bits of the last beat above base L-1 are ignored.
 
 sr_tready is high while one of the two read buffers is free. A subread
 arriving while a consensus packet is sent loads into a free buffer, and waits
-there until the next window starts.
+there until the next window starts. While ``INPUT.HOLD`` is 1, sr_tready is
+also low at a window boundary, so the input takes no beat that begins a window
+(see Input hold below).
 
 Consensus stream
 ----------------
@@ -177,8 +179,8 @@ answer SLVERR (2) and change nothing; reads of unmapped addresses return 0.
    * - 0x000
      - ID
      - RO
-     - 0x504f4101
-     - block identifier
+     - 0x504f4102
+     - block identifier; bits 7:0 are the revision (2)
    * - 0x004
      - CONTROL
      - WO
@@ -189,7 +191,14 @@ answer SLVERR (2) and change nothing; reads of unmapped addresses return 0.
      - STATUS
      - RO
      - 0
-     - bit 0 PHASE_FAULT, bit 1 BUSY (a window is in progress)
+     - bit 0 PHASE_FAULT, bit 1 BUSY (a window is in progress), bit 2 HELD
+       (the input is held and every window it has begun has been sent)
+   * - 0x00c
+     - INPUT
+     - RW
+     - 0
+     - bit 0 HOLD: the input takes no beat that begins a window; other bits
+       read 0 and ignore writes; reset by rst_csr_n
    * - 0x010
      - SCORING
      - RW
@@ -226,12 +235,77 @@ The counters are 32 bits, wrap, and live in the clk domain. They are reset by
 rst_n and cleared by the CONTROL command, and read over the timed path between
 the two synchronous clocks.
 
+Revision 1 of the block (ID 0x504f4101, releases 1.0.1, 1.1 and 1.2) has
+no INPUT register, answers 0x00c as unmapped and reads STATUS bit 2 as 0.
+Revision 2 (ID 0x504f4102, release 1.3) adds both. With HOLD at 0, revision 2
+behaves exactly as revision 1 but for the ID and for address 0x00c, which now
+answers OKAY.
+
 Scoring parameters reach a window as follows. They are captured when the
 window's first header beat is accepted, held with that window's subreads in
 the read buffers, and used from the start of that window's graph build. A
 SCORING write therefore never changes a window whose first header has been
 accepted, and a write after a header has been accepted applies to the next
 window.
+
+Input hold
+----------
+
+The processor takes one copy out of service between windows, to reset it
+alone or to test it, by setting ``INPUT.HOLD``. The copy finishes the window
+that its input has begun, sends every consensus packet it owes, and then
+reports ``STATUS.HELD``. rst_n asserted while HELD is 1 loses no window and
+no consensus packet. It still clears the event counters and PHASE_FAULT, as
+any rst_n does.
+
+The input is at a window boundary after rst_n and after the beat with
+sr_tlast of a packet whose header has the last-of-window flag, including a
+packet dropped for its length or beat count. The boundary is the input's own
+state: it does not wait for the window to be aligned or sent. A window begins with the header
+beat taken at a boundary. While HOLD is 1 and the input is at a boundary,
+sr_tready is low. The beats of a window already begun are taken as before, so
+a window is never cut, however late in it HOLD is set.
+
+HELD is 1 exactly when HOLD is 1 and every window that the input has begun has
+sent the beat with cn_tlast of its consensus packet. Windows waiting in the
+read buffers behind a consensus packet count as begun. The clk domain reads
+HOLD over a timed path with no synchronizer, since the two clocks are
+synchronous.
+
+Cycle by cycle, with W the clk_csr rising edge at which a write to INPUT takes
+effect. This is the edge that ends the clk_csr cycle after the one in which
+the port holds both address and data, and the edge at which csr_bvalid of
+that write rises. It is also a clk edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - First clk cycle in which it shows
+   * - HOLD written 1, input at a boundary
+     - sr_tready low in the clk cycle that begins at W
+   * - HOLD written 1, input inside a window
+     - sr_tready low in the clk cycle after the beat with sr_tlast of the
+       window's last packet is taken; until then the hold does not lower it,
+       though a full read buffer still can
+   * - HOLD written 0
+     - sr_tready follows the read buffers again from the clk cycle that begins
+       at W, so a header waiting with sr_tvalid high can be taken in that cycle
+   * - HELD rises, HOLD written 1 with no window begun and unsent
+     - the clk cycle that begins at W; a header taken in the clk cycle that
+       ends at W has begun a window, and HELD then waits for its packet
+   * - HELD rises, the last owed consensus packet is sent
+     - the clk cycle after the one in which its cn_tlast beat is taken
+   * - HELD falls
+     - the clk cycle that begins at W of a write of HOLD = 0, or at the
+       clk_csr edge at which rst_csr_n clears HOLD
+
+A STATUS read returns HELD as it stands in the last clk cycle of the clk_csr
+cycle in which its read address is taken, since the read data register
+captures it at the end of that cycle. HOLD is a clk_csr register and changes
+only at clk_csr edges, so sr_tready never changes between clk edges. A read of INPUT returns HOLD as written.
+A write to INPUT with csr_wstrb[0] low leaves HOLD unchanged and still answers
+OKAY.
 
 Where requests meet
 -------------------
@@ -244,6 +318,14 @@ Where requests meet
   counter reads 0 afterwards.
 - A subread arriving while a consensus packet is sent: taken into a free read
   buffer, aligned after the packet has been sent.
+- A HOLD write and a header beat offered at a window boundary: the header is
+  taken if it is offered, with sr_tready high, in a clk cycle that ends at or
+  before W, and its window is then taken whole and counted as begun. From the
+  clk cycle that begins at W the header waits. A header is therefore never
+  half taken, and HELD then waits for that window's packet.
+- HOLD set while a subread of the next window waits in a read buffer behind a
+  consensus packet: the waiting window is begun, so it is aligned and sent in
+  full before HELD rises.
 - The sequencer and the graph update never share the node table: the update
   owns it while it builds or fuses, and the sequencer while it aligns. The
   traceback walker and the update share it during fusion, and the update goes
@@ -265,13 +347,13 @@ so the partner on that interface is reset with it, as AXI requires.
      - Port outputs during reset
    * - rst_n
      - graph, buffers, sequencer, lanes' control, counters, both streams,
-       STATUS.PHASE_FAULT
+       STATUS.PHASE_FAULT, the count of windows begun and unsent; not HOLD
      - 4 clk cycles
      - sr_tready, cn_tvalid low from the cycle it is asserted; csr_awready,
        csr_wready and csr_arready low too, since the logic behind the
        AXI4-Lite port is in reset
    * - rst_csr_n
-     - SCORING, the AXI4-Lite port state
+     - SCORING, INPUT.HOLD, the AXI4-Lite port state
      - 4 clk_csr cycles (8 clk cycles)
      - every csr ready and valid output low from the cycle it is asserted
 
@@ -280,4 +362,19 @@ A command written while rst_n is asserted is not accepted. The register that
 samples clk_csr_en is not reset, so clk_csr keeps its phase through rst_n.
 rst_csr_n alone leaves windows in progress untouched, since they hold their
 own parameters. After either reset ends, its port takes a transfer in the
-first cycle.
+first cycle, with one exception: rst_n alone keeps HOLD, so if HOLD is 1 when
+rst_n ends, the input is at a boundary and takes no header until HOLD is
+written 0. HELD then reads 1, since no window has begun.
+
+rst_csr_n alone clears HOLD at the first clk_csr rising edge at which it is
+asserted. The clear is synchronous: the reset synchronizer's output falls at
+once, and HOLD takes it at that edge. HELD falls in the clk cycle that begins at that edge, and from then
+on sr_tready follows the read buffers, so a held input resumes. With both
+resets asserted together, HOLD and the count of windows are both cleared, and
+after both end the input takes a header in its first cycle. The AXI4-Lite
+port then takes its first transfer in the second clk_csr cycle, because its
+readies also wait for rst_n's release to reach the clk_csr domain.
+
+An INPUT write that the AXI4-Lite port already holds when rst_n is asserted
+takes effect as usual, since the port runs on clk_csr. A new write is not
+accepted while rst_n is asserted.

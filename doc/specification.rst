@@ -703,3 +703,38 @@ rows per second a copy at 800 MHz and 45 million at 900 MHz. The sustained
 workload's 68.68 rows per 1,000 cycles (bench test=workload) is 54.9 million
 rows per second a copy at 800 MHz and 61.8 million at 900 MHz, or 3.52 and
 3.96 billion rows per second for the processor's 64 copies.
+
+Revision 2: input hold
+----------------------
+
+Revision 2 adds the input hold of the interface description (``INPUT.HOLD``
+and ``STATUS.HELD``) and raises the ID's revision to 2. It is made as an ECO of
+release 1.0.1, and the 800 MHz grade on the frozen outline is the only design
+that gets it. Releases 1.1 and 1.2 stay at revision 1.
+
+The change touches three units and adds three registers.
+
+- The CSR unit holds HOLD in one clk_csr register, reset by rst_csr_n. The
+  write decode gains INPUT, and the read decode gains INPUT, STATUS bit 2 and
+  the new ID.
+- The subread input counts the windows that it has begun and that have not
+  yet been sent, in a two-bit clk register reset by rst_n. The count rises
+  when a header is taken at a window boundary and falls when the consensus
+  stream takes a beat with cn_tlast. At most three windows are open at once:
+  the one being aligned or sent, and one in each read buffer. Every packet,
+  dropped ones too, takes a read buffer at its last beat and keeps it until
+  the window control releases it, and the window control takes a new
+  window's first subread only after the previous window's packet is sent. A
+  header taken in the same cycle as a last consensus beat leaves the count as
+  it is.
+- sr_tready gains one term: it is low when HOLD is 1 and the input is at a
+  boundary, which is the input's own state (its last header closed the
+  window and no packet is in progress). Both are registers, so the output
+  keeps one level of logic after its registers.
+
+HELD is HOLD and a zero count, read through the STATUS multiplexer. No
+register of revision 1 changes meaning, and with HOLD at 0 every port behaves
+as in revision 1 cycle for cycle, but for the ID and address 0x00c. The
+revision 1 testbench therefore needs two changes: the ID it expects, and the
+unmapped address that its register test probes, which moves from 0x00c to
+0x018. Its write of 0x01010101 to 0x00c would otherwise set HOLD.
