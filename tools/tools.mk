@@ -22,7 +22,8 @@ EQUIV_LIBS = $(foreach vt,RVT LVT,$(addprefix $(EQUIV_LIB_DIR)/asap7sc7p5t_,INVB
 EQUIV = $(PYTHON) tools/equiv.py --synthesis $(SYNTHESIS) --equivalence $(EQUIVALENCE) --top $(DESIGN_TOP) \
 	--rtl $(RTL_FILES) --lib $(EQUIV_LIBS) --stages $(SYNTH_DIR)/stages --remove-port scan_out \
 	--threads $(EQUIV_THREADS) --budget 600
-EQUIV_RUN = $(EQUIV) --netlist $(FLOW_DIR)/8_place.v --work $(BUILD)/equiv/placed
+# EQUIV_NETLIST is the placed netlist, or the ECO's final one, and EQUIV_WORK its folder.
+EQUIV_RUN = $(EQUIV) --netlist $(EQUIV_NETLIST) --work $(BUILD)/equiv/$(EQUIV_WORK)
 
 # The driver of cn_tvalid is complemented in a copy of the placed netlist, and the check has to
 # find it.
