@@ -55,6 +55,38 @@ PICTURE = doc/layout-compact.png
 else
 $(error OUTLINE is frozen or compact, not $(OUTLINE))
 endif
+
+# Functional ECO
+# ECO=rev2 builds revision 2 of release 1.3, an ECO on release 1.0.1's final database. The patches
+# of eco/ are applied to copies of the sources in the ECO's build folder, whose synthesis and bench
+# read the copies; the stages of flow/rev2/ then edit release 1.0.1's database, which make builds
+# first, as it is. The views keep the block's name.
+ECO ?=
+CLOSED_DB = $(FLOW_DIR)/final.odb
+FINAL_STAGE = 13_drc_eco
+BASE_RTL_FILES = rtl/poa_pkg.sv $(filter-out rtl/poa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+ifeq ($(ECO),rev2)
+ifneq ($(GRADE)-$(OUTLINE),800-frozen)
+$(error ECO=rev2 is an ECO of release 1.0.1: GRADE=800 and OUTLINE=frozen only)
+endif
+include flow/rev2/config.mk
+BASE_FLOW_DIR = $(BUILD_ROOT)/flow
+BASE_NETLIST = $(BUILD_ROOT)/synth/$(DESIGN_TOP).v
+BUILD = $(BUILD_ROOT)/rev2
+SYNTH_ROOT = $(BUILD)
+CONFIG_NAME = brayer_poa_rev2
+OUTLINE_SETTINGS = flow/rev2/config.mk
+VIEWS_COMMITTED = views_rev2
+PICTURE = doc/layout-rev2.png
+DESIGN_JSON = design_rev2.json
+ECO_SOURCES = $(BUILD)/src
+export ECO_START_DB = $(BASE_FLOW_DIR)/13_drc_eco.odb
+export ECO_PLAN = $(FLOW_DIR)/eco_plan.txt
+CLOSED_DB = $(FLOW_DIR)/eco_5_timing.odb
+FINAL_STAGE = eco_7_v1
+else ifneq ($(ECO),)
+$(error ECO is empty or rev2, not $(ECO))
+endif
 export OUTLINE GRADE CONFIG_NAME
 STAMP_DIR = $(BUILD)/stamps
 # Both 800 MHz outlines take the netlist of the build root; the speed grade has its own.
@@ -71,7 +103,7 @@ export FUNC_SDC
 export SHIFT_SDC = constraints/shift.sdc
 export SIGNOFF_SDC_DIR = /opt/signoff
 export NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
-export RTL_FILES = rtl/poa_pkg.sv $(filter-out rtl/poa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+export RTL_FILES = $(if $(ECO_SOURCES),$(addprefix $(ECO_SOURCES)/,$(BASE_RTL_FILES)),$(BASE_RTL_FILES))
 
 STAGES = 1_floorplan 2_pins 3_tapcell 4_pdn 5_scan_swap 6_global_place 7_scan_stitch 8_place
 LAYOUT_COMMON = flow/libraries.tcl flow/open.tcl flow/constraints.tcl flow/wires.tcl $(FUNC_SDC) flow/config.mk $(OUTLINE_SETTINGS)
@@ -90,17 +122,31 @@ $(STAMP_DIR)/%.sha: FORCE
 FORCE:
 
 # Reference model
-model-test:
-	$(PYTHON) -m pytest -q tests/model
+model-test: $(if $(ECO_SOURCES),$(ECO_SOURCES)/applied)
+	$(PYTHON) -m pytest -q $(if $(ECO_SOURCES),$(ECO_SOURCES)/)tests/model
 
 # Flow checks
 flow-test:
 	$(PYTHON) -m pytest -q tests/flow
 
+# Sources of the ECO
+# The patches apply in order to fresh copies of the frozen sources.
+ECO_PATCHES = eco/rtl.patch eco/model.patch eco/tb.patch
+ECO_SOURCE_DIRS = rtl model tb tests/model tests/cases
+STAMP_INPUTS_sources = $(ECO_PATCHES) $(sort $(foreach dir,$(ECO_SOURCE_DIRS),$(wildcard $(dir)/*.sv $(dir)/*.py $(dir)/*.hex)))
+$(ECO_SOURCES)/applied: $(STAMP_DIR)/sources.sha
+	@rm -rf $(ECO_SOURCES)
+	@mkdir -p $(ECO_SOURCES)
+	@for dir in $(ECO_SOURCE_DIRS); do mkdir -p $(ECO_SOURCES)/$$dir && cp -r $$dir/. $(ECO_SOURCES)/$$dir/ || exit 1; done
+	@for patch in $(ECO_PATCHES); do echo "Applying $$patch"; patch -p1 -s -d $(ECO_SOURCES) < $$patch || exit 1; done
+	@touch $@
+eco-sources: $(if $(ECO_SOURCES),$(ECO_SOURCES)/applied)
+
 # Synthesis
 # Both outlines take the netlist of the build root, whose stamp stays there too; the speed grade
-# synthesizes at its own clock into its own folder.
+# and the ECO synthesize into their own folders.
 SYNTH_STAMP = $(SYNTH_ROOT)/stamps/synth.sha
+$(SYNTH_STAMP): $(if $(ECO_SOURCES),$(ECO_SOURCES)/applied)
 STAMP_INPUTS_synth = $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) flow/config.mk $(if $(filter 900,$(GRADE)),$(OUTLINE_SETTINGS))
 $(SYNTH_STAMP): FORCE
 	@mkdir -p $(@D)
@@ -233,6 +279,71 @@ $(FLOW_DIR)/13_drc_eco.gds: $(STAMP_DIR)/13_drc_eco_gds.sha
 eco: $(FLOW_DIR)/13_drc_eco.gds
 	@grep -E "^DRC ECO|^Detailed route|^wns|^tns|^worst slack" $(FLOW_DIR)/13_drc_eco.log
 
+# Functional ECO stages on release 1.0.1's final database
+# The plan lists the cones whose function changed, from both synthesized netlists; each stage then
+# edits the database of the one before and saves its own. The last one is checked for V1 markers
+# as release 1.0.1's is.
+ifneq ($(ECO_SOURCES),)
+ECO_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+ECO_PLAN_LIBS = $(filter-out %_FAKE.lib,$(foreach vt,RVT LVT SLVT,$(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_*.lib*))) \
+	$(foreach macro,$(MACRO_NAMES),$(ECO_LIB_DIR)/$(macro).lib)
+base-layout:
+	@$(MAKE) --no-print-directory ECO= eco
+STAMP_INPUTS_eco_plan = $(BASE_NETLIST) $(NETLIST) $(BASE_FLOW_DIR)/13_drc_eco.v flow/eco_cones.py $(OUTLINE_SETTINGS)
+$(STAMP_DIR)/eco_plan.sha: base-layout $(NETLIST)
+$(FLOW_DIR)/eco_plan.txt: $(STAMP_DIR)/eco_plan.sha
+	@mkdir -p $(FLOW_DIR)
+	$(PYTHON) flow/eco_cones.py --old $(BASE_NETLIST) --new $(NETLIST) --database $(BASE_FLOW_DIR)/13_drc_eco.v \
+		--lib $(ECO_PLAN_LIBS) --units $(ECO_UNITS) --prefix $(ECO_PREFIX) --plan $@ \
+		--report $(FLOW_DIR)/eco_cones.txt > $(FLOW_DIR)/eco_plan.log 2>&1 || { cat $(FLOW_DIR)/eco_plan.log; rm -f $@; exit 1; }
+	@cat $(FLOW_DIR)/eco_plan.log
+ECO_STAGE_COMMON = $(LAYOUT_COMMON) $(LAYOUT_CORNERS) $(LAYOUT_SHIFT) flow/rev2/eco.tcl
+STAMP_INPUTS_eco_1_netlist = $(BASE_FLOW_DIR)/13_drc_eco.odb $(FLOW_DIR)/eco_plan.txt flow/rev2/eco_1_netlist.tcl $(ECO_STAGE_COMMON)
+$(STAMP_DIR)/eco_1_netlist.sha: $(FLOW_DIR)/eco_plan.txt
+STAMP_INPUTS_eco_2_place = $(FLOW_DIR)/eco_1_netlist.odb flow/rev2/eco_2_place.tcl $(ECO_STAGE_COMMON)
+$(eval $(call stage_rule,eco_1_netlist,eco_2_place))
+STAMP_INPUTS_eco_3_scan = $(FLOW_DIR)/eco_2_place.odb $(FLOW_DIR)/eco_start_cells.txt flow/rev2/eco_3_scan.tcl $(ECO_STAGE_COMMON)
+$(eval $(call stage_rule,eco_2_place,eco_3_scan))
+ECO_LISTS = $(FLOW_DIR)/eco_start_cells.txt $(FLOW_DIR)/eco_1_netlist_added.txt $(foreach stage,eco_1_netlist eco_2_place eco_3_scan,$(FLOW_DIR)/$(stage)_touched.txt)
+STAMP_INPUTS_eco_4_route = $(FLOW_DIR)/eco_3_scan.odb $(ECO_LISTS) flow/rev2/eco_4_route.tcl $(ECO_STAGE_COMMON)
+$(eval $(call stage_rule,eco_3_scan,eco_4_route))
+STAMP_INPUTS_eco_5_timing = $(FLOW_DIR)/eco_4_route.odb $(ECO_LISTS) flow/rev2/eco_5_timing.tcl $(ECO_STAGE_COMMON)
+$(eval $(call stage_rule,eco_4_route,eco_5_timing))
+STAMP_INPUTS_eco_6_finish = $(FLOW_DIR)/eco_5_timing.odb $(ECO_LISTS) $(FLOW_DIR)/eco_5_timing_added.txt flow/rev2/eco_6_finish.tcl \
+	$(ECO_STAGE_COMMON)
+$(eval $(call stage_rule,eco_5_timing,eco_6_finish))
+$(FLOW_DIR)/eco_6_finish.def: $(FLOW_DIR)/eco_6_finish.odb ;
+STAMP_INPUTS_eco_6_finish_gds = $(FLOW_DIR)/eco_6_finish.def flow/merge_gds.py flow/config.mk
+$(STAMP_DIR)/eco_6_finish_gds.sha: $(FLOW_DIR)/eco_6_finish.def
+$(FLOW_DIR)/eco_6_finish.gds: $(STAMP_DIR)/eco_6_finish_gds.sha
+	$(PYTHON) flow/merge_gds.py --def $(FLOW_DIR)/eco_6_finish.def --top $(DESIGN_TOP) $(MERGE_GDS_VIEWS) \
+		--out $@ > $(FLOW_DIR)/eco_6_finish_gds.log 2>&1 || (tail -20 $(FLOW_DIR)/eco_6_finish_gds.log; exit 1)
+	@tail -1 $(FLOW_DIR)/eco_6_finish_gds.log
+STAMP_INPUTS_eco_6_finish_v1 = $(FLOW_DIR)/eco_6_finish.gds flow/via_markers.py
+$(STAMP_DIR)/eco_6_finish_v1.sha: $(FLOW_DIR)/eco_6_finish.gds
+$(FLOW_DIR)/eco_6_finish_v1.txt: $(STAMP_DIR)/eco_6_finish_v1.sha
+	@status=0; $(V1_CHECK) --gds $(FLOW_DIR)/eco_6_finish.gds --work $(FLOW_DIR)/v1_eco_6 --out $@ || status=$$?; \
+		test $$status -le 1
+STAMP_INPUTS_eco_7_v1 = $(FLOW_DIR)/eco_6_finish.odb $(FLOW_DIR)/eco_6_finish_v1.txt $(ECO_LISTS) $(FLOW_DIR)/eco_5_timing_added.txt \
+	flow/rev2/eco_7_v1.tcl $(ECO_STAGE_COMMON)
+$(STAMP_DIR)/eco_7_v1.sha: $(FLOW_DIR)/eco_6_finish.odb $(FLOW_DIR)/eco_6_finish_v1.txt
+$(FLOW_DIR)/eco_7_v1.odb: export ECO_MARKERS = $(FLOW_DIR)/eco_6_finish_v1.txt
+$(FLOW_DIR)/eco_7_v1.def: $(FLOW_DIR)/eco_7_v1.odb ;
+STAMP_INPUTS_eco_7_v1_gds = $(FLOW_DIR)/eco_7_v1.def flow/merge_gds.py flow/config.mk
+$(STAMP_DIR)/eco_7_v1_gds.sha: $(FLOW_DIR)/eco_7_v1.def
+$(FLOW_DIR)/eco_7_v1.gds: $(STAMP_DIR)/eco_7_v1_gds.sha
+	$(PYTHON) flow/merge_gds.py --def $(FLOW_DIR)/eco_7_v1.def --top $(DESIGN_TOP) $(MERGE_GDS_VIEWS) \
+		--out $@ > $(FLOW_DIR)/eco_7_v1_gds.log 2>&1 || (tail -20 $(FLOW_DIR)/eco_7_v1_gds.log; exit 1)
+	@tail -1 $(FLOW_DIR)/eco_7_v1_gds.log
+	$(V1_CHECK) --gds $@ --work $(FLOW_DIR)/v1_eco_7 --out $(FLOW_DIR)/eco_7_v1_v1.txt || { rm -f $@; exit 1; }
+$(FLOW_DIR)/eco_7_v1.v: $(FLOW_DIR)/eco_7_v1.odb ;
+eco-plan: $(FLOW_DIR)/eco_plan.txt
+eco-layout: $(FLOW_DIR)/eco_7_v1.gds
+	@grep -hE "^ECO|^Detailed route|^wns|^tns|^worst slack" $(foreach stage,$(ECO_STAGES),$(FLOW_DIR)/$(stage).log)
+endif
+ECO_STAGES = eco_1_netlist eco_2_place eco_3_scan eco_4_route eco_5_timing eco_6_finish eco_7_v1
+.PHONY: base-layout eco-sources eco-plan eco-layout
+
 # Slack, Vt mix and limits before and after, then the TT leakage of both databases in the record
 vt-recovery: $(FLOW_DIR)/12_vt_recovery.odb $(FLOW_DIR)/12_vt_recovery.gds
 	@grep -E "^Vt recovery" $(FLOW_DIR)/12_vt_recovery.log
@@ -248,7 +359,7 @@ vt-recovery: $(FLOW_DIR)/12_vt_recovery.odb $(FLOW_DIR)/12_vt_recovery.gds
 # and the check then holds every view to the netlist and the die. The text views are copied to
 # VIEWS_DIR too; `make views` puts them into views/, which is committed. make handoff leaves views/
 # as it is, so that the sign-off's rebuilt check compares the committed views with a fresh build.
-HANDOFF_STAGE ?= 13_drc_eco
+HANDOFF_STAGE ?= $(FINAL_STAGE)
 export HANDOFF_DIR = $(BUILD)/handoff
 export HANDOFF_WORK = $(BUILD)/handoff_work
 export HANDOFF_DB = $(FLOW_DIR)/$(HANDOFF_STAGE).odb
@@ -262,7 +373,7 @@ export HANDOFF_DEF = $(FLOW_DIR)/$(HANDOFF_STAGE).def
 HANDOFF_EXTRACT_RUN = openroad -no_init -threads 1 -no_splash -exit
 # Cells of the kit's integrated clock gates, whose pins the hand-off constraints keep free of constants
 export CLOCK_GATE_CELLS = ICGx*
-HANDOFF_LEAKAGE_DBS = $(FLOW_DIR)/final.odb $(filter-out $(FLOW_DIR)/final.odb,$(HANDOFF_DB))
+HANDOFF_LEAKAGE_DBS = $(CLOSED_DB) $(filter-out $(CLOSED_DB),$(HANDOFF_DB))
 
 handoff: $(HANDOFF_LEAKAGE_DBS) $(HANDOFF_GDS) $(HANDOFF_DEF)
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
@@ -271,7 +382,7 @@ handoff: $(HANDOFF_LEAKAGE_DBS) $(HANDOFF_GDS) $(HANDOFF_DEF)
 		$(PYTHON) flow/check_vt.py --db $$database --sdc $(FUNC_SDC) --run "$(CHECK_LAYOUT_RUN)" --out-dir $(HANDOFF_WORK)/vt \
 			--record $(HANDOFF_WORK)/leakage_rows.txt --macros $(MACRO_NAMES) --slvt-max 25 --rvt-min 35 || exit 1; \
 	done
-	@$(PYTHON) flow/leakage_record.py --rows $(HANDOFF_WORK)/leakage_rows.txt --closed $(FLOW_DIR)/final.odb \
+	@$(PYTHON) flow/leakage_record.py --rows $(HANDOFF_WORK)/leakage_rows.txt --closed $(CLOSED_DB) \
 		--final $(HANDOFF_DB) --out $(HANDOFF_DIR)/leakage.txt
 	@$(HANDOFF_EXTRACT_RUN) flow/handoff_parasitics.tcl > $(HANDOFF_WORK)/parasitics.log 2>&1 || \
 		{ tail -20 $(HANDOFF_WORK)/parasitics.log; exit 1; }
@@ -316,7 +427,9 @@ ci-flow: place
 # Equivalence
 # The placed netlist against the RTL, and a copy of it with one gate changed, which has to fail.
 $(FLOW_DIR)/8_place.v: $(FLOW_DIR)/8_place.odb ;
-equiv: $(FLOW_DIR)/8_place.v
+EQUIV_NETLIST = $(if $(ECO_SOURCES),$(FLOW_DIR)/$(FINAL_STAGE).v,$(FLOW_DIR)/8_place.v)
+EQUIV_WORK = $(if $(ECO_SOURCES),eco,placed)
+equiv: $(EQUIV_NETLIST)
 	$(EQUIV_RUN)
 equiv-fault: $(FLOW_DIR)/8_place.v
 	$(EQUIV_FAULT_RUN)
@@ -342,6 +455,9 @@ CHECK_DB ?= $(firstword $(wildcard $(FLOW_DIR)/final.odb) $(CHECK_DEF))
 CHECK_SDC ?= $(FUNC_SDC)
 CHECK_SPEF_DIR ?=
 MACRO_MODELS = $(sort $(wildcard tb/models/*.sv))
+# The ECO's own checks run on its copy of the benches.
+BENCH_DIR = $(if $(ECO_SOURCES),$(ECO_SOURCES)/tb,tb)
+CHECK_DESIGN_JSON = $(if $(ECO_SOURCES),$(DESIGN_JSON),design.json)
 CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 SCAN_NETLIST ?= $(FLOW_DIR)/8_place.v
 SCAN_CHAIN_REPORT ?= $(FLOW_DIR)/scan_chains.txt
@@ -379,8 +495,8 @@ check-scan:
 
 # Reset capture through every chain of the stitched netlist, in reset and just after the release,
 # against each register's values in the RTL
-$(SCAN_RESET_DIR)/reset_values.txt: design.json $(RTL_FILES) tb/reset_values.py
-	$(PYTHON) tb/reset_values.py --design design.json --lib $(RESET_LIBS) --reset-nets $(RESET_NETS) \
+$(SCAN_RESET_DIR)/reset_values.txt: $(CHECK_DESIGN_JSON) $(RTL_FILES) tb/reset_values.py
+	$(PYTHON) tb/reset_values.py --design $(CHECK_DESIGN_JSON) --lib $(RESET_LIBS) --reset-nets $(RESET_NETS) \
 		--hold test_mode=1 scan_en=0 --exclude 'u_clocking.u_*_reset*.*' --out $@
 check-scan-reset: $(RESET_VALUES)
 	$(PYTHON) tb/scan_reset.py --netlist $(SCAN_NETLIST) --reset-values $(RESET_VALUES) \
@@ -389,8 +505,8 @@ check-scan-reset: $(RESET_VALUES)
 
 # Control outputs after both resets, from all X and from random two-state starts
 check-xstate:
-	$(PYTHON) tb/xcheck.py --design design.json $(if $(XCHECK_REPLACE),--replace $(XCHECK_REPLACE)) \
-		--cells-dir $(CELL_MODELS) --models $(MACRO_MODELS) --bench tb/xcheck_tb.sv --file-list $(XCHECK_DIR)/run.f \
+	$(PYTHON) tb/xcheck.py --design $(CHECK_DESIGN_JSON) $(if $(XCHECK_REPLACE),--replace $(XCHECK_REPLACE)) \
+		--cells-dir $(CELL_MODELS) --models $(MACRO_MODELS) --bench $(BENCH_DIR)/xcheck_tb.sv --file-list $(XCHECK_DIR)/run.f \
 		--run "$(XCHECK_SIM)" --run-random "$(XCHECK_SIM_RANDOM)"
 
 # Every check runs, and the target fails if one did
@@ -446,11 +562,14 @@ SIGNOFF_JOBS ?= 4
 # and the worst paths are then held to the run's database; each runs, and the target fails if one
 # did.
 SIGNOFF_FLAGS ?=
-signoff: vt-recovery eco handoff
+# make signoff of release 1.0.1 then signs off each of its ECOs too, each on its own database.
+SIGNOFF_LAYOUT = $(if $(ECO_SOURCES),eco-layout,vt-recovery eco)
+SIGNOFF_ECOS = $(if $(filter 800-frozen-,$(GRADE)-$(OUTLINE)-$(ECO)),rev2)
+signoff: $(SIGNOFF_LAYOUT) handoff
 	$(SIGNOFF) run signoff/$(CONFIG_NAME).toml --out $(BUILD)/signoff/$(CONFIG_NAME) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	@status=0; \
 	for check in check-own check-handoff-sdc worst-paths; do \
-		$(MAKE) --no-print-directory $$check CHECK_DB=$(FLOW_DIR)/13_drc_eco.odb CHECK_DEF=$(FLOW_DIR)/13_drc_eco.def \
-			SCAN_NETLIST=$(FLOW_DIR)/13_drc_eco.v CHECK_SPEF_DIR=$(BUILD)/signoff/$(CONFIG_NAME)/parasitics || status=1; \
-	done; \
+		$(MAKE) --no-print-directory $$check CHECK_DB=$(FLOW_DIR)/$(FINAL_STAGE).odb CHECK_DEF=$(FLOW_DIR)/$(FINAL_STAGE).def \
+			SCAN_NETLIST=$(FLOW_DIR)/$(FINAL_STAGE).v CHECK_SPEF_DIR=$(BUILD)/signoff/$(CONFIG_NAME)/parasitics || status=1; \
+	done;$(foreach eco,$(SIGNOFF_ECOS), $(MAKE) --no-print-directory ECO=$(eco) signoff || status=1;) \
 	exit $$status
