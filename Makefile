@@ -294,7 +294,7 @@ $(STAMP_DIR)/eco_plan.sha: base-layout $(NETLIST)
 $(FLOW_DIR)/eco_plan.txt: $(STAMP_DIR)/eco_plan.sha
 	@mkdir -p $(FLOW_DIR)
 	$(PYTHON) flow/eco_cones.py --old $(BASE_NETLIST) --new $(NETLIST) --database $(BASE_FLOW_DIR)/13_drc_eco.v \
-		--lib $(ECO_PLAN_LIBS) --units $(ECO_UNITS) --prefix $(ECO_PREFIX) --plan $@ \
+		--lib $(ECO_PLAN_LIBS) --units $(foreach unit,$(ECO_UNITS),'$(unit)') --prefix $(ECO_PREFIX) --plan $@ \
 		--report $(FLOW_DIR)/eco_cones.txt > $(FLOW_DIR)/eco_plan.log 2>&1 || { cat $(FLOW_DIR)/eco_plan.log; rm -f $@; exit 1; }
 	@cat $(FLOW_DIR)/eco_plan.log
 ECO_STAGE_COMMON = $(LAYOUT_COMMON) $(LAYOUT_CORNERS) $(LAYOUT_SHIFT) flow/rev2/eco.tcl
@@ -342,7 +342,7 @@ eco-layout: $(FLOW_DIR)/eco_7_v1.gds
 	@grep -hE "^ECO|^Detailed route|^wns|^tns|^worst slack" $(foreach stage,$(ECO_STAGES),$(FLOW_DIR)/$(stage).log)
 endif
 ECO_STAGES = eco_1_netlist eco_2_place eco_3_scan eco_4_route eco_5_timing eco_6_finish eco_7_v1
-.PHONY: base-layout eco-sources eco-plan eco-layout
+.PHONY: base-layout eco-sources eco-plan eco-layout ci-eco
 
 # Slack, Vt mix and limits before and after, then the TT leakage of both databases in the record
 vt-recovery: $(FLOW_DIR)/12_vt_recovery.odb $(FLOW_DIR)/12_vt_recovery.gds
@@ -555,6 +555,12 @@ ci: model-test flow-test checks-test ci-flow early equiv equiv-test
 	$(MAKE) --no-print-directory OUTLINE=compact ci-flow
 	$(MAKE) --no-print-directory GRADE=900 ci-flow equiv
 	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci -j 4
+	$(MAKE) --no-print-directory ECO=rev2 ci-eco
+
+# Revision 2 in CI: the patched model's tests and bench, coverage and mutants, then release 1.0.1's
+# layout, the ECO on it and the ECO netlist's equivalence with the patched RTL
+ci-eco: model-test equiv
+	$(SIGNOFF) run signoff/$(CONFIG_NAME).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci -j 4
 
 # Sign-off of the database at the final Vt mix, then the project's own checks on it
 SIGNOFF_JOBS ?= 4

@@ -5,74 +5,102 @@ Revision 2 (release 1.3) adds the input hold to release 1.0.1 as an ECO on
 its signed-off database. Release 1.0.1's RTL, constraints and layout scripts
 stay as they are, so make still rebuilds its database and views byte for
 byte. Release 1.0.1 has no spare cells, so this is an all-layer ECO: new
-cells are placed in free sites, and every start cell keeps its place.
+cells are placed in free sites, their nets are routed on every layer, and
+every start cell keeps its place.
 
 Sources
 -------
 
-Every change to the RTL, the reference model and the testbench is a patch in
-eco/. make applies each one to a copy of its files under the ECO's build
-folder (build/rev2), and the ECO's synthesis, bench and sign-off read the
-copies. The bench patch keeps every test of the locked bench, changes only the
-ID it expects, and adds the input hold's tests to the runs that suit them,
-within the bench's twelve runs.
+Every change to the RTL, the reference model and the testbenches is a patch
+in eco/ (rtl.patch, model.patch, tb.patch). ``make ECO=rev2`` applies them in
+that order to copies of rtl/, model/, tb/, tests/model/ and tests/cases/
+under build/rev2/src, and the ECO's synthesis, bench and sign-off read the
+copies (design_rev2.json names them). The bench patch keeps every test of the
+locked bench. It changes the ID it expects and moves the register test's
+unmapped-address probe from 0x00c, which is now INPUT, to 0x018, and adds the
+input hold's tests to four runs, so the bench keeps its twelve runs.
+
+How the patch is found
+----------------------
+
+Synthesis of the patched RTL with release 1.0.1's script restructures far
+more than changed: 11,726 of the 35,138 endpoints (register and clock-gate
+inputs, macro pins and output ports) get a different cone, although only
+those of the CSR unit and the subread input change function. So the cones
+are compared by value, not by shape. ``flow/eco_cones.py`` reads both
+synthesized netlists and the netlist of release 1.0.1's final database, and
+works as follows.
+
+1. Every endpoint is simulated in both netlists on 10,240 random values of
+   the registers and inputs, a fifth of them drawn even and the rest skewed
+   towards 0 or 1, so that one register address is hit too. An endpoint that
+   differs must lie in the units that the RTL change writes (``ECO_UNITS``:
+   the CSR unit, the subread input and sr_tready), or the plan fails.
+2. Patch points. With the new registers at their reset values the new design
+   behaves as the old one, so a new net that then takes an old net's value is
+   that net's new form. The lowest old nets whose new form differs are patch
+   points: the subread input's accept term (``sr_tvalid`` and ``sr_tready``),
+   which feeds every register loaded on the handshake, and sr_tready's own
+   driver. A cone-by-cone match from the endpoints down finds the rest, in
+   the read decode of the CSR unit. There are 12 patch points.
+3. Proof. Every restructured endpoint of the changed units (1,158) is proved
+   equal to the new netlist by the SMT solver z3, with each patch point
+   standing for its new net. An endpoint that is not proved takes its whole
+   new cone. One was not: bit 2 of the CSR read data, which carries HELD.
+4. Reuse. The new cones are built from new cells, but a net of the database
+   that already carries a needed function is used instead, by identical cone
+   or by equal value. The layout's repair may keep a net's name for another
+   function (it put an inverter pair on a counter register's loads, so its
+   net ``u_counters._0010_`` carries the complement of the synthesized net of
+   that name), so each reuse is proved on the database's own netlist. Before
+   that proof, bit 2 of the read data reused that net and read DROPPED
+   inverted, which the sign-off's equivalence check found.
 
 ECO stage
 ---------
 
-The ECO is a sequence of scripted steps on release 1.0.1's final database (the
-database after its Vt recovery and V1 spacing ECO). Each step saves its own
-database, so a step is redone alone when its inputs change.
+Each step is a stage of its own, run by make, that reads the database of the
+step before and saves its own, so a step is redone alone when the content of
+its inputs changes.
 
-1. Synthesis of the patched RTL with release 1.0.1's synthesis script and
-   settings.
-2. Cone comparison. For every register input and output port, the fan-in cone
-   in the new netlist is compared with the cone in release 1.0.1's netlist,
-   back to registers and ports, which keep their names. The changed endpoints
-   and the new registers are listed by unit. The expected list is the CSR
-   unit's read data and response registers and the new HOLD register, the
-   subread input's open-window count, and sr_tready.
-3. Netlist edit. Each changed cone is copied from the new netlist into the
-   database with new instance names. Its inputs join the existing nets of the
-   same registers and ports, its output takes over the endpoint, and gates of
-   the old cone that no longer drive anything are removed.
-4. Placement. Fill is removed, each new cell starts at the centre of the pins
-   it connects to, and detailed placement legalizes it with every start cell
-   locked.
-5. Scan and clock. Each new flop is a scan flop on the nearest leaf net of its
-   clock, stitched between two neighbouring flops of the nearest chain that
-   carries the same clock, keeping the chains within one flop of each other.
-6. Timing. Setup and hold are repaired with new cells only, at the slow and
-   fast corners.
-7. Routing. The nets whose pins changed are routed again incrementally, with
-   every other wire kept.
-8. Finish. Fill, the V1 spacing check and its ECO on the new cells, and the Vt
-   choice: a new cell stays RVT unless a path through it needs LVT.
+1. Netlist (``eco_1_netlist``). The plan's cells are created with new names
+   (``eco_rev2_*``); the new registers keep their synthesized names and take
+   their scan twins at once. Each patch point's loads move to its new net, and
+   the gates of the old cone that no longer drive anything are removed.
+2. Placement (``eco_2_place``). Fill is removed, each new cell starts at the
+   centre of the placed cells it connects to, and detailed placement
+   legalizes it within 20 um with every start cell locked; the stage fails if
+   a start cell moves.
+3. Clock and scan (``eco_3_scan``). Each new flop hangs on the nearest leaf
+   of the clock root that its synthesized clock net has: the clk_csr clock
+   gate for HOLD, the clk port for the count. It joins the nearest flop of
+   the same root in one of the shortest chains, so the chains stay within one
+   flop of each other.
+4. Routing (``eco_4_route``). Every net whose pins changed lost its wires in
+   the earlier stages; the router's incremental mode routes those nets only.
+5. Timing (``eco_5_timing``). With every start cell and untouched net marked
+   untouchable, the repair sizes and buffers the ECO's own cells for slew and
+   setup. Endpoints whose worst hold path crosses an ECO cell or ends on a
+   rewired pin get a hold buffer until they have the flow's 5 ps margin; the
+   repair's own hold step would also have buffered 2,340 of release 1.0.1's
+   endpoints that lie under that margin but pass sign-off. The changed nets
+   are routed again.
+6. Finish (``eco_6_finish``). Each new cell takes its RVT twin unless the
+   worst setup path through it then falls under the flow's 10 ps margin or a
+   hold path under zero; fill goes back in.
+7. V1 check (``eco_7_v1``). The V1 rules of the platform's deck run over the
+   GDS. A marker under new cells would move them one row as in release
+   1.0.1's V1 spacing ECO; one under start cells alone stops the stage.
 
 Sign-off
 --------
 
-The ECO has its own sign-off configuration, which includes the locked limits
-of the 800 MHz design. Its [frozen] table starts from release 1.0.1's final
-database and keeps the ports, pins, pin order, outline, placement and clock
-tree. Removed cells and the new flops' clock pins are listed as exceptions,
-each with its reason. The equivalence check compares the ECO netlist with the
-patched RTL's synthesis, and the project's own equivalence check proves the
-ECO netlist equal to the patched RTL. The views keep the block name brayer_poa
-and are committed in their own folder.
-
-Targets
--------
-
-Each target is recorded beside release 1.0.1's figure.
-
-- SIGNOFF PASS in func and shift at every corner, with setup and hold slack.
-- clk and clk_csr insertion delay and skew, by the project's clock check, within
-  350 / 420 ps and 80 ps.
-- Static IR drop within 3%.
-- Vt mix at sign-off (SLVT at most 25%, RVT at least 35%) and TT leakage.
-- Power on the sustained workload.
-- The frozen figures: cells added, removed, resized and moved, and nets
-  routed again, with the changed cones listed by unit.
-- Slack of the sr_tready output path against its 0.5 ns budget.
-- Throughput with HOLD at 0: 68.68 rows per 1,000 cycles, as release 1.0.1.
+The ECO has its own sign-off configuration (``signoff/brayer_poa_rev2.toml``),
+which includes the locked limits of the 800 MHz design. Its [frozen] table
+starts from release 1.0.1's final database and keeps the ports, pins, pin
+order, outline, placement and clock tree. The removed cells and the three new
+flops (new clock sinks) are listed as exceptions with their reason. The
+equivalence check compares the ECO netlist with the patched RTL's synthesis,
+and the project's own equivalence check (``make ECO=rev2 equiv``) proves the
+ECO netlist equal to the patched RTL. The views keep the block name
+brayer_poa and are committed in views_rev2/.
