@@ -209,8 +209,10 @@ $(FLOW_DIR)/final.gds: $(STAMP_DIR)/gds.sha
 # Layout picture for the README
 PICTURE_LEFS = $(foreach flavour,R L SL SRAM,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
-$(PICTURE): $(FLOW_DIR)/13_drc_eco.def flow/picture.py
-	$(PYTHON) flow/picture.py --def $(FLOW_DIR)/13_drc_eco.def --lef $(PICTURE_LEFS) --out $@
+# The ECO's picture marks its cells.
+PICTURE_MARKS = $(if $(ECO_SOURCES),--mark $(FLOW_DIR)/eco_1_netlist_added.txt $(FLOW_DIR)/eco_5_timing_added.txt)
+$(PICTURE): $(FLOW_DIR)/$(FINAL_STAGE).def flow/picture.py
+	$(PYTHON) flow/picture.py --def $(FLOW_DIR)/$(FINAL_STAGE).def --lef $(PICTURE_LEFS) $(PICTURE_MARKS) --out $@
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pins: $(FLOW_DIR)/2_pins.odb

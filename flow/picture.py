@@ -19,6 +19,9 @@ UNITS = [
     ("u_counters", "counters", "#ff9da7"),
 ]
 CLOCK = ("clock tree", "#000000")
+MARKED = ("marked", "#ff00ff")
+# A marked cell is drawn this wide and high, so that a single cell shows at the picture's scale.
+MARK_SIZE = 2.5
 OTHER = ("buffers and glue", "#bab0ac")
 MACRO = "#555555"
 SKIPPED = re.compile(r"^(FILLER|DECAP|TAPCELL|PHY_)")
@@ -70,7 +73,13 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--mark", nargs="*", default=[],
+                        help="files that list instances, one a line, drawn in magenta over the rest")
     args = parser.parse_args()
+    marked = set()
+    for path in args.mark:
+        with open(path) as listing:
+            marked.update(line.strip().replace("\\", "") for line in listing if line.strip())
 
     sizes = read_sizes(args.lef)
     components, die_box = read_components(args.def_file)
@@ -80,7 +89,8 @@ def main():
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("picture")
-    groups = UNITS + [("clock", CLOCK[0], CLOCK[1]), ("other", OTHER[0], OTHER[1]), ("macro", "macros", MACRO)]
+    groups = UNITS + [("clock", CLOCK[0], CLOCK[1]), ("other", OTHER[0], OTHER[1]), ("macro", "macros", MACRO),
+                      ("marked", MARKED[0], MARKED[1])]
     layer_of = {key: layout.layer(number + 1, 0) for number, (key, _, _) in enumerate(groups)}
     label_layer = layout.layer(100, 0)
     outline_layer = layout.layer(101, 0)
@@ -113,8 +123,13 @@ def main():
         else:
             key = "other"
         top.shapes(layer_of[key]).insert(box)
+        if name in marked:
+            top.shapes(layer_of["marked"]).insert(db.DBox(box.center(), box.center()).enlarged(MARK_SIZE / 2, MARK_SIZE / 2))
+            marked.discard(name)
         drawn += 1
     top.shapes(outline_layer).insert(db.DBox(*die_box))
+    if marked:
+        raise SystemExit(f"picture: {len(marked)} marked instances are not in the DEF, such as {sorted(marked)[0]}")
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
