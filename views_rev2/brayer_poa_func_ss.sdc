@@ -3,9 +3,9 @@
 # Port budgets count from the clock arrival at a reference register, the one nearest the mean arrival
 # of its clock, as the project's SDC counts them; here from the median arrival of the registers near
 # the mean. Measured on the routed block at SS, from the clock edge:
-#   clk      early 279.8 to 283.9 ps (median 281.3), late 328.5 to 332.7 ps (median 331.0) over 1103 registers within 0.5 ps of the mean 306.2 ps (16548 registers)
-#   clk_csr  early 286.8 to 287.7 ps (median 287.3), late 337.3 to 338.4 ps (median 337.9) over 89 registers within 0.5 ps of the mean 312.6 ps (128 registers)
-#            source latency early 223.4 ps, late 262.1 ps at u_clocking.u_csr_gate.u_cell/GCLK, which the timer adds itself
+#   clk      early 279.8 to 283.9 ps (median 281.4), late 328.5 to 332.7 ps (median 331.0) over 1071 registers within 0.5 ps of the mean 306.2 ps (16548 registers)
+#   clk_csr  early 288.1 to 288.9 ps (median 288.5), late 338.6 to 339.7 ps (median 339.1) over 89 registers within 0.5 ps of the mean 313.8 ps (128 registers)
+#            source latency early 224.6 ps, late 263.3 ps at u_clocking.u_csr_gate.u_cell/GCLK, which the timer adds itself
 # An input delay is its budget plus the median late (-max) or early arrival (-min), an output delay its
 # budget less the same figure, each less the source latency of a generated clock, as the comment above
 # each delay shows.
@@ -87,29 +87,29 @@ set_input_delay -clock clk -max 831.0 [get_ports clk_csr_en]
 set_input_delay -clock clk -max 831.0 [get_ports {sr_tdata[*]}]
 set_input_delay -clock clk -max 831.0 [get_ports sr_tlast]
 set_input_delay -clock clk -max 831.0 [get_ports sr_tvalid]
-# -min budget 0 + median early arrival of clk 281.3 = 281.3
-set_input_delay -clock clk -min 281.3 [get_ports clk_csr_en]
-set_input_delay -clock clk -min 281.3 [get_ports {sr_tdata[*]}]
-set_input_delay -clock clk -min 281.3 [get_ports sr_tlast]
-set_input_delay -clock clk -min 281.3 [get_ports sr_tvalid]
+# -min budget 0 + median early arrival of clk 281.4 = 281.4
+set_input_delay -clock clk -min 281.4 [get_ports clk_csr_en]
+set_input_delay -clock clk -min 281.4 [get_ports {sr_tdata[*]}]
+set_input_delay -clock clk -min 281.4 [get_ports sr_tlast]
+set_input_delay -clock clk -min 281.4 [get_ports sr_tvalid]
 # -max budget 500 - median late arrival of clk 331.0 = 169.0
 set_output_delay -clock clk -max 169.0 [get_ports sr_tready]
-# -min budget 0 - median early arrival of clk 281.3 = -281.3
-set_output_delay -clock clk -min -281.3 [get_ports sr_tready]
+# -min budget 0 - median early arrival of clk 281.4 = -281.4
+set_output_delay -clock clk -min -281.4 [get_ports sr_tready]
 
 # Consensus stream
 # -max budget 560 + median late arrival of clk 331.0 = 891.0
 set_input_delay -clock clk -max 891.0 [get_ports cn_tready]
-# -min budget 0 + median early arrival of clk 281.3 = 281.3
-set_input_delay -clock clk -min 281.3 [get_ports cn_tready]
+# -min budget 0 + median early arrival of clk 281.4 = 281.4
+set_input_delay -clock clk -min 281.4 [get_ports cn_tready]
 # -max budget 560 - median late arrival of clk 331.0 = 229.0
 set_output_delay -clock clk -max 229.0 [get_ports {cn_tdata[*]}]
 set_output_delay -clock clk -max 229.0 [get_ports cn_tlast]
 set_output_delay -clock clk -max 229.0 [get_ports cn_tvalid]
-# -min budget 0 - median early arrival of clk 281.3 = -281.3
-set_output_delay -clock clk -min -281.3 [get_ports {cn_tdata[*]}]
-set_output_delay -clock clk -min -281.3 [get_ports cn_tlast]
-set_output_delay -clock clk -min -281.3 [get_ports cn_tvalid]
+# -min budget 0 - median early arrival of clk 281.4 = -281.4
+set_output_delay -clock clk -min -281.4 [get_ports {cn_tdata[*]}]
+set_output_delay -clock clk -min -281.4 [get_ports cn_tlast]
+set_output_delay -clock clk -min -281.4 [get_ports cn_tvalid]
 
 # AXI4-Lite
 # -max budget 1100 + median late arrival of clk_csr less source latency 75.8 = 1175.8

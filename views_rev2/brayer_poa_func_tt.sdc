@@ -3,9 +3,9 @@
 # Port budgets count from the clock arrival at a reference register, the one nearest the mean arrival
 # of its clock, as the project's SDC counts them; here from the median arrival of the registers near
 # the mean. Measured on the routed block at TT, from the clock edge:
-#   clk      early 212.0 to 215.0 ps (median 213.4), late 247.4 to 251.0 ps (median 249.4) over 1629 registers within 0.5 ps of the mean 231.4 ps (16548 registers)
-#   clk_csr  early 218.6 to 219.4 ps (median 219.1), late 256.0 to 257.1 ps (median 256.6) over 86 registers within 0.5 ps of the mean 237.8 ps (128 registers)
-#            source latency early 171.4 ps, late 200.4 ps at u_clocking.u_csr_gate.u_cell/GCLK, which the timer adds itself
+#   clk      early 212.0 to 215.0 ps (median 213.4), late 247.5 to 251.0 ps (median 249.5) over 1504 registers within 0.5 ps of the mean 231.4 ps (16548 registers)
+#   clk_csr  early 219.6 to 220.5 ps (median 220.2), late 257.2 to 258.3 ps (median 257.8) over 87 registers within 0.5 ps of the mean 238.9 ps (128 registers)
+#            source latency early 172.4 ps, late 201.6 ps at u_clocking.u_csr_gate.u_cell/GCLK, which the timer adds itself
 # An input delay is its budget plus the median late (-max) or early arrival (-min), an output delay its
 # budget less the same figure, each less the source latency of a generated clock, as the comment above
 # each delay shows.
@@ -82,30 +82,30 @@ set_load 5 [get_ports {scan_out[*]}]
 set_load 5 [get_ports sr_tready]
 
 # Subread stream and clock phase
-# -max budget 500 + median late arrival of clk 249.4 = 749.4
-set_input_delay -clock clk -max 749.4 [get_ports clk_csr_en]
-set_input_delay -clock clk -max 749.4 [get_ports {sr_tdata[*]}]
-set_input_delay -clock clk -max 749.4 [get_ports sr_tlast]
-set_input_delay -clock clk -max 749.4 [get_ports sr_tvalid]
+# -max budget 500 + median late arrival of clk 249.5 = 749.5
+set_input_delay -clock clk -max 749.5 [get_ports clk_csr_en]
+set_input_delay -clock clk -max 749.5 [get_ports {sr_tdata[*]}]
+set_input_delay -clock clk -max 749.5 [get_ports sr_tlast]
+set_input_delay -clock clk -max 749.5 [get_ports sr_tvalid]
 # -min budget 0 + median early arrival of clk 213.4 = 213.4
 set_input_delay -clock clk -min 213.4 [get_ports clk_csr_en]
 set_input_delay -clock clk -min 213.4 [get_ports {sr_tdata[*]}]
 set_input_delay -clock clk -min 213.4 [get_ports sr_tlast]
 set_input_delay -clock clk -min 213.4 [get_ports sr_tvalid]
-# -max budget 500 - median late arrival of clk 249.4 = 250.6
-set_output_delay -clock clk -max 250.6 [get_ports sr_tready]
+# -max budget 500 - median late arrival of clk 249.5 = 250.5
+set_output_delay -clock clk -max 250.5 [get_ports sr_tready]
 # -min budget 0 - median early arrival of clk 213.4 = -213.4
 set_output_delay -clock clk -min -213.4 [get_ports sr_tready]
 
 # Consensus stream
-# -max budget 560 + median late arrival of clk 249.4 = 809.4
-set_input_delay -clock clk -max 809.4 [get_ports cn_tready]
+# -max budget 560 + median late arrival of clk 249.5 = 809.5
+set_input_delay -clock clk -max 809.5 [get_ports cn_tready]
 # -min budget 0 + median early arrival of clk 213.4 = 213.4
 set_input_delay -clock clk -min 213.4 [get_ports cn_tready]
-# -max budget 560 - median late arrival of clk 249.4 = 310.6
-set_output_delay -clock clk -max 310.6 [get_ports {cn_tdata[*]}]
-set_output_delay -clock clk -max 310.6 [get_ports cn_tlast]
-set_output_delay -clock clk -max 310.6 [get_ports cn_tvalid]
+# -max budget 560 - median late arrival of clk 249.5 = 310.5
+set_output_delay -clock clk -max 310.5 [get_ports {cn_tdata[*]}]
+set_output_delay -clock clk -max 310.5 [get_ports cn_tlast]
+set_output_delay -clock clk -max 310.5 [get_ports cn_tvalid]
 # -min budget 0 - median early arrival of clk 213.4 = -213.4
 set_output_delay -clock clk -min -213.4 [get_ports {cn_tdata[*]}]
 set_output_delay -clock clk -min -213.4 [get_ports cn_tlast]

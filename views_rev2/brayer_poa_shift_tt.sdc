@@ -3,7 +3,7 @@
 # Port budgets count from the clock arrival at a reference register, the one nearest the mean arrival
 # of its clock, as the project's SDC counts them; here from the median arrival of the registers near
 # the mean. Measured on the routed block at TT, from the clock edge:
-#   clk      early 212.0 to 215.0 ps (median 213.4), late 247.5 to 251.0 ps (median 249.5) over 1646 registers within 0.5 ps of the mean 231.4 ps (16676 registers)
+#   clk      early 212.0 to 215.1 ps (median 213.4), late 247.5 to 251.0 ps (median 249.6) over 1537 registers within 0.5 ps of the mean 231.4 ps (16676 registers)
 # An input delay is its budget plus the median late (-max) or early arrival (-min), an output delay its
 # budget less the same figure, each less the source latency of a generated clock, as the comment above
 # each delay shows.
@@ -76,26 +76,26 @@ set_load 5 [get_ports sr_tready]
 
 # Ports
 # Every port has 40% of the period outside the block. scan_en is left free, so capture is timed too.
-# -max budget 4000 + median late arrival of clk 249.5 = 4249.5
-set_input_delay -clock clk -max 4249.5 [get_ports clk_csr_en]
-set_input_delay -clock clk -max 4249.5 [get_ports cn_tready]
-set_input_delay -clock clk -max 4249.5 [get_ports {csr_araddr[*]}]
-set_input_delay -clock clk -max 4249.5 [get_ports csr_arvalid]
-set_input_delay -clock clk -max 4249.5 [get_ports {csr_awaddr[*]}]
-set_input_delay -clock clk -max 4249.5 [get_ports csr_awvalid]
-set_input_delay -clock clk -max 4249.5 [get_ports csr_bready]
-set_input_delay -clock clk -max 4249.5 [get_ports csr_rready]
-set_input_delay -clock clk -max 4249.5 [get_ports {csr_wdata[*]}]
-set_input_delay -clock clk -max 4249.5 [get_ports {csr_wstrb[*]}]
-set_input_delay -clock clk -max 4249.5 [get_ports csr_wvalid]
-set_input_delay -clock clk -max 4249.5 [get_ports rst_csr_n]
-set_input_delay -clock clk -max 4249.5 [get_ports rst_n]
-set_input_delay -clock clk -max 4249.5 [get_ports scan_en]
-set_input_delay -clock clk -max 4249.5 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -max 4249.5 [get_ports {sr_tdata[*]}]
-set_input_delay -clock clk -max 4249.5 [get_ports sr_tlast]
-set_input_delay -clock clk -max 4249.5 [get_ports sr_tvalid]
-set_input_delay -clock clk -max 4249.5 [get_ports test_mode]
+# -max budget 4000 + median late arrival of clk 249.6 = 4249.6
+set_input_delay -clock clk -max 4249.6 [get_ports clk_csr_en]
+set_input_delay -clock clk -max 4249.6 [get_ports cn_tready]
+set_input_delay -clock clk -max 4249.6 [get_ports {csr_araddr[*]}]
+set_input_delay -clock clk -max 4249.6 [get_ports csr_arvalid]
+set_input_delay -clock clk -max 4249.6 [get_ports {csr_awaddr[*]}]
+set_input_delay -clock clk -max 4249.6 [get_ports csr_awvalid]
+set_input_delay -clock clk -max 4249.6 [get_ports csr_bready]
+set_input_delay -clock clk -max 4249.6 [get_ports csr_rready]
+set_input_delay -clock clk -max 4249.6 [get_ports {csr_wdata[*]}]
+set_input_delay -clock clk -max 4249.6 [get_ports {csr_wstrb[*]}]
+set_input_delay -clock clk -max 4249.6 [get_ports csr_wvalid]
+set_input_delay -clock clk -max 4249.6 [get_ports rst_csr_n]
+set_input_delay -clock clk -max 4249.6 [get_ports rst_n]
+set_input_delay -clock clk -max 4249.6 [get_ports scan_en]
+set_input_delay -clock clk -max 4249.6 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -max 4249.6 [get_ports {sr_tdata[*]}]
+set_input_delay -clock clk -max 4249.6 [get_ports sr_tlast]
+set_input_delay -clock clk -max 4249.6 [get_ports sr_tvalid]
+set_input_delay -clock clk -max 4249.6 [get_ports test_mode]
 # -min budget 0 + median early arrival of clk 213.4 = 213.4
 set_input_delay -clock clk -min 213.4 [get_ports clk_csr_en]
 set_input_delay -clock clk -min 213.4 [get_ports cn_tready]
@@ -116,20 +116,20 @@ set_input_delay -clock clk -min 213.4 [get_ports {sr_tdata[*]}]
 set_input_delay -clock clk -min 213.4 [get_ports sr_tlast]
 set_input_delay -clock clk -min 213.4 [get_ports sr_tvalid]
 set_input_delay -clock clk -min 213.4 [get_ports test_mode]
-# -max budget 4000 - median late arrival of clk 249.5 = 3750.5
-set_output_delay -clock clk -max 3750.5 [get_ports {cn_tdata[*]}]
-set_output_delay -clock clk -max 3750.5 [get_ports cn_tlast]
-set_output_delay -clock clk -max 3750.5 [get_ports cn_tvalid]
-set_output_delay -clock clk -max 3750.5 [get_ports csr_arready]
-set_output_delay -clock clk -max 3750.5 [get_ports csr_awready]
-set_output_delay -clock clk -max 3750.5 [get_ports {csr_bresp[*]}]
-set_output_delay -clock clk -max 3750.5 [get_ports csr_bvalid]
-set_output_delay -clock clk -max 3750.5 [get_ports {csr_rdata[*]}]
-set_output_delay -clock clk -max 3750.5 [get_ports {csr_rresp[*]}]
-set_output_delay -clock clk -max 3750.5 [get_ports csr_rvalid]
-set_output_delay -clock clk -max 3750.5 [get_ports csr_wready]
-set_output_delay -clock clk -max 3750.5 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -max 3750.5 [get_ports sr_tready]
+# -max budget 4000 - median late arrival of clk 249.6 = 3750.4
+set_output_delay -clock clk -max 3750.4 [get_ports {cn_tdata[*]}]
+set_output_delay -clock clk -max 3750.4 [get_ports cn_tlast]
+set_output_delay -clock clk -max 3750.4 [get_ports cn_tvalid]
+set_output_delay -clock clk -max 3750.4 [get_ports csr_arready]
+set_output_delay -clock clk -max 3750.4 [get_ports csr_awready]
+set_output_delay -clock clk -max 3750.4 [get_ports {csr_bresp[*]}]
+set_output_delay -clock clk -max 3750.4 [get_ports csr_bvalid]
+set_output_delay -clock clk -max 3750.4 [get_ports {csr_rdata[*]}]
+set_output_delay -clock clk -max 3750.4 [get_ports {csr_rresp[*]}]
+set_output_delay -clock clk -max 3750.4 [get_ports csr_rvalid]
+set_output_delay -clock clk -max 3750.4 [get_ports csr_wready]
+set_output_delay -clock clk -max 3750.4 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -max 3750.4 [get_ports sr_tready]
 # -min budget 0 - median early arrival of clk 213.4 = -213.4
 set_output_delay -clock clk -min -213.4 [get_ports {cn_tdata[*]}]
 set_output_delay -clock clk -min -213.4 [get_ports cn_tlast]

@@ -16,3 +16,7 @@ export ECO_FLOP_MAP = DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
 # A new cell starts at the centre of the placed cells it connects to; detailed placement then takes
 # the nearest free sites within this distance, with every start cell locked.
 export ECO_PLACE_REACH = 20
+
+# Repair
+# Slew and capacitance margin of the ECO's own nets, in percent
+export ECO_SLEW_MARGIN = 20

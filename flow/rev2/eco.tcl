@@ -94,13 +94,30 @@ proc reference_net {words} {
       if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
         error "eco: no port net $first"
       }
-      set net [$bterm getNet]
+      set net [port_input_net [$bterm getNet]]
     }
     default {
       error "eco: reference $words not understood"
     }
   }
   return $net
+}
+
+# An input port's value inside the block: the output of the buffer that the port meets first (its
+# input buffer, or a hold buffer ahead of it), since every port that switches meets a buffer before
+# any logic
+proc port_input_net {net} {
+  set buffers {}
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend buffers [list [expr {![string match input* [$inst getName]]}] [$inst getName] $inst]
+    }
+  }
+  if {![llength $buffers]} {
+    error "eco: input port net [$net getName] meets no buffer"
+  }
+  return [[iterm_of [lindex [lsort -index 0 -integer [lsort -index 1 $buffers]] 0 2] Y] getNet]
 }
 
 # The net that carries an output port's value inside the block, ahead of its port buffers

@@ -50,7 +50,9 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-repair_design
+# The slew margin keeps the sign-off's extraction, which reads a few percent slower than the
+# flow's, under the limit.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
 # Hold
