@@ -44,3 +44,18 @@ brayer_poa_compact,setup_slack_ns,0.015865
 brayer_poa_compact,synth_cells,76334
 brayer_poa_compact,timed_endpoints,86521
 brayer_poa_compact,wire_length_um,906182
+brayer_poa_rev2,bench_cycles,78991
+brayer_poa_rev2,bench_rows_per_kcycle,68.68
+brayer_poa_rev2,cell_area_um2,12872.8
+brayer_poa_rev2,core_area_um2,52666.9
+brayer_poa_rev2,die_area_um2,55123.3
+brayer_poa_rev2,excepted_endpoints,12
+brayer_poa_rev2,exceptions,8
+brayer_poa_rev2,hold_slack_ns,0.005865
+brayer_poa_rev2,max_delays_ns,3.75
+brayer_poa_rev2,period_ns,1.25
+brayer_poa_rev2,power_mw,41.9702
+brayer_poa_rev2,setup_slack_ns,0.012167
+brayer_poa_rev2,synth_cells,76286
+brayer_poa_rev2,timed_endpoints,86536
+brayer_poa_rev2,wire_length_um,882730
