@@ -241,3 +241,14 @@ diagnosis and the figures before and after.
      - 0
      - 12,887
      - README (status)
+   * - 019
+     - 89a2140
+     - revision 2 (release 1.3): the input hold as an ECO of release 1.0.1's final database, routed
+       incrementally; sign-off with --record, SIGNOFF PASS; 103 cells added, 29 removed, none moved
+     - +12.2
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 12,873
+     - 019-eco-rev2.rst, 019-worst-paths-rev2.rst
