@@ -185,3 +185,45 @@ resets tied low. Not covered there: core_reset_csr_n, which sets no register
 of the chains, the 89 registers behind clock gates that scan_en keeps closed
 in capture, and any delay (the runs have no timing). On the netlist of run
 007, which had no bypass, the release pass fails with 368 mismatches.
+
+Revision 2
+----------
+
+Revision 2's bench is the locked bench with the patch in eco/tb.patch,
+written from the revision 2 text of the interface description. It keeps every
+test and changes two things in them: the ID it expects (0x504f4102), and the
+unmapped address that the register test probes, which moves from 0x00c, now
+INPUT, to 0x018. The hold tests run after the locked tests of four runs, so
+the bench keeps twelve runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Hold tests
+   * - ``+test=registers +hold``
+     - INPUT reset value, byte strobes and read-back; HOLD set and cleared at
+       a boundary with sr_tready and HELD checked in the cycles before and
+       after W; HOLD set inside a window; a HOLD write meeting a header on
+       either side of W; a window waiting in a read buffer behind a packet
+   * - ``+test=lengths +hold``
+     - windows closed by packets dropped for length 0, length 257 and a
+       missing beat, held after each; three length-0 windows behind a stalled
+       consensus packet, with the input stopping at three open windows
+   * - ``+test=reset_core +hold``
+     - rst_n alone while held (HOLD kept, HELD 1, no header taken until HOLD
+       is written 0); an INPUT write already held by the port when rst_n
+       falls
+   * - ``+test=reset_csr +hold``
+     - rst_csr_n alone while held, at both clk phases (HOLD cleared, the
+       input resumes); both resets together
+
+Besides these, a checker runs in every clk cycle of every run. It keeps its
+own copy of HOLD, the input's boundary and the count of open windows from the
+ports, and fails when sr_tready is high at a boundary while HOLD is 1, when
+it is low in the first cycle without HOLD once every window is sent, when a
+STATUS read gives a HELD that differs from its own for the cycle the read
+samples, and when more than three windows are open. The model takes HOLD too
+(``InputHold`` and ``hold_split`` in the patched model, with five tests). The
+sustained workload runs with HOLD at 0 and gives 68.68 rows per 1,000 cycles,
+as in revision 1.
