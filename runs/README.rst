@@ -252,3 +252,14 @@ diagnosis and the figures before and after.
      - 0
      - 12,873
      - 019-eco-rev2.rst, 019-worst-paths-rev2.rst
+   * - 020
+     - c287bf5
+     - release 1.3 run from a fresh clone (make signoff SIGNOFF_FLAGS=--release: release 1.0.1, then
+       the ECO), SIGNOFF PASS for both, make exit 0
+     - +12.2
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 12,873
+     - doc/release-1.3.rst
