@@ -4,6 +4,9 @@
 SYNTHESIS = gatesyn
 SYNTH_RUN = $(SYNTHESIS) tools/synth.tcl
 
+# Synthesis of a metal-only ECO's patch block onto the spare cells' kinds (flow/spare_map.py)
+SPARE_SYNTH_RUN = $(SYNTHESIS) tools/spare_remap.tcl
+
 # Layout: OpenROAD scripts under flow/
 LAYOUT = laypnr
 LAYOUT_RUN = $(LAYOUT) -threads $(THREADS) -no_splash -exit
