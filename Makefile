@@ -84,9 +84,50 @@ export ECO_START_DB = $(BASE_FLOW_DIR)/13_drc_eco.odb
 export ECO_PLAN = $(FLOW_DIR)/eco_plan.txt
 CLOSED_DB = $(FLOW_DIR)/eco_5_timing.odb
 FINAL_STAGE = eco_7_v1
-else ifneq ($(ECO),)
-$(error ECO is empty or rev2, not $(ECO))
+# ECO=spare builds the spare-cell base of release 1.4: revision 2's final database, which make
+# builds first, with spare cells in free sites. The function and its sources are revision 2's.
+else ifeq ($(ECO),spare)
+ifneq ($(GRADE)-$(OUTLINE),800-frozen)
+$(error ECO=spare is built on revision 2: GRADE=800 and OUTLINE=frozen only)
 endif
+include flow/spare/config.mk
+BASE_FLOW_DIR = $(BUILD_ROOT)/rev2/flow
+BUILD = $(BUILD_ROOT)/spare
+SYNTH_ROOT = $(BUILD_ROOT)/rev2
+ECO_RTL_DIR = $(BUILD_ROOT)/rev2/src
+CONFIG_NAME = brayer_poa_rev2_spare
+OUTLINE_SETTINGS = flow/spare/config.mk
+VIEWS_COMMITTED = views_spare
+PICTURE = doc/layout-spare.png
+DESIGN_JSON = design_rev2.json
+export ECO_START_DB = $(BASE_FLOW_DIR)/eco_7_v1.odb
+CLOSED_DB = $(FLOW_DIR)/spare_3_v1.odb
+FINAL_STAGE = spare_3_v1
+# ECO=rev3 builds revision 3 of release 1.4 as a metal-only ECO on the spare-cell base, which make
+# builds first. Its patches apply after revision 2's.
+else ifeq ($(ECO),rev3)
+ifneq ($(GRADE)-$(OUTLINE),800-frozen)
+$(error ECO=rev3 is built on the spare-cell base: GRADE=800 and OUTLINE=frozen only)
+endif
+include flow/rev3/config.mk
+BASE_FLOW_DIR = $(BUILD_ROOT)/spare/flow
+BUILD = $(BUILD_ROOT)/rev3
+SYNTH_ROOT = $(BUILD)
+CONFIG_NAME = brayer_poa_rev3
+OUTLINE_SETTINGS = flow/rev3/config.mk
+VIEWS_COMMITTED = views_rev3
+PICTURE = doc/layout-rev3.png
+DESIGN_JSON = design_rev3.json
+ECO_SOURCES = $(BUILD)/src
+ECO_MORE_PATCHES = eco/rev3/rtl.patch eco/rev3/model.patch eco/rev3/tb.patch
+export ECO_START_DB = $(BASE_FLOW_DIR)/spare_3_v1.odb
+export ECO_PLAN = $(FLOW_DIR)/eco_plan.txt
+CLOSED_DB = $(FLOW_DIR)/metal_4_timing.odb
+FINAL_STAGE = metal_5_v1
+else ifneq ($(ECO),)
+$(error ECO is empty, rev2, spare or rev3, not $(ECO))
+endif
+ECO_RTL_DIR ?= $(ECO_SOURCES)
 export OUTLINE GRADE CONFIG_NAME
 STAMP_DIR = $(BUILD)/stamps
 # Both 800 MHz outlines take the netlist of the build root; the speed grade has its own.
@@ -103,7 +144,7 @@ export FUNC_SDC
 export SHIFT_SDC = constraints/shift.sdc
 export SIGNOFF_SDC_DIR = /opt/signoff
 export NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
-export RTL_FILES = $(if $(ECO_SOURCES),$(addprefix $(ECO_SOURCES)/,$(BASE_RTL_FILES)),$(BASE_RTL_FILES))
+export RTL_FILES = $(if $(ECO_RTL_DIR),$(addprefix $(ECO_RTL_DIR)/,$(BASE_RTL_FILES)),$(BASE_RTL_FILES))
 
 STAGES = 1_floorplan 2_pins 3_tapcell 4_pdn 5_scan_swap 6_global_place 7_scan_stitch 8_place
 LAYOUT_COMMON = flow/libraries.tcl flow/open.tcl flow/constraints.tcl flow/wires.tcl $(FUNC_SDC) flow/config.mk $(OUTLINE_SETTINGS)
@@ -131,7 +172,7 @@ flow-test:
 
 # Sources of the ECO
 # The patches apply in order to fresh copies of the frozen sources.
-ECO_PATCHES = eco/rtl.patch eco/model.patch eco/tb.patch
+ECO_PATCHES = eco/rtl.patch eco/model.patch eco/tb.patch $(ECO_MORE_PATCHES)
 ECO_SOURCE_DIRS = rtl model tb tests/model tests/cases
 STAMP_INPUTS_sources = $(ECO_PATCHES) $(sort $(foreach dir,$(ECO_SOURCE_DIRS),$(wildcard $(dir)/*.sv $(dir)/*.py $(dir)/*.hex)))
 $(ECO_SOURCES)/applied: $(STAMP_DIR)/sources.sha
@@ -210,7 +251,7 @@ $(FLOW_DIR)/final.gds: $(STAMP_DIR)/gds.sha
 PICTURE_LEFS = $(foreach flavour,R L SL SRAM,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
 # The ECO's picture marks its cells.
-PICTURE_MARKS = $(if $(ECO_SOURCES),--mark $(FLOW_DIR)/eco_1_netlist_added.txt $(FLOW_DIR)/eco_5_timing_added.txt)
+PICTURE_MARKS = $(if $(ECO_MARKED),--mark $(ECO_MARKED))
 $(PICTURE): $(FLOW_DIR)/$(FINAL_STAGE).def flow/picture.py
 	$(PYTHON) flow/picture.py --def $(FLOW_DIR)/$(FINAL_STAGE).def --lef $(PICTURE_LEFS) $(PICTURE_MARKS) --out $@
 
@@ -285,7 +326,8 @@ eco: $(FLOW_DIR)/13_drc_eco.gds
 # The plan lists the cones whose function changed, from both synthesized netlists; each stage then
 # edits the database of the one before and saves its own. The last one is checked for V1 markers
 # as release 1.0.1's is.
-ifneq ($(ECO_SOURCES),)
+ifeq ($(ECO),rev2)
+ECO_MARKED = $(FLOW_DIR)/eco_1_netlist_added.txt $(FLOW_DIR)/eco_5_timing_added.txt
 ECO_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 ECO_PLAN_LIBS = $(filter-out %_FAKE.lib,$(foreach vt,RVT LVT SLVT,$(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_*.lib*))) \
 	$(foreach macro,$(MACRO_NAMES),$(ECO_LIB_DIR)/$(macro).lib)
@@ -342,9 +384,119 @@ $(FLOW_DIR)/eco_7_v1.v: $(FLOW_DIR)/eco_7_v1.odb ;
 eco-plan: $(FLOW_DIR)/eco_plan.txt
 eco-layout: $(FLOW_DIR)/eco_7_v1.gds
 	@grep -hE "^ECO|^Detailed route|^wns|^tns|^worst slack" $(foreach stage,$(ECO_STAGES),$(FLOW_DIR)/$(stage).log)
-endif
 ECO_STAGES = eco_1_netlist eco_2_place eco_3_scan eco_4_route eco_5_timing eco_6_finish eco_7_v1
-.PHONY: base-layout eco-sources eco-plan eco-layout ci-eco
+endif
+
+# GDS of a stage's database, and the V1 check of it
+# A V1 marker of a stage that a later stage mends is only counted (the check's exit code 1); in the
+# last stage's GDS it fails the target.
+define gds_rule
+$(FLOW_DIR)/$(1).def $(FLOW_DIR)/$(1).v: $(FLOW_DIR)/$(1).odb ;
+STAMP_INPUTS_$(1)_gds = $(FLOW_DIR)/$(1).def flow/merge_gds.py flow/config.mk
+$(STAMP_DIR)/$(1)_gds.sha: $(FLOW_DIR)/$(1).def
+$(FLOW_DIR)/$(1).gds: $(STAMP_DIR)/$(1)_gds.sha
+	$(PYTHON) flow/merge_gds.py --def $(FLOW_DIR)/$(1).def --top $(DESIGN_TOP) $(MERGE_GDS_VIEWS) \
+		--out $$@ > $(FLOW_DIR)/$(1)_gds.log 2>&1 || (tail -20 $(FLOW_DIR)/$(1)_gds.log; exit 1)
+	@tail -1 $(FLOW_DIR)/$(1)_gds.log
+	$(if $(2),@status=0; $(V1_CHECK) --gds $$@ --work $(FLOW_DIR)/v1_$(1) --out $(FLOW_DIR)/$(1)_v1.txt || status=$$$$?; \
+		test $$$$status -le 1,$(V1_CHECK) --gds $$@ --work $(FLOW_DIR)/v1_$(1) --out $(FLOW_DIR)/$(1)_v1.txt || { rm -f $$@; exit 1; })
+$(FLOW_DIR)/$(1)_v1.txt: $(FLOW_DIR)/$(1).gds ;
+endef
+
+# Spare-cell base on revision 2's final database
+# The first stage puts the spare clusters into free sites, with fill taken out only under them and
+# put back around them, and ties their inputs; the second routes the tie nets; the third mends any
+# V1 marker of that GDS at a spare cell. Every start cell stays where it is.
+ifeq ($(ECO),spare)
+ECO_MARKED = $(FLOW_DIR)/spare_1_place_added.txt
+base-layout:
+	@$(MAKE) --no-print-directory ECO=rev2 eco-layout
+SPARE_STAGE_COMMON = $(LAYOUT_COMMON) $(LAYOUT_CORNERS) $(LAYOUT_SHIFT) flow/spare/spare.tcl
+STAMP_INPUTS_spare_1_place = $(BASE_FLOW_DIR)/eco_7_v1.odb flow/spare/spare_1_place.tcl $(SPARE_STAGE_COMMON)
+$(STAMP_DIR)/spare_1_place.sha: base-layout
+$(FLOW_DIR)/spare_1_place_added.txt: $(FLOW_DIR)/spare_1_place.odb ;
+STAMP_INPUTS_spare_2_route = $(FLOW_DIR)/spare_1_place.odb $(FLOW_DIR)/spare_1_place_added.txt flow/spare/spare_2_route.tcl \
+	$(SPARE_STAGE_COMMON)
+$(eval $(call stage_rule,spare_1_place,spare_2_route))
+$(eval $(call gds_rule,spare_2_route,counted))
+STAMP_INPUTS_spare_3_v1 = $(FLOW_DIR)/spare_2_route.odb $(FLOW_DIR)/spare_2_route_v1.txt $(FLOW_DIR)/spare_1_place_added.txt \
+	flow/spare/spare_3_v1.tcl $(SPARE_STAGE_COMMON)
+$(STAMP_DIR)/spare_3_v1.sha: $(FLOW_DIR)/spare_2_route.odb $(FLOW_DIR)/spare_2_route_v1.txt
+$(FLOW_DIR)/spare_3_v1.odb: export ECO_MARKERS = $(FLOW_DIR)/spare_2_route_v1.txt
+$(eval $(call gds_rule,spare_3_v1))
+ECO_STAGES = spare_1_place spare_2_route spare_3_v1
+eco-layout: $(FLOW_DIR)/spare_3_v1.gds
+	@grep -hE "^Spare|^Detailed route|^wns|^tns|^worst slack" $(foreach stage,$(ECO_STAGES),$(FLOW_DIR)/$(stage).log)
+endif
+
+# Revision 3 as a metal-only ECO on the spare-cell base
+# The plan lists the cones whose function changed, from revision 2's and revision 3's synthesized
+# netlists; the map puts the plan's logic onto the spare cells nearest to its fan-in. The stages then
+# wire the spares, join each used spare flop to its clock, its scan chain and scan enable, route the
+# touched nets, repair timing with spare cells only, and check the GDS. No cell is added, removed or
+# moved, so only metal and via layers change.
+ifeq ($(ECO),rev3)
+ECO_MARKED = $(FLOW_DIR)/metal_1_map_used.txt
+ECO_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+ECO_PLAN_LIBS = $(filter-out %_FAKE.lib,$(foreach vt,RVT LVT SLVT,$(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_*.lib*))) \
+	$(foreach macro,$(MACRO_NAMES),$(ECO_LIB_DIR)/$(macro).lib)
+base-layout:
+	@$(MAKE) --no-print-directory ECO=spare eco-layout
+# The old netlist is the start database's own: it holds revision 2's ECO, whose cells the
+# synthesized netlist of revision 2 lacks. The scan enable is held low, as in functional mode, and
+# the scan lockup latches and the spare cells are left out of the comparison of registers.
+STAMP_INPUTS_eco_plan = $(NETLIST) $(BASE_FLOW_DIR)/spare_3_v1.v flow/eco_cones.py $(OUTLINE_SETTINGS)
+$(STAMP_DIR)/eco_plan.sha: base-layout $(NETLIST)
+$(FLOW_DIR)/eco_plan.txt: $(STAMP_DIR)/eco_plan.sha
+	@mkdir -p $(FLOW_DIR)
+	$(PYTHON) flow/eco_cones.py --old $(BASE_FLOW_DIR)/spare_3_v1.v --new $(NETLIST) --database $(BASE_FLOW_DIR)/spare_3_v1.v \
+		--hold scan_en=0 --inserted 'scan_lockup_*' 'spare_*' \
+		--lib $(ECO_PLAN_LIBS) --units $(foreach unit,$(ECO_UNITS),'$(unit)') --prefix $(ECO_PREFIX) --plan $@ \
+		--report $(FLOW_DIR)/eco_cones.txt > $(FLOW_DIR)/eco_plan.log 2>&1 || { cat $(FLOW_DIR)/eco_plan.log; rm -f $@; exit 1; }
+	@cat $(FLOW_DIR)/eco_plan.log
+STAMP_INPUTS_spare_map = $(FLOW_DIR)/eco_plan.txt $(BASE_FLOW_DIR)/spare_3_v1.def $(BASE_FLOW_DIR)/spare_1_place_added.txt \
+	flow/spare_map.py tools/spare_remap.tcl $(OUTLINE_SETTINGS)
+$(STAMP_DIR)/spare_map.sha: $(FLOW_DIR)/eco_plan.txt
+$(FLOW_DIR)/spare_map.txt: $(STAMP_DIR)/spare_map.sha
+	$(PYTHON) flow/spare_map.py --plan $(FLOW_DIR)/eco_plan.txt --netlist $(BASE_FLOW_DIR)/spare_3_v1.v \
+		--def $(BASE_FLOW_DIR)/spare_3_v1.def --spares $(BASE_FLOW_DIR)/spare_1_place_added.txt --lib $(ECO_PLAN_LIBS) \
+		--synthesize "$(SPARE_SYNTH_RUN)" --scan-flop $(ECO_SCAN_FLOP) --reach $(ECO_SPARE_REACH) --prefix $(ECO_PREFIX)map_ \
+		--work $(FLOW_DIR)/spare_map --out $@ --report $(FLOW_DIR)/spare_map_report.txt > $(FLOW_DIR)/spare_map.log 2>&1 || \
+		{ cat $(FLOW_DIR)/spare_map.log; rm -f $@; exit 1; }
+	@grep -E "^Spare map" $(FLOW_DIR)/spare_map.log
+METAL_STAGE_COMMON = $(LAYOUT_COMMON) $(LAYOUT_CORNERS) $(LAYOUT_SHIFT) flow/rev3/metal.tcl
+STAMP_INPUTS_metal_1_map = $(ECO_START_DB) $(FLOW_DIR)/spare_map.txt flow/rev3/metal_1_map.tcl $(METAL_STAGE_COMMON)
+$(STAMP_DIR)/metal_1_map.sha: $(FLOW_DIR)/spare_map.txt
+$(FLOW_DIR)/metal_1_map_used.txt: $(FLOW_DIR)/metal_1_map.odb ;
+STAMP_INPUTS_metal_2_scan = $(FLOW_DIR)/metal_1_map.odb $(FLOW_DIR)/metal_1_map_used.txt flow/rev3/metal_2_scan.tcl $(METAL_STAGE_COMMON)
+$(eval $(call stage_rule,metal_1_map,metal_2_scan))
+METAL_LISTS = $(FLOW_DIR)/metal_1_map_used.txt $(foreach stage,metal_1_map metal_2_scan,$(FLOW_DIR)/$(stage)_touched.txt)
+$(FLOW_DIR)/metal_2_scan_touched.txt: $(FLOW_DIR)/metal_2_scan.odb ;
+$(FLOW_DIR)/metal_1_map_touched.txt: $(FLOW_DIR)/metal_1_map.odb ;
+STAMP_INPUTS_metal_3_route = $(FLOW_DIR)/metal_2_scan.odb $(METAL_LISTS) flow/rev3/metal_3_route.tcl $(METAL_STAGE_COMMON)
+$(eval $(call stage_rule,metal_2_scan,metal_3_route))
+STAMP_INPUTS_metal_4_timing = $(FLOW_DIR)/metal_3_route.odb $(METAL_LISTS) flow/rev3/metal_4_timing.tcl $(METAL_STAGE_COMMON)
+$(eval $(call stage_rule,metal_3_route,metal_4_timing))
+$(eval $(call gds_rule,metal_4_timing,counted))
+STAMP_INPUTS_metal_5_v1 = $(FLOW_DIR)/metal_4_timing.odb $(FLOW_DIR)/metal_4_timing_v1.txt $(METAL_LISTS) \
+	flow/rev3/metal_5_v1.tcl $(METAL_STAGE_COMMON)
+$(STAMP_DIR)/metal_5_v1.sha: $(FLOW_DIR)/metal_4_timing.odb $(FLOW_DIR)/metal_4_timing_v1.txt
+$(FLOW_DIR)/metal_5_v1.odb: export ECO_MARKERS = $(FLOW_DIR)/metal_4_timing_v1.txt
+$(eval $(call gds_rule,metal_5_v1))
+ECO_STAGES = metal_1_map metal_2_scan metal_3_route metal_4_timing metal_5_v1
+eco-plan: $(FLOW_DIR)/eco_plan.txt
+spare-map: $(FLOW_DIR)/spare_map.txt
+# Masks that the ECO changed: every cell in place and only the listed metal and via layers changed
+$(FLOW_DIR)/masks.txt: $(FLOW_DIR)/metal_5_v1.gds $(BASE_FLOW_DIR)/spare_3_v1.gds flow/mask_diff.py $(OUTLINE_SETTINGS)
+	$(PYTHON) flow/mask_diff.py --start $(BASE_FLOW_DIR)/spare_3_v1.gds --final $(FLOW_DIR)/metal_5_v1.gds --top $(DESIGN_TOP) \
+		--lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --allowed $(foreach mask,$(ECO_MASKS),'$(mask) drawing') --out $@.new \
+		> $(FLOW_DIR)/masks.log 2>&1 || { cat $(FLOW_DIR)/masks.log; exit 1; }
+	@mv $@.new $@
+	@tail -2 $(FLOW_DIR)/masks.log
+eco-layout: $(FLOW_DIR)/metal_5_v1.gds $(FLOW_DIR)/masks.txt
+	@grep -hE "^Metal ECO|^Detailed route|^wns|^tns|^worst slack" $(foreach stage,$(ECO_STAGES),$(FLOW_DIR)/$(stage).log)
+endif
+.PHONY: base-layout eco-sources eco-plan eco-layout ci-eco spare-map
 
 # Slack, Vt mix and limits before and after, then the TT leakage of both databases in the record
 vt-recovery: $(FLOW_DIR)/12_vt_recovery.odb $(FLOW_DIR)/12_vt_recovery.gds
@@ -429,8 +581,8 @@ ci-flow: place
 # Equivalence
 # The placed netlist against the RTL, and a copy of it with one gate changed, which has to fail.
 $(FLOW_DIR)/8_place.v: $(FLOW_DIR)/8_place.odb ;
-EQUIV_NETLIST = $(if $(ECO_SOURCES),$(FLOW_DIR)/$(FINAL_STAGE).v,$(FLOW_DIR)/8_place.v)
-EQUIV_WORK = $(if $(ECO_SOURCES),eco,placed)
+EQUIV_NETLIST = $(if $(ECO),$(FLOW_DIR)/$(FINAL_STAGE).v,$(FLOW_DIR)/8_place.v)
+EQUIV_WORK = $(if $(ECO),eco,placed)
 equiv: $(EQUIV_NETLIST)
 	$(EQUIV_RUN)
 equiv-fault: $(FLOW_DIR)/8_place.v
@@ -458,8 +610,8 @@ CHECK_SDC ?= $(FUNC_SDC)
 CHECK_SPEF_DIR ?=
 MACRO_MODELS = $(sort $(wildcard tb/models/*.sv))
 # The ECO's own checks run on its copy of the benches.
-BENCH_DIR = $(if $(ECO_SOURCES),$(ECO_SOURCES)/tb,tb)
-CHECK_DESIGN_JSON = $(if $(ECO_SOURCES),$(DESIGN_JSON),design.json)
+BENCH_DIR = $(if $(ECO_RTL_DIR),$(ECO_RTL_DIR)/tb,tb)
+CHECK_DESIGN_JSON = $(if $(ECO_RTL_DIR),$(DESIGN_JSON),design.json)
 CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 SCAN_NETLIST ?= $(FLOW_DIR)/8_place.v
 SCAN_CHAIN_REPORT ?= $(FLOW_DIR)/scan_chains.txt
@@ -571,8 +723,8 @@ SIGNOFF_JOBS ?= 4
 # did.
 SIGNOFF_FLAGS ?=
 # make signoff of release 1.0.1 then signs off each of its ECOs too, each on its own database.
-SIGNOFF_LAYOUT = $(if $(ECO_SOURCES),eco-layout,vt-recovery eco)
-SIGNOFF_ECOS = $(if $(filter 800-frozen-,$(GRADE)-$(OUTLINE)-$(ECO)),rev2)
+SIGNOFF_LAYOUT = $(if $(ECO),eco-layout,vt-recovery eco)
+SIGNOFF_ECOS = $(if $(filter 800-frozen-,$(GRADE)-$(OUTLINE)-$(ECO)),rev2 spare rev3)
 signoff: $(SIGNOFF_LAYOUT) handoff
 	$(SIGNOFF) run signoff/$(CONFIG_NAME).toml --out $(BUILD)/signoff/$(CONFIG_NAME) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	@status=0; \

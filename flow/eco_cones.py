@@ -226,9 +226,11 @@ class Prover:
 
 
 class Netlist:
-    def __init__(self, path, library, physical=()):
+    def __init__(self, path, library, physical=(), held=None):
         text = Path(path).read_text()
         self.library = library
+        # Inputs held at a value, such as the scan enable in functional mode
+        self.held = dict(held or {})
         self.inputs = set()
         self.output_ports = set()
         for direction, high, low, name in PORT.findall(text):
@@ -292,6 +294,8 @@ class Netlist:
         """
         if net in CONSTANTS:
             return ("constant", CONSTANTS[net])
+        if net in self.held:
+            return ("constant", self.held[net])
         if net in self.inputs:
             return ("port", net)
         if net in self.output_ports and not is_root:
@@ -454,13 +458,19 @@ def matcher(patterns):
     return lambda name: [e.pattern for e in expressions if e.match(name)]
 
 
-def plan(old, new, database, prefix, units, vectors=4096, seed=1, threads=4):
-    """Edits that give the database of the old netlist the function of the new one."""
+def plan(old, new, database, prefix, units, vectors=4096, seed=1, threads=4, inserted=()):
+    """Edits that give the database of the old netlist the function of the new one.
+
+    inserted names registers of the old netlist that layout added and the RTL lacks (scan lockup
+    latches, where the old netlist is a database's own); they are not counted as removed.
+    """
     old_points = old.endpoints()
     new_points = new.endpoints()
     if set(new.inputs) != set(old.inputs) or set(new.output_ports) != set(old.output_ports):
         raise PlanError("the netlists' ports differ")
-    removed_registers = sorted({key.split("/")[0] for key in old_points if key not in new_points} - set(new.cells))
+    is_inserted = matcher(inserted) if inserted else (lambda name: False)
+    removed_registers = sorted({key.split("/")[0] for key in old_points if key not in new_points and
+                                not is_inserted(key.split("/")[0])} - set(new.cells))
     new_registers = sorted({key.split("/")[0] for key in new_points if key not in old_points} - set(old.cells))
     for name in new_registers:
         if name in database.cells:
@@ -817,6 +827,10 @@ def parse_arguments():
     parser.add_argument("--prefix", default="eco_", help="start of every new instance and net name")
     parser.add_argument("--vectors", type=int, default=10240)
     parser.add_argument("--threads", type=int, default=4, help="SMT queries at once")
+    parser.add_argument("--hold", nargs="*", default=[], metavar="PORT=VALUE",
+                        help="inputs held at 0 or 1 in every netlist, such as the scan enable")
+    parser.add_argument("--inserted", nargs="*", default=[],
+                        help="registers of the old netlist that layout added (* matches any text)")
     parser.add_argument("--plan", required=True, help="edits, one a line")
     parser.add_argument("--report", required=True)
     return parser.parse_args()
@@ -826,11 +840,23 @@ def main():
     arguments = parse_arguments()
     try:
         library = Library(arguments.lib)
-        old = Netlist(arguments.old, library)
-        new = Netlist(arguments.new, library)
-        database = Netlist(arguments.database, library, physical=[r"TAPCELL.*", r"FILLER.*", r"DECAP.*"])
+        # The old netlist may be a database's own (revision 3 starts from a database with spare cells),
+        # so physical cells are left out of every netlist.
+        physical = [r"TAPCELL.*", r"FILLER.*", r"DECAP.*"]
+        held = {}
+        for item in arguments.hold:
+            port, _, value = item.partition("=")
+            if value not in ("0", "1"):
+                raise PlanError(f"--hold {item}: the value is 0 or 1")
+            held[port] = value
+        old = Netlist(arguments.old, library, physical=physical, held=held)
+        new = Netlist(arguments.new, library, physical=physical, held=held)
+        database = Netlist(arguments.database, library, physical=physical, held=held)
+        for port in held:
+            if port not in old.inputs or port not in new.inputs:
+                raise PlanError(f"--hold {port}: no such input in both netlists")
         lines, summary = plan(old, new, database, arguments.prefix, arguments.units, arguments.vectors,
-                             threads=arguments.threads)
+                             threads=arguments.threads, inserted=arguments.inserted)
     except (PlanError, OSError) as error:
         print(f"ECO plan: FAIL {error}")
         return 1

@@ -1,5 +1,6 @@
 """The ECO plan finds the changed cones of two small netlists, patches them, proves its reuses and fails on a
-change outside its units, a removed register or a database that does not match.
+change outside its units, a removed register or a database that does not match. Held inputs and registers
+that layout inserted are checked on the command line.
 
 The netlists are written here in the synthesized form, with a small Liberty file of the kit's cell names."""
 
@@ -150,3 +151,103 @@ def test_command_line_fails_on_a_missing_netlist(tmp_path, monkeypatch, capsys):
                                      "--plan", str(tmp_path / "plan.txt"), "--report", str(tmp_path / "report.txt")])
     assert eco.main() == 1
     assert "ECO plan: FAIL" in capsys.readouterr().out
+
+
+def write_case(tmp_path, old_cells, new_cells, old_text=None, new_text=None):
+    """The Liberty file and the three netlists on disk; the database is the old netlist."""
+    library = tmp_path / "small.lib"
+    library.write_text(LIBERTY)
+    old = tmp_path / "old.v"
+    new = tmp_path / "new.v"
+    old.write_text(old_text or netlist(old_cells))
+    new.write_text(new_text or netlist(new_cells))
+    return ["--old", str(old), "--new", str(new), "--database", str(old), "--lib", str(library),
+            "--plan", str(tmp_path / "plan.txt"), "--report", str(tmp_path / "report.txt"), "--vectors", "512",
+            "--threads", "1"]
+
+
+def run_plan(monkeypatch, capsys, arguments):
+    monkeypatch.setattr("sys.argv", ["eco_cones.py"] + arguments)
+    status = eco.main()
+    return status, capsys.readouterr().out
+
+
+# Test mode: u_core.r changes from a & b to a | b, and u_other.s takes hold as well, which matters
+# only while hold is 1 (as a scan enable would).
+WITH_TEST_MODE = [cell for cell in OLD if cell[1] not in ("g1", "u_other.s")] + [
+    ("OR2x2_ASAP7_75t_R", "g1", {"A": "a", "B": "b", "Y": "n1"}),
+    ("OR2x2_ASAP7_75t_R", "u_other.g5", {"A": "n4", "B": "hold", "Y": "n5"}),
+    ("DFFHQNx1_ASAP7_75t_R", "u_other.s", {"CLK": "clk", "D": "n5", "QN": "p"}),
+]
+
+
+@needs_solver
+def test_held_input_hides_a_change_of_test_mode(tmp_path, library):
+    old = read(tmp_path, library, "old", OLD)
+    new = read(tmp_path, library, "new", WITH_TEST_MODE)
+    lines, summary = eco.plan(old, new, old, "eco_", ["u_core.*"], vectors=512)
+    assert summary["outside"] == ["u_other.s/D"]
+
+    path_old = tmp_path / "old.v"
+    path_new = tmp_path / "new.v"
+    held_old = eco.Netlist(path_old, library, held={"hold": "0"})
+    held_new = eco.Netlist(path_new, library, held={"hold": "0"})
+    lines, summary = eco.plan(held_old, held_new, held_old, "eco_", ["u_core.*"], vectors=512)
+    assert summary["changed"] == ["u_core.r/D"]
+    assert summary["outside"] == []
+    assert not any("u_other" in line for line in lines)
+
+
+@needs_solver
+def test_hold_on_the_command_line(tmp_path, monkeypatch, capsys):
+    arguments = write_case(tmp_path, OLD, WITH_TEST_MODE) + ["--units", "u_core.*"]
+    status, out = run_plan(monkeypatch, capsys, arguments)
+    assert status == 1
+    assert "endpoints changed outside the units given" in out
+    assert "outside u_other.s/D" in out
+
+    status, out = run_plan(monkeypatch, capsys, arguments + ["--hold", "hold=0"])
+    assert status == 0, out
+    assert "ECO plan: pass" in out
+    assert "u_other" not in (tmp_path / "plan.txt").read_text()
+
+
+@pytest.mark.parametrize("item", ["hold=2", "hold=x", "hold"])
+def test_hold_value_other_than_0_or_1_fails(tmp_path, monkeypatch, capsys, item):
+    arguments = write_case(tmp_path, OLD, WITH_TEST_MODE) + ["--hold", item]
+    status, out = run_plan(monkeypatch, capsys, arguments)
+    assert status == 1
+    assert f"ECO plan: FAIL --hold {item}: the value is 0 or 1" in out
+
+
+def test_held_port_missing_from_a_netlist_fails(tmp_path, monkeypatch, capsys):
+    # The new netlist calls the port test_enable, so neither name is an input of both.
+    renamed = netlist(WITH_TEST_MODE).replace("hold", "test_enable")
+    arguments = write_case(tmp_path, OLD, None, new_text=renamed)
+    for item in ("test_enable=0", "hold=0", "scan_enable=1"):
+        status, out = run_plan(monkeypatch, capsys, arguments + ["--hold", item])
+        assert status == 1
+        port = item.split("=")[0]
+        assert f"ECO plan: FAIL --hold {port}: no such input in both netlists" in out
+
+
+# The old netlist is a database's own, with a lockup register that the layout added after u_core.r.
+WITH_LOCKUP = OLD + [("DFFHQNx1_ASAP7_75t_R", "u_core.lockup_1", {"CLK": "clk", "D": "q", "QN": "l1"})]
+
+
+@needs_solver
+def test_inserted_registers_are_not_removed(tmp_path, monkeypatch, capsys):
+    arguments = write_case(tmp_path, WITH_LOCKUP, NEW) + ["--units", "u_core.*"]
+    status, out = run_plan(monkeypatch, capsys, arguments)
+    assert status == 1
+    assert "ECO plan: FAIL registers removed: u_core.lockup_1" in out
+
+    status, out = run_plan(monkeypatch, capsys, arguments + ["--inserted", "u_core.lockup_*"])
+    assert status == 0, out
+    assert "removed registers 0" in out
+    assert "ECO plan: pass" in out
+
+    # A pattern that matches another register leaves the lockup register counted as removed
+    status, out = run_plan(monkeypatch, capsys, arguments + ["--inserted", "u_other.lockup_*"])
+    assert status == 1
+    assert "ECO plan: FAIL registers removed: u_core.lockup_1" in out

@@ -1,0 +1,23 @@
+# Layout settings of revision 3, the metal-only ECO on the spare-cell base (release 1.4), over flow/config.mk
+# make ECO=rev3 reads this file after flow/config.mk. The stage scripts of the ECO are in flow/rev3/.
+STAGE_SCRIPT_DIR = flow/rev3
+
+# Cone plan
+# The units that the RTL change writes. An endpoint outside them that changes value stops the plan,
+# and a patch point must lie inside them.
+export ECO_UNITS = u_csr.*
+export ECO_PREFIX = eco_rev3_
+
+# Spare map
+# A new register takes a spare scan flop; every mapped gate and flop lies within this distance (um,
+# Manhattan) of the pins it connects to, or the map fails and names the cell and place.
+export ECO_SCAN_FLOP = SDFHx1_ASAP7_75t_R
+export ECO_SPARE_REACH = 40
+
+# Routing of the touched nets
+# The nets that the ECO touches route on the lower layers alone, so that the fix changes few masks.
+export ECO_ROUTING_LAYERS = M2-M5
+
+# Masks that the ECO may change: the metal and via layers of the touched nets' routing, from M1 (the
+# spare pins and the tie wires) to the top routing layer above
+export ECO_MASKS = M1 V1 M2 V2 M3 V3 M4 V4 M5

@@ -1,0 +1,46 @@
+# Procedures of the metal-only ECO stages of revision 3, beside those of revision 2's ECO
+# (flow/rev2/eco.tcl: names, plan references, load moves, touched nets, detailed routing).
+
+# Spare cells that the map put to use, written by the first stage
+proc used_spares {} {
+  read_list $::env(FLOW_DIR)/metal_1_map_used.txt
+}
+
+# Every cell keeps its master and place: the stages change nets and wires alone.
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+proc check_cells_kept {before} {
+  set now [cell_places]
+  if {[dict size $now] != [dict size $before]} {
+    error "metal: [expr {[dict size $now] - [dict size $before]}] cells added or removed"
+  }
+  dict for {name place} $before {
+    if {![dict exists $now $name] || [dict get $now $name] ne $place} {
+      error "metal: cell $name changed: $place"
+    }
+  }
+}
+
+# Timing on extracted wires in both modes at both corners, with the paths through the used spares
+proc metal_timing {name} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(FLOW_DIR)/$name.spef
+  read_spef $::env(FLOW_DIR)/$name.spef
+  report_stage_timing $name
+  set cells [concat {*}[lmap spare [used_spares] {get_cells -quiet [db_name $spare]}]]
+  set report $::env(FLOW_DIR)/${name}_timing.rpt
+  foreach side {max min} {
+    report_checks -path_delay $side -through $cells -group_path_count 10 -fields {fanout capacitance slew} -digits 1 >> $report
+  }
+  foreach side {max min} {
+    set paths [find_timing_paths -path_delay $side -through $cells -group_path_count 1]
+    set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+    puts "Metal ECO timing: worst [expr {$side eq "max" ? "setup" : "hold"}] slack through the used spares $slack ps"
+  }
+}

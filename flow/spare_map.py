@@ -1,0 +1,489 @@
+"""Metal-only ECO map: the new logic of a functional ECO plan on the spare cells of the database.
+
+The plan (flow/eco_cones.py) gives the new registers and the gates of the changed cones in whatever
+cells synthesis chose. Here the gates become one combinational block whose inputs are the database's
+nets and the new registers' outputs and whose outputs are the nets that the plan drives; synthesis
+maps that block onto the kinds of gate that the spare clusters hold, for least area. Each mapped gate
+and each new register then takes a free spare of its kind, nearest to the pins it connects to, with
+registers first and gates in a few rounds, each round placing a gate at the centre of its pins and of
+the spares already chosen for its neighbours. A kind that no free spare within the reach offers
+stops the map, naming the cell and the place: that is a fault of the spare plan.
+
+The map is written as lines for the ECO's first stage:
+  flop SPARE REGISTER             a spare scan flop takes the new register's place
+  gate SPARE MASTER NAME          a spare gate takes mapped gate NAME
+  connect SPARE PIN REFERENCE     the pin leaves its tie net for the referenced net
+  clock SPARE like REGISTER       the spare flop's clock pin joins REGISTER's clock net
+  drive ...                       as in the plan
+References are those of the plan: new NET, net NAME, pin INSTANCE PIN, port NAME, constant 0|1.
+"""
+
+import argparse
+import math
+import re
+import shlex
+import subprocess
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from eco_cones import CONNECTION, INSTANCE, Library, Netlist, PlanError, clean  # noqa: E402
+
+TIE_KINDS = ("TIEHI", "TIELO")
+FLOP_KINDS = ("SDF", "DFF")
+ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|[\w\[\]]+)\s*=\s*(\\\S+\s|[\w\[\]']+)\s*;", re.M)
+
+
+def reference(words):
+    kind = words[0]
+    if kind in ("new", "net", "port", "constant"):
+        return (kind, words[1])
+    if kind == "pin":
+        return (kind, words[1], words[2])
+    raise PlanError(f"reference not understood: {' '.join(words)}")
+
+
+def text_of(ref):
+    return " ".join(ref)
+
+
+class Plan:
+    def __init__(self, path, library):
+        self.registers = {}
+        self.register_outputs = {}
+        self.clocks = {}
+        self.cells = {}
+        self.connections = defaultdict(dict)
+        self.drives = []
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "register":
+                self.registers[words[1]] = words[2]
+            elif words[0] == "output":
+                self.register_outputs[words[3]] = (words[1], words[2])
+            elif words[0] == "clock":
+                self.clocks[words[1]] = words[3]
+            elif words[0] == "cell":
+                self.cells[words[1]] = words[2]
+            elif words[0] == "connect":
+                self.connections[words[1]][words[2]] = reference(words[3:])
+            elif words[0] == "drive":
+                if words[1] in ("pin", "net"):
+                    self.drives.append((words[1], words[2], words[3], reference(words[4:])))
+                elif words[1] == "output":
+                    self.drives.append((words[1], words[2], None, reference(words[3:])))
+                else:
+                    raise PlanError(f"plan line not understood: {line}")
+            else:
+                raise PlanError(f"plan line not understood: {line}")
+        for name, cell in self.cells.items():
+            if not library.has(cell):
+                raise PlanError(f"plan cell {name} is a {cell}, which no Liberty file gives")
+        # The net each gate drives
+        self.output_of = {}
+        for name, cell in self.cells.items():
+            outputs = [(pin, ref) for pin, ref in self.connections[name].items() if library.is_output(cell, pin)]
+            if len(outputs) != 1 or outputs[0][1][0] != "new":
+                raise PlanError(f"plan cell {name} drives {len(outputs)} nets, not one new net")
+            self.output_of[name] = outputs[0]
+
+
+def verilog_of(expression, names):
+    """A Liberty function tree as a Verilog expression over names."""
+    kind = expression[0]
+    if kind == "var":
+        return names[expression[1]]
+    if kind == "const":
+        return "1'b1" if expression[1] else "1'b0"
+    if kind == "not":
+        return f"~({verilog_of(expression[1], names)})"
+    operator = {"and": "&", "or": "|", "xor": "^"}[kind]
+    return f"({verilog_of(expression[1], names)} {operator} {verilog_of(expression[2], names)})"
+
+
+def patch_block(plan, library):
+    """The plan's gates as one module: its text, the reference of each input and the net of each output."""
+    gate_nets = {ref[1] for _, ref in plan.output_of.values()}
+    driven = [ref for _, _, _, ref in plan.drives if ref[0] == "new"]
+    outputs = sorted({ref[1] for ref in driven if ref[1] in gate_nets})
+    inputs = {}
+    wires = {}
+    identifiers = {}
+
+    def identifier(ref):
+        if ref[0] == "new" and ref[1] in gate_nets:
+            if ref[1] not in wires:
+                wires[ref[1]] = f"w{len(wires)}"
+            return wires[ref[1]]
+        if ref[0] == "constant":
+            return "1'b1" if ref[1] == "1" else "1'b0"
+        key = text_of(ref)
+        if key not in inputs:
+            inputs[key] = f"i{len(inputs)}"
+            identifiers[inputs[key]] = ref
+        return inputs[key]
+
+    lines = []
+    for name in sorted(plan.cells):
+        cell = plan.cells[name]
+        out_pin, out_ref = plan.output_of[name]
+        names = {pin.split("[")[0]: identifier(ref) for pin, ref in plan.connections[name].items()
+                 if not library.is_output(cell, pin)}
+        tree = library.trees[(cell, out_pin)]
+        lines.append(f"  assign {identifier(out_ref)} = {verilog_of(tree, names)};  // {name} {cell}")
+    ports = [f"input {i}" for i in sorted(identifiers, key=lambda n: int(n[1:]))]
+    ports += [f"output o{index}" for index in range(len(outputs))]
+    text = ["// ECO patch block, written by flow/spare_map.py from the ECO plan", "module eco_patch (",
+            ",\n".join(f"  {port}" for port in ports), ");"]
+    text += [f"  wire {wire};" for wire in sorted(wires.values(), key=lambda n: int(n[1:]))]
+    text += lines
+    text += [f"  assign o{index} = {wires[net]};" for index, net in enumerate(outputs)]
+    text += ["endmodule", ""]
+    return "\n".join(text), identifiers, {f"o{index}": net for index, net in enumerate(outputs)}
+
+
+def read_mapped(path, library, allowed):
+    """Gates and aliases of the mapped block."""
+    text = Path(path).read_text()
+    gates = []
+    for cell, name, body in INSTANCE.findall(text):
+        if cell in ("module", "input", "output", "wire", "assign"):
+            continue
+        if cell not in allowed:
+            raise PlanError(f"the mapped block uses {cell}, which no spare cluster holds")
+        pins = {pin: clean(net) for pin, net in CONNECTION.findall(body)}
+        gates.append((clean(name), cell, pins))
+    aliases = {clean(left): clean(right) for left, right in ASSIGN.findall(text)}
+    return gates, aliases
+
+
+def read_def(path):
+    """Places of instances and ports, in micrometres."""
+    places = {}
+    ports = {}
+    units = 1000.0
+    section = None
+    current = None
+    with open(path) as source:
+        for line in source:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("COMPONENTS"):
+                section = "components"
+            elif line.startswith("PINS"):
+                section = "pins"
+            elif line.startswith("END COMPONENTS") or line.startswith("END PINS"):
+                section = None
+            elif section == "components":
+                match = re.match(r"\s*-\s+(\S+)\s+\S+", line)
+                if match:
+                    current = match.group(1).replace("\\", "")
+                match = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                if match and current:
+                    places[current] = (int(match.group(1)) / units, int(match.group(2)) / units)
+            elif section == "pins":
+                match = re.match(r"\s*-\s+(\S+)\s+\+\s+NET", line)
+                if match:
+                    current = match.group(1).replace("\\", "")
+                match = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                if match and current:
+                    ports[current] = (int(match.group(1)) / units, int(match.group(2)) / units)
+    return places, ports
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def centre(points):
+    return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--plan", required=True, help="ECO plan of flow/eco_cones.py")
+    parser.add_argument("--netlist", required=True, help="netlist of the start database")
+    parser.add_argument("--def", dest="def_file", required=True, help="DEF of the start database")
+    parser.add_argument("--spares", required=True, help="spare cells: instance master cluster x_um y_um")
+    parser.add_argument("--lib", nargs="+", required=True, help="Liberty files of every cell used")
+    parser.add_argument("--synthesize", required=True,
+                        help="command that maps PATCH.v to OUT.v with the cells named after them")
+    parser.add_argument("--scan-flop", required=True, help="spare kind that takes a new register")
+    parser.add_argument("--reach", type=float, required=True, help="largest distance of a spare from the centre of the pins it connects to, um")
+    parser.add_argument("--prefix", required=True, help="start of the names of the mapped block's inner nets")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--report", required=True)
+    return parser.parse_args()
+
+
+def main():
+    arguments = parse_arguments()
+    work = Path(arguments.work)
+    work.mkdir(parents=True, exist_ok=True)
+    try:
+        library = Library(arguments.lib)
+        plan = Plan(arguments.plan, library)
+        database = Netlist(arguments.netlist, library, physical=[r"TAPCELL.*", r"FILLER.*", r"DECAP.*"])
+        places, ports = read_def(arguments.def_file)
+
+        spares = []
+        for line in Path(arguments.spares).read_text().splitlines():
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 5:
+                raise PlanError(f"spare line not understood: {line}")
+            spares.append((words[0], words[1], words[2], (float(words[3]), float(words[4]))))
+        if not spares:
+            raise PlanError("no spare cells listed")
+        for name, _, _, _ in spares:
+            if name not in places or name not in database.cells:
+                raise PlanError(f"spare {name} is not in the start database")
+        kinds = Counter(master for _, master, _, _ in spares)
+        gate_kinds = sorted(k for k in kinds if not k.startswith(TIE_KINDS) and not k.startswith(FLOP_KINDS))
+        if arguments.scan_flop not in kinds:
+            raise PlanError(f"no spare {arguments.scan_flop}")
+
+        # The block and its mapping
+        text, inputs, outputs = patch_block(plan, library)
+        (work / "patch.v").write_text(text)
+        (work / "mapped.v").unlink(missing_ok=True)
+        command = shlex.split(arguments.synthesize) + [str(work / "patch.v"), str(work / "mapped.v")] + gate_kinds
+        with open(work / "synthesis.log", "w") as log:
+            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
+        if result.returncode != 0 or not (work / "mapped.v").exists():
+            raise PlanError(f"synthesis of the patch block failed (exit {result.returncode}); see {work / 'synthesis.log'}")
+        gates, aliases = read_mapped(work / "mapped.v", library, set(gate_kinds))
+        print(f"Spare map: the plan's {len(plan.cells)} gates map onto {len(gates)} spare-kind gates "
+              f"({', '.join(f'{k} {v}' for k, v in sorted(Counter(g[1] for g in gates).items()))})")
+
+        # Names in the block: inputs are database references, outputs and internal nets new nets
+        def block_ref(net):
+            while net in aliases:
+                net = aliases[net]
+            if net in inputs:
+                return inputs[net]
+            if net in outputs:
+                return ("new", outputs[net])
+            if net in ("1'b0", "1'h0"):
+                return ("constant", "0")
+            if net in ("1'b1", "1'h1"):
+                return ("constant", "1")
+            return ("new", f"{arguments.prefix}{net}")
+        # An output that is another net (an alias) takes no gate: its drive reads that net.
+        output_alias = {}
+        for port, net in outputs.items():
+            target = port
+            while target in aliases:
+                target = aliases[target]
+            if target != port and not any(port in pins.values() for _, _, pins in gates):
+                output_alias[net] = block_ref(target)
+
+        # Places of references
+        def place_of(ref):
+            if ref[0] == "pin":
+                return [places[ref[1].replace("\\", "")]] if ref[1].replace("\\", "") in places else []
+            if ref[0] == "port":
+                return [ports[ref[1]]] if ref[1] in ports else []
+            if ref[0] == "net":
+                net = ref[1]
+                if net in database.driver:
+                    inst = database.driver[net][0]
+                    return [places[inst]] if inst in places else []
+                return [ports[net]] if net in ports else []
+            return []
+
+        # Anchors: the pins outside the block that each new net meets
+        anchors = defaultdict(list)
+        for kind, first, second, ref in plan.drives:
+            if ref[0] != "new":
+                continue
+            if kind == "pin" and first not in plan.registers:
+                anchors[ref[1]] += place_of(("pin", first, second))
+            elif kind == "net":
+                net = database.cells[first][1].get(second) if first in database.cells else None
+                for inst, _ in database.loads.get(net, []):
+                    if inst in places:
+                        anchors[ref[1]].append(places[inst])
+            elif kind == "output":
+                anchors[ref[1]] += place_of(("port", first))
+
+        # New registers first, each at the centre of its clock's reference and its data's pins
+        free = defaultdict(list)
+        for name, master, cluster, place in spares:
+            free[master].append((name, cluster, place))
+        chosen = {}
+        lines = []
+        register_spare = {}
+        register_d = {}
+        for kind, first, second, ref in plan.drives:
+            if kind == "pin" and first in plan.registers:
+                register_d[first] = (second, ref)
+        for name in sorted(plan.registers):
+            points = []
+            if name in plan.clocks:
+                points += place_of(("pin", plan.clocks[name], "CLK"))
+            for net, (register, _) in plan.register_outputs.items():
+                if register == name:
+                    points += anchors.get(net, [])
+            _, d_ref = register_d.get(name, (None, None))
+            if d_ref is not None and d_ref[0] != "new":
+                points += place_of(d_ref)
+            for cell in plan.cells:
+                for pin, ref in plan.connections[cell].items():
+                    if ref[0] == "new" and plan.register_outputs.get(ref[1], (None,))[0] == name:
+                        points += [p for r in plan.connections[cell].values() for p in place_of(r)]
+            if not points:
+                raise PlanError(f"new register {name} has no placed pin to start from")
+            target = centre(points)
+            options = sorted(free[arguments.scan_flop], key=lambda s: distance(s[2], target))
+            if not options or distance(options[0][2], target) > arguments.reach:
+                raise PlanError(f"no free spare {arguments.scan_flop} within {arguments.reach} um of "
+                                f"({target[0]:.1f}, {target[1]:.1f}) for register {name}")
+            spare = options[0]
+            free[arguments.scan_flop].remove(spare)
+            register_spare[name] = spare
+            chosen[name] = spare[2]
+
+        # Gates: rounds of centres and nearest free spares
+        gate_pins = {name: pins for name, _, pins in gates}
+        net_gates = defaultdict(set)
+        driver_gate = {}
+        for name, cell, pins in gates:
+            for pin, net in pins.items():
+                net_gates[net].add(name)
+                if library.is_output(cell, pin):
+                    driver_gate[net] = name
+
+        def external_points(name, cell):
+            points = []
+            for pin, net in gate_pins[name].items():
+                ref = block_ref(net)
+                if ref[0] == "new" and ref[1] in anchors:
+                    points += anchors[ref[1]]
+                if ref[0] == "new":
+                    owner = plan.register_outputs.get(ref[1])
+                    if owner and owner[0] in chosen:
+                        points.append(chosen[owner[0]])
+                    for register, (_, d_ref) in register_d.items():
+                        if d_ref == ref and register in chosen:
+                            points.append(chosen[register])
+                else:
+                    points += place_of(ref)
+            return points
+
+        targets = {}
+        for name, cell, _ in gates:
+            points = external_points(name, cell)
+            if points:
+                targets[name] = centre(points)
+        for _ in range(len(gates)):
+            missing = [name for name, _, _ in gates if name not in targets]
+            if not missing:
+                break
+            for name in missing:
+                near = [targets[other] for net in gate_pins[name].values() for other in net_gates[net]
+                        if other != name and other in targets]
+                if near:
+                    targets[name] = centre(near)
+        gate_spare = {}
+        for round_index in range(3):
+            for name, cell, _ in gates:
+                if name in gate_spare:
+                    free[cell].append(gate_spare.pop(name))
+            for name, cell, _ in sorted(gates, key=lambda g: g[0]):
+                if name not in targets:
+                    raise PlanError(f"mapped gate {name} has no placed pin to start from")
+                options = sorted(free[cell], key=lambda s: distance(s[2], targets[name]))
+                if not options or distance(options[0][2], targets[name]) > arguments.reach:
+                    raise PlanError(f"no free spare {cell} within {arguments.reach} um of "
+                                    f"({targets[name][0]:.1f}, {targets[name][1]:.1f}) for mapped gate {name}")
+                gate_spare[name] = options[0]
+                free[cell].remove(options[0])
+            for name, cell, _ in gates:
+                points = external_points(name, cell)
+                points += [gate_spare[other][2] for net in gate_pins[name].values() for other in net_gates[net]
+                           if other != name]
+                targets[name] = centre(points)
+
+        # Lines
+        for name in sorted(register_spare):
+            spare = register_spare[name][0]
+            lines.append(f"flop {spare} {name}")
+            if name in plan.clocks:
+                lines.append(f"clock {spare} like {plan.clocks[name]}")
+            for net, (register, pin) in sorted(plan.register_outputs.items()):
+                if register == name:
+                    lines.append(f"connect {spare} {pin} new {net}")
+            if name in register_d:
+                pin, ref = register_d[name]
+                ref = output_alias.get(ref[1], ref) if ref[0] == "new" else ref
+                lines.append(f"connect {spare} {pin} {text_of(ref)}")
+        for name, cell, pins in sorted(gates):
+            spare = gate_spare[name][0]
+            lines.append(f"gate {spare} {cell} {name}")
+            for pin, net in sorted(pins.items()):
+                lines.append(f"connect {spare} {pin} {text_of(block_ref(net))}")
+        for kind, first, second, ref in plan.drives:
+            if kind == "pin" and first in plan.registers:
+                continue
+            if ref[0] == "new":
+                ref = output_alias.get(ref[1], ref)
+            if kind == "output":
+                lines.append(f"drive output {first} {text_of(ref)}")
+            else:
+                lines.append(f"drive {kind} {first} {second} {text_of(ref)}")
+        Path(arguments.out).write_text("\n".join(lines) + "\n")
+
+        # Report: spares by kind, and each one's distance from the pins of its fan-in
+        report = ["spare instance master cluster role distance_to_fanin_um(max) x_um y_um"]
+        used = Counter()
+        worst = 0.0
+        for name, spare in sorted(register_spare.items()):
+            used[arguments.scan_flop] += 1
+            _, d_ref = register_d.get(name, (None, None))
+            fan_in = [chosen.get(plan.register_outputs.get(d_ref[1], (None,))[0])] if d_ref and d_ref[0] == "new" else []
+            fan_in = [p for p in fan_in if p] + (place_of(d_ref) if d_ref and d_ref[0] != "new" else [])
+            for net, gate in driver_gate.items():
+                if d_ref and block_ref(net) == d_ref:
+                    fan_in.append(gate_spare[gate][2])
+            far = max((distance(spare[2], p) for p in fan_in), default=0.0)
+            worst = max(worst, far)
+            report.append(f"{spare[0]} {arguments.scan_flop} {spare[1]} {name} {far:.1f} {spare[2][0]:.2f} {spare[2][1]:.2f}")
+        for name, cell, pins in sorted(gates):
+            spare = gate_spare[name]
+            used[cell] += 1
+            fan_in = []
+            for pin, net in pins.items():
+                if library.is_output(cell, pin):
+                    continue
+                ref = block_ref(net)
+                if ref[0] == "new":
+                    if net in driver_gate:
+                        fan_in.append(gate_spare[driver_gate[net]][2])
+                    owner = plan.register_outputs.get(ref[1])
+                    if owner and owner[0] in chosen:
+                        fan_in.append(chosen[owner[0]])
+                else:
+                    fan_in += place_of(ref)
+            far = max((distance(spare[2], p) for p in fan_in), default=0.0)
+            worst = max(worst, far)
+            report.append(f"{spare[0]} {cell} {spare[1]} {name} {far:.1f} {spare[2][0]:.2f} {spare[2][1]:.2f}")
+        report.append("used " + " ".join(f"{k}={v}" for k, v in sorted(used.items())))
+        report.append(f"largest distance to fan-in {worst:.1f} um")
+        Path(arguments.report).write_text("\n".join(report) + "\n")
+        print("\n".join(report))
+        print(f"Spare map: {sum(used.values())} spares used ({' '.join(f'{k} {v}' for k, v in sorted(used.items()))}), "
+              f"largest distance to fan-in {worst:.1f} um: pass")
+        return 0
+    except (PlanError, OSError, KeyError) as error:
+        print(f"Spare map: FAIL {error}")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
