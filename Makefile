@@ -409,6 +409,8 @@ endef
 # V1 marker of that GDS at a spare cell. Every start cell stays where it is.
 ifeq ($(ECO),spare)
 ECO_MARKED = $(FLOW_DIR)/spare_1_place_added.txt
+# The kit's own layout of DFFHQNx1 makes one V1.S.4 marker an instance, as DFFASRHQNx1's makes two.
+V1_CHECK += 'DFFHQNx1_*'
 base-layout:
 	@$(MAKE) --no-print-directory ECO=rev2 eco-layout
 SPARE_STAGE_COMMON = $(LAYOUT_COMMON) $(LAYOUT_CORNERS) $(LAYOUT_SHIFT) flow/spare/spare.tcl
@@ -444,13 +446,14 @@ base-layout:
 	@$(MAKE) --no-print-directory ECO=spare eco-layout
 # The old netlist is the start database's own: it holds revision 2's ECO, whose cells the
 # synthesized netlist of revision 2 lacks. The scan enable is held low, as in functional mode, and
-# the scan lockup latches and the spare cells are left out of the comparison of registers.
+# the scan lockup latches and the spare cells are left out of the comparison of registers. A patch
+# point that only gains or loses ones keeps its old cone behind one or two gates (--rectify).
 STAMP_INPUTS_eco_plan = $(NETLIST) $(BASE_FLOW_DIR)/spare_3_v1.v flow/eco_cones.py $(OUTLINE_SETTINGS)
 $(STAMP_DIR)/eco_plan.sha: base-layout $(NETLIST)
 $(FLOW_DIR)/eco_plan.txt: $(STAMP_DIR)/eco_plan.sha
 	@mkdir -p $(FLOW_DIR)
 	$(PYTHON) flow/eco_cones.py --old $(BASE_FLOW_DIR)/spare_3_v1.v --new $(NETLIST) --database $(BASE_FLOW_DIR)/spare_3_v1.v \
-		--hold scan_en=0 --inserted 'scan_lockup_*' 'spare_*' \
+		--hold scan_en=0 --inserted 'scan_lockup_*' 'spare_*' --rectify \
 		--lib $(ECO_PLAN_LIBS) --units $(foreach unit,$(ECO_UNITS),'$(unit)') --prefix $(ECO_PREFIX) --plan $@ \
 		--report $(FLOW_DIR)/eco_cones.txt > $(FLOW_DIR)/eco_plan.log 2>&1 || { cat $(FLOW_DIR)/eco_plan.log; rm -f $@; exit 1; }
 	@cat $(FLOW_DIR)/eco_plan.log

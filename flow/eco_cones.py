@@ -23,6 +23,9 @@ SEQUENTIAL = re.compile(r"^(DFF|SDF|DLL|DHL|ICG|ASYNC|fakeram)")
 # Draws of uniform words combined for each block of a leaf's bits: 1/2, 1/8, 7/8, 1/64, 63/64
 BIASES = [(1, "and"), (3, "and"), (3, "or"), (6, "and"), (6, "or")]
 INVERTER = "INVx1_ASAP7_75t_R"
+# Gates of a rectified patch point (see plan)
+RECTIFY_AND = "AND2x2_ASAP7_75t_R"
+RECTIFY_OR = "OR2x2_ASAP7_75t_R"
 CONSTANTS = {"1'b0": "0", "1'h0": "0", "1'b1": "1", "1'h1": "1"}
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+\s|[A-Za-z_]\w*)\s*\((.*?)\);", re.M | re.S)
@@ -177,7 +180,9 @@ class Prover:
         self.solver = solver
         self.seconds = seconds
 
-    def query(self, cones):
+    def query(self, cones, left=None):
+        """The query that the first cone (or left(terms), an expression of all but the last) differs
+        from the last."""
         declarations = {}
         definitions = []
         memos = {}
@@ -208,8 +213,9 @@ class Prover:
             return netlist.walk(net, memo, is_root, at_leaf, at_gate)
 
         terms = [term(netlist, net, True) for netlist, net in cones]
+        lhs = left(terms) if left else terms[0]
         return "\n".join(list(declarations.values()) + definitions +
-                         [f"(assert (not (= {terms[0]} {terms[1]})))", "(check-sat)"])
+                         [f"(assert (not (= {lhs} {terms[-1]})))", "(check-sat)"])
 
     def equal(self, cones):
         return self.decide(self.query(cones))
@@ -458,7 +464,7 @@ def matcher(patterns):
     return lambda name: [e.pattern for e in expressions if e.match(name)]
 
 
-def plan(old, new, database, prefix, units, vectors=4096, seed=1, threads=4, inserted=()):
+def plan(old, new, database, prefix, units, vectors=4096, seed=1, threads=4, inserted=(), rectify=False):
     """Edits that give the database of the old netlist the function of the new one.
 
     inserted names registers of the old netlist that layout added and the RTL lacks (scan lockup
@@ -685,6 +691,85 @@ def plan(old, new, database, prefix, units, vectors=4096, seed=1, threads=4, ins
 
     flipped = flipped_registers(old, database, simulator, old_value)
 
+    # Rectification
+    # A patch point whose new value only adds ones to the old one (new = old | g), or only takes
+    # ones away (new = old & ~g), keeps its old cone: g is the AND of one net that the database
+    # already carries and one new register's output or its complement, or that net alone. Such a
+    # patch takes two or three gates where the new cone, which synthesis may build quite otherwise,
+    # takes many; a metal-only ECO then needs few spares, near the logic it changes. Each
+    # rectification is proved by the SMT solver; a patch point without one keeps its new cone.
+    rectified = {}
+    rectify_refuted = set()
+    if rectify:
+        mask = simulator.mask
+        literals = [(None, mask, False, None)]
+        for name in new_registers:
+            cell, pins = new.cells[name]
+            for pin, net in sorted(pins.items()):
+                if new.library.is_output(cell, pin):
+                    value = new_value(net)
+                    literals += [(f"pin {name} {pin}", value, False, net), (f"pin {name} {pin}", ~value & mask, True, net)]
+        pool = []
+        for net, (name, pin) in sorted(old.driver.items()):
+            if net in affected or database.driver.get(net) != (name, pin):
+                continue
+            if database_value(net) != old_value(net):
+                continue
+            pool.append((not allowed(name), net, old_value(net)))
+        pool.sort()
+        for old_net, new_net in sorted(patches.items()):
+            if old_net in port_patches:
+                continue
+            before, after = old_value(old_net), new_value(new_net)
+            if before & ~after == 0:
+                mode, need = "or", after & ~before
+            elif after & ~before == 0:
+                mode, need = "and", before & ~after
+            else:
+                continue
+            found = None
+            for literal_ref, literal_value, literal_inverted, literal_net in literals:
+                for _, net, value in pool:
+                    term = value & literal_value
+                    if need & ~term or (mode == "or" and term & ~after) or (mode == "and" and term & after):
+                        continue
+                    cones = [(old, old_net), (old, net)] + ([(new, literal_net)] if literal_net else []) + [(new, new_net)]
+
+                    def left(terms, literal_net=literal_net, literal_inverted=literal_inverted, mode=mode):
+                        term = terms[1]
+                        if literal_net:
+                            literal = f"(not {terms[2]})" if literal_inverted else terms[2]
+                            term = f"(and {terms[1]} {literal})"
+                        return f"(or {terms[0]} {term})" if mode == "or" else f"(and {terms[0]} (not {term}))"
+                    if Prover().decide(Prover().query(cones, left)):
+                        found = (mode, net, literal_ref, literal_inverted)
+                        break
+                    rectify_refuted.add((old_net, net))
+                if found:
+                    break
+            if not found:
+                # Two nets of the units that the RTL change writes, each of which covers every
+                # one to add or remove on its own
+                covering = [(net, value) for unallowed, net, value in pool if not unallowed and not need & ~value]
+                for index, (first, first_value) in enumerate(covering):
+                    for second, second_value in covering[index + 1:]:
+                        term = first_value & second_value
+                        if (mode == "or" and term & ~after) or (mode == "and" and term & after):
+                            continue
+                        cones = [(old, old_net), (old, first), (old, second), (new, new_net)]
+
+                        def left(terms, mode=mode):
+                            term = f"(and {terms[1]} {terms[2]})"
+                            return f"(or {terms[0]} {term})" if mode == "or" else f"(and {terms[0]} (not {term}))"
+                        if Prover().decide(Prover().query(cones, left)):
+                            found = (mode, first, f"net {second}", False)
+                            break
+                    if found:
+                        break
+            if found:
+                rectified[old_net] = found
+
+
     lines = []
     created = {}
     counter = Counter()
@@ -772,6 +857,32 @@ def plan(old, new, database, prefix, units, vectors=4096, seed=1, threads=4, ins
         database_net = database.cells[driver[0]][1].get(driver[1])
         if database_net is None or database_value(database_net) != old_value(old_net):
             raise PlanError(f"the database's {driver[0]}/{driver[1]} does not carry the old netlist's {old_net}")
+        if old_net in rectified:
+            # The old net keeps its driver and feeds the new gate alone: its loads move first.
+            mode, net, literal_ref, literal_inverted = rectified[old_net]
+            counter["net"] += 1
+            patched = f"new {prefix}net_{counter['net']}"
+            lines.append(f"drive net {driver[0]} {driver[1]} {patched}")
+            term = f"net {net}"
+            if literal_ref:
+                literal = inverted(literal_ref) if literal_inverted else literal_ref
+                counter["cell"] += 1
+                counter["net"] += 1
+                instance = f"{prefix}{counter['cell']}"
+                term = f"new {prefix}net_{counter['net']}"
+                lines.append(f"cell {instance} {RECTIFY_AND} rectify")
+                lines.append(f"connect {instance} Y {term}")
+                lines.append(f"connect {instance} A net {net}")
+                lines.append(f"connect {instance} B {literal}")
+            if mode == "and":
+                term = inverted(term)
+            counter["cell"] += 1
+            instance = f"{prefix}{counter['cell']}"
+            lines.append(f"cell {instance} {RECTIFY_OR if mode == 'or' else RECTIFY_AND} rectify")
+            lines.append(f"connect {instance} Y {patched}")
+            lines.append(f"connect {instance} A net {old_net}")
+            lines.append(f"connect {instance} B {term}")
+            continue
         lines.append(f"drive net {driver[0]} {driver[1]} {reference(new_net)}")
     for key in root_patches:
         if key not in old.output_ports:
@@ -799,6 +910,7 @@ def plan(old, new, database, prefix, units, vectors=4096, seed=1, threads=4, ins
         "new_registers": new_registers,
         "removed_registers": removed_registers,
         "cells": counter["cell"],
+        "rectified": rectified,
         "reused": len(reused),
         "vectors": vectors,
         "old": old,
@@ -829,6 +941,8 @@ def parse_arguments():
     parser.add_argument("--threads", type=int, default=4, help="SMT queries at once")
     parser.add_argument("--hold", nargs="*", default=[], metavar="PORT=VALUE",
                         help="inputs held at 0 or 1 in every netlist, such as the scan enable")
+    parser.add_argument("--rectify", action="store_true",
+                        help="patch a point whose new value only adds or removes ones by a gate on its old net")
     parser.add_argument("--inserted", nargs="*", default=[],
                         help="registers of the old netlist that layout added (* matches any text)")
     parser.add_argument("--plan", required=True, help="edits, one a line")
@@ -856,7 +970,7 @@ def main():
             if port not in old.inputs or port not in new.inputs:
                 raise PlanError(f"--hold {port}: no such input in both netlists")
         lines, summary = plan(old, new, database, arguments.prefix, arguments.units, arguments.vectors,
-                             threads=arguments.threads, inserted=arguments.inserted)
+                             threads=arguments.threads, inserted=arguments.inserted, rectify=arguments.rectify)
     except (PlanError, OSError) as error:
         print(f"ECO plan: FAIL {error}")
         return 1
@@ -873,11 +987,14 @@ def main():
         f"new registers {len(summary['new_registers'])}",
         f"removed registers {len(summary['removed_registers'])}",
         f"new cells {summary['cells']}",
+        f"patch points rectified {len(summary['rectified'])}",
         f"reused nets {summary['reused']} ({sum(1 for r in summary['reuses'] if r[2] == 'value')} by proved equal value, {summary['refuted']} values refuted)",
     ]
     by_unit = Counter(unit_of(key) for key in summary["changed"] + summary["new_registers"])
     report += [f"changed in unit {unit} {count}" for unit, count in sorted(by_unit.items())]
     report += [f"patch {net} driven by {' '.join(old.driver[net])} ({unit_of(old.driver[net][0])})" for net in summary["patches"]]
+    report += [f"rectified {net}: new = old {'|' if mode == 'or' else '& ~'} ({other}{' & ' + ('~' if inv else '') + literal if literal else ''})"
+               for net, (mode, other, literal, inv) in sorted(summary["rectified"].items())]
     report += [f"endpoint patch {key}" for key in summary["endpoint_patches"]]
     report += [f"not proved {key}" for key in summary["unproved"]]
     report += [f"conflict {net}" for net in summary["conflicts"]]

@@ -5,8 +5,8 @@ cells synthesis chose. Here the gates become one combinational block whose input
 nets and the new registers' outputs and whose outputs are the nets that the plan drives; synthesis
 maps that block onto the kinds of gate that the spare clusters hold, for least area. Each mapped gate
 and each new register then takes a free spare of its kind, nearest to the pins it connects to, with
-registers first and gates in a few rounds, each round placing a gate at the centre of its pins and of
-the spares already chosen for its neighbours. A kind that no free spare within the reach offers
+registers first and gates in a few rounds, each round placing a gate at the point of least wire to its
+pins and to the spares already chosen for its neighbours (the median along each axis). A kind that no free spare within the reach offers
 stops the map, naming the cell and the place: that is a fault of the spare plan.
 
 The map is written as lines for the ECO's first stage:
@@ -82,6 +82,19 @@ class Plan:
         for name, cell in self.cells.items():
             if not library.has(cell):
                 raise PlanError(f"plan cell {name} is a {cell}, which no Liberty file gives")
+        # A new register's output goes by its new net: the register is a spare of another name.
+        register_nets = {(register, pin): net for net, (register, pin) in self.register_outputs.items()}
+
+        def own(ref):
+            if ref[0] == "pin" and ref[1] in self.registers:
+                if (ref[1], ref[2]) not in register_nets:
+                    raise PlanError(f"new register output {ref[1]}/{ref[2]} has no net in the plan")
+                return ("new", register_nets[(ref[1], ref[2])])
+            return ref
+        for name in self.connections:
+            self.connections[name] = {pin: own(ref) for pin, ref in self.connections[name].items()}
+        self.drives = [(kind, first, second, own(ref)) for kind, first, second, ref in self.drives]
+
         # The net each gate drives
         self.output_of = {}
         for name, cell in self.cells.items():
@@ -199,7 +212,12 @@ def distance(a, b):
 
 
 def centre(points):
-    return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    """The point of least summed Manhattan distance to the points: the median along each axis."""
+    def median(values):
+        values = sorted(values)
+        middle = len(values) // 2
+        return values[middle] if len(values) % 2 else (values[middle - 1] + values[middle]) / 2
+    return (median([p[0] for p in points]), median([p[1] for p in points]))
 
 
 def parse_arguments():
@@ -312,44 +330,15 @@ def main():
             elif kind == "output":
                 anchors[ref[1]] += place_of(("port", first))
 
-        # New registers first, each at the centre of its clock's reference and its data's pins
+        # Elements to place: the new registers and the mapped gates, each with the nets it joins
+        # (new nets, by name) and the places of the database pins it meets directly
         free = defaultdict(list)
         for name, master, cluster, place in spares:
             free[master].append((name, cluster, place))
-        chosen = {}
-        lines = []
-        register_spare = {}
         register_d = {}
         for kind, first, second, ref in plan.drives:
             if kind == "pin" and first in plan.registers:
                 register_d[first] = (second, ref)
-        for name in sorted(plan.registers):
-            points = []
-            if name in plan.clocks:
-                points += place_of(("pin", plan.clocks[name], "CLK"))
-            for net, (register, _) in plan.register_outputs.items():
-                if register == name:
-                    points += anchors.get(net, [])
-            _, d_ref = register_d.get(name, (None, None))
-            if d_ref is not None and d_ref[0] != "new":
-                points += place_of(d_ref)
-            for cell in plan.cells:
-                for pin, ref in plan.connections[cell].items():
-                    if ref[0] == "new" and plan.register_outputs.get(ref[1], (None,))[0] == name:
-                        points += [p for r in plan.connections[cell].values() for p in place_of(r)]
-            if not points:
-                raise PlanError(f"new register {name} has no placed pin to start from")
-            target = centre(points)
-            options = sorted(free[arguments.scan_flop], key=lambda s: distance(s[2], target))
-            if not options or distance(options[0][2], target) > arguments.reach:
-                raise PlanError(f"no free spare {arguments.scan_flop} within {arguments.reach} um of "
-                                f"({target[0]:.1f}, {target[1]:.1f}) for register {name}")
-            spare = options[0]
-            free[arguments.scan_flop].remove(spare)
-            register_spare[name] = spare
-            chosen[name] = spare[2]
-
-        # Gates: rounds of centres and nearest free spares
         gate_pins = {name: pins for name, _, pins in gates}
         net_gates = defaultdict(set)
         driver_gate = {}
@@ -359,56 +348,65 @@ def main():
                 if library.is_output(cell, pin):
                     driver_gate[net] = name
 
-        def external_points(name, cell):
+        elements = {}
+        for name in sorted(plan.registers):
+            refs = [("new", net) for net, (register, _) in plan.register_outputs.items() if register == name]
+            if name in register_d:
+                refs.append(register_d[name][1])
+            elements[name] = (arguments.scan_flop, refs)
+        for name, cell, pins in gates:
+            elements[name] = (cell, [block_ref(net) for net in pins.values()])
+        joins = defaultdict(set)
+        external = {}
+        for name, (_, refs) in elements.items():
             points = []
-            for pin, net in gate_pins[name].items():
-                ref = block_ref(net)
-                if ref[0] == "new" and ref[1] in anchors:
-                    points += anchors[ref[1]]
+            for ref in refs:
                 if ref[0] == "new":
-                    owner = plan.register_outputs.get(ref[1])
-                    if owner and owner[0] in chosen:
-                        points.append(chosen[owner[0]])
-                    for register, (_, d_ref) in register_d.items():
-                        if d_ref == ref and register in chosen:
-                            points.append(chosen[register])
+                    joins[ref[1]].add(name)
+                    points += anchors.get(ref[1], [])
                 else:
                     points += place_of(ref)
-            return points
+            external[name] = points
 
-        targets = {}
-        for name, cell, _ in gates:
-            points = external_points(name, cell)
-            if points:
-                targets[name] = centre(points)
-        for _ in range(len(gates)):
-            missing = [name for name, _, _ in gates if name not in targets]
+        # Rounds: each element at the point of least wire to its database pins and to the elements it
+        # shares a net with, then the nearest free spare of its kind, registers first
+        positions = {name: centre(points) for name, points in external.items() if points}
+        chosen = {}
+        for _ in range(len(elements)):
+            missing = [name for name in elements if name not in positions]
             if not missing:
                 break
             for name in missing:
-                near = [targets[other] for net in gate_pins[name].values() for other in net_gates[net]
-                        if other != name and other in targets]
+                near = [positions[other] for ref in elements[name][1] if ref[0] == "new"
+                        for other in joins[ref[1]] if other != name and other in positions]
                 if near:
-                    targets[name] = centre(near)
-        gate_spare = {}
-        for round_index in range(3):
-            for name, cell, _ in gates:
-                if name in gate_spare:
-                    free[cell].append(gate_spare.pop(name))
-            for name, cell, _ in sorted(gates, key=lambda g: g[0]):
-                if name not in targets:
-                    raise PlanError(f"mapped gate {name} has no placed pin to start from")
-                options = sorted(free[cell], key=lambda s: distance(s[2], targets[name]))
-                if not options or distance(options[0][2], targets[name]) > arguments.reach:
-                    raise PlanError(f"no free spare {cell} within {arguments.reach} um of "
-                                    f"({targets[name][0]:.1f}, {targets[name][1]:.1f}) for mapped gate {name}")
-                gate_spare[name] = options[0]
-                free[cell].remove(options[0])
-            for name, cell, _ in gates:
-                points = external_points(name, cell)
-                points += [gate_spare[other][2] for net in gate_pins[name].values() for other in net_gates[net]
-                           if other != name]
-                targets[name] = centre(points)
+                    positions[name] = centre(near)
+        order = [name for name in sorted(elements) if name in plan.registers] + \
+            [name for name in sorted(elements) if name not in plan.registers]
+        for round_index in range(4):
+            for name in list(chosen):
+                free[elements[name][0]].append(chosen.pop(name))
+            for name in order:
+                kind = elements[name][0]
+                if name not in positions:
+                    raise PlanError(f"{name} has no placed pin to start from")
+                target = positions[name]
+                options = sorted(free[kind], key=lambda s: (distance(s[2], target), s[0]))
+                if not options or distance(options[0][2], target) > arguments.reach:
+                    what = "register" if name in plan.registers else "mapped gate"
+                    raise PlanError(f"no free spare {kind} within {arguments.reach} um of "
+                                    f"({target[0]:.1f}, {target[1]:.1f}) for {what} {name}")
+                chosen[name] = options[0]
+                free[kind].remove(options[0])
+            for name in order:
+                points = list(external[name])
+                points += [chosen[other][2] for ref in elements[name][1] if ref[0] == "new"
+                           for other in joins[ref[1]] if other != name]
+                positions[name] = centre(points)
+        register_spare = {name: spare for name, spare in chosen.items() if name in plan.registers}
+        gate_spare = {name: spare for name, spare in chosen.items() if name not in plan.registers}
+        chosen = {name: spare[2] for name, spare in register_spare.items()}
+        lines = []
 
         # Lines
         for name in sorted(register_spare):

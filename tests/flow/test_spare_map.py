@@ -181,7 +181,7 @@ def test_each_register_and_gate_takes_the_nearest_free_spare(tmp_path):
 
 @pytest.mark.parametrize("spares, reach, message", [
     # u_core.u finds spare_flop_1 taken by u_core.t, and spare_flop_2 is 17 um from its pins
-    (SPARES, 10, "no free spare SDFHx1_ASAP7_75t_R within 10.0 um of (11.0, 12.0) for register u_core.u"),
+    (SPARES, 10, "no free spare SDFHx1_ASAP7_75t_R within 10.0 um of (10.0, 10.0) for register u_core.u"),
     # Without spare_inv_2 the nearest inverter to n2's load is 36 um away
     ([spare for spare in SPARES if spare[0] != "spare_inv_2"], 25,
      "no free spare INVx1_ASAP7_75t_R within 25.0 um of (40.0, 10.0) for mapped gate u2"),
