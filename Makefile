@@ -439,6 +439,8 @@ endif
 # moved, so only metal and via layers change.
 ifeq ($(ECO),rev3)
 ECO_MARKED = $(FLOW_DIR)/metal_1_map_used.txt
+# The spare-cell base holds DFFHQNx1 spares, whose kit layout makes one V1.S.4 marker an instance.
+V1_CHECK += 'DFFHQNx1_*'
 ECO_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 ECO_PLAN_LIBS = $(filter-out %_FAKE.lib,$(foreach vt,RVT LVT SLVT,$(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_*.lib*))) \
 	$(foreach macro,$(MACRO_NAMES),$(ECO_LIB_DIR)/$(macro).lib)

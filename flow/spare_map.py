@@ -231,6 +231,9 @@ def parse_arguments():
                         help="command that maps PATCH.v to OUT.v with the cells named after them")
     parser.add_argument("--scan-flop", required=True, help="spare kind that takes a new register")
     parser.add_argument("--reach", type=float, required=True, help="largest distance of a spare from the centre of the pins it connects to, um")
+    parser.add_argument("--repeater", required=True, help="spare kind that drives a long net of the map")
+    parser.add_argument("--repeat-length", type=float, required=True,
+                        help="half perimeter (um) of a net's pins above which its driver takes a repeater")
     parser.add_argument("--prefix", required=True, help="start of the names of the mapped block's inner nets")
     parser.add_argument("--work", required=True)
     parser.add_argument("--out", required=True)
@@ -255,7 +258,8 @@ def main():
                 continue
             if len(words) != 5:
                 raise PlanError(f"spare line not understood: {line}")
-            spares.append((words[0], words[1], words[2], (float(words[3]), float(words[4]))))
+            # The database's place: a later stage of the base may have moved a spare.
+            spares.append((words[0], words[1], words[2], places.get(words[0], (float(words[3]), float(words[4])))))
         if not spares:
             raise PlanError("no spare cells listed")
         for name, _, _, _ in spares:
@@ -368,17 +372,74 @@ def main():
                     points += place_of(ref)
             external[name] = points
 
+        # Long wires start at registers: a new register and the gates of its data cone sit by the
+        # database pins of that cone, and another gate is not drawn towards a register whose output
+        # it reads. A path that crosses
+        # the block then crosses it from register to register, with a whole cycle, and the gates of
+        # a late input, such as one behind an input port, stay beside it.
+        register_nets = {net for net in plan.register_outputs}
+        fixed = {}
+        cone_of = {}
+        for name in sorted(plan.registers):
+            if name not in register_d:
+                continue
+            points = []
+            members = []
+            seen = set()
+            stack = [register_d[name][1]]
+            while stack:
+                ref = stack.pop()
+                if text_of(ref) in seen:
+                    continue
+                seen.add(text_of(ref))
+                if ref[0] != "new":
+                    points += place_of(ref)
+                    continue
+                if ref[1] in register_nets:
+                    continue
+                for gate in joins[ref[1]]:
+                    if gate in plan.registers:
+                        continue
+                    cell = next(c for g, c, _ in gates if g == gate)
+                    if not any(library.is_output(cell, pin) and block_ref(net) == ref for pin, net in gate_pins[gate].items()):
+                        continue
+                    members.append(gate)
+                    for pin, net in gate_pins[gate].items():
+                        if not library.is_output(cell, pin):
+                            stack.append(block_ref(net))
+            if points:
+                fixed[name] = centre(points)
+                # The gates of the data cone sit with their register.
+                for gate in members:
+                    cone_of.setdefault(gate, name)
+        for gate, register in cone_of.items():
+            fixed[gate] = fixed[register]
+
+        def neighbours(name):
+            """Elements that share a net with name, but for registers whose output name reads."""
+            found = []
+            for ref in elements[name][1]:
+                if ref[0] != "new":
+                    continue
+                for other in joins[ref[1]]:
+                    if other == name:
+                        continue
+                    if other in plan.registers and ref[1] in register_nets and plan.register_outputs[ref[1]][0] == other:
+                        continue
+                    found.append(other)
+            return found
+
         # Rounds: each element at the point of least wire to its database pins and to the elements it
         # shares a net with, then the nearest free spare of its kind, registers first
         positions = {name: centre(points) for name, points in external.items() if points}
+        positions.update(fixed)
         chosen = {}
         for _ in range(len(elements)):
             missing = [name for name in elements if name not in positions]
             if not missing:
                 break
             for name in missing:
-                near = [positions[other] for ref in elements[name][1] if ref[0] == "new"
-                        for other in joins[ref[1]] if other != name and other in positions]
+                near = [positions[other] for other in neighbours(name) if other in positions]
                 if near:
                     positions[name] = centre(near)
         order = [name for name in sorted(elements) if name in plan.registers] + \
@@ -399,14 +460,101 @@ def main():
                 chosen[name] = options[0]
                 free[kind].remove(options[0])
             for name in order:
-                points = list(external[name])
-                points += [chosen[other][2] for ref in elements[name][1] if ref[0] == "new"
-                           for other in joins[ref[1]] if other != name]
+                if name in fixed:
+                    continue
+                points = list(external[name]) + [chosen[other][2] for other in neighbours(name)]
                 positions[name] = centre(points)
         register_spare = {name: spare for name, spare in chosen.items() if name in plan.registers}
         gate_spare = {name: spare for name, spare in chosen.items() if name not in plan.registers}
         chosen = {name: spare[2] for name, spare in register_spare.items()}
         lines = []
+
+        # Repeaters
+        # A net of the map whose pins span more than --repeat-length (half the perimeter of their box)
+        # is driven through a spare buffer taken next to its driver, since the spare gates and flops
+        # are of the weakest drives and such a wire is slow.
+        places_of = {name: spare[2] for name, spare in list(register_spare.items()) + list(gate_spare.items())}
+        drivers = {}
+        loads = defaultdict(list)
+        for name in plan.registers:
+            for net, (register, _) in plan.register_outputs.items():
+                if register == name:
+                    drivers[("new", net)] = name
+            if name in register_d and register_d[name][1][0] == "new":
+                loads[register_d[name][1]].append(places_of[name])
+        for name, cell, pins in gates:
+            for pin, net in pins.items():
+                ref = block_ref(net)
+                if ref[0] != "new":
+                    continue
+                if library.is_output(cell, pin):
+                    drivers[ref] = name
+                else:
+                    loads[ref].append(places_of[name])
+        repeated = {}
+        repeaters = []
+        for ref in sorted(drivers, key=text_of):
+            points = [places_of[drivers[ref]]] + loads.get(ref, []) + anchors.get(ref[1], [])
+            span = (max(p[0] for p in points) - min(p[0] for p in points)) + \
+                (max(p[1] for p in points) - min(p[1] for p in points))
+            if span <= arguments.repeat_length:
+                continue
+            origin = places_of[drivers[ref]]
+            options = sorted(free[arguments.repeater], key=lambda s: (distance(s[2], origin), s[0]))
+            if not options or distance(options[0][2], origin) > arguments.reach:
+                raise PlanError(f"no free spare {arguments.repeater} within {arguments.reach} um of "
+                                f"({origin[0]:.1f}, {origin[1]:.1f}) for the {span:.0f} um net {ref[1]}")
+            spare = options[0]
+            free[arguments.repeater].remove(spare)
+            inner = ("new", f"{arguments.prefix}repeat_{len(repeaters) + 1}")
+            repeated[ref] = inner
+            repeaters.append((spare, inner, ref, span))
+            gate_spare[f"repeat_{len(repeaters)}"] = spare
+        print(f"Spare map: {len(repeaters)} nets longer than {arguments.repeat_length:.0f} um driven through a spare "
+              f"{arguments.repeater}" + "".join(f"; {ref[1]} {span:.0f} um" for _, _, ref, span in repeaters))
+
+        def driven(ref):
+            return repeated.get(ref, ref)
+
+        # Copies of a database net
+        # A net and the outputs of the buffers it feeds, and theirs, carry one value; a spare reads the
+        # copy whose driver is nearest, so that no net of the database gains a long branch. Nets that
+        # the plan patches are read as they are.
+        patched = set()
+        for kind, first, second, _ in plan.drives:
+            if kind == "net" and first in database.cells:
+                patched.add(database.cells[first][1].get(second))
+
+        def is_buffer(inst):
+            return database.cells[inst][0].startswith("BUF")
+
+        def copies(net):
+            root = net
+            for _ in range(64):
+                driver = database.driver.get(root)
+                if driver is None or not is_buffer(driver[0]):
+                    break
+                root = database.cells[driver[0]][1]["A"]
+            found = [root]
+            index = 0
+            while index < len(found):
+                for inst, pin in database.loads.get(found[index], []):
+                    if is_buffer(inst) and pin == "A":
+                        found.append(database.cells[inst][1]["Y"])
+                index += 1
+            return found
+
+        substituted = {}
+
+        def nearest_copy(ref, place):
+            if ref[0] != "net" or ref[1] in patched:
+                return ref
+            members = [net for net in copies(ref[1]) if net not in patched and net in database.driver]
+            best = min(members, key=lambda net: (distance(places.get(database.driver[net][0], (1e9, 1e9)), place), net),
+                       default=ref[1])
+            if best != ref[1]:
+                substituted[ref[1]] = best
+            return ("net", best)
 
         # Lines
         for name in sorted(register_spare):
@@ -416,16 +564,25 @@ def main():
                 lines.append(f"clock {spare} like {plan.clocks[name]}")
             for net, (register, pin) in sorted(plan.register_outputs.items()):
                 if register == name:
-                    lines.append(f"connect {spare} {pin} new {net}")
+                    lines.append(f"connect {spare} {pin} {text_of(driven(('new', net)))}")
             if name in register_d:
                 pin, ref = register_d[name]
-                ref = output_alias.get(ref[1], ref) if ref[0] == "new" else ref
+                ref = output_alias.get(ref[1], ref) if ref[0] == "new" else nearest_copy(ref, register_spare[name][2])
                 lines.append(f"connect {spare} {pin} {text_of(ref)}")
         for name, cell, pins in sorted(gates):
             spare = gate_spare[name][0]
             lines.append(f"gate {spare} {cell} {name}")
             for pin, net in sorted(pins.items()):
-                lines.append(f"connect {spare} {pin} {text_of(block_ref(net))}")
+                ref = block_ref(net)
+                if library.is_output(cell, pin):
+                    ref = driven(ref)
+                else:
+                    ref = nearest_copy(ref, gate_spare[name][2])
+                lines.append(f"connect {spare} {pin} {text_of(ref)}")
+        for spare, inner, ref, _ in repeaters:
+            lines.append(f"gate {spare[0]} {arguments.repeater} repeater")
+            lines.append(f"connect {spare[0]} A {text_of(inner)}")
+            lines.append(f"connect {spare[0]} Y {text_of(ref)}")
         for kind, first, second, ref in plan.drives:
             if kind == "pin" and first in plan.registers:
                 continue
@@ -436,6 +593,8 @@ def main():
             else:
                 lines.append(f"drive {kind} {first} {second} {text_of(ref)}")
         Path(arguments.out).write_text("\n".join(lines) + "\n")
+        print(f"Spare map: {len(substituted)} inputs read a nearer buffered copy of their net" +
+              "".join(f"; {old} as {new}" for old, new in sorted(substituted.items())))
 
         # Report: spares by kind, and each one's distance from the pins of its fan-in
         report = ["spare instance master cluster role distance_to_fanin_um(max) x_um y_um"]
@@ -445,7 +604,7 @@ def main():
             used[arguments.scan_flop] += 1
             _, d_ref = register_d.get(name, (None, None))
             fan_in = [chosen.get(plan.register_outputs.get(d_ref[1], (None,))[0])] if d_ref and d_ref[0] == "new" else []
-            fan_in = [p for p in fan_in if p] + (place_of(d_ref) if d_ref and d_ref[0] != "new" else [])
+            fan_in = [p for p in fan_in if p] + (place_of(nearest_copy(d_ref, spare[2])) if d_ref and d_ref[0] != "new" else [])
             for net, gate in driver_gate.items():
                 if d_ref and block_ref(net) == d_ref:
                     fan_in.append(gate_spare[gate][2])
@@ -467,10 +626,15 @@ def main():
                     if owner and owner[0] in chosen:
                         fan_in.append(chosen[owner[0]])
                 else:
-                    fan_in += place_of(ref)
+                    fan_in += place_of(nearest_copy(ref, spare[2]))
             far = max((distance(spare[2], p) for p in fan_in), default=0.0)
             worst = max(worst, far)
             report.append(f"{spare[0]} {cell} {spare[1]} {name} {far:.1f} {spare[2][0]:.2f} {spare[2][1]:.2f}")
+        for spare, inner, ref, span in repeaters:
+            used[arguments.repeater] += 1
+            far = distance(spare[2], places_of[drivers[ref]])
+            worst = max(worst, far)
+            report.append(f"{spare[0]} {arguments.repeater} {spare[1]} repeater:{ref[1]} {far:.1f} {spare[2][0]:.2f} {spare[2][1]:.2f}")
         report.append("used " + " ".join(f"{k}={v}" for k, v in sorted(used.items())))
         report.append(f"largest distance to fan-in {worst:.1f} um")
         Path(arguments.report).write_text("\n".join(report) + "\n")

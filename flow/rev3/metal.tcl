@@ -44,3 +44,17 @@ proc metal_timing {name} {
     puts "Metal ECO timing: worst [expr {$side eq "max" ? "setup" : "hold"}] slack through the used spares $slack ps"
   }
 }
+
+# A map reference as a net, with a port's net taken inside its port buffer: a spare reads an input
+# port behind the buffer that the port meets first, and an output port's value ahead of its output
+# buffer, so that every port keeps a buffer as its only cell.
+proc map_net {words} {
+  set net [reference_net $words]
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [port_input_net $net]
+    }
+    return [port_function_net [$bterm getName]]
+  }
+  return $net
+}

@@ -7,14 +7,39 @@ source $::env(FLOW_SCRIPTS)/rev3/metal.tcl
 set block [ord::get_db_block]
 set before [cell_places]
 
+# Revision 2's timing repair left its start cells and untouched nets marked dont-touch in the
+# database; the marks are cleared, since this stage rewires pins of such cells.
+set marked 0
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    incr marked
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    incr marked
+  }
+}
+puts "Metal ECO map: $marked dont-touch marks cleared"
+
 set channel [open $::env(FLOW_DIR)/spare_map.txt]
 set map [split [string trim [read $channel]] \n]
 close $channel
 puts "Metal ECO map: [llength $map] map lines"
 
+# Drives first: a rectified patch point keeps its net, which loses its loads to the new net and
+# then feeds the spare gate that the map puts on it. Declarations, then connections.
+set ordered [concat [lsearch -all -inline -regexp $map {^(flop|gate) }] [lsearch -all -inline -regexp $map {^drive }] \
+  [lsearch -all -inline -regexp $map {^(connect|clock) }]]
+if {[llength $ordered] != [llength $map]} {
+  error "metal: [expr {[llength $map] - [llength $ordered]}] map lines of no known kind"
+}
 set used {}
 set idle {}
-foreach line $map {
+set idle_candidates {}
+foreach line $ordered {
   set words [split $line " "]
   switch [lindex $words 0] {
     flop {
@@ -38,7 +63,7 @@ foreach line $map {
       if {$spare ni $used} {
         error "metal: $spare is connected before the map names it"
       }
-      connect [iterm_of [find_inst $spare] $pin] [reference_net [lrange $words 3 end]]
+      connect [iterm_of [find_inst $spare] $pin] [map_net [lrange $words 3 end]]
     }
     clock {
       lassign $words - spare - like
@@ -58,7 +83,7 @@ foreach line $map {
         net {
           set from [[iterm_of [find_inst $first] $second] getNet]
           move_loads $from [reference_net [lrange $words 4 end]]
-          lappend idle [find_inst $first]
+          lappend idle_candidates $from
         }
         output {
           set from [port_function_net $first]
@@ -79,6 +104,11 @@ foreach line $map {
 
 # A cell whose loads all moved stays where it is, driving nothing: removing it would change the
 # base layers.
+foreach net $idle_candidates {
+  if {![llength [loads_of $net]] && ![llength [$net getBTerms]]} {
+    lappend idle [[driver_of $net] getInst]
+  }
+}
 set idle_names [lsort -unique [lmap inst $idle {$inst getName}]]
 check_cells_kept $before
 global_connect

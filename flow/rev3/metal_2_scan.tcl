@@ -121,6 +121,22 @@ proc flop_count {members} {
 }
 
 set chains [trace_chains]
+
+# Flops whose clock few chains carry go last, when every chain may be among the shortest.
+proc chains_with_root {chains root} {
+  set count 0
+  foreach members $chains {
+    foreach member $members {
+      set inst [lindex $member 0]
+      if {[string match SDF* [[$inst getMaster] getName]] && [clock_root $inst] eq $root} {
+        incr count
+        break
+      }
+    }
+  }
+  return $count
+}
+set new_flops [lmap pair [lsort -integer -decreasing -index 0 [lmap flop $new_flops {list [chains_with_root $chains [clock_root $flop]] $flop}]] {lindex $pair 1}]
 foreach flop $new_flops {
   set root [clock_root $flop]
   set lengths [lmap members $chains {flop_count $members}]

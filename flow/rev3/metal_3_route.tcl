@@ -1,5 +1,7 @@
 # Incremental routing of the nets that the metal-only ECO touched; every other wire stays
-# The touched nets route on the ECO's own layers, so that few masks change.
+# The global router gives the touched nets guides on the ECO's own layers alone, so that few masks
+# change; the detailed router keeps the design's whole layer range, within which the existing wires
+# lie, and follows those guides.
 set stage_input $::env(FLOW_DIR)/metal_2_scan.odb
 source $::env(FLOW_SCRIPTS)/open_corners.tcl
 set_thread_count $::env(THREADS)
@@ -32,7 +34,8 @@ foreach net [$block getNets] {
 }
 puts "Metal ECO route: [llength $unrouted] nets to route on $bottom to $top"
 global_route -end_incremental
-detailed_route -output_drc $::env(FLOW_DIR)/metal_3_route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+detailed_route -output_drc $::env(FLOW_DIR)/metal_3_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 set category [$block findMarkerCategory DRC]
 set count [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
 puts "Metal ECO route: $count violations after detailed routing"

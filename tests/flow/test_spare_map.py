@@ -152,7 +152,7 @@ def run(tmp_path, spares=SPARES, reach=25, mapped=MAPPED, status=0):
         [sys.executable, str(SCRIPT), "--plan", str(tmp_path / "plan.txt"), "--netlist", str(tmp_path / "database.v"),
          "--def", str(tmp_path / "database.def"), "--spares", str(tmp_path / "spares.txt"),
          "--lib", str(tmp_path / "small.lib"), "--synthesize", stand_in(tmp_path, mapped, status),
-         "--scan-flop", "SDFHx1_ASAP7_75t_R", "--reach", str(reach), "--prefix", "eco_map_",
+         "--scan-flop", "SDFHx1_ASAP7_75t_R", "--repeater", "BUFx2_ASAP7_75t_R", "--repeat-length", "1000", "--reach", str(reach), "--prefix", "eco_map_",
          "--work", str(tmp_path / "work"), "--out", str(out), "--report", str(tmp_path / "report.txt")],
         capture_output=True, text=True, timeout=60)
     return result, out
