@@ -13,6 +13,10 @@ export ECO_PREFIX = eco_rev3_
 # Manhattan) of the pins it connects to, or the map fails and names the cell and place.
 export ECO_SCAN_FLOP = SDFHx1_ASAP7_75t_R
 export ECO_SPARE_REACH = 40
+# A net of the map whose pins span more than this (um, half the perimeter of their box) is driven
+# through a spare buffer next to its driver: the spares are of the weakest drives.
+export ECO_REPEATER = BUFx2_ASAP7_75t_R
+export ECO_REPEAT_LENGTH = 60
 
 # Routing of the touched nets
 # The nets that the ECO touches route on the lower layers alone, so that the fix changes few masks.
