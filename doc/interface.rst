@@ -179,20 +179,23 @@ answer SLVERR (2) and change nothing; reads of unmapped addresses return 0.
    * - 0x000
      - ID
      - RO
-     - 0x504f4102
-     - block identifier; bits 7:0 are the revision (2)
+     - 0x504f4103
+     - block identifier; bits 7:0 are the revision (3)
    * - 0x004
      - CONTROL
      - WO
      - 0
-     - bit 0 clears the event counters, bit 1 clears STATUS.PHASE_FAULT;
-       each 1 gives one clk-cycle command; reads as 0
+     - bit 0 clears the event counters, bit 1 clears STATUS.PHASE_FAULT,
+       bit 2 CLEAR_STALLED clears STATUS.STALLED; each 1 written with
+       csr_wstrb[0] high gives one clk-cycle command; reads as 0
    * - 0x008
      - STATUS
      - RO
      - 0
      - bit 0 PHASE_FAULT, bit 1 BUSY (a window is in progress), bit 2 HELD
-       (the input is held and every window it has begun has been sent)
+       (the input is held and every window it has begun has been sent),
+       bit 3 STALLED (the consensus stream has held a beat back since
+       STALLED was last cleared)
    * - 0x00c
      - INPUT
      - RW
@@ -235,11 +238,35 @@ The counters are 32 bits, wrap, and live in the clk domain. They are reset by
 rst_n and cleared by the CONTROL command, and read over the timed path between
 the two synchronous clocks.
 
-Revision 1 of the block (ID 0x504f4101, releases 1.0.1, 1.1 and 1.2) has
-no INPUT register, answers 0x00c as unmapped and reads STATUS bit 2 as 0.
-Revision 2 (ID 0x504f4102, release 1.3) adds both. With HOLD at 0, revision 2
-behaves exactly as revision 1 but for the ID and for address 0x00c, which now
-answers OKAY.
+The ID tells the revisions apart. Each revision keeps every register of the
+one before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ID
+     - Releases
+     - Adds
+   * - 1
+     - 0x504f4101
+     - 1.0.1, 1.1, 1.2
+     -
+   * - 2
+     - 0x504f4102
+     - 1.3
+     - INPUT at 0x00c, STATUS.HELD
+   * - 3
+     - 0x504f4103
+     - 1.4
+     - CONTROL.CLEAR_STALLED, STATUS.STALLED
+
+Revision 1 answers 0x00c as unmapped and reads STATUS bit 2 as 0. With HOLD
+at 0, revision 2 behaves exactly as revision 1 but for the ID and for address
+0x00c, which now answers OKAY. Revisions 1 and 2 read STATUS bit 3 as 0 and
+ignore CONTROL bit 2. While the consensus stream has not stalled since the
+last rst_n or CLEAR_STALLED, revision 3 behaves exactly as revision 2 but for
+the ID.
 
 Scoring parameters reach a window as follows. They are captured when the
 window's first header beat is accepted, held with that window's subreads in
@@ -307,6 +334,93 @@ only at clk_csr edges, so sr_tready never changes between clk edges. A read of I
 A write to INPUT with csr_wstrb[0] low leaves HOLD unchanged and still answers
 OKAY.
 
+Output stall flag
+-----------------
+
+``STATUS.STALLED`` shows whether the consensus collector has held a beat back
+since the flag was last cleared. The processor reads it during bring-up. A
+stalled beat is a clk edge at which cn_tvalid is 1 and cn_tready is 0, as seen
+at the ports. STALLED is set at every such edge and stays set until rst_n, or
+until a CONTROL write with bit 2 (CLEAR_STALLED) set. A collector that takes
+every beat at the first edge at which it is valid never sets it. cn_tvalid is
+low while the clk domain is in reset, so no stall is recorded then.
+
+CLEAR_STALLED is a one-cycle clk command, like CONTROL bits 0 and 1. The
+write raises a command level on clk_csr at W, and the clk domain turns its
+rising edge into a single clk-cycle pulse, which clears STALLED at the next
+clk edge. When the pulse meets a stalled beat at one clk edge, the set wins
+and STALLED stays 1.
+
+Cycle by cycle, with E a clk edge at which the stream stalls and W the clk_csr
+edge at which the CONTROL write takes effect, as defined in Input hold above.
+clk_csr edges are every second clk edge, so W+1 lies in the middle of the
+clk_csr cycle that begins at W, and W+2 is the next clk_csr edge. When the
+response of an earlier write is still waiting with csr_bready low, W is the
+edge at which that response is taken, and csr_bvalid stays high across it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - STALLED rises
+     - the clk cycle that begins at E
+   * - first read that shows the stall
+     - the read whose address is taken (csr_arvalid and csr_arready both
+       high) at the first clk_csr edge after E, with csr_rvalid rising at
+       that edge: E+1 when E lies in the middle of a clk_csr cycle, E+2 when
+       E is itself a clk_csr edge
+   * - clear command
+     - the clk cycle that begins at W+1
+   * - STALLED falls
+     - the clk cycle that begins at W+2, unless the stream stalls at W+2
+   * - first read that shows 0
+     - the read whose address is taken at W+4, that is, in the clk_csr cycle
+       that begins at W+2; a read taken at W+2, in the clk_csr cycle that
+       begins at W, still returns 1
+   * - stall at W+2
+     - STALLED stays 1, since the set wins
+   * - stall at W or W+1, beat taken at W+1 or W+2
+     - cleared by the command; STALLED falls at W+2
+
+A STATUS read returns STALLED as it stands in the last clk cycle of the
+clk_csr cycle in which its read address is taken, as for HELD, so a read
+shows every stall at a clk edge before the one at which its address is taken.
+For example, with clk_csr rising at clk edges 0, 2, 4 and so on, a stall at
+edge 5 shows in a read whose address is taken at edge 6, and a stall at edge
+6 first shows in a read taken at edge 8. A CLEAR_STALLED write with W at edge
+10 gives the pulse in the cycle from 11 to 12 and clears STALLED at 12. A read
+taken at 12 returns 1 and a read taken at 14 returns 0, unless the stream
+stalls at 12 or later.
+
+After the clear, STALLED therefore shows exactly the stalled beats from W+2
+on. cn_tvalid stays high until its beat is taken, so a beat that the collector
+holds back across W+2 sets the flag again there, and a collector that is
+still stalling when the command acts is never reported as clear. A write with
+csr_wstrb[0] low gives no command and answers OKAY. CLEAR_STALLED written
+together with bit 0 or bit 1 gives each command in the same clk cycle.
+
+STALLED and its clear path under the resets:
+
+- rst_n alone clears STALLED and the clear pulse at the first clk edge at
+  which it is asserted. The csr readies are low from the moment rst_n is
+  asserted, so every read whose address is taken after that returns STALLED 0
+  until the next stall. A CLEAR_STALLED write that the port already held
+  takes effect as usual at W, but its pulse is lost when the clk domain is in
+  reset at clk edge W+1, that is, when rst_n is low at any of the clk edges
+  W-1, W and W+1. This changes nothing that can be seen, since STALLED is 0
+  then and cn_tvalid stays low until a window has been sent.
+- rst_csr_n alone keeps STALLED, and the clk domain keeps watching the stream,
+  so a stall while rst_csr_n is asserted is recorded. It clears the command
+  level at the first clk_csr edge at which it is asserted. A write whose W has
+  not come when rst_csr_n is asserted is lost with the rest of the port's
+  state. A level already raised at W has given its pulse at W+1 before
+  rst_csr_n can clear it at W+2, so that clear completes and STALLED falls at
+  W+2 as usual. The first read after rst_csr_n ends, taken in the port's first
+  cycle, returns STALLED as it stands, stalls during the reset included.
+- Both resets together clear STALLED, the level and the pulse. The first read,
+  taken in the second clk_csr cycle after both end, returns STALLED 0.
+
 Where requests meet
 -------------------
 
@@ -316,6 +430,10 @@ Where requests meet
   captured parameters.
 - A CONTROL counter clear in the same clk cycle as a counted event: the
   counter reads 0 afterwards.
+- A CLEAR_STALLED pulse and a stalled beat at one clk edge, W+2 of the
+  write (see Output stall flag): STALLED stays 1.
+- A STATUS read whose address is taken at W+2 of a CLEAR_STALLED write: it
+  returns STALLED as it stood before the clear.
 - A subread arriving while a consensus packet is sent: taken into a free read
   buffer, aligned after the packet has been sent.
 - A HOLD write and a header beat offered at a window boundary: the header is
@@ -347,13 +465,15 @@ so the partner on that interface is reset with it, as AXI requires.
      - Port outputs during reset
    * - rst_n
      - graph, buffers, sequencer, lanes' control, counters, both streams,
-       STATUS.PHASE_FAULT, the count of windows begun and unsent; not HOLD
+       STATUS.PHASE_FAULT, STATUS.STALLED, the clk command pulses, the count
+       of windows begun and unsent; not HOLD
      - 4 clk cycles
      - sr_tready, cn_tvalid low from the cycle it is asserted; csr_awready,
        csr_wready and csr_arready low too, since the logic behind the
        AXI4-Lite port is in reset
    * - rst_csr_n
-     - SCORING, INPUT.HOLD, the AXI4-Lite port state
+     - SCORING, INPUT.HOLD, the CONTROL command levels, the AXI4-Lite port
+       state; not STALLED
      - 4 clk_csr cycles (8 clk cycles)
      - every csr ready and valid output low from the cycle it is asserted
 

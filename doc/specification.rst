@@ -738,3 +738,51 @@ as in revision 1 cycle for cycle, but for the ID and address 0x00c. The
 revision 1 testbench therefore needs two changes: the ID it expects, and the
 unmapped address that its register test probes, which moves from 0x00c to
 0x018. Its write of 0x01010101 to 0x00c would otherwise set HOLD.
+
+Revision 3: output stall flag
+-----------------------------
+
+Revision 3 adds the output stall flag of the interface description
+(``STATUS.STALLED`` and ``CONTROL.CLEAR_STALLED``) and raises the ID's
+revision to 3. The processor reads the flag during bring-up to see whether
+the consensus collector ever held a copy's output back. Revision 3 is built
+as a metal-only ECO on the spare cells that release 1.4 adds to revision 2's
+final database, so its logic is kept to a few gates and four registers.
+
+Only the CSR unit changes. It takes the consensus stream's cn_tvalid and
+cn_tready as they stand at the ports (cn_tvalid is the consensus output's
+valid gated by the clk domain's reset), and adds four registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Clock
+     - Reset
+     - Next value
+   * - clear_stalled_level
+     - clk_csr
+     - rst_csr_n
+     - a CONTROL write taking effect with csr_wstrb[0] and bit 2 set
+   * - clear_stalled_seen
+     - clk
+     - none
+     - clear_stalled_level
+   * - cmd_clear_stalled
+     - clk
+     - rst_n
+     - clear_stalled_level and not clear_stalled_seen
+   * - stalled
+     - clk
+     - rst_n
+     - 1 when cn_tvalid is 1 and cn_tready is 0, else 0 when
+       cmd_clear_stalled is 1, else unchanged
+
+The clear takes the same path as CONTROL bits 0 and 1: a clk_csr level, a
+clk register that samples it and a clk pulse register, so a level that lasts
+two clk cycles gives one pulse. The set term comes first, so a stall in the
+cycle of the pulse is kept. STATUS bit 3 reads stalled over the timed path
+between the two synchronous clocks, and the ID's bit 0 rises. No register of
+revision 2 changes meaning, and while the stream has not stalled since rst_n
+or the last clear, every port behaves as in revision 2 cycle for cycle, but
+for the ID. A CONTROL write with bit 2 set answers OKAY in both revisions.
