@@ -409,6 +409,8 @@ endef
 # V1 marker of that GDS at a spare cell. Every start cell stays where it is.
 ifeq ($(ECO),spare)
 ECO_MARKED = $(FLOW_DIR)/spare_1_place_added.txt
+# The spares join no chain: the chains are revision 2's.
+SCAN_CHAIN_REPORT = $(BASE_FLOW_DIR)/scan_chains.txt
 # The kit's own layout of DFFHQNx1 makes one V1.S.4 marker an instance, as DFFASRHQNx1's makes two.
 V1_CHECK += 'DFFHQNx1_*'
 base-layout:
