@@ -227,3 +227,175 @@ samples, and when more than three windows are open. The model takes HOLD too
 (``InputHold`` and ``hold_split`` in the patched model, with five tests). The
 sustained workload runs with HOLD at 0 and gives 68.68 rows per 1,000 cycles,
 as in revision 1.
+
+Revision 3
+----------
+
+Revision 3's bench is revision 2's with the patch in eco/rev3/tb.patch, written
+from the revision 3 text of the interface description (Output stall flag).
+It keeps every test of revision 2. Two things change in them: the ID that the
+bench and the four-state check expect (0x504f4103), and STATUS bit 3 in the
+checks where a test's own traffic can stall the consensus stream. There the
+bench expects bit 3 as its own model of STALLED has it (below):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Run
+     - Check
+     - Why bit 3 can be 1
+   * - ``test=registers``
+     - STATUS polled during the small case (bit 3 left out of this check,
+       the model still compares it)
+     - the case runs with random cn_tready
+   * - ``test=registers``
+     - STATUS after the small case, after clk_csr_en low twice, after the
+       counter clear, after the fault clear, after clk_csr_en high twice
+     - no rst_n or CLEAR_STALLED comes between the case and these reads
+   * - ``test=reset_csr``
+     - STATUS after the window
+     - rst_csr_n keeps STALLED
+
+With ``+seed=1`` the small case stalls no beat in either run, so these checks
+expect what revision 2 did. Seeds 5 and 6 stall it, and the checks then
+expect bit 3 set. Every other STATUS check follows an rst_n.
+
+Stall tests
+~~~~~~~~~~~
+
+The stall tests run after the hold tests of three runs, selected by
+``+stall``, so the bench keeps twelve runs. Most of them use a case that the
+bench builds itself: windows of one 96-base subread. Such a window's
+consensus is the subread itself, a packet of four beats, so the bench can
+hold a packet at its header and take its beats in chosen cycles. W is the
+clk_csr edge at which a CONTROL write takes effect, as in the interface
+description.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Run
+     - Stall tests
+   * - ``+test=registers +hold +stall``
+     - A clear with no stall near it. Packets taken in the first cycle they
+       are offered leave STALLED at 0. One stalled beat sets it, and it holds
+       for 200 cycles, to the end of the case, and through CONTROL bits 0
+       and 1 and a STATUS write. Then one held packet for each CLEAR_STALLED
+       write: the last stall at W, W+1, W+2 (the set and the pulse at one
+       edge, the set wins) and W+3, with STATUS read at W+4; a read at W+2,
+       which still returns 1; the first stall after the clear at W+3; one
+       stall at a clk_csr edge and one between two, each with a read at the
+       clk_csr edge before it and after it; csr_wstrb[0] low; a clear that
+       waits behind an earlier write's response held back by csr_bready,
+       with the stall at W+1 and at W+2; all three commands in one write with
+       a phase fault standing. The edges at which a released packet offers
+       its beats are measured first, so each stall falls on an offered beat.
+       Last, the small case and the stall case under heavy random
+       backpressure, with random STATUS reads and CONTROL writes of bits 1
+       and 2. The run fails unless some clear acted and some met a stall. In
+       the sign-off's run it made 523 reads, 15 clears that acted and 22 that
+       met a stall.
+   * - ``+test=reset_core +hold +stall``
+     - rst_n alone with a consensus packet stalled after its header and a
+       subread beat waiting. The first access after it, a STATUS read, gives
+       STALLED 0. Packets taken at once keep it 0, and one stalled beat sets
+       it again. A SCORING write whose address and data the port holds when
+       rst_n falls takes effect inside rst_n, answers OKAY and is the value
+       of the first read after it. SCORING held a value that changes the
+       small case before that write, and the small case then passes, so the
+       window used the written value. A write offered while rst_n is
+       asserted is taken only after the release, and one whose data was
+       taken before rst_n and address offered during it completes.
+   * - ``+test=reset_csr +hold +stall``
+     - rst_csr_n alone with a window in progress and a write in flight. The
+       first access, a STATUS read in master cycle 1, gives STALLED 1. A
+       CLEAR_STALLED write as the first access after rst_csr_n is taken in
+       master cycle 1 and clears. A packet stalled and sent while rst_csr_n
+       is asserted reads as STALLED 1 after it. rst_csr_n asserted in the
+       cycle that begins at W-2 or W-1 of a CLEAR_STALLED write loses the
+       command, and in the cycle that begins at W or W+1 the clear completes.
+       Last, both resets together, after which STATUS reads 0.
+
+The per-cycle checker keeps its own STALLED from the ports. It sets the flag
+at every clk edge at which cn_tvalid is high and cn_tready low, clears it at
+rst_n and at edge W+2 of a CONTROL write with csr_wstrb[0] and bit 2 set
+unless that edge stalls, and fails when a STATUS read returns a bit 3 that
+differs from its own for the cycle that the read samples. It takes W from the
+handshakes: the clk_csr edge that ends the cycle after the one in which the
+port holds both address and data, or the later edge at which an earlier
+response waiting for csr_bready is taken. It also fails when csr_bvalid rises
+in any other cycle, for every write of every run. So every STATUS read of
+every run is checked against the flag, and rst_csr_n asserted after W, which
+hides csr_bvalid, still leaves the command in the model.
+
+The sustained workload stalls no beat and still gives 68.68 rows per 1,000
+cycles (``test=workload``). All twelve runs pass in the simulator, and the
+three stall runs also with seeds 2 to 12. The sign-off's function checks on
+revision 3's configuration (bench, coverage and mutants) pass: the twelve
+runs take 7.9 s together, coverage reaches 99.33% of lines (1,770 of 1,782)
+and 98.24% of branches (781 of 795), with every line and branch of the new
+logic covered, and the mutants are 28 of 30 caught (93.3%) and 19 of 20 in
+control logic (95%). The survivors are revision 2's three, and none of the
+drawn mutants lies in the new logic. Two further draws were run for review.
+The one of ``--seed 2`` puts one mutant in the new logic (the clear pulse
+inverted where it clears STALLED), which ``test=reset_core`` catches, and
+passes both bars (26 of 30, 19 of 20). The one of ``--seed 3`` catches 23 of
+30, below the bar of 26. Its seven survivors are all in revision 1's lane
+array, prefix network, sequencer and score saturation, which revision 3 does
+not change.
+
+Fault injection
+~~~~~~~~~~~~~~~
+
+Each new check was seen to fail on wrong copies of the patched RTL, run
+outside the repository through the three stall runs. The per-cycle checker
+caught every fault of the stall flag first. A second pass with its bit 3
+comparison taken out shows the test's own check that catches each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Fault
+     - Caught by (checker aside)
+   * - ID left at 0x504f4102
+     - ID reads in ``test=registers`` and ``test=reset_csr``, four-state check
+   * - the pulse wins over a stall at the same edge
+     - stall at W+2, read at W+4
+   * - STALLED set one edge late
+     - stall at W+1, read at W+4
+   * - the pulse one cycle late, or in both cycles of the level
+     - stall at W+2, read at W+4
+   * - the pulse one cycle early (not registered)
+     - stall at W+1, read at W+4
+   * - command taken with csr_wstrb[0] low
+     - the csr_wstrb[0] low case
+   * - STALLED cleared by CONTROL bit 1
+     - the clear with no stall near it; the first access after rst_csr_n
+   * - STALLED does not hold
+     - the read after one stalled beat; the read after rst_csr_n
+   * - STALLED set by a beat taken at once
+     - STATUS after the small case (a changed expectation); packets taken at
+       once after rst_n
+   * - STALLED not cleared by rst_n
+     - STATUS reset value; first read after rst_n
+   * - STALLED cleared by rst_csr_n
+     - first read after rst_csr_n
+   * - stalls not recorded while rst_csr_n is asserted
+     - the packet stalled and sent during rst_csr_n
+   * - pulse lost when rst_csr_n is asserted after W
+     - rst_csr_n in the cycle that begins at W
+   * - a held write taking effect while an earlier response waits
+     - the clear behind a waiting response
+   * - a held write waiting for the end of rst_n
+     - the csr_bvalid check of the checker
+   * - a SCORING write not acting while rst_n is asserted
+     - the first read after the SCORING write held across rst_n
+   * - the port dropping a held write at rst_n
+     - the locked write across rst_n (watchdog); without it, the write with
+       its data taken before rst_n
+   * - the port taking a write while rst_n is asserted
+     - the port rule on the readies; without it, the write offered during
+       rst_n
