@@ -250,3 +250,214 @@ eco/ applied.
      - low
      - The interface description gives the second clk_csr cycle.
      - ``test=reset_csr +hold`` (``test_hold_reset_csr``)
+
+Revision 3
+----------
+
+The revision 3 text was reviewed the same way, from the requirements and the
+text alone: the interface description's register table, Output stall flag,
+Where requests meet and Resets, the specification's Revision 3 section, the
+Revision 3 ECO plan and the Spare-cell base. Rows RR-1 to RR-14 are that
+review's findings. The Disposition column says where each one was settled.
+Bench runs are named by their plusargs, and the revision 3 bench is revision
+2's with the patch of eco/rev3 applied (see Brayer-POA verification,
+Revision 3). W is the clk_csr edge at which a CONTROL write takes effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 10 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Disposition
+     - Fix
+     - Covered by
+   * - RR-1
+     - A spare flop joined to the nearest clk leaf could sit behind a
+       unit's clock gate. While that unit idles, the clear pulse, a stall
+       or the fall of the command level is missed, so a clear acts late or
+       not at all.
+     - high
+     - addressed by the flow
+     - The clock stage joins each used spare flop to the leaf of the
+       nearest flop with the same clock root. The root is the clock port or
+       the first cell on the way back that is not a buffer or inverter, and
+       a clock gate is a root. A flop whose reference register sits on
+       clk's ungated tree therefore cannot land behind a unit's clock gate.
+     - ECO scan stage log (leaf and root of each flop); sign-off clock
+       checks and ``make check-clocks`` on the ECO database
+   * - RR-2
+     - The median rule put the stall gate at the east edge and STALLED by
+       the CSR unit, so one small spare drove the stall term across the die
+       with no repeater and would fail the slew and capacitance limits.
+     - high
+     - fixed in the map
+     - A new register and the gates of its data cone sit by the database
+       pins of that cone, so STALLED and its set logic sit by the consensus
+       output stage near cn_tvalid and cn_tready. The paths that cross the
+       die then run from register to register (the clear pulse to STALLED,
+       STALLED to the read data). A net of the map longer than 60 um is
+       driven through a spare BUFx2 next to its driver, and a spare reads
+       the nearest buffered copy of a database net.
+     - the ECO's timing stage; sign-off slack and electrical checks
+       (figures in the revision 3 run record)
+   * - RR-3
+     - The new paths from cn_tready and from STALLED into the clk_csr read
+       data register start with a hold deficit, against 8.0 ps of FF hold
+       slack and few delay spares.
+     - medium
+     - checked, no change
+     - None in the plan. The ECO's timing stage judges hold at FF in both
+       modes on extracted wires and stops on a miss.
+     - hold at FF in the ECO's timing stage and at sign-off (figure in the
+       revision 3 run record)
+   * - RR-4
+     - Nets routed again whole change every layer that their old wires used,
+       so the changed masks are not a fixed few, and a clock leaf routed
+       again moves the latency of its existing sinks.
+     - medium
+     - accepted
+     - The touched nets are routed again whole, an accepted cost. The list
+       of changed masks comes from the GDS comparison of the base and the
+       ECO (flow/mask_diff.py, which also fails on any cell change), and the
+       sign-off's frozen layers name exactly those. The existing sinks of
+       the clock tree are held by the sign-off's clock_tree freeze and its
+       skew and insertion checks.
+     - mask comparison; sign-off frozen and clock checks on the ECO
+       database
+   * - RR-5
+     - A clk_csr flop stitched between two clk flops makes a shift link
+       with about 70 ps of skew and no lockup latch, and the new chain
+       lengths were not named.
+     - medium
+     - addressed by the flow
+     - The clk_csr flop is stitched after a flop of its own clock root, at a
+       link that crosses no lockup latch, so no new clock crossing appears
+       in a chain. The chains have 1,042 or 1,043 flops.
+     - the project's scan shift check through all 16 chains of the ECO
+       netlist (``check-scan`` in ``make signoff``'s own checks)
+   * - RR-6
+     - The revision 3 sign-off configuration left it open which base is
+       kept, and only the project's own mask comparison checked that no
+       cell moved.
+     - medium
+     - addressed in the sign-off configuration
+     - The configuration keeps ports, pins, pin_order, outline, base_layers
+       (the same cells in the same places, fill too) and clock_tree against
+       the spare base's final DEF. Logic is not kept, since the function
+       changes. The sign-off's equivalence check compares the netlist with
+       revision 3's synthesis, and the project's equivalence check compares
+       it with revision 3's RTL.
+     - sign-off frozen and equiv checks on the revision 3 configuration;
+       the project's equivalence check
+   * - RR-7
+     - No bench change was planned, so revision 2's ID checks fail on
+       revision 3 and mutants of the new logic would survive.
+     - medium
+     - fixed
+     - The bench patch of eco/rev3 sets the new ID and adds the stall tests
+       (Brayer-POA verification, Revision 3).
+     - ``test=registers +hold +stall``, ``test=reset_core +hold +stall``,
+       ``test=reset_csr +hold +stall``; sign-off bench, coverage and
+       mutants on the revision 3 configuration
+   * - RR-8
+     - Random vectors seldom reach the ID's change, and a patch of read data
+       bit 3 without the read-load condition would change a response that
+       waits for csr_rready.
+     - medium
+     - none needed
+     - Each rectified patch point is proved by the SMT solver equal to the
+       new synthesized D function, which includes the read-load condition
+       (the register keeps its value unless the read address is taken). The
+       random vectors only find where to patch, and both equivalence checks
+       prove the whole netlist.
+     - ECO plan report; sign-off equiv and the project's equivalence check
+       on the ECO netlist
+   * - RR-9
+     - The reset form of the new registers was not given. With an
+       asynchronous clear, rst_csr_n asserted just after W would drop the
+       command level before W+1, and the clear would be lost.
+     - low
+     - fixed in the text
+     - None needed in the RTL, which resets the new registers synchronously
+       like every register of the CSR unit. The specification's register
+       table and the interface description's Resets now say so: a reset is
+       a term of the data input, taken from the synchronizer output at the
+       next edge of the register's own clock.
+     - ``test=reset_csr +hold +stall`` (``test_stall_reset_csr``: rst_csr_n
+       asserted in the cycle that begins at W-2, W-1, W and W+1 of a
+       CLEAR_STALLED write); the project's equivalence check with revision
+       3's RTL
+   * - RR-10
+     - Revision 3 was said to behave as revision 2 while the stream had not
+       stalled, yet scan_out differs in shift and any backpressure sets
+       STALLED, so revision 2 software that compares STATUS as a whole
+       hangs. STATUS reads 0 only after both resets.
+     - medium
+     - fixed in the text
+     - The claim is limited to functional mode, and scan_out in shift mode is
+       named as different. Software must test STATUS bits by mask and treat
+       bits 31:4 as reserved. The Reset column is the value after both
+       resets, and STATUS is given after each reset alone (HOLD in bit 2 and
+       0 elsewhere after rst_n, bits 0, 1 and 3 kept after rst_csr_n).
+     - ``test=reset_csr +hold +stall`` (``test_stall_reset_csr``: the first
+       read after rst_csr_n alone gives STALLED 1); ``test=reset_core +hold
+       +stall`` (``test_stall_reset_core``: bits 3:0 read 0 after rst_n);
+       the scan shift check for the chains. Open: no test polls HELD by
+       mask while STALLED is held at 1.
+   * - RR-11
+     - The first AXI4-Lite access after rst_n alone was not given, and it
+       depends on whether the clk-side release falls on a clk_csr edge.
+     - low
+     - fixed in the text
+     - The interface description's Resets section gives the first transfer
+       of each port after each reset. After rst_n alone the csr readies rise
+       at the third clk_csr edge at which rst_n is high (R+4 when the first
+       clk edge R with rst_n high is a clk_csr edge, R+5 when it lies
+       between two), and the first address is taken at the next clk_csr
+       edge.
+     - ``test=reset_core +hold +stall`` (``test_stall_reset_core``: the
+       first STATUS read after rst_n gives STALLED 0, taken by master cycle
+       3). Open: no bench test checks the exact edge at both release phases.
+   * - RR-12
+     - If two W edges could lie two clk edges apart, the command level
+       would not fall between them and the second CLEAR_STALLED would give
+       no pulse. Under a clk_csr_en phase fault W+2 need not be a clk_csr
+       edge.
+     - low
+     - fixed in the text
+     - The interface description states that two CONTROL writes take effect
+       at least four clk edges apart, since the port's readies return only
+       at W. Each write therefore gives its own pulse, and a stall at W+2
+       that survives a first clear is cleared by a second write at W+6. The
+       read rows hold only while clk_csr_en alternates, while the clk side
+       (one pulse at W+1, the clear at W+2) holds under a phase fault too.
+     - Open: no bench test of two CLEAR_STALLED writes at the minimum
+       spacing, or of clk_csr_en not alternating around W.
+   * - RR-13
+     - The first read that shows 0 had no exception for a stall at W+2 or
+       W+3, the example said "12 or later", the clear left out csr_wstrb[0]
+       and W+2, the specification said only the CSR unit changes, and STATUS
+       spoke of the stream, not the collector. The ECO plan's endpoint row
+       reads "strobe 0".
+     - low
+     - fixed in the text, one item open
+     - The row and the example give stalls at W+2 or W+3 (12 or 13).
+       STALLED stays set until rst_n, or until edge W+2 of a CONTROL write
+       with csr_wstrb[0] high and bit 2 set. The specification names the
+       top level's wiring, and STATUS speaks of the collector. The ECO
+       plan's endpoint row is still open.
+     - ``test=registers +hold +stall`` (``test_stall_clear``: a stall
+       through W+3 read at W+4, the first stall after the clear, and
+       CLEAR_STALLED with csr_wstrb[0] low)
+   * - RR-14
+     - The V1 stage stops on any marker, but the kit's own DFFASRHQNx1 and
+       DFFHQNx1 layouts give markers in the spare base too, so as written it
+       would stop on every run.
+     - medium
+     - addressed by the flow
+     - The V1 check discounts only the kit's own markers of DFFASRHQNx1 and
+       DFFHQNx1 cells. Any other marker stops the ECO, and the map does not
+       move to another spare by itself.
+     - the ECO's V1 stage (result in the revision 3 run record)

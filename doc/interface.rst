@@ -96,6 +96,12 @@ clock. clk_csr_en must alternate. When it is high or low in two cycles in a
 row, ``STATUS.PHASE_FAULT`` is set. In test mode the gate is open and the
 clk_csr registers run on clk.
 
+Every cycle statement of this description that counts clk_csr edges as every
+second clk edge holds only while clk_csr_en alternates. While it does not,
+clk_csr rises at two clk edges in a row or skips one, so the AXI4-Lite port no
+longer keeps step with the master's clock, and nothing is guaranteed of its
+transfers until clk_csr_en alternates again.
+
 Subread stream
 --------------
 
@@ -194,8 +200,8 @@ answer SLVERR (2) and change nothing; reads of unmapped addresses return 0.
      - 0
      - bit 0 PHASE_FAULT, bit 1 BUSY (a window is in progress), bit 2 HELD
        (the input is held and every window it has begun has been sent),
-       bit 3 STALLED (the consensus stream has held a beat back since
-       STALLED was last cleared)
+       bit 3 STALLED (the consensus collector has held a beat back since
+       STALLED was last cleared); bits 31:4 read 0
    * - 0x00c
      - INPUT
      - RW
@@ -234,6 +240,13 @@ answer SLVERR (2) and change nothing; reads of unmapped addresses return 0.
      - 0
      - subreads aligned but not fused, and fusions stopped at a limit
 
+The Reset column gives each value after both resets. A reset of one domain
+alone resets only that domain's registers (see Resets). STATUS reads 0 after
+both resets. After rst_n alone it reads HOLD in bit 2 (0x0, or 0x4 with HOLD
+at 1) and 0 in bits 0, 1 and 3. After rst_csr_n alone bit 2 reads 0, and
+bits 0, 1 and 3 read as the clk domain has them, since rst_csr_n clears
+neither PHASE_FAULT, nor STALLED, nor a window in progress.
+
 The counters are 32 bits, wrap, and live in the clk domain. They are reset by
 rst_n and cleared by the CONTROL command, and read over the timed path between
 the two synchronous clocks.
@@ -264,9 +277,16 @@ one before it.
 Revision 1 answers 0x00c as unmapped and reads STATUS bit 2 as 0. With HOLD
 at 0, revision 2 behaves exactly as revision 1 but for the ID and for address
 0x00c, which now answers OKAY. Revisions 1 and 2 read STATUS bit 3 as 0 and
-ignore CONTROL bit 2. While the consensus stream has not stalled since the
-last rst_n or CLEAR_STALLED, revision 3 behaves exactly as revision 2 but for
-the ID.
+ignore CONTROL bit 2. In functional mode, and while the consensus stream has
+not stalled since the last rst_n or CLEAR_STALLED, revision 3 behaves exactly
+as revision 2 but for the ID. In shift mode scan_out differs from revision 2,
+because the scan chains also carry revision 3's four new registers.
+
+A stall is ordinary backpressure from the collector, so STALLED will often
+read 1 in service. Software written for revision 2 that compares STATUS as a
+whole (for example, waits for 0x4 to see HELD) then sees bit 3 as well, and
+the value it waits for never comes. Software must test STATUS bits by mask
+and treat bits 31:4 as reserved.
 
 Scoring parameters reach a window as follows. They are captured when the
 window's first header beat is accepted, held with that window's subreads in
@@ -340,10 +360,12 @@ Output stall flag
 ``STATUS.STALLED`` shows whether the consensus collector has held a beat back
 since the flag was last cleared. The processor reads it during bring-up. A
 stalled beat is a clk edge at which cn_tvalid is 1 and cn_tready is 0, as seen
-at the ports. STALLED is set at every such edge and stays set until rst_n, or
-until a CONTROL write with bit 2 (CLEAR_STALLED) set. A collector that takes
-every beat at the first edge at which it is valid never sets it. cn_tvalid is
-low while the clk domain is in reset, so no stall is recorded then.
+at the ports. STALLED is set at every such edge. It stays set until rst_n
+clears it, or until a CONTROL write with csr_wstrb[0] high and bit 2
+(CLEAR_STALLED) set clears it at clk edge W+2 of that write (below). A
+collector that takes every beat at the first edge at which it is valid never
+sets it. cn_tvalid is low while the clk domain is in reset, so no stall is
+recorded then.
 
 CLEAR_STALLED is a one-cycle clk command, like CONTROL bits 0 and 1. The
 write raises a command level on clk_csr at W, and the clk domain turns its
@@ -376,8 +398,8 @@ edge at which that response is taken, and csr_bvalid stays high across it.
      - the clk cycle that begins at W+2, unless the stream stalls at W+2
    * - first read that shows 0
      - the read whose address is taken at W+4, that is, in the clk_csr cycle
-       that begins at W+2; a read taken at W+2, in the clk_csr cycle that
-       begins at W, still returns 1
+       that begins at W+2, unless the stream stalls at W+2 or W+3; a read
+       taken at W+2, in the clk_csr cycle that begins at W, still returns 1
    * - stall at W+2
      - STALLED stays 1, since the set wins
    * - stall at W or W+1, beat taken at W+1 or W+2
@@ -391,7 +413,7 @@ edge 5 shows in a read whose address is taken at edge 6, and a stall at edge
 6 first shows in a read taken at edge 8. A CLEAR_STALLED write with W at edge
 10 gives the pulse in the cycle from 11 to 12 and clears STALLED at 12. A read
 taken at 12 returns 1 and a read taken at 14 returns 0, unless the stream
-stalls at 12 or later.
+stalls at 12 or 13. A stall at 14 first shows in a read taken at 16.
 
 After the clear, STALLED therefore shows exactly the stalled beats from W+2
 on. cn_tvalid stays high until its beat is taken, so a beat that the collector
@@ -400,11 +422,25 @@ still stalling when the command acts is never reported as clear. A write with
 csr_wstrb[0] low gives no command and answers OKAY. CLEAR_STALLED written
 together with bit 0 or bit 1 gives each command in the same clk cycle.
 
+Two CONTROL writes take effect at least four clk edges apart. The port's
+readies return at W, so the next write's address and data are taken at W+2
+at the soonest, and that write takes effect one clk_csr cycle later, at W+4.
+The command level falls at W+2 and is low for at least one clk_csr cycle
+before the next write raises it, so each write gives its own pulse. With two
+CLEAR_STALLED writes at W and W+4, a stall at W+2 survives the first clear,
+and the second clears STALLED at W+6 unless the stream stalls again then.
+
+The read rows of the table hold only while clk_csr_en alternates (see
+Clocks). While it does not, W+2 need not be a clk_csr edge, but the clk side
+still holds: the write gives exactly one pulse, in the clk cycle that begins
+at W+1, and STALLED falls at W+2 unless the stream stalls then.
+
 STALLED and its clear path under the resets:
 
 - rst_n alone clears STALLED and the clear pulse at the first clk edge at
   which it is asserted. The csr readies are low from the moment rst_n is
-  asserted, so every read whose address is taken after that returns STALLED 0
+  asserted until the third clk_csr edge at which it is high again (see
+  Resets), so every read whose address is taken after that returns STALLED 0
   until the next stall. A CLEAR_STALLED write that the port already held
   takes effect as usual at W, but its pulse is lost when the clk domain is in
   reset at clk edge W+1, that is, when rst_n is low at any of the clk edges
@@ -416,10 +452,11 @@ STALLED and its clear path under the resets:
   not come when rst_csr_n is asserted is lost with the rest of the port's
   state. A level already raised at W has given its pulse at W+1 before
   rst_csr_n can clear it at W+2, so that clear completes and STALLED falls at
-  W+2 as usual. The first read after rst_csr_n ends, taken in the port's first
-  cycle, returns STALLED as it stands, stalls during the reset included.
+  W+2 as usual. The first read after rst_csr_n, taken at the third clk_csr
+  edge at which rst_csr_n is high, returns STALLED as it stands, stalls
+  during the reset included.
 - Both resets together clear STALLED, the level and the pulse. The first read,
-  taken in the second clk_csr cycle after both end, returns STALLED 0.
+  taken at the fourth clk_csr edge at which both are high, returns STALLED 0.
 
 Where requests meet
 -------------------
@@ -434,6 +471,9 @@ Where requests meet
   write (see Output stall flag): STALLED stays 1.
 - A STATUS read whose address is taken at W+2 of a CLEAR_STALLED write: it
   returns STALLED as it stood before the clear.
+- Two CLEAR_STALLED writes in a row: they take effect at least four clk edges
+  apart, and each clears STALLED at its own W+2 unless the stream stalls
+  there (see Output stall flag).
 - A subread arriving while a consensus packet is sent: taken into a free read
   buffer, aligned after the packet has been sent.
 - A HOLD write and a header beat offered at a window boundary: the header is
@@ -453,8 +493,14 @@ Resets
 ------
 
 Both resets are asserted asynchronously and released synchronously, each by a
-two-stage synchronizer on its own clock. Each is the reset of its interface,
-so the partner on that interface is reset with it, as AXI requires.
+two-stage synchronizer on its own clock. The synchronizer's output falls as
+soon as its reset port is asserted. Every register that a reset clears takes
+that output synchronously, as a term of its data input, at the next rising
+edge of its own clock, so rst_n acts at the first clk edge and rst_csr_n at
+the first clk_csr edge at which it is asserted. Only the port outputs of the
+table below fall at once, since the synchronizer output also gates them.
+Each reset is the reset of its interface, so the partner on that interface is
+reset with it, as AXI requires.
 
 .. list-table::
    :header-rows: 1
@@ -481,19 +527,52 @@ rst_n alone leaves SCORING, any held AXI4-Lite write and clk_csr running.
 A command written while rst_n is asserted is not accepted. The register that
 samples clk_csr_en is not reset, so clk_csr keeps its phase through rst_n.
 rst_csr_n alone leaves windows in progress untouched, since they hold their
-own parameters. After either reset ends, its port takes a transfer in the
-first cycle, with one exception: rst_n alone keeps HOLD, so if HOLD is 1 when
-rst_n ends, the input is at a boundary and takes no header until HOLD is
-written 0. HELD then reads 1, since no window has begun.
+own parameters.
+
+A synchronizer releases its domain at the second edge of its own clock at
+which the reset port is high. The ports then take their first transfers as
+follows, with R the first clk edge at which rst_n is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Ports
+     - Readies high from
+     - First transfer taken at
+   * - rst_n alone
+     - subread stream
+     - R+1, the second clk edge at which rst_n is high
+     - R+2
+   * - rst_n alone
+     - AXI4-Lite
+     - the third clk_csr edge at which rst_n is high: R+4 when R is a clk_csr
+       edge, R+5 when R lies between two
+     - the fourth clk_csr edge at which rst_n is high (R+6 or R+7)
+   * - rst_csr_n alone
+     - AXI4-Lite
+     - the second clk_csr edge at which rst_csr_n is high
+     - the third clk_csr edge at which rst_csr_n is high
+   * - both
+     - AXI4-Lite
+     - the later of the two AXI4-Lite rows above
+     - the clk_csr edge after that
+
+The AXI4-Lite readies wait longer after rst_n because the clk domain's
+release passes through a second synchronizer on clk_csr, so that they leave
+from a clk_csr register. A write that the port held across rst_n keeps
+awready and wready low until it takes effect. rst_n alone keeps HOLD, so if
+HOLD is 1 when rst_n ends, the input is at a boundary and takes no header
+until HOLD is written 0. HELD then reads 1, since no window has begun.
 
 rst_csr_n alone clears HOLD at the first clk_csr rising edge at which it is
 asserted. The clear is synchronous: the reset synchronizer's output falls at
 once, and HOLD takes it at that edge. HELD falls in the clk cycle that begins at that edge, and from then
 on sr_tready follows the read buffers, so a held input resumes. With both
 resets asserted together, HOLD and the count of windows are both cleared, and
-after both end the input takes a header in its first cycle. The AXI4-Lite
-port then takes its first transfer in the second clk_csr cycle, because its
-readies also wait for rst_n's release to reach the clk_csr domain.
+after both end the input takes a header at R+2. Released together, the
+AXI4-Lite port takes its first transfer at the fourth clk_csr edge at which
+both are high, one clk_csr cycle after the time of rst_csr_n alone.
 
 An INPUT write that the AXI4-Lite port already holds when rst_n is asserted
 takes effect as usual, since the port runs on clk_csr. A new write is not

@@ -749,9 +749,10 @@ the consensus collector ever held a copy's output back. Revision 3 is built
 as a metal-only ECO on the spare cells that release 1.4 adds to revision 2's
 final database, so its logic is kept to a few gates and four registers.
 
-Only the CSR unit changes. It takes the consensus stream's cn_tvalid and
-cn_tready as they stand at the ports (cn_tvalid is the consensus output's
-valid gated by the clk domain's reset), and adds four registers.
+The CSR unit gains four registers, and the top level's wiring brings it the
+consensus stream's cn_tvalid and cn_tready as they stand at the ports
+(cn_tvalid is the consensus output's valid gated by the clk domain's reset).
+No other unit changes.
 
 .. list-table::
    :header-rows: 1
@@ -762,7 +763,7 @@ valid gated by the clk domain's reset), and adds four registers.
      - Next value
    * - clear_stalled_level
      - clk_csr
-     - rst_csr_n
+     - rst_csr_n, synchronous
      - a CONTROL write taking effect with csr_wstrb[0] and bit 2 set
    * - clear_stalled_seen
      - clk
@@ -770,19 +771,33 @@ valid gated by the clk domain's reset), and adds four registers.
      - clear_stalled_level
    * - cmd_clear_stalled
      - clk
-     - rst_n
+     - rst_n, synchronous
      - clear_stalled_level and not clear_stalled_seen
    * - stalled
      - clk
-     - rst_n
+     - rst_n, synchronous
      - 1 when cn_tvalid is 1 and cn_tready is 0, else 0 when
        cmd_clear_stalled is 1, else unchanged
 
+As in every register of the CSR unit, a reset is a term of the data input,
+taken from the output of its domain's reset synchronizer. rst_csr_n therefore
+clears the level at the first clk_csr edge at which it is asserted, and rst_n
+clears the pulse and stalled at the first clk edge. A level raised at W has
+given its pulse at W+1 before rst_csr_n can clear it at W+2. The synchronous
+form also suits the spare scan flops that the ECO uses, which have no reset
+pin.
+
 The clear takes the same path as CONTROL bits 0 and 1: a clk_csr level, a
 clk register that samples it and a clk pulse register, so a level that lasts
-two clk cycles gives one pulse. The set term comes first, so a stall in the
+two clk cycles gives one pulse. Two CONTROL writes take effect at least four
+clk edges apart, so the level is low for a clk_csr cycle between them and
+each write gives its own pulse. The set term comes first, so a stall in the
 cycle of the pulse is kept. STATUS bit 3 reads stalled over the timed path
 between the two synchronous clocks, and the ID's bit 0 rises. No register of
-revision 2 changes meaning, and while the stream has not stalled since rst_n
-or the last clear, every port behaves as in revision 2 cycle for cycle, but
-for the ID. A CONTROL write with bit 2 set answers OKAY in both revisions.
+revision 2 changes meaning. In functional mode, and while the stream has not
+stalled since rst_n or the last clear, every port behaves as in revision 2
+cycle for cycle, but for the ID. In shift mode scan_out differs, since the
+four new registers join the scan chains. Stalls are ordinary backpressure, so
+software that compares STATUS as a whole sees bit 3 (see the interface
+description, Registers). A CONTROL write with bit 2 set answers OKAY in both
+revisions.
