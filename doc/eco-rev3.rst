@@ -42,7 +42,7 @@ keeps its function.
      - STALLED for STATUS
    * - clear_stalled_level
      - none
-     - CONTROL write with strobe 0 and bit 2
+     - CONTROL write with csr_wstrb[0] high and bit 2 set
    * - clear_stalled_seen
      - none
      - clear_stalled_level
@@ -75,10 +75,17 @@ removed, resized or moved; every step changes nets and wires only.
 2. Map (``flow/spare_map.py``). The plan's gates form one combinational
    block, which synthesis maps onto the spare kinds of gate (INV, BUF, NAND2,
    NOR2, AOI21, OAI21, XOR2) for least area. Each new register takes a spare
-   scan flop (SDFHx1) and each mapped gate a free spare of its kind, in
-   rounds, each at the point of least wire to its pins (the median along
-   each axis). A spare further than 40 um from that point stops the map and
-   names the kind and the place: a fault of the spare plan.
+   scan flop (SDFHx1) and each mapped gate a free spare of its kind. A new
+   register and the gates of its data cone sit by the database pins of that
+   cone, so that STALLED and its set logic lie by the consensus output stage
+   next to cn_tvalid and cn_tready, and a path that crosses the die runs from
+   register to register with a whole cycle. Other gates take, in rounds, the
+   point of least wire to their pins (the median along each axis), without
+   being drawn towards a register whose output they read. A net of the map
+   whose pins span more than 60 um is driven through a spare BUFx2 next to
+   its driver, and a spare reads the nearest buffered copy of a database net.
+   A spare further than 40 um from its point stops the map and names the kind
+   and the place: a fault of the spare plan.
 3. Netlist (stage metal_1_map). Each used spare's pins leave their tie net
    for the mapped nets; the loads of each patched net move to the new net,
    and the old net then feeds only the rectifying gate. A spare reads an
@@ -90,26 +97,34 @@ removed, resized or moved; every step changes nets and wires only.
    into the nearest of the shortest chains that carry its clock, by metal.
    The chains differ by at most one flop.
 5. Routing (stage metal_3_route). The nets whose pins changed lose their
-   wires and are routed again on M2 to M5 only, so that few masks change.
-   Detailed routing must end with no violation.
+   wires. The global router gives them guides on M2 to M5, and the detailed
+   router, which keeps the block's range of M2 to M7 so that every existing
+   wire stays legal, routes them again. A net of the base that the ECO
+   touches is routed again whole, so the upper layers of its old wire change
+   too. Detailed routing must end with no violation.
 6. Timing (stage metal_4_timing). Setup and hold on extracted wires, in
    both modes at the slow and fast corners. A miss stops the stage: it could
    be mended only with further spares, not by resizing or adding a cell.
 7. V1 and masks (stage metal_5_v1, then the mask comparison). The V1
    spacing rules run over the whole GDS, and a marker stops the stage, since
-   no cell may move. ``flow/mask_diff.py`` then compares the GDS with the
+   no cell may move; only the markers that the kit's own layouts of
+   DFFASRHQNx1 and DFFHQNx1 make are discounted, as in the spare-cell base. ``flow/mask_diff.py`` then compares the GDS with the
    base's: no cell placement or cell layout may differ, and only the listed
    metal and via masks may change.
 
 Sign-off: the revision 3 configuration keeps ports, pins, pin_order,
-outline, base_layers and clock_tree against the base's final DEF. Its
-except list holds only the used spare flops, which become new sinks of the
-clock tree, and its layers name the masks that changed. The equiv check
+outline, base_layers and clock_tree against the spare-cell base's final
+DEF. Its except list holds only the four used spare flops, which become new
+sinks of the clock tree, and its layers name the masks that changed: M1 to
+M7 and V1 to V6. M8, M9, V7 and V8, which carry only the power grid, and
+every base layer stay. The equiv check
 compares the final netlist with revision 3's synthesis; the project's own
 equivalence check compares it with revision 3's RTL.
 
 Known weak points of the plan: cn_tready enters on the east edge with
 0.56 ns of input delay while the CSR unit lies at the north-west corner, so
-the stall term crosses the die once; cells whose loads moved stay in place;
-and the touched nets (a clock leaf, a scan enable net, the chains' links)
-are routed again whole.
+two register-to-register paths cross the die (the clear pulse to STALLED,
+and STALLED to the read data); and the touched nets of the base (a clock
+leaf, the reset and select nets that the new gates read, the chains' links)
+are routed again whole, so thirteen masks change where a fix that only
+added wires would change fewer.

@@ -22,6 +22,8 @@ export ECO_REPEAT_LENGTH = 60
 # The nets that the ECO touches route on the lower layers alone, so that the fix changes few masks.
 export ECO_ROUTING_LAYERS = M2-M5
 
-# Masks that the ECO may change: the metal and via layers of the touched nets' routing, from M1 (the
-# spare pins and the tie wires) to the top routing layer above
-export ECO_MASKS = M1 V1 M2 V2 M3 V3 M4 V4 M5
+# Masks that the ECO may change: the metal and via layers of the touched nets' routing. The new nets
+# route on M2 to M5, from the spare pins and tie wires on M1; a touched net of the base is routed
+# again whole, so the upper layers of its old wire, up to the block's top routing layer M7, change
+# too (run 022). M8, M9 and V7, V8, which hold only the power grid, and every base layer stay.
+export ECO_MASKS = M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
