@@ -251,9 +251,11 @@ $(FLOW_DIR)/final.gds: $(STAMP_DIR)/gds.sha
 PICTURE_LEFS = $(foreach flavour,R L SL SRAM,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
 # The ECO's picture marks its cells.
-PICTURE_MARKS = $(if $(ECO_MARKED),--mark $(ECO_MARKED))
+PICTURE_MARKS = $(if $(ECO_MARKED),--mark $(ECO_MARKED)) $(if $(ECO_CLUSTERS),--clusters $(ECO_CLUSTERS))
+PICTURE_WIDTH ?= 800
 $(PICTURE): $(FLOW_DIR)/$(FINAL_STAGE).def flow/picture.py
-	$(PYTHON) flow/picture.py --def $(FLOW_DIR)/$(FINAL_STAGE).def --lef $(PICTURE_LEFS) $(PICTURE_MARKS) --out $@
+	$(PYTHON) flow/picture.py --def $(FLOW_DIR)/$(FINAL_STAGE).def --lef $(PICTURE_LEFS) $(PICTURE_MARKS) \
+		$(if $(filter-out 800,$(PICTURE_WIDTH)),--width $(PICTURE_WIDTH)) --out $@
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pins: $(FLOW_DIR)/2_pins.odb
@@ -408,7 +410,7 @@ endef
 # put back around them, and ties their inputs; the second routes the tie nets; the third mends any
 # V1 marker of that GDS at a spare cell. Every start cell stays where it is.
 ifeq ($(ECO),spare)
-ECO_MARKED = $(FLOW_DIR)/spare_1_place_added.txt
+ECO_CLUSTERS = $(FLOW_DIR)/spare_1_place_added.txt
 # The spares join no chain: the chains are revision 2's.
 SCAN_CHAIN_REPORT = $(BASE_FLOW_DIR)/scan_chains.txt
 # The kit's own layout of DFFHQNx1 makes one V1.S.4 marker an instance, as DFFASRHQNx1's makes two.
@@ -440,7 +442,10 @@ endif
 # touched nets, repair timing with spare cells only, and check the GDS. No cell is added, removed or
 # moved, so only metal and via layers change.
 ifeq ($(ECO),rev3)
+# The README's picture: the spare clusters of the base, and the spares that revision 3 uses
 ECO_MARKED = $(FLOW_DIR)/metal_1_map_used.txt
+ECO_CLUSTERS = $(BASE_FLOW_DIR)/spare_1_place_added.txt
+PICTURE_WIDTH = 560
 # The spare-cell base holds DFFHQNx1 spares, whose kit layout makes one V1.S.4 marker an instance.
 V1_CHECK += 'DFFHQNx1_*'
 ECO_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM

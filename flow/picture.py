@@ -20,6 +20,9 @@ UNITS = [
 ]
 CLOCK = ("clock tree", "#000000")
 MARKED = ("marked", "#ff00ff")
+CLUSTER = ("spare cluster", "#000080")
+# A spare cluster is drawn as a square this wide at the centre of its cells.
+CLUSTER_SIZE = 3.0
 # A marked cell is drawn this wide and high, so that a single cell shows at the picture's scale.
 MARK_SIZE = 2.5
 OTHER = ("buffers and glue", "#bab0ac")
@@ -75,6 +78,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--mark", nargs="*", default=[],
                         help="files that list instances, one a line, drawn in magenta over the rest")
+    parser.add_argument("--clusters", default=None,
+                        help="spare list (instance master cluster x_um y_um): each cluster drawn as a navy square")
     args = parser.parse_args()
     marked = set()
     for path in args.mark:
@@ -90,7 +95,7 @@ def main():
     layout.dbu = 0.001
     top = layout.create_cell("picture")
     groups = UNITS + [("clock", CLOCK[0], CLOCK[1]), ("other", OTHER[0], OTHER[1]), ("macro", "macros", MACRO),
-                      ("marked", MARKED[0], MARKED[1])]
+                      ("cluster", CLUSTER[0], CLUSTER[1]), ("marked", MARKED[0], MARKED[1])]
     layer_of = {key: layout.layer(number + 1, 0) for number, (key, _, _) in enumerate(groups)}
     label_layer = layout.layer(100, 0)
     outline_layer = layout.layer(101, 0)
@@ -128,6 +133,21 @@ def main():
             marked.discard(name)
         drawn += 1
     top.shapes(outline_layer).insert(db.DBox(*die_box))
+    if args.clusters:
+        members = {}
+        placed = {name: (x, y) for name, _, x, y, _ in components}
+        with open(args.clusters) as listing:
+            for line in listing:
+                words = line.split()
+                if len(words) != 5 or words[0].startswith("#"):
+                    continue
+                if words[0] not in placed:
+                    raise SystemExit(f"picture: spare {words[0]} is not in the DEF")
+                members.setdefault(words[2], []).append(placed[words[0]])
+        for points in members.values():
+            centre = db.DPoint(sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+            top.shapes(layer_of["cluster"]).insert(db.DBox(centre, centre).enlarged(CLUSTER_SIZE / 2, CLUSTER_SIZE / 2))
+        print(f"picture: {len(members)} spare clusters")
     if marked:
         raise SystemExit(f"picture: {len(marked)} marked instances are not in the DEF, such as {sorted(marked)[0]}")
 

@@ -11,7 +11,9 @@ gds = "build/rev3/flow/metal_5_v1.gds"
 [frozen]
 start = "build/spare/flow/spare_3_v1.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+# The masks that the ECO changes are M1 to M7 and V1 to V6 (the GDS comparison of the ECO with the base);
+# the layers listed here are those that stay as they are, beside the base layers.
+layers = ["V7", "M8", "V8", "M9"]
 except = ["spare_c038_sdfhx1_1", "spare_c059_sdfhx1_0", "spare_c059_sdfhx1_1", "spare_c073_sdfhx1_1"]
 reason = "the four spare scan flops that revision 3 uses (its map stage lists them) leave their tie net for the nearest leaf of their own clock, and so become new sinks of the clock tree; no cell is added, removed, resized or moved, and the nets that the ECO touched are routed again on the metal and via layers listed"
 
