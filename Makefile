@@ -735,14 +735,32 @@ SIGNOFF_JOBS ?= 4
 # and the worst paths are then held to the run's database; each runs, and the target fails if one
 # did.
 SIGNOFF_FLAGS ?=
-# make signoff of release 1.0.1 then signs off each of its ECOs too, each on its own database.
+# make signoff of release 1.0.1 also signs off each design built on its database: revision 2, the
+# spare-cell base and revision 3, each on its own database. Their layouts are built first, one after
+# the other, since each starts from the one before; the four sign-offs then run in two streams side
+# by side (1.0.1 then the spare-cell base; revision 2 then revision 3), each stream one sign-off at a
+# time, which fits the machine's 15 cores and 48 GB. Every sign-off runs whatever another failed.
 SIGNOFF_LAYOUT = $(if $(ECO),eco-layout,vt-recovery eco)
 SIGNOFF_ECOS = $(if $(filter 800-frozen-,$(GRADE)-$(OUTLINE)-$(ECO)),rev2 spare rev3)
-signoff: $(SIGNOFF_LAYOUT) handoff
+ifeq ($(SIGNOFF_ECOS),)
+signoff: signoff-design
+else
+signoff:
+	$(MAKE) --no-print-directory ECO=rev3 eco-layout
+	$(MAKE) --no-print-directory -j 2 signoff-stream-a signoff-stream-b
+endif
+signoff-stream-a:
+	@status=0; $(MAKE) --no-print-directory signoff-design || status=1; \
+	$(MAKE) --no-print-directory ECO=spare signoff-design || status=1; exit $$status
+signoff-stream-b:
+	@status=0; $(MAKE) --no-print-directory ECO=rev2 signoff-design || status=1; \
+	$(MAKE) --no-print-directory ECO=rev3 signoff-design || status=1; exit $$status
+signoff-design: $(SIGNOFF_LAYOUT) handoff
 	$(SIGNOFF) run signoff/$(CONFIG_NAME).toml --out $(BUILD)/signoff/$(CONFIG_NAME) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	@status=0; \
 	for check in check-own check-handoff-sdc worst-paths; do \
 		$(MAKE) --no-print-directory $$check CHECK_DB=$(FLOW_DIR)/$(FINAL_STAGE).odb CHECK_DEF=$(FLOW_DIR)/$(FINAL_STAGE).def \
 			SCAN_NETLIST=$(FLOW_DIR)/$(FINAL_STAGE).v CHECK_SPEF_DIR=$(BUILD)/signoff/$(CONFIG_NAME)/parasitics || status=1; \
-	done;$(foreach eco,$(SIGNOFF_ECOS), $(MAKE) --no-print-directory ECO=$(eco) signoff || status=1;) \
+	done; \
 	exit $$status
+.PHONY: signoff-design signoff-stream-a signoff-stream-b
