@@ -411,6 +411,8 @@ endef
 # V1 marker of that GDS at a spare cell. Every start cell stays where it is.
 ifeq ($(ECO),spare)
 ECO_CLUSTERS = $(FLOW_DIR)/spare_1_place_added.txt
+STRIP_OUT = $(BUILD)/checks/without_spares
+STRIP_USED =
 # The spares join no chain: the chains are revision 2's.
 SCAN_CHAIN_REPORT = $(BASE_FLOW_DIR)/scan_chains.txt
 # The kit's own layout of DFFHQNx1 makes one V1.S.4 marker an instance, as DFFASRHQNx1's makes two.
@@ -446,6 +448,8 @@ ifeq ($(ECO),rev3)
 ECO_MARKED = $(FLOW_DIR)/metal_1_map_used.txt
 ECO_CLUSTERS = $(BASE_FLOW_DIR)/spare_1_place_added.txt
 PICTURE_WIDTH = 560
+STRIP_OUT = $(BUILD)/checks/without_spares
+STRIP_USED = $(FLOW_DIR)/metal_1_map_used.txt
 # The spare-cell base holds DFFHQNx1 spares, whose kit layout makes one V1.S.4 marker an instance.
 V1_CHECK += 'DFFHQNx1_*'
 ECO_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -497,6 +501,8 @@ $(STAMP_DIR)/metal_5_v1.sha: $(FLOW_DIR)/metal_4_timing.odb $(FLOW_DIR)/metal_4_
 $(FLOW_DIR)/metal_5_v1.odb: export ECO_MARKERS = $(FLOW_DIR)/metal_4_timing_v1.txt
 $(eval $(call gds_rule,metal_5_v1))
 ECO_STAGES = metal_1_map metal_2_scan metal_3_route metal_4_timing metal_5_v1
+# The base's files, which base-layout builds
+$(BASE_FLOW_DIR)/spare_3_v1.gds $(BASE_FLOW_DIR)/spare_3_v1.def $(BASE_FLOW_DIR)/spare_3_v1.v: ;
 eco-plan: $(FLOW_DIR)/eco_plan.txt
 spare-map: $(FLOW_DIR)/spare_map.txt
 # Masks that the ECO changed: every cell in place and only the listed metal and via layers changed
@@ -635,14 +641,33 @@ RESET_LIBS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
 	$(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 RESET_NETS = u_clocking.core_reset_n u_clocking.csr_reset_n u_clocking.core_reset_csr_n
 XCHECK_DIR ?= $(CHECK_DIR)/xcheck
+# A database with spare cells is checked for clocks and scan without its unused spares, which drive
+# nothing and whose inputs and clock pins tie cells hold (flow/spare/strip_spares.tcl checks each
+# before it leaves it out); every other check reads the whole database.
+STRIP_OUT ?=
+CLOCK_CHECK_DB = $(if $(STRIP_OUT),$(STRIP_OUT).odb,$(CHECK_DB))
+SCAN_CHECK_NETLIST = $(if $(STRIP_OUT),$(STRIP_OUT).v,$(SCAN_NETLIST))
+# The hand-off SDC check reads the hand-off netlist with its spares, whose clock pins tie cells
+# hold: a timer counts each as an unclocked register pin. It passes where that is all it found, in
+# the exact number of tied spare flops (flow/spare/check_spare_handoff.py).
+SPARE_HANDOFF_CHECK = $(PYTHON) flow/spare/check_spare_handoff.py --report $(REPORT_DIR)/handoff_sdc.txt --status $$status \
+	--netlist $(HANDOFF_DIR)/$(HANDOFF_NAME).v
+ifneq ($(STRIP_OUT),)
+$(STRIP_OUT).v: $(STRIP_OUT).odb ;
+$(STRIP_OUT).odb: $(CHECK_DB) flow/spare/strip_spares.tcl $(STRIP_USED)
+	@mkdir -p $(@D)
+	STRIP_DB=$(CHECK_DB) STRIP_USED=$(STRIP_USED) STRIP_OUT=$(STRIP_OUT) $(CHECK_LAYOUT_RUN) flow/spare/strip_spares.tcl \
+		> $(STRIP_OUT).log 2>&1 || { tail -20 $(STRIP_OUT).log; exit 1; }
+	@grep "^Strip" $(STRIP_OUT).log
+endif
 XCHECK_REPLACE ?=
 
 .PHONY: check-clocks check-vt check-utilization check-scan check-scan-reset check-xstate check-own checks-test worst-paths check-handoff-sdc
 
 # Insertion delay and skew of clk and clk_csr at SS, TT and FF, from CHECK_SPEF_DIR/CORNER.spef
 # where given, else from placement estimates
-check-clocks:
-	$(PYTHON) flow/check_clocks.py --db $(CHECK_DB) --sdc $(CHECK_SDC) $(if $(CHECK_SPEF_DIR),--spef-dir $(CHECK_SPEF_DIR)) \
+check-clocks: $(if $(STRIP_OUT),$(STRIP_OUT).odb)
+	$(PYTHON) flow/check_clocks.py --db $(CLOCK_CHECK_DB) --sdc $(CHECK_SDC) $(if $(CHECK_SPEF_DIR),--spef-dir $(CHECK_SPEF_DIR)) \
 		--insertion clk=350 clk_csr=420 --skew 80 --run "$(CHECK_LAYOUT_RUN)" --log-dir $(CHECK_DIR)/clocks \
 		--report $(REPORT_DIR)/clocks.txt
 
@@ -655,8 +680,8 @@ check-utilization:
 	$(PYTHON) flow/check_floorplan.py --final $(CHECK_DEF) --lef-dir $(PLATFORM_DIR)/lef
 
 # Shift through every chain of the stitched netlist
-check-scan:
-	$(PYTHON) tb/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAIN_REPORT) --count $(SCAN_CHAINS) \
+check-scan: $(if $(STRIP_OUT),$(STRIP_OUT).v)
+	$(PYTHON) tb/scan_shift.py --netlist $(SCAN_CHECK_NETLIST) --chains $(SCAN_CHAIN_REPORT) --count $(SCAN_CHAINS) \
 		--cells-dir $(CELL_MODELS) --models $(MACRO_MODELS) --bench tb/scan_shift_tb.sv --file-list $(SCAN_DIR)/run.f \
 		--run "$(SCAN_SIM)"
 
@@ -665,8 +690,8 @@ check-scan:
 $(SCAN_RESET_DIR)/reset_values.txt: $(CHECK_DESIGN_JSON) $(RTL_FILES) tb/reset_values.py
 	$(PYTHON) tb/reset_values.py --design $(CHECK_DESIGN_JSON) --lib $(RESET_LIBS) --reset-nets $(RESET_NETS) \
 		--hold test_mode=1 scan_en=0 --exclude 'u_clocking.u_*_reset*.*' --out $@
-check-scan-reset: $(RESET_VALUES)
-	$(PYTHON) tb/scan_reset.py --netlist $(SCAN_NETLIST) --reset-values $(RESET_VALUES) \
+check-scan-reset: $(RESET_VALUES) $(if $(STRIP_OUT),$(STRIP_OUT).v)
+	$(PYTHON) tb/scan_reset.py --netlist $(SCAN_CHECK_NETLIST) --reset-values $(RESET_VALUES) \
 		$(if $(SCAN_CHAIN_REPORT),--chains $(SCAN_CHAIN_REPORT)) --count $(SCAN_CHAINS) --cells-dir $(CELL_MODELS) \
 		--models $(MACRO_MODELS) --bench tb/scan_reset_tb.sv --file-list $(SCAN_RESET_DIR)/run.f --run "$(SCAN_RESET_SIM)"
 
@@ -709,7 +734,7 @@ check-handoff-sdc:
 		--def $(HANDOFF_DEF) --lib-dir $(PLATFORM_DIR)/lib/NLDM --macros $(MACRO_NAMES) \
 		--physical-cells TAPCELL_ASAP7_75t_R $(HANDOFF_PORT_GROUPS) --run "$(HANDOFF_SDC_TIMER_RUN)" \
 		--work $(CHECK_DIR)/handoff_sdc > $(REPORT_DIR)/handoff_sdc.txt; status=$$?; \
-		grep -E "^Handoff SDC check|^FAIL" $(REPORT_DIR)/handoff_sdc.txt | tail -20; exit $$status
+		grep -E "^Handoff SDC check|^FAIL" $(REPORT_DIR)/handoff_sdc.txt | tail -20; $(if $(STRIP_OUT),$(SPARE_HANDOFF_CHECK),exit $$status)
 
 checks-test:
 	$(PYTHON) -m pytest -q tests/checks
