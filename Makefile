@@ -150,7 +150,7 @@ STAGES = 1_floorplan 2_pins 3_tapcell 4_pdn 5_scan_swap 6_global_place 7_scan_st
 LAYOUT_COMMON = flow/libraries.tcl flow/open.tcl flow/constraints.tcl flow/wires.tcl $(FUNC_SDC) flow/config.mk $(OUTLINE_SETTINGS)
 
 .PHONY: signoff all model-test flow-test synth floorplan pins tapcell pdn scan-swap global-place scan-stitch place \
-	clock route finish gds picture layout ci-flow equiv equiv-fault equiv-test early clean FORCE
+	clock route finish gds picture layout ci-flow equiv equiv-fault equiv-test equiv-synth early clean FORCE
 all: place
 
 # Content stamps
@@ -606,12 +606,17 @@ equiv: $(EQUIV_NETLIST)
 	$(EQUIV_RUN)
 equiv-fault: $(FLOW_DIR)/8_place.v
 	$(EQUIV_FAULT_RUN)
+# The synthesized netlist against the RTL, for a revision whose layout CI does not build
+equiv-synth: EQUIV_NETLIST = $(NETLIST)
+equiv-synth: EQUIV_WORK = synth
+equiv-synth: $(NETLIST)
+	$(EQUIV_RUN)
 equiv-test:
 	$(PYTHON) -m pytest -q tests/equiv
 
 # Constraints and taps on the placed design
 early: place
-	$(SIGNOFF) run signoff/$(CONFIG_NAME).toml --early $(FLOW_DIR)/8_place.def --out $(BUILD)/signoff/early
+	$(SIGNOFF) run signoff/$(CONFIG_NAME).toml --early $(FLOW_DIR)/8_place.def --out $(BUILD)/signoff/early -j $(THREADS)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMP_DIR)
@@ -740,19 +745,54 @@ checks-test:
 	$(PYTHON) -m pytest -q tests/checks
 
 # Test command of the README, run by CI
-# Mutants joined once the bench passed, and coverage at RTL freeze.
-# The compact outline's flow through placement and its floorplan check run too, and the speed
-# grade's, whose own netlist is also proved equal to the RTL.
-ci: model-test flow-test checks-test ci-flow early equiv equiv-test
-	$(MAKE) --no-print-directory OUTLINE=compact ci-flow
-	$(MAKE) --no-print-directory GRADE=900 ci-flow equiv
-	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci -j 4
-	$(MAKE) --no-print-directory ECO=rev2 ci-eco
+# make ci runs its parts CI_JOBS at a time, and each part runs its tools with CI_THREADS threads, so
+# that CI takes 12 threads at most. The parts on the longest paths start first. Each part prints its
+# output in one piece when it ends. A failed part stops only the parts that wait for it, and make ci
+# then fails.
+# Release 1.0.1 runs its bench, coverage and mutants on the RTL, its flow through placement with the
+# floorplan check, signoff --early, the placed netlist's equivalence with the RTL and the planted
+# fault. The compact outline and the speed grade each run their flow through placement, the
+# floorplan check and the placed netlist's equivalence; the speed grade's bench runs at its own clock.
+# Each revision in CI_ECOS runs as ci-eco. The layouts of the revisions are built only by make signoff.
+CI_JOBS = 3
+CI_THREADS = 4
+CI_ECOS = rev2 rev3
+ci:
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) --keep-going --output-sync=recurse THREADS=$(CI_THREADS) ci-parts
 
-# Revision 2 in CI: the patched model's tests and bench, coverage and mutants, then release 1.0.1's
-# layout, the ECO on it and the ECO netlist's equivalence with the patched RTL
-ci-eco: model-test equiv
-	$(SIGNOFF) run signoff/$(CONFIG_NAME).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci -j 4
+# A part runs its steps one at a time, so that it takes no second job from the other parts.
+CI_PART = --no-print-directory CI_SERIAL=1
+ifdef CI_SERIAL
+.NOTPARALLEL:
+endif
+ci-parts: ci-frozen ci-rtl $(addprefix ci-eco-,$(CI_ECOS)) ci-900 ci-equiv ci-compact ci-tests
+# Release 1.0.1's flow and signoff --early, the longest path, in one part
+ci-frozen:
+	$(MAKE) $(CI_PART) ci-flow early
+ci-equiv: ci-frozen
+	$(MAKE) $(CI_PART) equiv equiv-test
+# The compact outline takes release 1.0.1's synthesized netlist.
+ci-compact: ci-frozen
+	$(MAKE) $(CI_PART) OUTLINE=compact ci-flow equiv
+ci-900:
+	$(MAKE) $(CI_PART) GRADE=900 ci-flow equiv ci-rtl CI_RTL_CHECKS=lock,design,bench
+$(addprefix ci-eco-,$(CI_ECOS)): ci-eco-%:
+	$(MAKE) $(CI_PART) ECO=$* ci-eco
+ci-tests:
+	$(MAKE) $(CI_PART) model-test flow-test checks-test
+
+# The bench, coverage and mutants on the RTL; mutants joined once the bench passed, and coverage at
+# RTL freeze
+CI_RTL_CHECKS = lock,design,bench,mutants,coverage
+ci-rtl: $(if $(ECO_SOURCES),$(ECO_SOURCES)/applied)
+	$(SIGNOFF) run signoff/$(CONFIG_NAME).toml --only $(CI_RTL_CHECKS) --out $(BUILD)/signoff/ci -j $(THREADS)
+
+# A revision in CI: the patched model's tests, the revision's synthesized netlist proved equal to its
+# patched RTL, and its bench, coverage and mutants. The layout of the revision, and the equivalence
+# of its final netlist with the patched RTL, are left to make signoff.
+ci-eco: model-test equiv-synth ci-rtl
+
+.PHONY: ci ci-parts ci-frozen ci-equiv ci-compact ci-900 ci-tests ci-rtl $(addprefix ci-eco-,$(CI_ECOS))
 
 # Sign-off of the database at the final Vt mix, then the project's own checks on it
 SIGNOFF_JOBS ?= 4
@@ -767,6 +807,9 @@ SIGNOFF_FLAGS ?=
 # time, which fits the machine's 15 cores and 48 GB. Every sign-off runs whatever another failed.
 SIGNOFF_LAYOUT = $(if $(ECO),eco-layout,vt-recovery eco)
 SIGNOFF_ECOS = $(if $(filter 800-frozen-,$(GRADE)-$(OUTLINE)-$(ECO)),rev2 spare rev3)
+# The final netlist of a design built on release 1.0.1's database (a revision, or the spare-cell base) is
+# also proved equal to its RTL here, and not in CI.
+SIGNOFF_EQUIV = $(if $(ECO), equiv)
 ifeq ($(SIGNOFF_ECOS),)
 signoff: signoff-design
 else
@@ -783,7 +826,7 @@ signoff-stream-b:
 signoff-design: $(SIGNOFF_LAYOUT) handoff
 	$(SIGNOFF) run signoff/$(CONFIG_NAME).toml --out $(BUILD)/signoff/$(CONFIG_NAME) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	@status=0; \
-	for check in check-own check-handoff-sdc worst-paths; do \
+	for check in check-own check-handoff-sdc worst-paths$(SIGNOFF_EQUIV); do \
 		$(MAKE) --no-print-directory $$check CHECK_DB=$(FLOW_DIR)/$(FINAL_STAGE).odb CHECK_DEF=$(FLOW_DIR)/$(FINAL_STAGE).def \
 			SCAN_NETLIST=$(FLOW_DIR)/$(FINAL_STAGE).v CHECK_SPEF_DIR=$(BUILD)/signoff/$(CONFIG_NAME)/parasitics || status=1; \
 	done; \
