@@ -477,7 +477,7 @@ $(FLOW_DIR)/spare_map.txt: $(STAMP_DIR)/spare_map.sha
 	$(PYTHON) flow/spare_map.py --plan $(FLOW_DIR)/eco_plan.txt --netlist $(BASE_FLOW_DIR)/spare_3_v1.v \
 		--def $(BASE_FLOW_DIR)/spare_3_v1.def --spares $(BASE_FLOW_DIR)/spare_1_place_added.txt --lib $(ECO_PLAN_LIBS) \
 		--synthesize "$(SPARE_SYNTH_RUN)" --scan-flop $(ECO_SCAN_FLOP) --repeater $(ECO_REPEATER) \
-		--repeat-length $(ECO_REPEAT_LENGTH) --reach $(ECO_SPARE_REACH) --prefix $(ECO_PREFIX)map_ \
+		--repeat-length $(ECO_REPEAT_LENGTH) --repeat-segment $(ECO_REPEAT_SEGMENT) --reach $(ECO_SPARE_REACH) --prefix $(ECO_PREFIX)map_ \
 		--work $(FLOW_DIR)/spare_map --out $@ --report $(FLOW_DIR)/spare_map_report.txt > $(FLOW_DIR)/spare_map.log 2>&1 || \
 		{ cat $(FLOW_DIR)/spare_map.log; rm -f $@; exit 1; }
 	@grep -E "^Spare map" $(FLOW_DIR)/spare_map.log

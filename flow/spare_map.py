@@ -234,6 +234,8 @@ def parse_arguments():
     parser.add_argument("--repeater", required=True, help="spare kind that drives a long net of the map")
     parser.add_argument("--repeat-length", type=float, required=True,
                         help="half perimeter (um) of a net's pins above which its driver takes a repeater")
+    parser.add_argument("--repeat-segment", type=float, default=100.0,
+                        help="largest distance (um) between repeaters of a long net")
     parser.add_argument("--prefix", required=True, help="start of the names of the mapped block's inner nets")
     parser.add_argument("--work", required=True)
     parser.add_argument("--out", required=True)
@@ -471,8 +473,9 @@ def main():
 
         # Repeaters
         # A net of the map whose pins span more than --repeat-length (half the perimeter of their box)
-        # is driven through a spare buffer taken next to its driver, since the spare gates and flops
-        # are of the weakest drives and such a wire is slow.
+        # is driven through spare buffers, since the spare gates and flops are of the weakest drives and
+        # such a wire is slow: one next to its driver, and one more every --repeat-segment along the line
+        # from the driver to its farthest load.
         places_of = {name: spare[2] for name, spare in list(register_spare.items()) + list(gate_spare.items())}
         drivers = {}
         loads = defaultdict(list)
@@ -493,25 +496,36 @@ def main():
                     loads[ref].append(places_of[name])
         repeated = {}
         repeaters = []
+        long_nets = []
         for ref in sorted(drivers, key=text_of):
-            points = [places_of[drivers[ref]]] + loads.get(ref, []) + anchors.get(ref[1], [])
+            sinks = loads.get(ref, []) + anchors.get(ref[1], [])
+            points = [places_of[drivers[ref]]] + sinks
             span = (max(p[0] for p in points) - min(p[0] for p in points)) + \
                 (max(p[1] for p in points) - min(p[1] for p in points))
             if span <= arguments.repeat_length:
                 continue
             origin = places_of[drivers[ref]]
-            options = sorted(free[arguments.repeater], key=lambda s: (distance(s[2], origin), s[0]))
-            if not options or distance(options[0][2], origin) > arguments.reach:
-                raise PlanError(f"no free spare {arguments.repeater} within {arguments.reach} um of "
-                                f"({origin[0]:.1f}, {origin[1]:.1f}) for the {span:.0f} um net {ref[1]}")
-            spare = options[0]
-            free[arguments.repeater].remove(spare)
-            inner = ("new", f"{arguments.prefix}repeat_{len(repeaters) + 1}")
-            repeated[ref] = inner
-            repeaters.append((spare, inner, ref, span))
-            gate_spare[f"repeat_{len(repeaters)}"] = spare
-        print(f"Spare map: {len(repeaters)} nets longer than {arguments.repeat_length:.0f} um driven through a spare "
-              f"{arguments.repeater}" + "".join(f"; {ref[1]} {span:.0f} um" for _, _, ref, span in repeaters))
+            far = max(sinks, key=lambda point: (distance(origin, point), point)) if sinks else origin
+            count = max(1, math.ceil(distance(origin, far) / arguments.repeat_segment))
+            chain = []
+            for index in range(count):
+                point = (origin[0] + (far[0] - origin[0]) * index / count, origin[1] + (far[1] - origin[1]) * index / count)
+                options = sorted(free[arguments.repeater], key=lambda s: (distance(s[2], point), s[0]))
+                if not options or distance(options[0][2], point) > arguments.reach:
+                    raise PlanError(f"no free spare {arguments.repeater} within {arguments.reach} um of "
+                                    f"({point[0]:.1f}, {point[1]:.1f}) for the {span:.0f} um net {ref[1]}")
+                spare = options[0]
+                free[arguments.repeater].remove(spare)
+                chain.append(spare)
+            nets = [("new", f"{arguments.prefix}repeat_{len(repeaters) + index + 1}") for index in range(count)] + [ref]
+            repeated[ref] = nets[0]
+            for index, spare in enumerate(chain):
+                repeaters.append((spare, nets[index], nets[index + 1], ref, span))
+                gate_spare[f"repeat_{len(repeaters)}"] = spare
+            long_nets.append((ref, span, count))
+        print(f"Spare map: {len(long_nets)} nets longer than {arguments.repeat_length:.0f} um driven through "
+              f"{len(repeaters)} spare {arguments.repeater}" +
+              "".join(f"; {ref[1]} {span:.0f} um through {count}" for ref, span, count in long_nets))
 
         def driven(ref):
             return repeated.get(ref, ref)
@@ -579,10 +593,10 @@ def main():
                 else:
                     ref = nearest_copy(ref, gate_spare[name][2])
                 lines.append(f"connect {spare} {pin} {text_of(ref)}")
-        for spare, inner, ref, _ in repeaters:
+        for spare, source, target, _, _ in repeaters:
             lines.append(f"gate {spare[0]} {arguments.repeater} repeater")
-            lines.append(f"connect {spare[0]} A {text_of(inner)}")
-            lines.append(f"connect {spare[0]} Y {text_of(ref)}")
+            lines.append(f"connect {spare[0]} A {text_of(source)}")
+            lines.append(f"connect {spare[0]} Y {text_of(target)}")
         for kind, first, second, ref in plan.drives:
             if kind == "pin" and first in plan.registers:
                 continue
@@ -630,9 +644,11 @@ def main():
             far = max((distance(spare[2], p) for p in fan_in), default=0.0)
             worst = max(worst, far)
             report.append(f"{spare[0]} {cell} {spare[1]} {name} {far:.1f} {spare[2][0]:.2f} {spare[2][1]:.2f}")
-        for spare, inner, ref, span in repeaters:
+        previous = {}
+        for spare, source, target, ref, span in repeaters:
             used[arguments.repeater] += 1
-            far = distance(spare[2], places_of[drivers[ref]])
+            far = distance(spare[2], previous.get(ref, places_of[drivers[ref]]))
+            previous[ref] = spare[2]
             worst = max(worst, far)
             report.append(f"{spare[0]} {arguments.repeater} {spare[1]} repeater:{ref[1]} {far:.1f} {spare[2][0]:.2f} {spare[2][1]:.2f}")
         report.append("used " + " ".join(f"{k}={v}" for k, v in sorted(used.items())))

@@ -17,6 +17,10 @@ export ECO_SPARE_REACH = 40
 # through a spare buffer next to its driver: the spares are of the weakest drives.
 export ECO_REPEATER = BUFx2_ASAP7_75t_R
 export ECO_REPEAT_LENGTH = 60
+# and one more every this far along the line from the driver to its farthest load: a BUFx2
+# over 250 um of M2 to M5 gave its far pins 348 and 386 ps of slew at SS, over the 320 ps limit
+# (run 022's first sign-off)
+export ECO_REPEAT_SEGMENT = 80
 
 # Routing of the touched nets
 # The nets that the ECO touches route on the lower layers alone, so that the fix changes few masks.
