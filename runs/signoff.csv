@@ -59,3 +59,18 @@ brayer_poa_rev2,setup_slack_ns,0.012167
 brayer_poa_rev2,synth_cells,76286
 brayer_poa_rev2,timed_endpoints,86536
 brayer_poa_rev2,wire_length_um,882730
+brayer_poa_rev2_spare,bench_cycles,78991
+brayer_poa_rev2_spare,bench_rows_per_kcycle,68.68
+brayer_poa_rev2_spare,cell_area_um2,13122.1
+brayer_poa_rev2_spare,core_area_um2,52666.9
+brayer_poa_rev2_spare,die_area_um2,55123.3
+brayer_poa_rev2_spare,excepted_endpoints,12
+brayer_poa_rev2_spare,exceptions,8
+brayer_poa_rev2_spare,hold_slack_ns,0.005868
+brayer_poa_rev2_spare,max_delays_ns,3.75
+brayer_poa_rev2_spare,period_ns,1.25
+brayer_poa_rev2_spare,power_mw,41.9713
+brayer_poa_rev2_spare,setup_slack_ns,0.01169
+brayer_poa_rev2_spare,synth_cells,76286
+brayer_poa_rev2_spare,timed_endpoints,86536
+brayer_poa_rev2_spare,wire_length_um,883993

@@ -3,9 +3,9 @@
 # Port budgets count from the clock arrival at a reference register, the one nearest the mean arrival
 # of its clock, as the project's SDC counts them; here from the median arrival of the registers near
 # the mean. Measured on the routed block at TT, from the clock edge:
-#   clk      early 212.0 to 215.0 ps (median 213.4), late 247.5 to 251.0 ps (median 249.6) over 1495 registers within 0.5 ps of the mean 231.4 ps (16551 registers)
-#   clk_csr  early 219.9 to 220.7 ps (median 220.3), late 257.4 to 258.5 ps (median 257.9) over 88 registers within 0.5 ps of the mean 239.1 ps (129 registers)
-#            source latency early 172.5 ps, late 201.6 ps at u_clocking.u_csr_gate.u_cell/GCLK, which the timer adds itself
+#   clk      early 212.0 to 215.0 ps (median 213.4), late 247.5 to 251.0 ps (median 249.6) over 1500 registers within 0.5 ps of the mean 231.4 ps (16551 registers)
+#   clk_csr  early 219.7 to 220.6 ps (median 220.3), late 257.3 to 258.4 ps (median 257.8) over 89 registers within 0.5 ps of the mean 239.1 ps (129 registers)
+#            source latency early 172.4 ps, late 201.5 ps at u_clocking.u_csr_gate.u_cell/GCLK, which the timer adds itself
 # An input delay is its budget plus the median late (-max) or early arrival (-min), an output delay its
 # budget less the same figure, each less the source latency of a generated clock, as the comment above
 # each delay shows.
