@@ -251,11 +251,11 @@ $(FLOW_DIR)/final.gds: $(STAMP_DIR)/gds.sha
 PICTURE_LEFS = $(foreach flavour,R L SL SRAM,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
 # The ECO's picture marks its cells.
-PICTURE_MARKS = $(if $(ECO_MARKED),--mark $(ECO_MARKED)) $(if $(ECO_CLUSTERS),--clusters $(ECO_CLUSTERS))
 PICTURE_WIDTH ?= 800
+PICTURE_MARKS = $(strip $(if $(ECO_MARKED),--mark $(ECO_MARKED)) $(if $(ECO_CLUSTERS),--clusters $(ECO_CLUSTERS)) \
+	$(if $(filter-out 800,$(PICTURE_WIDTH)),--width $(PICTURE_WIDTH)))
 $(PICTURE): $(FLOW_DIR)/$(FINAL_STAGE).def flow/picture.py
-	$(PYTHON) flow/picture.py --def $(FLOW_DIR)/$(FINAL_STAGE).def --lef $(PICTURE_LEFS) $(PICTURE_MARKS) \
-		$(if $(filter-out 800,$(PICTURE_WIDTH)),--width $(PICTURE_WIDTH)) --out $@
+	$(PYTHON) flow/picture.py --def $(FLOW_DIR)/$(FINAL_STAGE).def --lef $(PICTURE_LEFS)$(if $(PICTURE_MARKS), $(PICTURE_MARKS)) --out $@
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pins: $(FLOW_DIR)/2_pins.odb
@@ -616,7 +616,7 @@ equiv-test:
 
 # Constraints and taps on the placed design
 early: place
-	$(SIGNOFF) run signoff/$(CONFIG_NAME).toml --early $(FLOW_DIR)/8_place.def --out $(BUILD)/signoff/early -j $(THREADS)
+	$(SIGNOFF) run signoff/$(CONFIG_NAME).toml --early $(FLOW_DIR)/8_place.def --out $(BUILD)/signoff/early$(if $(CI_SERIAL), -j $(THREADS))
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMP_DIR)
