@@ -9,10 +9,11 @@ drive nothing. ``make ECO=spare eco-layout`` builds the base into
 build/spare/flow/ in three stages (``flow/spare/``), and the settings of this
 page are in ``flow/spare/config.mk``.
 
-The figures below come from the build of commit 0be2788 with the spare-cell
-stage scripts, by ``make ECO=spare eco-layout`` (the stage logs
+The figures below come from the build by ``make ECO=spare eco-layout`` with
+the stage scripts of commit cdbbc85, unchanged since (the stage logs
 spare_1_place.log, spare_2_route.log and spare_3_v1.log, and the V1 check of
-spare_3_v1.gds).
+spare_3_v1.gds), and the database was signed off in run 021 (commit
+711703a).
 
 What a metal fix needs
 ----------------------
