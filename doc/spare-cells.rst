@@ -51,10 +51,12 @@ Every spare is regular Vt (``_ASAP7_75t_R``), as are 96% of the block's cells,
 so a spare adds the least leakage. The control units (the CSR unit u_csr, the
 subread input u_subread_in, the sequencer u_sequencer and the consensus unit
 u_consensus with its output stage u_consensus.u_out) get one scan flop more
-in each cluster, because the next expected fix there adds a status bit on
-clk_csr, a clk sampling register, a clk pulse register and a clk status
-register, all scan flops, near the CSR unit and near the logic of cn_tvalid
-and cn_tready, together with about ten gates.
+in each cluster, because a fix of a register or a status bit there takes
+several registers at once: a status bit with its clear command, for
+example, takes a clk_csr command level, a clk sampling register, a clk pulse
+register and the clk status register, all scan flops, some by the CSR unit
+and some by the logic the bit watches, with ten to twenty gates. Revision 3
+is such a fix (the Revision 3 ECO plan).
 
 .. list-table:: Cells of a cluster
    :header-rows: 1
