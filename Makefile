@@ -450,6 +450,11 @@ ECO_CLUSTERS = $(BASE_FLOW_DIR)/spare_1_place_added.txt
 PICTURE_WIDTH = 560
 STRIP_OUT = $(BUILD)/checks/without_spares
 STRIP_USED = $(FLOW_DIR)/metal_1_map_used.txt
+# The used spare flops keep their names; the reset-capture check finds each one's reset value under
+# the register that it takes.
+RESET_VALUES = $(BUILD)/checks/scan_reset/reset_values_spares.txt
+$(RESET_VALUES): $(BUILD)/checks/scan_reset/reset_values.txt $(FLOW_DIR)/spare_map.txt flow/spare/reset_names.py
+	$(PYTHON) flow/spare/reset_names.py --values $< --map $(FLOW_DIR)/spare_map.txt --out $@
 # The spare-cell base holds DFFHQNx1 spares, whose kit layout makes one V1.S.4 marker an instance.
 V1_CHECK += 'DFFHQNx1_*'
 ECO_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
