@@ -120,7 +120,22 @@ scan checks of a database with spares now read it without its unused spares
 (``flow/spare/strip_spares.tcl``, which first checks that each spare it
 leaves out drives nothing and has every input and clock pin on a tie cell,
 and fails otherwise); every other check reads the whole database. Their
-results after that change are below.
+results after that change (make ECO=spare check-own and check-handoff-sdc
+on the run's database, commit e8ad7a7):
+
+- clock check PASS: clk 331.6 / 251.7 / 208.1 ps at SS / TT / FF, skew
+  51.7 / 37.7 / 30.9 ps; clk_csr 335.7 / 255.2 / 210.3 ps, skew 14.9 / 11.8 /
+  10.1 ps, as revision 2's;
+- scan shift PASS on 16 chains of 1,041 or 1,042 flops; reset capture PASS
+  of 651 registers with 0 mismatches; X-check PASS; Vt PASS (RVT 96.5%,
+  LVT 3.5%, SLVT 0);
+  utilization 54.50% with the taps;
+- hand-off SDC check: its only failures are the 420 tied spare flops at
+  every mode and corner, so the spare-aware check passes;
+- worst paths: +11.7 ps setup at SS (85 and 558 endpoints within 25 and
+  50 ps), +5.9 ps hold at FF;
+- ``make ECO=spare equiv``: the base's netlist equivalent to revision 2's RTL
+  (exit 0, 37 s).
 
 Open
 ----

@@ -317,7 +317,20 @@ its own database:
      - 68.68 rows per 1,000 cycles; 99.32% / 98.23%; 28 of 30, 19 of 20
      - 68.68 rows per 1,000 cycles; 99.33% / 98.24%; 28 of 30, 19 of 20
 
-OWNCHECKS022
+Own checks, after the sign-off in the same make run: clock check PASS
+(clk 331.7 / 251.8 / 208.1 ps at SS / TT / FF, skew 51.8 / 37.8 / 30.9 ps;
+clk_csr 335.9 / 255.4 / 210.4 ps, skew 15.2 / 12.1 / 10.3 ps; 16,559 and 129
+sinks, the four used spare flops among them); scan shift PASS on 16 chains of
+1,042 or 1,043 flops; X-check PASS; Vt PASS (RVT 96.5%, LVT 3.5%, SLVT 0);
+hand-off SDC check PASS but for the 416 tied spare flops, counted exactly;
+worst paths +11.6 ps setup at SS (81 and 558 endpoints within 25 and 50 ps)
+and +5.8 ps hold at FF; ``make equiv`` equivalent in 118 s. The reset-capture
+check failed: the used spares keep their names, so chain 11's
+spare_c059_sdfhx1_1 had no register of its name in the RTL, and make exited
+2. The spares are now named beside the registers they take in the reset
+values (``flow/spare/reset_names.py``, commit 7672087), and the check then
+passed on the same netlist: 654 registers with a reset value checked in
+reset and 594 after release, 0 mismatches.
 
 Equivalence
 -----------

@@ -263,3 +263,27 @@ diagnosis and the figures before and after.
      - 0
      - 12,873
      - doc/release-1.3.rst
+   * - 021
+     - 711703a
+     - spare-cell base of release 1.4 (make ECO=spare signoff SIGNOFF_FLAGS=--record): 127 clusters,
+       2,071 spare cells on revision 2's database, SIGNOFF PASS; own checks pass after the spare-aware
+       clock, scan and hand-off checks
+     - +11.7
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 13,122
+     - 021-spare-base.rst
+   * - 022
+     - a41d4e1
+     - revision 3 as a metal-only ECO on the spare-cell base (make ECO=rev3 signoff
+       SIGNOFF_FLAGS=--record): 29 spares, 13 masks, SIGNOFF PASS; the reset-capture check passed
+       after commit 7672087 named the spares beside their registers
+     - +11.6
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 13,122
+     - 022-rev3-metal-eco.rst
