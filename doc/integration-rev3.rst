@@ -398,7 +398,10 @@ of 1,043. A test program for revision 3 must change the following:
   scan input from its QN, as every scan flop of the block does, and so adds
   one inversion between scan_in and scan_out.
 
-The ATPG patterns must come from the revision 3 netlist. On the spare-cell
+The project's scan shift check (run 022's own checks) shifts every chain of
+the revision 3 netlist at these lengths and polarities and passes, and the
+reset-capture check finds the three new registers with a reset value
+holding it. The ATPG patterns must come from the revision 3 netlist. On the spare-cell
 base the chains and their order are revision 2's, and the spares drive
 nothing.
 

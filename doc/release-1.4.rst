@@ -211,7 +211,7 @@ Open
 - The plan finds changed endpoints by random values and proves the
   restructured endpoints of the CSR unit; both equivalence checks prove the
   whole netlist.
-- Mutants drawn with another seed (a draw the bench engineer ran beside the
+- Mutants drawn with another seed (a draw run beside the
   sign-off's, seed 3) killed 23 of 30, under the 26 of the bar, all seven
   survivors in revision 1's lane datapath, sequencer and score saturation;
   the sign-off's own draw kills 28 of 30.
