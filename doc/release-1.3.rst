@@ -120,7 +120,7 @@ Targets, from run 019 beside release 1.0.1's run 013:
    * - equivalence
      - proved
      - placed netlist = RTL
-     - ECO netlist = patched RTL (eqcheck, 28 s); sign-off equiv and rtl
+     - ECO netlist = patched RTL (the equivalence checker, 28 s); sign-off equiv and rtl
        pass
    * - scan
      - full scan, chains balanced

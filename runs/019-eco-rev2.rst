@@ -58,7 +58,7 @@ Four attempts failed before this plan, each found by a check:
   at their reset values then found the accept term as the one patch point,
   and the plan fell to 70 cells.
 - Random values missed rare cases: three reuses of CSR decode nets were
-  equal on every vector but are not equal, and eqcheck found that ECO
+  equal on every vector but are not equal, and the equivalence checker found that ECO
   netlist different at sr_tready after 1,980 frames. Every reuse is now
   proved.
 - The top-down patch of read data bit 2 was wrong for a rare case that the
@@ -131,7 +131,7 @@ reset X-check, scan shift through all 16 chains (1,041 or 1,042 flops),
 reset capture (651 registers with a reset value, 0 mismatches), clock
 insertion and skew, Vt mix, utilization (53.65%), the hand-off SDC check and
 the worst paths (runs/019-worst-paths-rev2.rst). ``make ECO=rev2 equiv``
-(eqcheck) proved the ECO netlist equal to the patched RTL in 28 s.
+(the equivalence checker) proved the ECO netlist equal to the patched RTL in 28 s.
 
 .. list-table:: Release 1.0.1 (run 013) against revision 2 (run 019)
    :header-rows: 1
