@@ -70,7 +70,8 @@ release 1.0.1, revision 2, the spare-cell base and revision 3 (26 minutes):
 all 68 hand-off files came out byte for byte as in the signed-off working
 build, release 1.0.1's 17 as in its release notes, revision 2's 17 as in
 release 1.3's, and the committed views_spare/ and views_rev3/ as built. CI
-passed in a fresh clone of a41d4e1 with an empty HOME in 15.1 minutes.
+passed in a fresh clone of e7724af with an empty HOME in 9.3 minutes (15.1
+minutes on a41d4e1 beside a sign-off).
 
 Targets
 -------
