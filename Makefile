@@ -492,9 +492,10 @@ $(STAMP_DIR)/metal_1_map.sha: $(FLOW_DIR)/spare_map.txt
 $(FLOW_DIR)/metal_1_map_used.txt: $(FLOW_DIR)/metal_1_map.odb ;
 STAMP_INPUTS_metal_2_scan = $(FLOW_DIR)/metal_1_map.odb $(FLOW_DIR)/metal_1_map_used.txt flow/rev3/metal_2_scan.tcl $(METAL_STAGE_COMMON)
 $(eval $(call stage_rule,metal_1_map,metal_2_scan))
-METAL_LISTS = $(FLOW_DIR)/metal_1_map_used.txt $(foreach stage,metal_1_map metal_2_scan,$(FLOW_DIR)/$(stage)_touched.txt)
-$(FLOW_DIR)/metal_2_scan_touched.txt: $(FLOW_DIR)/metal_2_scan.odb ;
-$(FLOW_DIR)/metal_1_map_touched.txt: $(FLOW_DIR)/metal_1_map.odb ;
+METAL_LISTS = $(FLOW_DIR)/metal_1_map_used.txt $(foreach stage,metal_1_map metal_2_scan,$(FLOW_DIR)/$(stage)_touched.txt \
+	$(FLOW_DIR)/$(stage)_moves.txt)
+$(FLOW_DIR)/metal_2_scan_touched.txt $(FLOW_DIR)/metal_2_scan_moves.txt: $(FLOW_DIR)/metal_2_scan.odb ;
+$(FLOW_DIR)/metal_1_map_touched.txt $(FLOW_DIR)/metal_1_map_moves.txt: $(FLOW_DIR)/metal_1_map.odb ;
 STAMP_INPUTS_metal_3_route = $(FLOW_DIR)/metal_2_scan.odb $(METAL_LISTS) flow/rev3/metal_3_route.tcl $(METAL_STAGE_COMMON)
 $(eval $(call stage_rule,metal_2_scan,metal_3_route))
 STAMP_INPUTS_metal_4_timing = $(FLOW_DIR)/metal_3_route.odb $(METAL_LISTS) flow/rev3/metal_4_timing.tcl $(METAL_STAGE_COMMON)
@@ -517,7 +518,11 @@ $(FLOW_DIR)/masks.txt: $(FLOW_DIR)/metal_5_v1.gds $(BASE_FLOW_DIR)/spare_3_v1.gd
 		> $(FLOW_DIR)/masks.log 2>&1 || { cat $(FLOW_DIR)/masks.log; exit 1; }
 	@mv $@.new $@
 	@tail -2 $(FLOW_DIR)/masks.log
-eco-layout: $(FLOW_DIR)/metal_5_v1.gds $(FLOW_DIR)/masks.txt
+# Wires that the ECO changed: the touched nets, and the wire length and vias added and removed by layer
+$(FLOW_DIR)/eco_wires.txt: $(FLOW_DIR)/metal_5_v1.gds $(BASE_FLOW_DIR)/spare_3_v1.def flow/eco_wires.py
+	$(PYTHON) flow/eco_wires.py --start $(BASE_FLOW_DIR)/spare_3_v1.def --final $(FLOW_DIR)/metal_5_v1.def --out $@.new
+	@mv $@.new $@
+eco-layout: $(FLOW_DIR)/metal_5_v1.gds $(FLOW_DIR)/masks.txt $(FLOW_DIR)/eco_wires.txt
 	@grep -hE "^Metal ECO|^Detailed route|^wns|^tns|^worst slack" $(foreach stage,$(ECO_STAGES),$(FLOW_DIR)/$(stage).log)
 endif
 .PHONY: base-layout eco-sources eco-plan eco-layout ci-eco spare-map

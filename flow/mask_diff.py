@@ -3,9 +3,12 @@
 
 Cell placements of the top cell are compared as a set of (cell, transformation); every layer's
 shapes in the top cell, and the contents of every cell that both files hold, as sets of shapes.
-A layer of the top cell that differs is a changed mask. The change is metal-only when no placement
-and no cell's own contents differ and every changed mask is in --allowed. The report is one line a
-layer: name, layer/datatype, shapes only in the start, shapes only in the final.
+A layer whose shapes or via cells differ is a candidate; it is a changed mask when what is drawn on
+it, flattened and merged over the whole top cell, differs between the two files (a wire split in two
+where a new branch joins it, or a via whose metal lies inside an existing wire, leave a mask as it
+was). The change is metal-only when no placement and no cell's own contents differ and every changed
+mask is in --allowed. The report is one line a layer: name, layer/datatype, shapes only in the
+start, shapes only in the final; then the drawn area that differs on each candidate.
 Exit status: 0 metal-only within --allowed, 1 otherwise, 2 when the check could not run.
 """
 
@@ -135,6 +138,29 @@ def main():
                     (set() if final_index is None else shapes_of(other, final_index)):
                 base_faults.append(f"cell {cell.name} differs on {key[0]}/{key[1]}")
                 break
+    # Drawn masks of the candidates: flattened, merged, and compared by their difference
+    keys_of = {name: key for key, name in names.items()}
+    drawn_changed = []
+    for name in changed:
+        key = keys_of.get(name)
+        if key is None:
+            match = re.match(r"(\d+)/(\d+)$", name)
+            if not match:
+                base_faults.append(f"no layer/datatype for {name}")
+                continue
+            key = (int(match.group(1)), int(match.group(2)))
+        regions = []
+        for layout, top in zip((start, final), tops):
+            index = layout.find_layer(key[0], key[1])
+            regions.append(db.Region() if index is None else db.Region(top.begin_shapes_rec(index)).merged())
+        difference = regions[0] ^ regions[1]
+        area = difference.area() * start.dbu * start.dbu
+        if difference.is_empty():
+            lines.append(f"# {name}: shapes differ, drawn mask equal")
+        else:
+            drawn_changed.append(name)
+            lines.append(f"# {name}: drawn mask differs over {area:.4f} um2")
+    changed = drawn_changed
     lines += [f"# base: {fault}" for fault in base_faults]
     outside = [name for name in changed if name not in arguments.allowed]
     lines.append(f"# masks changed: {', '.join(changed) if changed else 'none'}")

@@ -495,6 +495,7 @@ def main():
                 else:
                     loads[ref].append(places_of[name])
         repeated = {}
+        links = {}
         repeaters = []
         long_nets = []
         for ref in sorted(drivers, key=text_of):
@@ -519,6 +520,7 @@ def main():
                 chain.append(spare)
             nets = [("new", f"{arguments.prefix}repeat_{len(repeaters) + index + 1}") for index in range(count)] + [ref]
             repeated[ref] = nets[0]
+            links[ref] = [(nets[index + 1], spare[2]) for index, spare in enumerate(chain)]
             for index, spare in enumerate(chain):
                 repeaters.append((spare, nets[index], nets[index + 1], ref, span))
                 gate_spare[f"repeat_{len(repeaters)}"] = spare
@@ -529,6 +531,19 @@ def main():
 
         def driven(ref):
             return repeated.get(ref, ref)
+
+        # A load of a repeated net reads the output of the repeater nearest to it: the chain runs
+        # towards the farthest load, and a load near its start would otherwise take a wire back
+        # along the whole chain.
+        relinked = []
+
+        def nearest_link(ref, place, load):
+            if ref not in links:
+                return ref
+            best = min(links[ref], key=lambda link: (distance(link[1], place), text_of(link[0])))[0]
+            if best != ref:
+                relinked.append(f"{load} on {best[1]}")
+            return best
 
         # Copies of a database net
         # A net and the outputs of the buffers it feeds, and theirs, carry one value; a spare reads the
@@ -582,6 +597,7 @@ def main():
             if name in register_d:
                 pin, ref = register_d[name]
                 ref = output_alias.get(ref[1], ref) if ref[0] == "new" else nearest_copy(ref, register_spare[name][2])
+                ref = nearest_link(ref, register_spare[name][2], f"{spare}/{pin}")
                 lines.append(f"connect {spare} {pin} {text_of(ref)}")
         for name, cell, pins in sorted(gates):
             spare = gate_spare[name][0]
@@ -591,7 +607,7 @@ def main():
                 if library.is_output(cell, pin):
                     ref = driven(ref)
                 else:
-                    ref = nearest_copy(ref, gate_spare[name][2])
+                    ref = nearest_link(nearest_copy(ref, gate_spare[name][2]), gate_spare[name][2], f"{spare}/{pin}")
                 lines.append(f"connect {spare} {pin} {text_of(ref)}")
         for spare, source, target, _, _ in repeaters:
             lines.append(f"gate {spare[0]} {arguments.repeater} repeater")
@@ -607,6 +623,8 @@ def main():
             else:
                 lines.append(f"drive {kind} {first} {second} {text_of(ref)}")
         Path(arguments.out).write_text("\n".join(lines) + "\n")
+        print(f"Spare map: {len(relinked)} loads of repeated nets read an earlier repeater" +
+              "".join(f"; {item}" for item in relinked))
         print(f"Spare map: {len(substituted)} inputs read a nearer buffered copy of their net" +
               "".join(f"; {old} as {new}" for old, new in sorted(substituted.items())))
 

@@ -81,11 +81,11 @@ brayer_poa_rev3,core_area_um2,52666.9
 brayer_poa_rev3,die_area_um2,55123.3
 brayer_poa_rev3,excepted_endpoints,12
 brayer_poa_rev3,exceptions,8
-brayer_poa_rev3,hold_slack_ns,0.00583
+brayer_poa_rev3,hold_slack_ns,0.005933
 brayer_poa_rev3,max_delays_ns,3.75
 brayer_poa_rev3,period_ns,1.25
-brayer_poa_rev3,power_mw,41.9757
-brayer_poa_rev3,setup_slack_ns,0.011617
+brayer_poa_rev3,power_mw,41.976
+brayer_poa_rev3,setup_slack_ns,0.011726
 brayer_poa_rev3,synth_cells,76750
 brayer_poa_rev3,timed_endpoints,86556
-brayer_poa_rev3,wire_length_um,885031
+brayer_poa_rev3,wire_length_um,884834

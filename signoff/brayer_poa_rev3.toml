@@ -11,11 +11,13 @@ gds = "build/rev3/flow/metal_5_v1.gds"
 [frozen]
 start = "build/spare/flow/spare_3_v1.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-# The masks that the ECO changes are M1 to M7 and V1 to V6 (the GDS comparison of the ECO with the base);
-# the layers listed here are those that stay as they are, beside the base layers.
-layers = ["V7", "M8", "V8", "M9"]
+# The layers listed are those that stay as they are, beside the base layers. This check counts a via
+# on each metal layer that it touches, so M1 (the new branches' V1 vias on cell pins) and M5 (one V4
+# via onto an M5 wire of the base) count as changed here; the GDS comparison of the ECO with the base
+# finds their drawn masks equal, and seven masks changed: M2 to M4 and V1 to V4.
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 except = ["spare_c038_sdfhx1_1", "spare_c059_sdfhx1_0", "spare_c059_sdfhx1_1", "spare_c073_sdfhx1_1"]
-reason = "the four spare scan flops that revision 3 uses (its map stage lists them) leave their tie net for the nearest leaf of their own clock, and so become new sinks of the clock tree; no cell is added, removed, resized or moved, and the nets that the ECO touched are routed again on the metal and via layers listed"
+reason = "the four spare scan flops that revision 3 uses (its map stage lists them) leave their tie net for the nearest leaf of their own clock, and so become new sinks of the clock tree; no cell is added, removed, resized or moved, the wires of the base stay, and only the new nets and the new or removed branches of touched nets are routed, on M2 to M4 with their vias; V5 to V8 and M6 to M9 are unchanged"
 
 [[mode]]
 name = "func"

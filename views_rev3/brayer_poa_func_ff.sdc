@@ -3,9 +3,9 @@
 # Port budgets count from the clock arrival at a reference register, the one nearest the mean arrival
 # of its clock, as the project's SDC counts them; here from the median arrival of the registers near
 # the mean. Measured on the routed block at FF, from the clock edge:
-#   clk      early 174.5 to 177.1 ps (median 175.6), late 202.7 to 205.5 ps (median 204.3) over 1746 registers within 0.5 ps of the mean 189.9 ps (16551 registers)
-#   clk_csr  early 181.9 to 182.8 ps (median 182.4), late 212.0 to 213.1 ps (median 212.5) over 89 registers within 0.5 ps of the mean 197.5 ps (129 registers)
-#            source latency early 143.6 ps, late 167.2 ps at u_clocking.u_csr_gate.u_cell/GCLK, which the timer adds itself
+#   clk      early 174.4 to 177.1 ps (median 175.6), late 202.7 to 205.5 ps (median 204.2) over 1743 registers within 0.5 ps of the mean 189.9 ps (16551 registers)
+#   clk_csr  early 181.9 to 182.8 ps (median 182.4), late 211.9 to 213.0 ps (median 212.5) over 84 registers within 0.5 ps of the mean 197.4 ps (129 registers)
+#            source latency early 143.6 ps, late 167.3 ps at u_clocking.u_csr_gate.u_cell/GCLK, which the timer adds itself
 # An input delay is its budget plus the median late (-max) or early arrival (-min), an output delay its
 # budget less the same figure, each less the source latency of a generated clock, as the comment above
 # each delay shows.
@@ -82,74 +82,74 @@ set_load 5 [get_ports {scan_out[*]}]
 set_load 5 [get_ports sr_tready]
 
 # Subread stream and clock phase
-# -max budget 500 + median late arrival of clk 204.3 = 704.3
-set_input_delay -clock clk -max 704.3 [get_ports clk_csr_en]
-set_input_delay -clock clk -max 704.3 [get_ports {sr_tdata[*]}]
-set_input_delay -clock clk -max 704.3 [get_ports sr_tlast]
-set_input_delay -clock clk -max 704.3 [get_ports sr_tvalid]
+# -max budget 500 + median late arrival of clk 204.2 = 704.2
+set_input_delay -clock clk -max 704.2 [get_ports clk_csr_en]
+set_input_delay -clock clk -max 704.2 [get_ports {sr_tdata[*]}]
+set_input_delay -clock clk -max 704.2 [get_ports sr_tlast]
+set_input_delay -clock clk -max 704.2 [get_ports sr_tvalid]
 # -min budget 0 + median early arrival of clk 175.6 = 175.6
 set_input_delay -clock clk -min 175.6 [get_ports clk_csr_en]
 set_input_delay -clock clk -min 175.6 [get_ports {sr_tdata[*]}]
 set_input_delay -clock clk -min 175.6 [get_ports sr_tlast]
 set_input_delay -clock clk -min 175.6 [get_ports sr_tvalid]
-# -max budget 500 - median late arrival of clk 204.3 = 295.7
-set_output_delay -clock clk -max 295.7 [get_ports sr_tready]
+# -max budget 500 - median late arrival of clk 204.2 = 295.8
+set_output_delay -clock clk -max 295.8 [get_ports sr_tready]
 # -min budget 0 - median early arrival of clk 175.6 = -175.6
 set_output_delay -clock clk -min -175.6 [get_ports sr_tready]
 
 # Consensus stream
-# -max budget 560 + median late arrival of clk 204.3 = 764.3
-set_input_delay -clock clk -max 764.3 [get_ports cn_tready]
+# -max budget 560 + median late arrival of clk 204.2 = 764.2
+set_input_delay -clock clk -max 764.2 [get_ports cn_tready]
 # -min budget 0 + median early arrival of clk 175.6 = 175.6
 set_input_delay -clock clk -min 175.6 [get_ports cn_tready]
-# -max budget 560 - median late arrival of clk 204.3 = 355.7
-set_output_delay -clock clk -max 355.7 [get_ports {cn_tdata[*]}]
-set_output_delay -clock clk -max 355.7 [get_ports cn_tlast]
-set_output_delay -clock clk -max 355.7 [get_ports cn_tvalid]
+# -max budget 560 - median late arrival of clk 204.2 = 355.8
+set_output_delay -clock clk -max 355.8 [get_ports {cn_tdata[*]}]
+set_output_delay -clock clk -max 355.8 [get_ports cn_tlast]
+set_output_delay -clock clk -max 355.8 [get_ports cn_tvalid]
 # -min budget 0 - median early arrival of clk 175.6 = -175.6
 set_output_delay -clock clk -min -175.6 [get_ports {cn_tdata[*]}]
 set_output_delay -clock clk -min -175.6 [get_ports cn_tlast]
 set_output_delay -clock clk -min -175.6 [get_ports cn_tvalid]
 
 # AXI4-Lite
-# -max budget 1100 + median late arrival of clk_csr less source latency 45.3 = 1145.3
-set_input_delay -clock clk_csr -max 1145.3 [get_ports {csr_araddr[*]}]
-set_input_delay -clock clk_csr -max 1145.3 [get_ports csr_arvalid]
-set_input_delay -clock clk_csr -max 1145.3 [get_ports {csr_awaddr[*]}]
-set_input_delay -clock clk_csr -max 1145.3 [get_ports csr_awvalid]
-set_input_delay -clock clk_csr -max 1145.3 [get_ports csr_bready]
-set_input_delay -clock clk_csr -max 1145.3 [get_ports csr_rready]
-set_input_delay -clock clk_csr -max 1145.3 [get_ports {csr_wdata[*]}]
-set_input_delay -clock clk_csr -max 1145.3 [get_ports {csr_wstrb[*]}]
-set_input_delay -clock clk_csr -max 1145.3 [get_ports csr_wvalid]
-# -min budget 0 + median early arrival of clk_csr less source latency 38.8 = 38.8
-set_input_delay -clock clk_csr -min 38.8 [get_ports {csr_araddr[*]}]
-set_input_delay -clock clk_csr -min 38.8 [get_ports csr_arvalid]
-set_input_delay -clock clk_csr -min 38.8 [get_ports {csr_awaddr[*]}]
-set_input_delay -clock clk_csr -min 38.8 [get_ports csr_awvalid]
-set_input_delay -clock clk_csr -min 38.8 [get_ports csr_bready]
-set_input_delay -clock clk_csr -min 38.8 [get_ports csr_rready]
-set_input_delay -clock clk_csr -min 38.8 [get_ports {csr_wdata[*]}]
-set_input_delay -clock clk_csr -min 38.8 [get_ports {csr_wstrb[*]}]
-set_input_delay -clock clk_csr -min 38.8 [get_ports csr_wvalid]
-# -max budget 1100 - median late arrival of clk_csr less source latency 45.3 = 1054.7
-set_output_delay -clock clk_csr -max 1054.7 [get_ports csr_arready]
-set_output_delay -clock clk_csr -max 1054.7 [get_ports csr_awready]
-set_output_delay -clock clk_csr -max 1054.7 [get_ports {csr_bresp[*]}]
-set_output_delay -clock clk_csr -max 1054.7 [get_ports csr_bvalid]
-set_output_delay -clock clk_csr -max 1054.7 [get_ports {csr_rdata[*]}]
-set_output_delay -clock clk_csr -max 1054.7 [get_ports {csr_rresp[*]}]
-set_output_delay -clock clk_csr -max 1054.7 [get_ports csr_rvalid]
-set_output_delay -clock clk_csr -max 1054.7 [get_ports csr_wready]
-# -min budget 0 - median early arrival of clk_csr less source latency 38.8 = -38.8
-set_output_delay -clock clk_csr -min -38.8 [get_ports csr_arready]
-set_output_delay -clock clk_csr -min -38.8 [get_ports csr_awready]
-set_output_delay -clock clk_csr -min -38.8 [get_ports {csr_bresp[*]}]
-set_output_delay -clock clk_csr -min -38.8 [get_ports csr_bvalid]
-set_output_delay -clock clk_csr -min -38.8 [get_ports {csr_rdata[*]}]
-set_output_delay -clock clk_csr -min -38.8 [get_ports {csr_rresp[*]}]
-set_output_delay -clock clk_csr -min -38.8 [get_ports csr_rvalid]
-set_output_delay -clock clk_csr -min -38.8 [get_ports csr_wready]
+# -max budget 1100 + median late arrival of clk_csr less source latency 45.2 = 1145.2
+set_input_delay -clock clk_csr -max 1145.2 [get_ports {csr_araddr[*]}]
+set_input_delay -clock clk_csr -max 1145.2 [get_ports csr_arvalid]
+set_input_delay -clock clk_csr -max 1145.2 [get_ports {csr_awaddr[*]}]
+set_input_delay -clock clk_csr -max 1145.2 [get_ports csr_awvalid]
+set_input_delay -clock clk_csr -max 1145.2 [get_ports csr_bready]
+set_input_delay -clock clk_csr -max 1145.2 [get_ports csr_rready]
+set_input_delay -clock clk_csr -max 1145.2 [get_ports {csr_wdata[*]}]
+set_input_delay -clock clk_csr -max 1145.2 [get_ports {csr_wstrb[*]}]
+set_input_delay -clock clk_csr -max 1145.2 [get_ports csr_wvalid]
+# -min budget 0 + median early arrival of clk_csr less source latency 38.7 = 38.7
+set_input_delay -clock clk_csr -min 38.7 [get_ports {csr_araddr[*]}]
+set_input_delay -clock clk_csr -min 38.7 [get_ports csr_arvalid]
+set_input_delay -clock clk_csr -min 38.7 [get_ports {csr_awaddr[*]}]
+set_input_delay -clock clk_csr -min 38.7 [get_ports csr_awvalid]
+set_input_delay -clock clk_csr -min 38.7 [get_ports csr_bready]
+set_input_delay -clock clk_csr -min 38.7 [get_ports csr_rready]
+set_input_delay -clock clk_csr -min 38.7 [get_ports {csr_wdata[*]}]
+set_input_delay -clock clk_csr -min 38.7 [get_ports {csr_wstrb[*]}]
+set_input_delay -clock clk_csr -min 38.7 [get_ports csr_wvalid]
+# -max budget 1100 - median late arrival of clk_csr less source latency 45.2 = 1054.8
+set_output_delay -clock clk_csr -max 1054.8 [get_ports csr_arready]
+set_output_delay -clock clk_csr -max 1054.8 [get_ports csr_awready]
+set_output_delay -clock clk_csr -max 1054.8 [get_ports {csr_bresp[*]}]
+set_output_delay -clock clk_csr -max 1054.8 [get_ports csr_bvalid]
+set_output_delay -clock clk_csr -max 1054.8 [get_ports {csr_rdata[*]}]
+set_output_delay -clock clk_csr -max 1054.8 [get_ports {csr_rresp[*]}]
+set_output_delay -clock clk_csr -max 1054.8 [get_ports csr_rvalid]
+set_output_delay -clock clk_csr -max 1054.8 [get_ports csr_wready]
+# -min budget 0 - median early arrival of clk_csr less source latency 38.7 = -38.7
+set_output_delay -clock clk_csr -min -38.7 [get_ports csr_arready]
+set_output_delay -clock clk_csr -min -38.7 [get_ports csr_awready]
+set_output_delay -clock clk_csr -min -38.7 [get_ports {csr_bresp[*]}]
+set_output_delay -clock clk_csr -min -38.7 [get_ports csr_bvalid]
+set_output_delay -clock clk_csr -min -38.7 [get_ports {csr_rdata[*]}]
+set_output_delay -clock clk_csr -min -38.7 [get_ports {csr_rresp[*]}]
+set_output_delay -clock clk_csr -min -38.7 [get_ports csr_rvalid]
+set_output_delay -clock clk_csr -min -38.7 [get_ports csr_wready]
 
 # Resets
 # rst_n is asynchronous and meets only the clk synchronizer, whose release must come within a clk period.

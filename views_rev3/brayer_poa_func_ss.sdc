@@ -3,9 +3,9 @@
 # Port budgets count from the clock arrival at a reference register, the one nearest the mean arrival
 # of its clock, as the project's SDC counts them; here from the median arrival of the registers near
 # the mean. Measured on the routed block at SS, from the clock edge:
-#   clk      early 279.9 to 284.0 ps (median 281.4), late 328.6 to 332.7 ps (median 331.1) over 1038 registers within 0.5 ps of the mean 306.2 ps (16551 registers)
-#   clk_csr  early 288.1 to 289.1 ps (median 288.7), late 338.8 to 339.9 ps (median 339.3) over 75 registers within 0.5 ps of the mean 314.0 ps (129 registers)
-#            source latency early 224.6 ps, late 263.3 ps at u_clocking.u_csr_gate.u_cell/GCLK, which the timer adds itself
+#   clk      early 279.8 to 284.0 ps (median 281.4), late 328.6 to 332.7 ps (median 331.0) over 1044 registers within 0.5 ps of the mean 306.2 ps (16551 registers)
+#   clk_csr  early 288.2 to 289.0 ps (median 288.6), late 338.7 to 339.8 ps (median 339.2) over 73 registers within 0.5 ps of the mean 313.9 ps (129 registers)
+#            source latency early 224.7 ps, late 263.4 ps at u_clocking.u_csr_gate.u_cell/GCLK, which the timer adds itself
 # An input delay is its budget plus the median late (-max) or early arrival (-min), an output delay its
 # budget less the same figure, each less the source latency of a generated clock, as the comment above
 # each delay shows.
@@ -82,74 +82,74 @@ set_load 5 [get_ports {scan_out[*]}]
 set_load 5 [get_ports sr_tready]
 
 # Subread stream and clock phase
-# -max budget 500 + median late arrival of clk 331.1 = 831.1
-set_input_delay -clock clk -max 831.1 [get_ports clk_csr_en]
-set_input_delay -clock clk -max 831.1 [get_ports {sr_tdata[*]}]
-set_input_delay -clock clk -max 831.1 [get_ports sr_tlast]
-set_input_delay -clock clk -max 831.1 [get_ports sr_tvalid]
+# -max budget 500 + median late arrival of clk 331.0 = 831.0
+set_input_delay -clock clk -max 831.0 [get_ports clk_csr_en]
+set_input_delay -clock clk -max 831.0 [get_ports {sr_tdata[*]}]
+set_input_delay -clock clk -max 831.0 [get_ports sr_tlast]
+set_input_delay -clock clk -max 831.0 [get_ports sr_tvalid]
 # -min budget 0 + median early arrival of clk 281.4 = 281.4
 set_input_delay -clock clk -min 281.4 [get_ports clk_csr_en]
 set_input_delay -clock clk -min 281.4 [get_ports {sr_tdata[*]}]
 set_input_delay -clock clk -min 281.4 [get_ports sr_tlast]
 set_input_delay -clock clk -min 281.4 [get_ports sr_tvalid]
-# -max budget 500 - median late arrival of clk 331.1 = 168.9
-set_output_delay -clock clk -max 168.9 [get_ports sr_tready]
+# -max budget 500 - median late arrival of clk 331.0 = 169.0
+set_output_delay -clock clk -max 169.0 [get_ports sr_tready]
 # -min budget 0 - median early arrival of clk 281.4 = -281.4
 set_output_delay -clock clk -min -281.4 [get_ports sr_tready]
 
 # Consensus stream
-# -max budget 560 + median late arrival of clk 331.1 = 891.1
-set_input_delay -clock clk -max 891.1 [get_ports cn_tready]
+# -max budget 560 + median late arrival of clk 331.0 = 891.0
+set_input_delay -clock clk -max 891.0 [get_ports cn_tready]
 # -min budget 0 + median early arrival of clk 281.4 = 281.4
 set_input_delay -clock clk -min 281.4 [get_ports cn_tready]
-# -max budget 560 - median late arrival of clk 331.1 = 228.9
-set_output_delay -clock clk -max 228.9 [get_ports {cn_tdata[*]}]
-set_output_delay -clock clk -max 228.9 [get_ports cn_tlast]
-set_output_delay -clock clk -max 228.9 [get_ports cn_tvalid]
+# -max budget 560 - median late arrival of clk 331.0 = 229.0
+set_output_delay -clock clk -max 229.0 [get_ports {cn_tdata[*]}]
+set_output_delay -clock clk -max 229.0 [get_ports cn_tlast]
+set_output_delay -clock clk -max 229.0 [get_ports cn_tvalid]
 # -min budget 0 - median early arrival of clk 281.4 = -281.4
 set_output_delay -clock clk -min -281.4 [get_ports {cn_tdata[*]}]
 set_output_delay -clock clk -min -281.4 [get_ports cn_tlast]
 set_output_delay -clock clk -min -281.4 [get_ports cn_tvalid]
 
 # AXI4-Lite
-# -max budget 1100 + median late arrival of clk_csr less source latency 76.0 = 1176.0
-set_input_delay -clock clk_csr -max 1176.0 [get_ports {csr_araddr[*]}]
-set_input_delay -clock clk_csr -max 1176.0 [get_ports csr_arvalid]
-set_input_delay -clock clk_csr -max 1176.0 [get_ports {csr_awaddr[*]}]
-set_input_delay -clock clk_csr -max 1176.0 [get_ports csr_awvalid]
-set_input_delay -clock clk_csr -max 1176.0 [get_ports csr_bready]
-set_input_delay -clock clk_csr -max 1176.0 [get_ports csr_rready]
-set_input_delay -clock clk_csr -max 1176.0 [get_ports {csr_wdata[*]}]
-set_input_delay -clock clk_csr -max 1176.0 [get_ports {csr_wstrb[*]}]
-set_input_delay -clock clk_csr -max 1176.0 [get_ports csr_wvalid]
-# -min budget 0 + median early arrival of clk_csr less source latency 64.1 = 64.1
-set_input_delay -clock clk_csr -min 64.1 [get_ports {csr_araddr[*]}]
-set_input_delay -clock clk_csr -min 64.1 [get_ports csr_arvalid]
-set_input_delay -clock clk_csr -min 64.1 [get_ports {csr_awaddr[*]}]
-set_input_delay -clock clk_csr -min 64.1 [get_ports csr_awvalid]
-set_input_delay -clock clk_csr -min 64.1 [get_ports csr_bready]
-set_input_delay -clock clk_csr -min 64.1 [get_ports csr_rready]
-set_input_delay -clock clk_csr -min 64.1 [get_ports {csr_wdata[*]}]
-set_input_delay -clock clk_csr -min 64.1 [get_ports {csr_wstrb[*]}]
-set_input_delay -clock clk_csr -min 64.1 [get_ports csr_wvalid]
-# -max budget 1100 - median late arrival of clk_csr less source latency 76.0 = 1024.0
-set_output_delay -clock clk_csr -max 1024.0 [get_ports csr_arready]
-set_output_delay -clock clk_csr -max 1024.0 [get_ports csr_awready]
-set_output_delay -clock clk_csr -max 1024.0 [get_ports {csr_bresp[*]}]
-set_output_delay -clock clk_csr -max 1024.0 [get_ports csr_bvalid]
-set_output_delay -clock clk_csr -max 1024.0 [get_ports {csr_rdata[*]}]
-set_output_delay -clock clk_csr -max 1024.0 [get_ports {csr_rresp[*]}]
-set_output_delay -clock clk_csr -max 1024.0 [get_ports csr_rvalid]
-set_output_delay -clock clk_csr -max 1024.0 [get_ports csr_wready]
-# -min budget 0 - median early arrival of clk_csr less source latency 64.1 = -64.1
-set_output_delay -clock clk_csr -min -64.1 [get_ports csr_arready]
-set_output_delay -clock clk_csr -min -64.1 [get_ports csr_awready]
-set_output_delay -clock clk_csr -min -64.1 [get_ports {csr_bresp[*]}]
-set_output_delay -clock clk_csr -min -64.1 [get_ports csr_bvalid]
-set_output_delay -clock clk_csr -min -64.1 [get_ports {csr_rdata[*]}]
-set_output_delay -clock clk_csr -min -64.1 [get_ports {csr_rresp[*]}]
-set_output_delay -clock clk_csr -min -64.1 [get_ports csr_rvalid]
-set_output_delay -clock clk_csr -min -64.1 [get_ports csr_wready]
+# -max budget 1100 + median late arrival of clk_csr less source latency 75.8 = 1175.8
+set_input_delay -clock clk_csr -max 1175.8 [get_ports {csr_araddr[*]}]
+set_input_delay -clock clk_csr -max 1175.8 [get_ports csr_arvalid]
+set_input_delay -clock clk_csr -max 1175.8 [get_ports {csr_awaddr[*]}]
+set_input_delay -clock clk_csr -max 1175.8 [get_ports csr_awvalid]
+set_input_delay -clock clk_csr -max 1175.8 [get_ports csr_bready]
+set_input_delay -clock clk_csr -max 1175.8 [get_ports csr_rready]
+set_input_delay -clock clk_csr -max 1175.8 [get_ports {csr_wdata[*]}]
+set_input_delay -clock clk_csr -max 1175.8 [get_ports {csr_wstrb[*]}]
+set_input_delay -clock clk_csr -max 1175.8 [get_ports csr_wvalid]
+# -min budget 0 + median early arrival of clk_csr less source latency 63.9 = 63.9
+set_input_delay -clock clk_csr -min 63.9 [get_ports {csr_araddr[*]}]
+set_input_delay -clock clk_csr -min 63.9 [get_ports csr_arvalid]
+set_input_delay -clock clk_csr -min 63.9 [get_ports {csr_awaddr[*]}]
+set_input_delay -clock clk_csr -min 63.9 [get_ports csr_awvalid]
+set_input_delay -clock clk_csr -min 63.9 [get_ports csr_bready]
+set_input_delay -clock clk_csr -min 63.9 [get_ports csr_rready]
+set_input_delay -clock clk_csr -min 63.9 [get_ports {csr_wdata[*]}]
+set_input_delay -clock clk_csr -min 63.9 [get_ports {csr_wstrb[*]}]
+set_input_delay -clock clk_csr -min 63.9 [get_ports csr_wvalid]
+# -max budget 1100 - median late arrival of clk_csr less source latency 75.8 = 1024.2
+set_output_delay -clock clk_csr -max 1024.2 [get_ports csr_arready]
+set_output_delay -clock clk_csr -max 1024.2 [get_ports csr_awready]
+set_output_delay -clock clk_csr -max 1024.2 [get_ports {csr_bresp[*]}]
+set_output_delay -clock clk_csr -max 1024.2 [get_ports csr_bvalid]
+set_output_delay -clock clk_csr -max 1024.2 [get_ports {csr_rdata[*]}]
+set_output_delay -clock clk_csr -max 1024.2 [get_ports {csr_rresp[*]}]
+set_output_delay -clock clk_csr -max 1024.2 [get_ports csr_rvalid]
+set_output_delay -clock clk_csr -max 1024.2 [get_ports csr_wready]
+# -min budget 0 - median early arrival of clk_csr less source latency 63.9 = -63.9
+set_output_delay -clock clk_csr -min -63.9 [get_ports csr_arready]
+set_output_delay -clock clk_csr -min -63.9 [get_ports csr_awready]
+set_output_delay -clock clk_csr -min -63.9 [get_ports {csr_bresp[*]}]
+set_output_delay -clock clk_csr -min -63.9 [get_ports csr_bvalid]
+set_output_delay -clock clk_csr -min -63.9 [get_ports {csr_rdata[*]}]
+set_output_delay -clock clk_csr -min -63.9 [get_ports {csr_rresp[*]}]
+set_output_delay -clock clk_csr -min -63.9 [get_ports csr_rvalid]
+set_output_delay -clock clk_csr -min -63.9 [get_ports csr_wready]
 
 # Resets
 # rst_n is asynchronous and meets only the clk synchronizer, whose release must come within a clk period.

@@ -3,9 +3,9 @@
 # Port budgets count from the clock arrival at a reference register, the one nearest the mean arrival
 # of its clock, as the project's SDC counts them; here from the median arrival of the registers near
 # the mean. Measured on the routed block at TT, from the clock edge:
-#   clk      early 212.0 to 215.0 ps (median 213.4), late 247.5 to 251.0 ps (median 249.6) over 1500 registers within 0.5 ps of the mean 231.4 ps (16551 registers)
-#   clk_csr  early 219.7 to 220.6 ps (median 220.3), late 257.3 to 258.4 ps (median 257.8) over 89 registers within 0.5 ps of the mean 239.1 ps (129 registers)
-#            source latency early 172.4 ps, late 201.5 ps at u_clocking.u_csr_gate.u_cell/GCLK, which the timer adds itself
+#   clk      early 212.0 to 215.0 ps (median 213.4), late 247.5 to 251.0 ps (median 249.6) over 1492 registers within 0.5 ps of the mean 231.4 ps (16551 registers)
+#   clk_csr  early 219.8 to 220.6 ps (median 220.2), late 257.3 to 258.4 ps (median 257.8) over 81 registers within 0.5 ps of the mean 239.0 ps (129 registers)
+#            source latency early 172.5 ps, late 201.6 ps at u_clocking.u_csr_gate.u_cell/GCLK, which the timer adds itself
 # An input delay is its budget plus the median late (-max) or early arrival (-min), an output delay its
 # budget less the same figure, each less the source latency of a generated clock, as the comment above
 # each delay shows.
@@ -112,16 +112,16 @@ set_output_delay -clock clk -min -213.4 [get_ports cn_tlast]
 set_output_delay -clock clk -min -213.4 [get_ports cn_tvalid]
 
 # AXI4-Lite
-# -max budget 1100 + median late arrival of clk_csr less source latency 56.3 = 1156.3
-set_input_delay -clock clk_csr -max 1156.3 [get_ports {csr_araddr[*]}]
-set_input_delay -clock clk_csr -max 1156.3 [get_ports csr_arvalid]
-set_input_delay -clock clk_csr -max 1156.3 [get_ports {csr_awaddr[*]}]
-set_input_delay -clock clk_csr -max 1156.3 [get_ports csr_awvalid]
-set_input_delay -clock clk_csr -max 1156.3 [get_ports csr_bready]
-set_input_delay -clock clk_csr -max 1156.3 [get_ports csr_rready]
-set_input_delay -clock clk_csr -max 1156.3 [get_ports {csr_wdata[*]}]
-set_input_delay -clock clk_csr -max 1156.3 [get_ports {csr_wstrb[*]}]
-set_input_delay -clock clk_csr -max 1156.3 [get_ports csr_wvalid]
+# -max budget 1100 + median late arrival of clk_csr less source latency 56.2 = 1156.2
+set_input_delay -clock clk_csr -max 1156.2 [get_ports {csr_araddr[*]}]
+set_input_delay -clock clk_csr -max 1156.2 [get_ports csr_arvalid]
+set_input_delay -clock clk_csr -max 1156.2 [get_ports {csr_awaddr[*]}]
+set_input_delay -clock clk_csr -max 1156.2 [get_ports csr_awvalid]
+set_input_delay -clock clk_csr -max 1156.2 [get_ports csr_bready]
+set_input_delay -clock clk_csr -max 1156.2 [get_ports csr_rready]
+set_input_delay -clock clk_csr -max 1156.2 [get_ports {csr_wdata[*]}]
+set_input_delay -clock clk_csr -max 1156.2 [get_ports {csr_wstrb[*]}]
+set_input_delay -clock clk_csr -max 1156.2 [get_ports csr_wvalid]
 # -min budget 0 + median early arrival of clk_csr less source latency 47.8 = 47.8
 set_input_delay -clock clk_csr -min 47.8 [get_ports {csr_araddr[*]}]
 set_input_delay -clock clk_csr -min 47.8 [get_ports csr_arvalid]
@@ -132,15 +132,15 @@ set_input_delay -clock clk_csr -min 47.8 [get_ports csr_rready]
 set_input_delay -clock clk_csr -min 47.8 [get_ports {csr_wdata[*]}]
 set_input_delay -clock clk_csr -min 47.8 [get_ports {csr_wstrb[*]}]
 set_input_delay -clock clk_csr -min 47.8 [get_ports csr_wvalid]
-# -max budget 1100 - median late arrival of clk_csr less source latency 56.3 = 1043.7
-set_output_delay -clock clk_csr -max 1043.7 [get_ports csr_arready]
-set_output_delay -clock clk_csr -max 1043.7 [get_ports csr_awready]
-set_output_delay -clock clk_csr -max 1043.7 [get_ports {csr_bresp[*]}]
-set_output_delay -clock clk_csr -max 1043.7 [get_ports csr_bvalid]
-set_output_delay -clock clk_csr -max 1043.7 [get_ports {csr_rdata[*]}]
-set_output_delay -clock clk_csr -max 1043.7 [get_ports {csr_rresp[*]}]
-set_output_delay -clock clk_csr -max 1043.7 [get_ports csr_rvalid]
-set_output_delay -clock clk_csr -max 1043.7 [get_ports csr_wready]
+# -max budget 1100 - median late arrival of clk_csr less source latency 56.2 = 1043.8
+set_output_delay -clock clk_csr -max 1043.8 [get_ports csr_arready]
+set_output_delay -clock clk_csr -max 1043.8 [get_ports csr_awready]
+set_output_delay -clock clk_csr -max 1043.8 [get_ports {csr_bresp[*]}]
+set_output_delay -clock clk_csr -max 1043.8 [get_ports csr_bvalid]
+set_output_delay -clock clk_csr -max 1043.8 [get_ports {csr_rdata[*]}]
+set_output_delay -clock clk_csr -max 1043.8 [get_ports {csr_rresp[*]}]
+set_output_delay -clock clk_csr -max 1043.8 [get_ports csr_rvalid]
+set_output_delay -clock clk_csr -max 1043.8 [get_ports csr_wready]
 # -min budget 0 - median early arrival of clk_csr less source latency 47.8 = -47.8
 set_output_delay -clock clk_csr -min -47.8 [get_ports csr_arready]
 set_output_delay -clock clk_csr -min -47.8 [get_ports csr_awready]

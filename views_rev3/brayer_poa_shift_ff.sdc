@@ -3,7 +3,7 @@
 # Port budgets count from the clock arrival at a reference register, the one nearest the mean arrival
 # of its clock, as the project's SDC counts them; here from the median arrival of the registers near
 # the mean. Measured on the routed block at FF, from the clock edge:
-#   clk      early 174.6 to 177.1 ps (median 175.6), late 202.7 to 205.6 ps (median 204.3) over 1734 registers within 0.5 ps of the mean 190.0 ps (16680 registers)
+#   clk      early 174.6 to 177.1 ps (median 175.6), late 202.7 to 205.6 ps (median 204.3) over 1722 registers within 0.5 ps of the mean 189.9 ps (16680 registers)
 # An input delay is its budget plus the median late (-max) or early arrival (-min), an output delay its
 # budget less the same figure, each less the source latency of a generated clock, as the comment above
 # each delay shows.

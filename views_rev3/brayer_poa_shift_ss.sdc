@@ -3,7 +3,7 @@
 # Port budgets count from the clock arrival at a reference register, the one nearest the mean arrival
 # of its clock, as the project's SDC counts them; here from the median arrival of the registers near
 # the mean. Measured on the routed block at SS, from the clock edge:
-#   clk      early 279.9 to 284.2 ps (median 281.5), late 328.6 to 332.7 ps (median 331.1) over 1072 registers within 0.5 ps of the mean 306.3 ps (16680 registers)
+#   clk      early 279.9 to 284.1 ps (median 281.5), late 328.6 to 332.7 ps (median 331.1) over 1068 registers within 0.5 ps of the mean 306.3 ps (16680 registers)
 # An input delay is its budget plus the median late (-max) or early arrival (-min), an output delay its
 # budget less the same figure, each less the source latency of a generated clock, as the comment above
 # each delay shows.

@@ -3,7 +3,7 @@
 # Port budgets count from the clock arrival at a reference register, the one nearest the mean arrival
 # of its clock, as the project's SDC counts them; here from the median arrival of the registers near
 # the mean. Measured on the routed block at TT, from the clock edge:
-#   clk      early 212.0 to 215.1 ps (median 213.4), late 247.6 to 251.0 ps (median 249.6) over 1528 registers within 0.5 ps of the mean 231.5 ps (16680 registers)
+#   clk      early 212.0 to 215.1 ps (median 213.4), late 247.6 to 251.0 ps (median 249.6) over 1514 registers within 0.5 ps of the mean 231.5 ps (16680 registers)
 # An input delay is its budget plus the median late (-max) or early arrival (-min), an output delay its
 # budget less the same figure, each less the source latency of a generated clock, as the comment above
 # each delay shows.

@@ -23,11 +23,13 @@ export ECO_REPEAT_LENGTH = 60
 export ECO_REPEAT_SEGMENT = 80
 
 # Routing of the touched nets
-# The nets that the ECO touches route on the lower layers alone, so that the fix changes few masks.
-export ECO_ROUTING_LAYERS = M2-M5
+# The routing stage keeps every wire of the base and routes only the new nets and the branches that
+# moved pins need, on these layers (with the vias to the cell pins on M1). A route of run 022 took
+# the whole wire of each touched net and routed it again on M1 to M7, so thirteen masks changed.
+export ECO_ROUTING_LAYERS = M2-M4
 
-# Masks that the ECO may change: the metal and via layers of the touched nets' routing. The new nets
-# route on M2 to M5, from the spare pins and tie wires on M1; a touched net of the base is routed
-# again whole, so the upper layers of its old wire, up to the block's top routing layer M7, change
-# too (run 022). M8, M9 and V7, V8, which hold only the power grid, and every base layer stay.
-export ECO_MASKS = M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
+# Masks that the ECO may change, by the drawn shapes of the GDS against the base: the metal and via
+# layers of the new routing. M1 stays (the V1 vias' metal lies inside the cell pins), and so does M5,
+# onto whose wire one new branch drops a V4 via (flow/mask_diff.py compares the merged drawing of
+# each layer). M5 to M9 and V5 to V8, and every base layer, stay.
+export ECO_MASKS = V1 M2 V2 M3 V3 M4 V4

@@ -58,3 +58,65 @@ proc map_net {words} {
   }
   return $net
 }
+
+# Pin moves
+# The metal stages keep every wire of the base and list the pins that they move, in order (instance,
+# pin, old net, new net). The routing stage puts the base's connections back and makes the same
+# moves inside one incremental session of the global router, so that the router keeps the wires of
+# each touched net of the base and adds or takes off only the branches of its moved pins.
+# These procedures replace revision 2's, whose touch takes the whole wire of every touched net.
+set ::metal_moves {}
+
+proc touch {net} {
+  if {$net eq "NULL" || [$net isSpecial]} return
+  dict set ::eco_touched [$net getName] 1
+}
+
+proc connect {iterm net} {
+  set old [$iterm getNet]
+  lappend ::metal_moves [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [expr {$old eq "NULL" ? "-" : [$old getName]}] [$net getName]]
+  if {$old ne "NULL"} {
+    touch $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  touch $net
+}
+
+proc move_loads {from to} {
+  if {[llength [$from getBTerms]]} {
+    error "metal: the map moves port [[lindex [$from getBTerms] 0] getName], which the routing stage does not replay"
+  }
+  set moved 0
+  foreach iterm [loads_of $from] {
+    connect $iterm $to
+    incr moved
+  }
+  touch $from
+  return $moved
+}
+
+proc write_touched {stage} {
+  write_list $::env(FLOW_DIR)/${stage}_touched.txt [lsort [dict keys $::eco_touched]]
+  write_list $::env(FLOW_DIR)/${stage}_moves.txt $::metal_moves
+}
+
+# The moves of both stages, in the order made
+proc metal_moves {} {
+  concat [read_list $::env(FLOW_DIR)/metal_1_map_moves.txt] [read_list $::env(FLOW_DIR)/metal_2_scan_moves.txt]
+}
+
+proc replay_move {move side} {
+  lassign $move inst pin old new
+  set iterm [iterm_of [find_inst $inst] $pin]
+  set name [expr {$side eq "back" ? $old : $new}]
+  $iterm disconnect
+  if {$name ne "-"} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      error "metal: no net $name for $inst/$pin"
+    }
+    $iterm connect $net
+  }
+}

@@ -29,7 +29,8 @@ def write_gds(path, top="brayer_poa", cell_at=(0.0, 0.0), vias=((1.0, 0.2),), m2
               m3=(0.9, 0.0, 0.94, 1.0), well=(0.0, 0.0, 0.5, 0.27), extra=None):
     """A top cell with one standard cell, a V1 via cell at each of vias, an M2 and an M3 wire.
 
-    extra puts one more shape, (layer, datatype, box), into the standard cell."""
+    m2 and m3 are a box or a tuple of boxes; extra puts one more shape, (layer, datatype, box), into
+    the standard cell."""
     layout = db.Layout()
     layout.dbu = 0.001
     index = {key: layout.layer(*key) for key in LAYERS}
@@ -45,8 +46,9 @@ def write_gds(path, top="brayer_poa", cell_at=(0.0, 0.0), vias=((1.0, 0.2),), m2
     cell.insert(db.DCellInstArray(standard.cell_index(), db.DTrans(*cell_at)))
     for x, y in vias:
         cell.insert(db.DCellInstArray(via.cell_index(), db.DTrans(x, y)))
-    cell.shapes(index[(20, 0)]).insert(db.DBox(*m2))
-    cell.shapes(index[(30, 0)]).insert(db.DBox(*m3))
+    for key, boxes in (((20, 0), m2), ((30, 0), m3)):
+        for box in (boxes if isinstance(boxes[0], tuple) else (boxes,)):
+            cell.shapes(index[key]).insert(db.DBox(*box))
     layout.write(str(path))
     return path
 
@@ -134,3 +136,46 @@ def test_cell_shape_on_a_layer_only_in_the_final_fails(tmp_path):
     result, _ = run(tmp_path, METAL, extra=(2, 0, (0.0, 0.0, 0.2, 0.2)))
     assert result.returncode == 1, result.stdout
     assert "cell INVx1_ASAP7_75t_R differs on 2/0" in result.stdout
+
+
+def test_wire_split_in_two_leaves_the_mask_as_it_was(tmp_path):
+    # A new branch joins the M3 wire at y = 0.5: the router writes it as two segments.
+    result, out = run(tmp_path, ["M2 drawing"], m3=((0.9, 0.0, 0.94, 0.5), (0.9, 0.5, 0.94, 1.0)))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "Mask diff: pass, 0 masks changed, metal-only" in result.stdout
+    report = out.read_text().splitlines()
+    assert "M3_drawing 30/0 1 2" in report
+    assert "# M3 drawing: shapes differ, drawn mask equal" in report
+    assert "# masks changed: none" in report
+
+
+def test_via_inside_wires_changes_only_its_cut(tmp_path):
+    # A second via whose metal lies inside the M2 wire and inside an M1 strip drawn for it in both
+    # files: only the cut layer's drawing changes.
+    m2 = ((0.0, 0.2, 2.0, 0.24), (1.48, 0.18, 1.52, 0.22))
+    write_lyp(tmp_path / "layers.lyp")
+    start = write_gds(tmp_path / "start.gds", m2=m2, extra=None)
+    final = write_gds(tmp_path / "final.gds", m2=m2, vias=((1.0, 0.2), (1.5, 0.2)))
+    # M1 under the new via, in both files
+    for path in (start, final):
+        layout = db.Layout()
+        layout.read(str(path))
+        layout.top_cell().shapes(layout.layer(19, 0)).insert(db.DBox(1.48, 0.18, 1.52, 0.22))
+        layout.write(str(path))
+    out = tmp_path / "masks.txt"
+    result = subprocess.run([sys.executable, str(SCRIPT), "--start", str(start), "--final", str(final),
+                             "--top", "brayer_poa", "--lyp", str(tmp_path / "layers.lyp"), "--allowed",
+                             "V1 drawing", "--out", str(out)], capture_output=True, text=True, timeout=60)
+    assert result.returncode == 0, result.stdout + result.stderr
+    report = out.read_text().splitlines()
+    assert "# M1 drawing: shapes differ, drawn mask equal" in report
+    assert "# M2 drawing: shapes differ, drawn mask equal" in report
+    assert "# masks changed: V1 drawing" in report
+
+
+def test_wire_that_grows_changes_the_mask(tmp_path):
+    # Seen failing: the same split, with one half 10 nm longer, is a changed M3 mask outside the list.
+    result, out = run(tmp_path, ["M2 drawing"], m3=((0.9, 0.0, 0.94, 0.5), (0.9, 0.5, 0.94, 1.01)))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "Mask diff: FAIL masks changed outside the allowed list: M3 drawing" in result.stdout
+    assert "# M3 drawing: drawn mask differs over 0.0004 um2" in out.read_text().splitlines()
