@@ -317,13 +317,17 @@ Revision 3). W is the clk_csr edge at which a CONTROL write takes effect.
        so the changed masks are not a fixed few, and a clock leaf routed
        again moves the latency of its existing sinks.
      - medium
-     - accepted
-     - The touched nets are routed again whole, an accepted cost. The list
-       of changed masks comes from the GDS comparison of the base and the
-       ECO (flow/mask_diff.py, which also fails on any cell change), and the
-       sign-off's frozen layers name exactly those. The existing sinks of
-       the clock tree are held by the sign-off's clock_tree freeze and its
-       skew and insertion checks.
+     - accepted in release 1.4; fixed in release 1.4.1
+     - Release 1.4 routed the touched nets again whole (thirteen masks by
+       shape, run 022). Release 1.4.1's routing stage keeps every wire of
+       the base and routes only the new nets and the new or removed
+       branches, on M2 to M4: seven drawn masks change, M2 to M4 and V1 to
+       V4 (run 023). The list comes from the GDS comparison of the base and
+       the ECO (flow/mask_diff.py, by drawn shapes, which also fails on any
+       cell change); the sign-off's frozen layers name the layers that stay,
+       V5 to V8 and M6 to M9. A clock leaf keeps its wires and gains a
+       branch; the existing sinks are held by the sign-off's clock_tree
+       freeze and its skew and insertion checks.
      - mask comparison; sign-off frozen and clock checks on the ECO
        database
    * - RR-5

@@ -96,35 +96,52 @@ removed, resized or moved; every step changes nets and wires only.
    clock gate) and the scan enable of the flop beside it, and is stitched
    into the nearest of the shortest chains that carry its clock, by metal.
    The chains differ by at most one flop.
-5. Routing (stage metal_3_route). The nets whose pins changed lose their
-   wires. The global router gives them guides on M2 to M5, and the detailed
-   router, which keeps the block's range of M2 to M7 so that every existing
-   wire stays legal, routes them again. A net of the base that the ECO
-   touches is routed again whole, so the upper layers of its old wire change
-   too. Detailed routing must end with no violation.
+5. Routing (stage metal_3_route). The earlier stages move pins and keep
+   every wire of the base; each lists its moves. This stage puts the base's
+   connections back and makes the same moves inside one incremental session
+   of the global router, so that the router keeps the wires of every touched
+   net of the base, takes off the branches to pins that left a net (the tie
+   nets of the used spares' inputs, the scan links that a spare flop now
+   breaks, the loads that move to a rectifying gate), and routes only the
+   new nets and the new branches. The global router routes the changed
+   parts on M2 to M4, and the new nets keep to M2 to M4 in detailed routing.
+   The nets of the base get no layer range, since the router routes a net
+   again whole when its wires lie outside its range; they are routed first
+   and without timing, so that each new branch keeps to the layers of its
+   guide and joins the old tree there. Detailed routing must end with no
+   violation and the wiring with no open, dead end or ring.
 6. Timing (stage metal_4_timing). Setup and hold on extracted wires, in
    both modes at the slow and fast corners. A miss stops the stage: it could
    be mended only with further spares, not by resizing or adding a cell.
 7. V1 and masks (stage metal_5_v1, then the mask comparison). The V1
    spacing rules run over the whole GDS, and a marker stops the stage, since
    no cell may move; only the markers that the kit's own layouts of
-   DFFASRHQNx1 and DFFHQNx1 make are discounted, as in the spare-cell base. ``flow/mask_diff.py`` then compares the GDS with the
-   base's: no cell placement or cell layout may differ, and only the listed
-   metal and via masks may change.
+   DFFASRHQNx1 and DFFHQNx1 make are discounted, as in the spare-cell base.
+   ``flow/mask_diff.py`` then compares the GDS with the base's: no cell
+   placement or cell layout may differ, and only the listed masks may change.
+   A mask changes when what is drawn on it, merged over the die, differs; a
+   wire of the base that the router writes as two segments where a branch
+   joins it, or a via whose metal lies inside an existing wire or pin, leaves
+   its metal mask as it was. The list is M2 to M4 and V1 to V4.
+   ``flow/eco_wires.py`` lists the touched nets and the wire and vias added
+   and removed on each layer (build/rev3/flow/eco_wires.txt).
 
 Sign-off: the revision 3 configuration keeps ports, pins, pin_order,
 outline, base_layers and clock_tree against the spare-cell base's final
 DEF. Its except list holds only the four used spare flops, which become new
-sinks of the clock tree, and its layers name the masks that changed: M1 to
-M7 and V1 to V6. M8, M9, V7 and V8, which carry only the power grid, and
-every base layer stay. The equiv check
-compares the final netlist with revision 3's synthesis; the project's own
-equivalence check compares it with revision 3's RTL.
+sinks of the clock tree. Its layers name the layers that stay as they are:
+V5 to V8 and M6 to M9. That check counts a via on both metal layers that it
+touches, so M1 (the new V1 vias on cell pins) and M5 (one V4 via that lands
+on an M5 wire of the base) count as changed there, although their drawn
+masks are equal. The equiv check compares the final netlist with revision
+3's synthesis; the project's own equivalence check compares it with
+revision 3's RTL.
 
-Known weak points of the plan: cn_tready enters on the east edge with
-0.56 ns of input delay while the CSR unit lies at the north-west corner, so
-two register-to-register paths cross the die (the clear pulse to STALLED,
-and STALLED to the read data); and the touched nets of the base (a clock
-leaf, the reset and select nets that the new gates read, the chains' links)
-are routed again whole, so thirteen masks change where a fix that only
-added wires would change fewer.
+Known weak points of the plan: cn_tready enters on the east edge with 0.56
+ns of input delay while the CSR unit lies at the north-west corner, so two
+register-to-register paths cross the die (the clear pulse to STALLED, and
+STALLED to the read data); and one new branch joins its net's old tree on M5
+through a V4 via, so V4 changes with the lower masks (seven masks in all: M2
+to M4 and V1 to V4). Release 1.4 routed each touched net again whole, on M1
+to M7, and changed thirteen masks (run 022); release 1.4.1 keeps the base's
+wires (run 023).

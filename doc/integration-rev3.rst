@@ -5,11 +5,21 @@ Release 1.4 holds two databases of the block, both named brayer_poa and
 both on release 1.0.1's die, pins and power grid. The spare-cell base is
 revision 2 (ID 0x504f4102) with 2,071 spare cells in free sites. Revision 3
 (ID 0x504f4103) adds the output stall flag as a metal-only ECO on that base.
-It uses 23 of the spares (four scan flops and 19 gates), so 2,048 remain for
-later fixes. The base's text views are in views_spare/ and revision 3's in
-views_rev3/. ``make ECO=spare handoff`` and ``make ECO=rev3 handoff`` build
-the whole sets into build/spare/handoff/ and build/rev3/handoff/. Release
-1.3's views (revision 2) stay in views_rev2/.
+It uses 29 of the spares (four scan flops and 25 gates, eight of them
+buffers), so 2,042 remain for later fixes. The base's text views are in
+views_spare/ and revision 3's in views_rev3/. ``make ECO=spare handoff``
+and ``make ECO=rev3 handoff`` build the whole sets into
+build/spare/handoff/ and build/rev3/handoff/. Release 1.3's views
+(revision 2) stay in views_rev2/.
+
+Revision 3 was built again for release 1.4.1, with a routing stage that
+keeps every wire of the base. Every revision 3 figure on this page is for
+release 1.4.1's revision 3, the database of run 023, and for its views in
+views_rev3/. It uses the same spares and scan chains as release 1.4's
+revision 3 (run 022), and one spare NAND2 (spare_c085_nand2xp5_0), which
+sits next to the start of the buffer chain that carries STALLED, now reads
+the chain's first repeater rather than its far end. Release 1.4's revision
+3 differed in its masks and views as the release 1.4 notes give.
 
 Everything the integration notes of release 1.0.1 and of revision 2 say
 still holds unless this page says otherwise. That covers the clocking of
@@ -17,9 +27,10 @@ clk_csr, how the port budgets count, the test protocol, the keep-out and
 the estimates behind the SRAM views. The view deltas below come from
 comparing the committed views in views_rev2/, views_spare/ and views_rev3/.
 The mask list comes from the GDS comparison of ``make ECO=rev3 eco-layout``
-(masks.txt), and the scan facts come from its scan stage (metal_2_scan.log,
+(masks.txt) and the wire list from its comparison of the routed nets
+(eco_wires.txt). The scan facts come from its scan stage (metal_2_scan.log,
 scan_chains.txt) and from the chains traced in the three final netlists.
-These notes quote no sign-off figure for release 1.4.
+These notes quote no sign-off figure for release 1.4 or 1.4.1.
 
 Register map
 ------------
@@ -89,51 +100,77 @@ Masks
 -----
 
 No cell is added, removed, resized or moved between the spare-cell base and
-revision 3. The GDS comparison finds thirteen masks changed. The nets that
-the ECO touched were routed again whole on M2 to M7.
+revision 3. The router keeps every wire of the base and routes only the new
+nets and the branches that the ECO adds to or takes from nets of the base,
+on M2 to M4 with V1 to V4. It touches 70 nets, adds 105, 211 and 621 um of
+wire on M2, M3 and M4, and removes 43, 28 and 25 um there. The GDS
+comparison counts the shapes that differ on each layer, and then decides
+each mask by what is drawn on it, merged over the die. Seven masks change.
 
-.. list-table:: Shapes that differ between the base and revision 3
+.. list-table:: Shapes and drawn masks from the base to revision 3
    :header-rows: 1
 
    * - Mask
      - Wires, only in the base / only in revision 3
      - Via shapes, only in the base / only in revision 3
+     - Drawn mask
    * - M1
      - none
-     - 122 / 145
+     - 65 / 92
+     - equal
    * - M2
-     - 279 / 334
-     - 368 / 463
+     - 162 / 216
+     - 189 / 294
+     - changed over 2.078 um2
    * - M3
-     - 284 / 342
-     - 360 / 469
+     - 111 / 271
+     - 135 / 441
+     - changed over 3.993 um2
    * - M4
-     - 116 / 157
-     - 158 / 242
+     - 10 / 133
+     - 11 / 240
+     - changed over 14.528 um2
    * - M5
-     - 63 / 98
-     - 68 / 120
-   * - M6
-     - 26 / 128
-     - 46 / 251
-   * - M7
-     - 13 / 111
-     - 22 / 222
-   * - V1 to V6
+     - 1 / 2
+     - 0 / 1
+     - equal
+   * - V1
      - none
-     - 122 / 145, 246 / 318, 114 / 151, 44 / 91, 24 / 29, 22 / 222
+     - 65 / 92
+     - changed over 0.051 um2
+   * - V2
+     - none
+     - 124 / 202
+     - changed over 0.106 um2
+   * - V3
+     - none
+     - 11 / 239
+     - changed over 0.108 um2
+   * - V4
+     - none
+     - 0 / 1
+     - changed over 0.0006 um2
 
-M1 changes only in the landing pads of V1 vias, and carries no new wire.
-V7, M8, V8 and M9 are unchanged, and so is every layer below M1.
+The V1 vias that the ECO adds or takes away have their M1 metal inside the
+cell pins, so the drawn M1 mask is the base's and M1 carries no new wire.
+One new branch joins its net's M5 wire of the base through a V4 via. The
+router writes that M5 wire as two segments of the same total length where
+the via lands, so M5 shows shapes that differ but its drawn mask is the
+base's. M6, M7, V5 and V6 do not differ at all, and neither do V7, M8, V8,
+M9 or any layer below M1.
 
 For a chip team this means the following. The spare-cell base is the
 database from which release 1.4 is taped out, and its base layers stay for
 revision 3 and for any later metal fix. A chip made from the spare-cell base
-(revision 2's function) becomes revision 3 with a respin of the thirteen
-masks M1 to M7 and V1 to V6. The masks from V7 up, with the power straps on
-M8 and M9, are reused. Release 1.3's database has fill cells where the base
-has spares, so moving from release 1.3 to either database of release 1.4
-needs a full mask set once.
+(revision 2's function) becomes revision 3 with a respin of the seven masks
+M2, M3, M4 and V1 to V4. M1, M5 to M9 and V5 to V8 are reused with every
+base layer. Release 1.4's revision 3 (run 022) routed every net of the base
+that it touched again whole and changed thirteen masks, M1 to M7 and V1 to
+V6. Its masks do not match this database (its M6, for one, differs from the
+base's), so a respin to revision 3 uses the masks of release 1.4.1. Release
+1.3's database has fill cells where the base has spares, so moving from
+release 1.3 to any database of release 1.4 or 1.4.1 needs a full mask set
+once.
 
 LEF
 ---
@@ -170,13 +207,14 @@ moves by more than 0.5 ps at TT or FF. No pin capacitance moves by more than
 0.024 fF (scan_in[9]). The revision 3 figures below therefore also describe
 the step from release 1.3 within 0.7 ps.
 
-From the base to revision 3 the moves of more than 0.5 ps or 0.05 fF are 106
-at SS, 60 at TT and 51 at FF. Every move of more than 1.2 ps is at a port
-next to the changed logic. cn_tvalid and cn_tready set STALLED, csr_araddr
-and csr_arvalid reach the read data bits 0 and 3, and csr_bready takes part
-in the write that raises the CLEAR_STALLED command level.
+From the base to revision 3 the moves of more than 0.5 ps are 96 at SS, 83
+at TT and 40 at FF, and no pin capacitance moves by more than 0.0062 fF
+(cn_tdata[16]). Every move of more than 1.4 ps is at a port next to the
+changed logic. cn_tvalid and cn_tready set STALLED, csr_araddr and
+csr_arvalid reach the read data bits 0 and 3, and csr_bready takes part in
+the write that raises the CLEAR_STALLED command level.
 
-.. list-table:: Worst values from the base to revision 3, in ps (capacitance in fF)
+.. list-table:: Worst values from the base to revision 3, in ps
    :header-rows: 1
 
    * - Pin
@@ -186,94 +224,84 @@ in the write that raises the CLEAR_STALLED command level.
      - FF
    * - cn_tvalid
      - clock to output, late
-     - 1,107.4 to 1,117.1 (+9.8)
-     - 763.1 to 769.4 (+6.3)
+     - 1,107.4 to 1,117.5 (+10.1)
+     - 763.1 to 769.5 (+6.4)
      - 571.9 to 576.4 (+4.5)
    * - cn_tvalid
      - clock to output, early
-     - 802.7 to 808.3 (+5.6)
-     - 552.0 to 555.7 (+3.7)
-     - 413.0 to 415.7 (+2.6)
+     - 802.7 to 809.9 (+7.2)
+     - 552.0 to 556.7 (+4.7)
+     - 413.0 to 416.3 (+3.3)
    * - cn_tready
      - hold
-     - 222.8 to 219.9 (-2.9)
-     - 180.8 to 178.5 (-2.3)
-     - 157.0 to 155.7 (-1.3)
-   * - cn_tready
-     - setup
-     - 254.5 to 254.6 (+0.1)
-     - 148.1 to 148.2 (+0.1)
-     - 88.9 to 88.9 (0.0)
-   * - cn_tready
-     - capacitance
-     - 1.014 to 0.964 (-0.050)
-     - 1.042 to 0.992 (-0.050)
-     - 1.085 to 1.035 (-0.050)
+     - 222.8 to 221.1 (-1.7)
+     - 180.8 to 179.2 (-1.6)
+     - 157.0 to 156.2 (-0.8)
    * - csr_arvalid
      - setup
-     - 128.6 to 162.7 (+34.1)
-     - 59.8 to 81.8 (+22.0)
-     - 18.8 to 34.5 (+15.7)
+     - 128.6 to 159.9 (+31.3)
+     - 59.8 to 79.8 (+20.0)
+     - 18.8 to 33.0 (+14.2)
    * - csr_arvalid
-     - hold
-     - 215.1 to 208.6 (-6.5)
-     - 174.2 to 170.3 (-3.9)
-     - 152.1 to 150.0 (-2.1)
+     - hold (fall)
+     - 234.0 to 228.7 (-5.3)
+     - 190.2 to 186.2 (-3.9)
+     - 164.8 to 162.2 (-2.7)
    * - csr_araddr, bits 0 to 11
      - setup, every bit
-     - +8.3 to +10.5 (bit 0 480.8 to 491.0)
-     - +4.3 to +9.0
-     - +2.8 to +8.1
+     - +3.7 to +4.3 (bit 0 480.8 to 485.0)
+     - +0.7 to +5.1
+     - +2.2 to +5.5
    * - csr_araddr bits 4 and 5
      - hold
-     - +23.2, +26.6 (bit 5 158.3 to 184.9)
-     - +14.4, +14.3
-     - +9.2, +9.1
+     - +25.5, +29.0 (bit 5 158.3 to 187.3)
+     - +16.2, +16.2
+     - +10.6, +10.6
+   * - csr_araddr bits 6 to 11
+     - hold
+     - +1.5 to +2.9
+     - +1.9 to +2.7
+     - +0.9 to +1.1
    * - csr_bready
      - hold (fall)
-     - 204.1 to 195.8 (-8.3)
-     - 171.9 to 162.9 (-9.0)
-     - 151.3 to 144.1 (-7.3)
-   * - csr_bready
-     - setup
-     - -1.1
-     - -0.7
-     - -0.5
-   * - csr_rdata[2,5,13,17,22]
-     - clock to output
-     - -0.9 to +0.8
-     - -0.5 to +0.9
-     - +0.5 to +1.0
-   * - csr_wdata[3,4,6], csr_wstrb[1]
+     - 204.1 to 195.6 (-8.5)
+     - 171.9 to 162.7 (-9.1)
+     - 151.3 to 144.0 (-7.3)
+   * - csr_wdata[1,3,4], csr_wstrb[1]
      - setup and hold
-     - -0.9 to +1.1
-     - -0.7 to +0.7
-     - +0.5 to +0.6
+     - -0.6 to +0.7
+     - -0.6 to +0.5
+     - -0.3 to +0.5
    * - every other csr_* pin
      - all arcs
      - within 0.5
      - within 0.5
      - within 0.5
 
-Hold of csr_araddr bits 6 and 7 moves by less than 1 ps, and no csr_* pin
-capacitance moves by more than 0.007 fF. The remaining moves beyond 0.5 ps
-are small:
+Setup of cn_tready moves by less than 0.1 ps, and so does the hold of
+csr_araddr bits 0 to 3. No csr_* pin capacitance moves at all. The
+remaining moves beyond 0.5 ps are small:
 
-- sr_tlast hold, +1.1 ps at SS, +0.9 ps at TT, +1.1 ps at FF;
-- sr_tdata bits 0 to 15, 32, 36 and 40, setup or hold within 0.8 ps at SS,
-  and bit 0's hold +0.5 ps at TT and +0.6 ps at FF;
-- cn_tlast clock to output, +0.5 ps at SS.
+- sr_tlast hold, +1.2 ps at SS, +0.8 ps at TT, +1.0 ps at FF;
+- sr_tdata bits 0 to 15 setup, -1.0 ps at SS and -0.9 ps at TT, and the
+  hold of bits 0 and 24, +1.0 ps at SS, +0.6 ps at TT and +0.7 ps at FF;
+- sr_tdata bits 23, 32 and 40, setup +0.9 to +1.3 ps and hold -0.8 to
+  -0.9 ps at SS, and setup +0.6 to +0.9 ps at TT;
+- cn_tlast clock to output, +1.0 ps at SS, +0.7 ps at TT and +0.5 ps at FF.
 
 SDC
 ---
 
-Of the six SDCs, only the three functional ones change a delay. Their
-csr_* port delays move by 0.1 to 0.2 ps, because clk_csr gained one register
-(the CLEAR_STALLED command level) and the median clock arrival near the mean
-moved with it. The budgets themselves are unchanged (1,100 ps on the
-AXI4-Lite port, 500 ps on the subread stream and clk_csr_en, 560 ps on the
-consensus stream), and the delays of every clk port are the base's. The
-shift SDCs differ only in their header, which counts the registers.
+Of the six SDCs, only the functional TT one changes a delay. Its csr_* -min
+port delays move by 0.1 ps (47.7 to 47.8 ps on the inputs, -47.7 to -47.8
+ps on the outputs), because clk_csr gained one register (the CLEAR_STALLED
+command level) and the clk_csr arrivals that the delays count from moved
+with it by 0.1 ps or less. At SS and FF the rounded delays stay as they
+were. The budgets themselves are unchanged (1,100 ps on the AXI4-Lite
+port, 500 ps on the subread stream and clk_csr_en, 560 ps on the consensus
+stream), and the delays of every clk port are the base's. The other five
+SDCs differ only in their header, which gives the clock arrivals and counts
+the registers.
 
 .. list-table:: csr_* port delays in the functional SDCs, base to revision 3, in ps
    :header-rows: 1
@@ -284,20 +312,20 @@ shift SDCs differ only in their header, which counts the registers.
      - Output -max
      - Output -min
    * - SS
-     - 1,175.8 to 1,176.0
-     - 63.9 to 64.1
-     - 1,024.2 to 1,024.0
-     - -63.9 to -64.1
+     - 1,175.8
+     - 63.9
+     - 1,024.2
+     - -63.9
    * - TT
-     - 1,156.2 to 1,156.3
+     - 1,156.2
      - 47.7 to 47.8
-     - 1,043.8 to 1,043.7
+     - 1,043.8
      - -47.7 to -47.8
    * - FF
-     - 1,145.2 to 1,145.3
-     - 38.7 to 38.8
-     - 1,054.8 to 1,054.7
-     - -38.7 to -38.8
+     - 1,145.2
+     - 38.7
+     - 1,054.8
+     - -38.7
 
 The headers count 16,551 clk and 129 clk_csr registers in functional mode
 (16,548 and 128 in the base) and 16,680 registers in shift mode (16,676).
@@ -398,12 +426,15 @@ of 1,043. A test program for revision 3 must change the following:
   scan input from its QN, as every scan flop of the block does, and so adds
   one inversion between scan_in and scan_out.
 
-The project's scan shift check (run 022's own checks) shifts every chain of
-the revision 3 netlist at these lengths and polarities and passes, and the
-reset-capture check finds the three new registers with a reset value
-holding it. The ATPG patterns must come from the revision 3 netlist. On the spare-cell
-base the chains and their order are revision 2's, and the spares drive
-nothing.
+The chains traced in the netlist of release 1.4.1's revision 3 are those of
+release 1.4's revision 3 flop for flop. The project's scan shift check
+(run 023's own checks) shifted every chain of release 1.4.1's revision 3
+netlist at these lengths and polarities and passed, and the reset-capture
+check found the three new registers with a reset value holding it (run 022
+found the same on release 1.4's netlist). The
+ATPG patterns must come from the revision 3 netlist of release 1.4.1. On
+the spare-cell base the chains and their order are revision 2's, and the
+spares drive nothing.
 
 What does not change
 --------------------
@@ -422,4 +453,5 @@ as they are:
 The clock tree keeps its buffers and nets. Revision 3 only connects its four
 flops to existing leaves as new sinks. The sign-off configuration of
 revision 3 holds ports, pins, pin order, outline, base layers and clock
-tree against the base, with those four flops as its only exceptions.
+tree against the base, with those four flops as its only exceptions, and
+holds V5 to V8 and M6 to M9 as the base has them.

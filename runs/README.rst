@@ -287,3 +287,14 @@ diagnosis and the figures before and after.
      - 0
      - 13,122
      - 022-rev3-metal-eco.rst
+   * - 023
+     - 8739de4
+     - revision 3 rebuilt on the base's wires (make ECO=rev3 signoff SIGNOFF_FLAGS=--record):
+       the same 29 spares, 7 masks (M2 to M4, V1 to V4), SIGNOFF PASS; own checks pass
+     - +11.7
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 13,122
+     - 023-rev3-seven-masks.rst
