@@ -399,3 +399,437 @@ comparison taken out shows the test's own check that catches each of them.
    * - the port taking a write while rst_n is asserted
      - the port rule on the readies; without it, the write offered during
        rst_n
+
+Datapath mutants (release 1.4.1)
+--------------------------------
+
+The sign-off's mutant check draws 30 mutants over all modules and 20 more in
+control logic, and ``--seed N`` draws another set from the same RTL. Its own
+draw catches 28 of 30, but the draw of seed 3 caught 23, with all seven
+survivors in the lane array, the prefix network, the sequencer and the
+score saturation. We took the draws of seeds 1 to 8 on release 1.0.1's RTL
+(``signoff run signoff/brayer_poa.toml --only mutants --seed N``), read the
+line of every survivor and wrote cases that carry the changed value to a
+port. None of the eight draws is the sign-off's own one.
+
+The bench sees only the consensus beats and the event counters, so a score
+that changes must change a path, and the path must change the graph.
+Most windows therefore align a copy of the template after the edited
+subread, and the node count after each fusion enters the ROWS counter,
+which the bench checks exactly.
+
+Datapath cases
+~~~~~~~~~~~~~~
+
+``model/gen_datapath_cases.py`` writes two case files,
+``tests/cases/datapath_lanes`` and ``tests/cases/datapath_scores``, from
+fixed seeds. Each is a ``saturation.in.hex`` and ``saturation.out.hex``,
+because the bench takes only its own run names from a case folder: it plays
+them with ``+test=saturation +cases=FOLDER``, with light backpressure and a
+budget of 120,000 cycles. Each window is built by a function of the
+generator from a seed of its own. A seed was kept where the window's result
+depends on the lane, bit or path that the function aims at, which a run of
+the changed RTL showed. ``tests/model/test_datapath_cases.py`` checks that
+the files are up to date and that each window reaches its aim in the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Windows
+     - What they reach
+   * - ``datapath_lanes``: insertion sweep
+     - clean insertions of 1 or 3 bases from lanes 4, 5 and 10 of a band at
+       offset 0, with open - extend odd, and under a large match reward
+   * - ``datapath_lanes``: end gaps
+     - an insertion in lane 27 and a two-node deletion in lane 28 of the
+       band that the end of the read clamps, with match 0, so every score
+       there is negative
+   * - ``datapath_lanes``: start, end and any edits
+     - random templates with one or two edits (insertion, deletion,
+       substitution, leading deletions, leading insertions, a shorter end)
+       near the start of the band, near its end or anywhere, under one of
+       four kinds of scoring; they reach deletions extended in lanes 18 and
+       28, leading deletions whose E sets bit 3, open and extend within 2 in
+       lane 6, two predecessors compared in lane 22, an insertion run from
+       lane 1 past lane 7, a group 0 maximum with bit 13 set and a start
+       row score in lane 20
+   * - ``datapath_lanes``: long insertion
+     - 7 to 9 inserted bases from lane 8, so that lane 15 takes its
+       insertion from the first lanes of the second group
+   * - ``datapath_lanes``: two end nodes
+     - a second end node from a subread that ends early or changes a base,
+       then subreads of 7 and 10 bases, whose end cells lie in lanes 7 and
+       10 of both end nodes' rows
+   * - ``datapath_lanes``: start weight
+     - a subread that starts at node 11, so that the start row of that node
+       is the thirteenth entry of the predecessor queue
+   * - ``datapath_scores``: far start row
+     - a start weight on a node near the end of a 219-base template, under
+       gap penalties that put its whole start row below the minimum
+   * - ``datapath_scores``: short subread
+     - a 3-base subread against a chain of 179 nodes with open equal to
+       extend, whose end cell in lane 3 lies below the minimum (band miss)
+   * - ``datapath_scores``: deep insertion
+     - a region of 255-point mismatches, an anchor and a clean insertion,
+       with scoring solved so that the traceback's gap value passes exactly
+       -32752 inside the insertion run
+   * - ``datapath_scores``: dropped first packet
+     - a window whose first packet has length 0, followed by a SCORING write;
+       the window must keep the scoring of its first header
+   * - ``datapath_scores``: edge weights
+     - 253 copies of one subread, which count a node word's in-edge to 253,
+       and 255 copies behind another first base, which count an edge word's
+       in-edge to 255, neither saturating
+
+The two runs are ``[[extra_bench]]`` entries in the sign-off configurations
+of release 1.0.1, revision 2, the spare-cell base and revision 3, with each
+design's own bench file. They count for coverage and mutants, but not at a
+release, and the design's own bench already has the twelve runs that a bench
+may have. The runs take 28,000 and 61,600 cycles, 0.5 and 1.2 s of wall
+time in the mutant check's build of the bench, beside 4.8 s for the twelve
+runs in the bench check of release 1.0.1's sign-off run below.
+
+Draws before and after
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each figure is the sign-off's mutant check on release 1.0.1's configuration
+(``--only mutants``, ``-j 2``), before the datapath cases and with them. The
+draws are the same mutants in both runs, since the RTL did not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Draw (``--seed``)
+     - All, before
+     - Control, before
+     - All, after
+     - Control, after
+   * - 1
+     - 25 of 30
+     - 19 of 20
+     - 29 of 30
+     - 19 of 20
+   * - 2
+     - 26 of 30
+     - 19 of 20
+     - 29 of 30
+     - 19 of 20
+   * - 3
+     - 23 of 30
+     - 20 of 20
+     - 29 of 30
+     - 20 of 20
+   * - 4
+     - 29 of 30
+     - 18 of 20
+     - 29 of 30
+     - 18 of 20
+   * - 5
+     - 28 of 30
+     - 18 of 20
+     - 29 of 30
+     - 19 of 20
+   * - 6
+     - 24 of 30
+     - 16 of 20
+     - 28 of 30
+     - 17 of 20
+   * - 7
+     - 26 of 30
+     - 15 of 20
+     - 29 of 30
+     - 15 of 20
+   * - 8
+     - 24 of 30
+     - 17 of 20
+     - 26 of 30
+     - 16 of 20
+   * - sign-off's own (no seed)
+     - 28 of 30
+     - 18 of 20
+     - 28 of 30
+     - 18 of 20
+
+Seed 8's control figure drops by one because mutant 102 (``poa_consensus.sv:266``,
+the consensus start condition held high for ``received_held``), which the
+first run proved equivalent, ran out of its proof time in the second and
+counts as a survivor. The draws of seeds 1 to 5, 7 and 8 ran before the
+window with a dropped first packet joined ``datapath_scores``; each of their
+remaining survivors was then run alone with both final case files, and
+none was caught. Seed 6 ran with the final files.
+
+Counted by the design's own bench alone, as at a release, every draw keeps
+its figure from before, so at a release the draw of seed 3 would still
+catch only 23 of 30. The cases count there only as runs of the design's own
+bench, which has its twelve runs already.
+
+Survivors and their answers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every survivor of the eight draws before the new cases, by draw and number
+as in ``mutants/mutants.csv``. "Killed" names the case that fails on the
+changed RTL, "equivalent" a proof of the equivalence checker against the
+original RTL (``tools/README.rst``), and "listed" the reason why no test
+reaches the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 17 34 40
+
+   * - Draw / number
+     - Unit and line
+     - Change
+     - Answer
+   * - 1 / 9
+     - ``poa_update.sv:306``
+     - u_update.succ_word[40] stuck at 1 in 'succ_word.weight0 == 8'd255'
+     - killed by ``datapath_scores``: a node-word in-edge counted to 253 (weight 251 read as saturated)
+   * - 1 / 19
+     - ``poa_pkg.sv:84``
+     - bit 4 of a constant inverted in 'value == SCORE_MIN'
+     - killed by ``datapath_scores``: a traceback gap value of -32752
+   * - 1 / 23
+     - ``poa_trace_mem.sv:14``
+     - u_trace_mem.ce stuck at 1 at pin ce_in of u_trace_mem.g_macro[1].u_macro
+     - listed: every reader of these macros takes the read data in the cycle after its own request, before a further read can change it, so reads in other cycles change no value that is used
+   * - 1 / 25
+     - ``poa_realign.sv:160``
+     - u_lanes.u_realign.g_output[19].shifted[30] stuck at 0 in 'group_start[COPY] ? SCORE_MIN : shifted[31:16]'
+     - killed by ``datapath_lanes``: end edits, seed 8: a deletion extended in lane 18 with a negative E
+   * - 1 / 29
+     - ``poa_lane.sv:162``
+     - u_lanes.g_group[0].u_group.g_lane[0].u_lane.open_extend[0] stuck at 0 in 'key + {9'd0, open_extend}'
+     - killed by ``datapath_lanes``: an insertion from lane 4 with open - extend = 3
+   * - 1 / 100 (control)
+     - ``poa_reset_sync.sv:30``
+     - u_clocking.u_csr_reset.test_arm stuck at 0
+     - equivalent with test_mode at 0: proved by the equivalence checker in 36 s, with the arm held at 0 in all three synchronizers; the arm acts only in test mode, which the gate-level scan checks cover
+   * - 2 / 7
+     - ``poa_realign.sv:147``
+     - u_lanes.u_realign.g_output[22].min_q stuck at 0
+     - killed by ``datapath_scores``: a start row below the minimum at band offset 143
+   * - 2 / 22
+     - ``poa_trace_mem.sv:14``
+     - u_lanes.g_group[0].u_group.u_gate_candidate.clk inverted at pin clk of u_trace_mem.g_macro[0].u_macro
+     - listed: the macro samples its inputs at the falling edge, after they settle from the rising edge, so without delays it writes the same words and returns each read earlier; the traceback macros are never read in two cycles in a row, so every read is still on the port when it is used
+   * - 2 / 25
+     - ``poa_update.sv:310``
+     - bit 0 of a constant inverted in 'chain_word.weight1 == 8'd255'
+     - killed by ``datapath_scores``: an edge-word in-edge counted to 255
+   * - 2 / 31
+     - ``poa_lane.sv:147``
+     - '(best_d != SCORE_MIN) || (best_e != SCORE_MIN)' inverted
+     - killed by ``datapath_lanes``: an insertion from lane 5
+   * - 2 / 103 (control)
+     - ``poa_consensus.sv:410``
+     - u_consensus.load_node stuck at 1 as the condition of 'if (load_node) begin'
+     - listed: the node table read data changes only at the consensus unit's own reads in its phase, and the loads take the same word, so the field holds its value wherever a start operation reads it
+   * - 3 / 0
+     - ``poa_realign.sv:160``
+     - u_lanes.u_realign.g_output[29].g_e.e_next[14] stuck at 0
+     - killed by ``datapath_lanes``: end edits, seed 69: a deletion extended in lane 28 with a negative E
+   * - 3 / 1
+     - ``poa_prefix_max.sv:92``
+     - u_lanes.u_prefix_max.g_group[0].g_prefix[7].g_local.local_valid_q stuck at 0
+     - killed by ``datapath_lanes``: three inserted bases into lanes 5 to 7
+   * - 3 / 7
+     - ``poa_lane_group.sv:224``
+     - bit 7 of '{16{end_select[a]}} & final_h[a]' stuck at 0
+     - killed by ``datapath_lanes``: two end nodes and an end cell in lane 7
+   * - 3 / 11
+     - ``poa_sequencer.sv:533``
+     - u_sequencer.pred_queue_start[12] stuck at 0 in 'pred_queue_start[pred_read_pointer]'
+     - killed by ``datapath_lanes``: a start row as the thirteenth queue entry
+   * - 3 / 17
+     - ``poa_pkg.sv:90``
+     - 'sum < 19'(SCORE_MIN)' stuck at 0 as the condition of 'if (sum > 19'(SCORE_MAX)) begin'
+     - equivalent: proved by the equivalence checker in 18 s (sum is never below the minimum, since extend is not negative)
+   * - 3 / 26
+     - ``poa_prefix_max.sv:83``
+     - u_lanes.u_prefix_max.g_group[0].g_prefix[8].winner[1] stuck at 0 in '{17{winner[a]}} & group_key[a]'
+     - killed by ``datapath_lanes``: start edits, seed 1201: an insertion run from lane 1 past lane 7
+   * - 3 / 27
+     - ``poa_prefix_max.sv:92``
+     - u_lanes.u_prefix_max.g_group[1].g_prefix[3].g_local.local_max_q[11] stuck at 0
+     - killed by ``datapath_lanes``: an insertion into lane 11 under large scores
+   * - 4 / 9
+     - ``poa_walker.sv:218``
+     - u_walker.decide_node stuck at 1 in '(state == NODE_REQUEST) || decide_node'
+     - listed: the walker then also reads the table in traceback cycles that the graph update leaves free; each reader takes the data in the cycle after its own request, and the walker's state machine does not look at its request
+   * - 4 / 101 (control)
+     - ``poa_consensus.sv:420``
+     - u_consensus.load_edge inverted as the condition of 'if (load_edge) begin'
+     - listed: the edge word stays on the read port from its load until its second edge is taken, so the field holds the same value when it is used
+   * - 4 / 103 (control)
+     - ``poa_walker.sv:186``
+     - 'column == 9'd0' stuck at 0
+     - listed: a cell of column 0 never has a diagonal or insertion move in the rows that the lane array writes (its diagonal candidate is the minimum, and column 0 takes no insertion), so the guard acts only on a corrupted score memory
+   * - 5 / 18
+     - ``poa_reset_sync.sv:30``
+     - u_clocking.u_core_reset.reset_in_n inverted in 'test_mode & reset_in_n'
+     - equivalent with test_mode at 0: proved by the equivalence checker in 37 s, with the inverted port in all three synchronizers; the arm acts only in test mode, which the gate-level scan checks cover
+   * - 5 / 24
+     - ``poa_lane.sv:95``
+     - bit 1 of 'gap_a ^ gap_b' inverted
+     - killed by ``datapath_lanes``: start edits, seed 667: open and extend within 2 in lane 6
+   * - 5 / 95 (control)
+     - ``poa_window.sv:256``
+     - 'node_count == 9'd0' inverted
+     - listed: the parameters are then loaded at the window's second kept subread instead of its first; both carry the parameters of the window's first header, the first subread only builds the chain, and the constants reload within three cycles, before the 34-cycle scale division lets the rows start
+   * - 5 / 103 (control)
+     - ``poa_update.sv:565``
+     - u_update.succ_valid stuck at 0 in 'stopped <= 1'b1;'
+     - killed by ``datapath_scores``: a fusion stopped at the node limit
+   * - 6 / 2
+     - ``poa_pkg.sv:90``
+     - bit 8 of a constant inverted in 'if (sum > 19'(SCORE_MAX)) begin'
+     - listed: gap + extend passes the maximum only where the previous gap value of an insertion run would lie above it, which no row holds; where the sum is not used, it is not seen
+   * - 6 / 4
+     - ``poa_lane.sv:78``
+     - bit 2 of a constant inverted in '(open_sum[16] && !open_sum[15]) ? SCORE_MIN : open_sum[15:0]'
+     - killed by ``datapath_scores``: a 3-base subread whose end cell lies below the minimum
+   * - 6 / 7
+     - ``poa_lane_group.sv:224``
+     - u_lanes.g_group[1].u_group.end_select[2] inverted in '{16{end_select[a]}} & final_h[a]'
+     - killed by ``datapath_lanes``: two end nodes and an end cell in lane 10
+   * - 6 / 9
+     - ``poa_realign.sv:95``
+     - u_lanes.u_realign.level[19475] stuck at 0 in 'group_shift[COPY][b] ? level[b + 1][m + 2 \*\* b] : level[b + 1][m]'
+     - killed by ``datapath_lanes``: start edits, seed 40: leading deletions
+   * - 6 / 13
+     - ``poa_prefix_max.sv:201``
+     - u_lanes.u_prefix_max.g_lane[27].g_merge.prefix_max_q[4] stuck at 0
+     - killed by ``datapath_lanes``: an insertion into lane 27
+   * - 6 / 15
+     - ``poa_lane_constants.sv:61``
+     - u_lanes.u_constants.params_used[0] stuck at 0
+     - listed: the constants then reload in every cycle; they reload from the registered parameters whenever these differ from the copy they were made from, so any other reload loads the same values (for stale held at 1 the equivalence checker gave no answer in 653 s)
+   * - 6 / 90 (control)
+     - ``poa_consensus_out.sv:66``
+     - 'in_valid && (!main_free || spare_valid)' stuck at 1
+     - listed: the spare register also loads in cycles without a beat, so it changes only when a beat waits in it, none comes, and in_data, which is the score macros' read data, changes; that needs the output held until the next window reads the score macros. The equivalence checker, with the macros' read data free, finds a difference at cn_tdata in frame 298; release 1.0.1's bench holds the output for at most 60 cycles, and a trial case of 150 short windows under its heaviest backpressure did not reach it
+   * - 6 / 94 (control)
+     - ``poa_subread_in.sv:136``
+     - 'header_take & header_first' stuck at 1 as the condition of 'window_params <= scoring;'
+     - killed by ``datapath_scores``: a SCORING write after a dropped first packet
+   * - 6 / 97 (control)
+     - ``poa_sequencer.sv:444``
+     - 'offset_token.kind == TOKEN_PRED' stuck at 1
+     - listed: start_after is set only in predecessor tokens, and the offset pipeline copies each token whole from reset on, so the kind test is redundant (the equivalence checker gave no answer in 792 s)
+   * - 6 / 98 (control)
+     - ``poa_consensus.sv:525``
+     - 'stage2_valid && stage2_kind != OP_FINISH && candidate_wins' stuck at 0 as the condition of 'if (stage2_valid && stage2_kind != OP_FINISH && candidate_wins) begin'
+     - listed: the linked flag of an entry is written to the score macros and read back only by an assertion of the backward pass
+   * - 7 / 0
+     - ``poa_csr.sv:117``
+     - '!b_valid_q | csr_bready' stuck at 1
+     - listed: the bench's AXI4-Lite master offers no write before it has taken the previous response, the locked bench cannot change, and case files make only complete SCORING writes
+   * - 7 / 2
+     - ``poa_prefix_max.sv:83``
+     - bit 13 of 'value | ({17{winner[a]}} & group_key[a])' stuck at 0 in 'value | ({17{winner[a]}} & group_key[a])'
+     - killed by ``datapath_lanes``: any edits, seed 1959: the group 0 maximum with bit 13 set
+   * - 7 / 14
+     - ``poa_realign.sv:128``
+     - bit 15 of 'start_a ^ start_b' inverted
+     - killed by ``datapath_lanes``: any edits, seed 41: a start row score in lane 20
+   * - 7 / 25
+     - ``poa_lane.sv:118``
+     - u_lanes.g_group[2].u_group.g_lane[6].u_lane.candidate_d[12] stuck at 0 in '$signed(candidate_d) > $signed(best_d)'
+     - killed by ``datapath_lanes``: end edits, seed 873: two predecessors in lane 22
+   * - 7 / 96 (control)
+     - ``poa_csr.sv:168``
+     - u_csr.write_fire stuck at 1 as the condition of 'end else if (write_fire) begin'
+     - listed: the bench's AXI4-Lite master offers no write before it has taken the previous response, the locked bench cannot change, and case files make only complete SCORING writes
+   * - 7 / 101 (control)
+     - ``poa_sequencer.sv:334``
+     - u_sequencer.fetch_start stuck at 1 as the condition of 'if (fetch_start) begin'
+     - listed: the start row of a node with two or more in-edges is taken from the next node's word; a path that leaves through a start row fuses into the same nodes, edges and weights as one that reaches the node through leading deletions, so only a saturated score could show it, which no case within the bench time reaches
+   * - 7 / 105 (control)
+     - ``poa_consensus.sv:449``
+     - bit 0 of a constant inverted in 'previous_valid <= 1'b0;'
+     - listed: the first node of the topological order has no in-edge, and its start operation reads no entry, so the flag is not used before the first finish sets it
+   * - 7 / 108 (control)
+     - ``poa_consensus.sv:447``
+     - the value after 'previous_valid <= 1'b0;' stuck at 1 in 'previous_valid <= 1'b0;'
+     - listed: the first node of the topological order has no in-edge, and its start operation reads no entry, so the flag is not used before the first finish sets it
+   * - 7 / 112 (control)
+     - ``poa_walker.sv:220``
+     - u_walker.edge_req stuck at 1
+     - listed: the walker then also reads the table in traceback cycles that the graph update leaves free; each reader takes the data in the cycle after its own request, and the walker's state machine does not look at its request
+   * - 8 / 6
+     - ``poa_prefix_max.sv:83``
+     - bit 7 of 'value | ({17{winner[a]}} & group_key[a])' stuck at 0
+     - killed by ``datapath_lanes``: an insertion run from lane 8 to lane 15
+   * - 8 / 8
+     - ``poa_csr.sv:126``
+     - u_csr.scoring[17] stuck at 0 in 'write_strobe[i] ? write_data[8\*i +: 8] : scoring[8\*i +: 8]'
+     - listed: only the register run writes SCORING with strobes off, while open is 4, whose bit 1 is 0; case files write all four bytes
+   * - 8 / 15
+     - ``poa_lane_constants.sv:39``
+     - u_lanes.u_constants.stale stuck at 1
+     - listed: the constants then reload in every cycle; they reload from the registered parameters whenever these differ from the copy they were made from, so any other reload loads the same values (for stale held at 1 the equivalence checker gave no answer in 653 s)
+   * - 8 / 18
+     - ``poa_score_mem.sv:14``
+     - u_score_mem.ce stuck at 1 at pin ce_in of u_score_mem.g_macro[2].u_macro
+     - listed: every reader of these macros takes the read data in the cycle after its own request, before a further read can change it, so reads in other cycles change no value that is used
+   * - 8 / 27
+     - ``poa_consensus.sv:560``
+     - u_consensus.end_total[17] stuck at 0
+     - listed: a path has at most 255 edges of weight 255 and end weights of at most 31, so a total stays below 2^17
+   * - 8 / 28
+     - ``poa_lane.sv:95``
+     - u_lanes.g_group[3].u_group.g_lane[0].u_lane.gap_b[5] inverted in 'gap_a ^ gap_b'
+     - killed by ``datapath_lanes``: a deletion in lane 27 with open and extend within 32
+   * - 8 / 98 (control)
+     - ``poa_subread_in.sv:187``
+     - 'base_take && !drop' stuck at 1 in 'base_take && !drop && write_select == 1'(b)'
+     - listed: word 7 is written only while beat 7 is awaited, the beat writes it again when it comes, and a packet that ends before it is dropped
+   * - 8 / 105 (control)
+     - ``poa_lane_array.sv:212``
+     - u_lanes.g_group[0].u_group.rst_n stuck at 1 in 'if (!rst_n) begin'
+     - listed: the synchronized reset lasts at least two cycles and read_valid is cleared in the first, so realign_valid is 0 from the second (the equivalence checker gave no answer in 764 s)
+   * - 8 / 106 (control)
+     - ``poa_window.sv:338``
+     - u_window.divide_last stuck at 1 as the condition of 'if (divide_second) begin'
+     - listed: the scale factors are then written in every cycle of a division with the partial quotient and after it with the final one; the sequencer takes scale_f at the start of the rows and the walker and update use them after it, when both divisions are done
+
+With the new runs, the sign-off's function checks pass on release 1.0.1's
+configuration and on those of revisions 2 and 3 (``signoff run CONFIG --only
+lock,design,bench,coverage,mutants -j 4``, each design's own draw):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 14 14
+
+   * - Configuration
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - release 1.0.1
+     - 99.32% (1,745 of 1,757)
+     - 98.34% (770 of 783)
+     - 28 of 30
+     - 18 of 20
+   * - revision 2
+     - 99.32% (1,758 of 1,770)
+     - 98.36% (778 of 791)
+     - 28 of 30
+     - 19 of 20
+   * - revision 3
+     - 99.33% (1,770 of 1,782)
+     - 98.37% (782 of 795)
+     - 28 of 30
+     - 19 of 20
+
+By the design's own bench alone, as at a release, coverage stays at 99.3% of
+lines and 98.2% of branches in all three. The spare-cell base's
+configuration has the same entry and was not run, since it shares revision
+2's design and bench.
+
+The sign-off's own draw keeps its four survivors of release 1.0: a reset
+value of a sequencer datapath register, the walker's node-table request
+held high (as draw 4's number 9), the consensus length's trace-begin
+condition held high and the update's build-length load condition.

@@ -82,3 +82,10 @@ reason = "outside resets, asserted asynchronously and released by a two-stage sy
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from the clk registers to the clk_csr registers"
+
+# Datapath cases: lane, prefix network, realignment and score saturation windows that the locked
+# cases leave out (tests/cases/datapath_*, written by model/gen_datapath_cases.py)
+[[extra_bench]]
+top = "brayer_poa_tb"
+files = ["build/rev3/src/tb/brayer_poa_tb.sv"]
+plusargs = ["+test=saturation +cases=tests/cases/datapath_lanes", "+test=saturation +cases=tests/cases/datapath_scores"]
