@@ -407,10 +407,12 @@ The sign-off's mutant check draws 30 mutants over all modules and 20 more in
 control logic, and ``--seed N`` draws another set from the same RTL. Its own
 draw catches 28 of 30, but the draw of seed 3 caught 23, with all seven
 survivors in the lane array, the prefix network, the sequencer and the
-score saturation. We took the draws of seeds 1 to 8 on release 1.0.1's RTL
-(``signoff run signoff/brayer_poa.toml --only mutants --seed N``), read the
-line of every survivor and wrote cases that carry the changed value to a
-port. None of the eight draws is the sign-off's own one.
+score saturation. The draws of seeds 1 to 8 on release 1.0.1's RTL
+(``signoff run signoff/brayer_poa.toml --only mutants --seed N``), and the
+sign-off's own draw beside them, were run; each survivor's line was read,
+and cases were written that carry the changed value to a port. None of the
+eight seeded draws shares a mutant with the sign-off's own draw. The project
+has no mutant runner of its own: the draws are the sign-off's check.
 
 The bench sees only the consensus beats and the event counters, so a score
 that changes must change a path, and the path must change the graph.
@@ -571,7 +573,7 @@ Survivors and their answers
 Every survivor of the eight draws before the new cases, by draw and number
 as in ``mutants/mutants.csv``. "Killed" names the case that fails on the
 changed RTL, "equivalent" a proof of the equivalence checker against the
-original RTL (``tools/README.rst``), and "listed" the reason why no test
+original RTL (the tools page, section Mutants), and "listed" the reason why no test
 reaches the change.
 
 .. list-table::
