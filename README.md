@@ -12,8 +12,9 @@ macros and about 87,000 placed cells, at the product's Vt mix.
 Release 1.4 is the tape-out database: revision 2 (release 1.3, the input
 hold) with 127 clusters of spare cells, and revision 3 built on it as a
 metal-only ECO that uses 29 of those spares for the output stall flag
-(STATUS.STALLED, ID 0x504f4103). Only M1 to M7 and V1 to V6 change from the
-spare-cell base to revision 3.
+(STATUS.STALLED, ID 0x504f4103). Release 1.4.1 builds revision 3 again on
+the base's own wires: seven masks change from the spare-cell base to
+revision 3 (M2 to M4 and V1 to V4), where release 1.4 changed thirteen.
 
 ![Revision 3: the spare clusters (navy) and the spares it uses (magenta)](doc/layout-rev3.png)
 
@@ -26,16 +27,17 @@ output stream's ports. Other pictures are in the release history page.
 ## Targets and results
 
 One column a release, each from its own sign-off run on its own database
-(run records in runs/; release 1.4's from runs 021 and 022 on commits 711703a
-and a41d4e1). SRAM views are typical only, so macro timing, power and
+(run records in runs/; the spare-cell base's from run 021 on commit 711703a,
+release 1.4.1's revision 3 from run 023 on commit 8739de4; release 1.4's
+revision 3, run 022, is in its release notes). SRAM views are typical only, so macro timing, power and
 leakage are estimates.
 
-| Target | Limit | 1.0.1 | 1.1 compact | 1.2 at 900 MHz | 1.3 revision 2 | 1.4 spare-cell base | 1.4 revision 3 |
+| Target | Limit | 1.0.1 | 1.1 compact | 1.2 at 900 MHz | 1.3 revision 2 | 1.4 spare-cell base | 1.4.1 revision 3 |
 |---|---|---|---|---|---|---|---|
-| Setup slack, func SS (TT, FF) | >= 0 at 1.25 ns (1.111 ns for 1.2) | +12.3 ps | +15.9 ps | +8.6 ps | +12.2 ps | +11.7 ps (+249.7, +372.4) | +11.6 ps (+249.3, +372.3) |
-| Hold slack, FF | >= 0 | +6.6 ps | +7.3 ps | +8.1 ps | +5.9 ps | +5.9 ps | +5.8 ps |
-| clk / clk_csr insertion, SS | <= 350 / 420 ps | 331.5 / 322.6 ps | 347.7 / 338.4 ps | 336.5 / 321.1 ps | 331.6 / 335.7 ps | 331.6 / 335.7 ps | 331.7 / 335.9 ps |
-| Skew at SS, clk / clk_csr | <= 80 ps | 51.6 / 7.9 ps | 51.1 / 8.3 ps | 62.8 / 2.1 ps | 51.7 / 14.9 ps | 51.7 / 14.9 ps | 51.8 / 15.2 ps |
+| Setup slack, func SS (TT, FF) | >= 0 at 1.25 ns (1.111 ns for 1.2) | +12.3 ps | +15.9 ps | +8.6 ps | +12.2 ps | +11.7 ps (+249.7, +372.4) | +11.7 ps (+249.9, +371.5) |
+| Hold slack, FF | >= 0 | +6.6 ps | +7.3 ps | +8.1 ps | +5.9 ps | +5.9 ps | +5.9 ps |
+| clk / clk_csr insertion, SS | <= 350 / 420 ps | 331.5 / 322.6 ps | 347.7 / 338.4 ps | 336.5 / 321.1 ps | 331.6 / 335.7 ps | 331.6 / 335.7 ps | 331.6 / 335.8 ps |
+| Skew at SS, clk / clk_csr | <= 80 ps | 51.6 / 7.9 ps | 51.1 / 8.3 ps | 62.8 / 2.1 ps | 51.7 / 14.9 ps | 51.7 / 14.9 ps | 51.7 / 15.0 ps |
 | Static IR drop | <= 3% | 1.03% | 0.91% | 1.18% | 1.03% | 1.04% | 1.04% |
 | Vt mix (SLVT / RVT) | <= 25% / >= 35% | 0 / 96.4% | 0 / 95.2% | 0 / 94.8% | 0 / 96.4% | 0 / 96.5% | 0 / 96.5% |
 | TT leakage, standard cells | recorded | 15.8 uW | 18.6 uW | 18.0 uW | 15.8 uW | 16.0 uW | 16.0 uW |
@@ -44,44 +46,51 @@ leakage are estimates.
 | Die area | <= 55,124 um2 (44,400 for 1.1) | 55,123 um2 | 44,366 um2 | 55,123 um2 | 55,123 um2 | 55,123 um2 | 55,123 um2 |
 | Placed cells | about 50,000 (the locked limit says 100,000) | 84,954 | 85,045 | 82,971 | 85,028 | 87,099 | 87,099 |
 | Router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean |
-| Coverage, lines / branches | >= 90% | 99.3 / 98.2% | the same | 99.3 / 98.2% | 99.3 / 98.2% | the same as 1.3 | 99.3 / 98.2% |
-| Mutants, all / control | >= 85% / 70% | 28/30, 18/20 | the same | 28/30, 18/20 | 28/30, 19/20 | the same as 1.3 | 28/30, 19/20 |
-| Change against its start | | | | | 103 cells added, 29 removed, none moved | 2,071 spares added, none moved | 29 spares used; 13 masks; no cell added or moved |
-| Verdict | SIGNOFF PASS | run 013, 017 | runs 012, 014, 018 | runs 015, 016 | runs 019, 020 | run 021 | run 022 |
+| Coverage, lines / branches | >= 90% | 99.3 / 98.2% | the same | 99.3 / 98.2% | 99.3 / 98.2% | the same as 1.3 | 99.3 / 98.4% (with the datapath cases) |
+| Mutants, all / control | >= 85% / 70% | 28/30, 18/20 | the same | 28/30, 18/20 | 28/30, 19/20 | the same as 1.3 | 28/30, 19/20; seeds 1 to 8, 26 to 29 of 30 and 15 to 20 of 20 |
+| Change against its start | | | | | 103 cells added, 29 removed, none moved | 2,071 spares added, none moved | 29 spares used; 7 masks; no cell added or moved |
+| Verdict | SIGNOFF PASS | run 013, 017 | runs 012, 014, 018 | runs 015, 016 | runs 019, 020 | run 021 | run 023 |
 
 ## Status
 
 Closed: every release above ends in SIGNOFF PASS in its own sign-off run.
-Release 1.4's spare-cell base (run 021, commit 711703a) and revision 3 (run
-022, commit a41d4e1) were signed off with `--record` in the working build,
-and the project's own checks pass on both (clock, scan shift, reset capture,
-X-check, Vt, utilization, hand-off SDCs, worst paths, and the final netlist
-proved equal to the RTL). A fresh clone of 82a740b with an empty build/ and
-HOME rebuilt the four layouts and the 17 hand-off files of each design byte
-for byte as signed off; release 1.0.1's and release 1.3's match the sums in
-their release notes.
+Release 1.4.1's revision 3 (run 023, commit 8739de4) was signed off with
+`--record` in the working build: seven masks change from the spare-cell
+base (M2 to M4, V1 to V4), and the project's own checks pass (clock, scan
+shift, reset capture, X-check, Vt, utilization, hand-off SDCs, worst paths,
+and the final netlist proved equal to the RTL). With the datapath cases,
+every draw of the sign-off's mutant check with seeds 1 to 8 meets both bars
+(verification plan, Datapath mutants). A fresh clone of f000e5a with an
+empty build/ and HOME rebuilt the four layouts and the 17 hand-off files of
+each design byte for byte as signed off; release 1.0.1's, release 1.3's and
+the spare-cell base's match the sums in their release notes. Release notes:
+doc/release-1.4.1.rst.
 
 Open:
 
-- The release run of release 1.4, `make signoff SIGNOFF_FLAGS=--release` in
-  a fresh clone of the release commit, has not been run: it takes about half
-  an hour of layout and two and a half hours of sign-off, two at a time, and
-  did not fit in the session that built the release.
-- Revision 3 changes thirteen masks (M1 to M7, V1 to V6): each net of the
-  base that it touches is routed again whole, upper layers included.
+- The release run of release 1.4.1, `make signoff SIGNOFF_FLAGS=--release`
+  in a fresh clone of the release commit, has not been run: it takes about
+  half an hour of layout and two and a half hours of sign-off, two at a
+  time, and is to start at the beginning of a session.
+- The datapath cases run as extra bench runs, which a `--release` sign-off
+  does not count (the design's bench has its twelve runs); there the mutant
+  check counts the design's bench alone, and the draw of seed 3 would still
+  catch 23 of 30.
+- One branch of revision 3 drops a V4 via onto an M5 wire of the base, so
+  V4 is among its seven masks.
 - The spare flops' clock pins are tied, so a timer reads 420 (base) or 416
   (revision 3) unclocked register pins; the project's hand-off check accepts
   exactly those, and the integration notes tell the chip team.
 - Routing the spares' tie nets moved 339 nets of revision 2.
-- The hold margin is +5.8 ps at FF (revision 2's count flop's scan input),
-  and clk_csr skew is 15.2 ps at SS.
+- The hold margin is +5.9 ps at FF (revision 2's count flop's scan input),
+  and clk_csr skew is 15.0 ps at SS.
 - As before: release 1.0.1's bus order along the edges, the kit's own V1.S.4
-  markers of DFFASRHQNx1 (and now DFFHQNx1 spares), typical-only SRAM views,
-  IR drop fed over all M9 straps, two surviving mutants in all modules and
-  one in control logic, band misses, hand-off budgets from the median
-  reference arrival, and the locked cell limit of 100,000 against the
-  requirements' about 50,000 (the design has 87,099 placed cells, a third of
-  them inverters behind the QN-only scan flops).
+  markers of DFFASRHQNx1 (and DFFHQNx1 spares), typical-only SRAM views,
+  IR drop fed over all M9 straps, surviving mutants (25 of the eight draws'
+  53 listed with the reason no test reaches them), band misses, hand-off
+  budgets from the median reference arrival, and the locked cell limit of
+  100,000 against the requirements' about 50,000 (the design has 87,099
+  placed cells, a third of them inverters behind the QN-only scan flops).
 
 ## Use
 
