@@ -37,12 +37,13 @@ Verdicts
      - SIGNOFF PASS brayer_poa_rev3: 30 passed; not applicable: antenna,
        levels, faults, record. The project's own checks and ``make ECO=rev3
        equiv`` pass.
-   * - release 1.0.1, revision 2, revision 3: function checks with the new
-       runs
-     - ``signoff run ... --only lock,design,bench,coverage,mutants -j 4`` on
-       the three configurations
+   * - release 1.0.1, revision 2, the spare-cell base, revision 3:
+       function checks with the new runs
+     - ``signoff run ... --only lock,design,bench,coverage,mutants`` on the
+       four configurations (-j 4; -j 3 for the base)
      - all five checks pass on each (coverage 99.32 / 98.34%, 99.32 /
-       98.36%, 99.33 / 98.37%; mutants 28 of 30 and 18, 19, 19 of 20)
+       98.36%, 99.32 / 98.36%, 99.33 / 98.37%; mutants 28 of 30 and 18, 19,
+       19, 19 of 20)
    * - the spare-cell base, release 1.0.1, revision 2
      - runs 021, 013 and 019 of their releases; databases unchanged
      - SIGNOFF PASS each, as their release notes give
@@ -50,6 +51,9 @@ Verdicts
      - the release run, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh
        clone of the release commit with an empty build/ and HOME
      - not run yet (below)
+
+CI (``bash .ci/run``) passed in a fresh clone of commit 96b4cbc with an
+empty HOME in 15.9 minutes, beside a function check at three threads.
 
 A fresh clone of commit f000e5a with an empty build/ and HOME built the four
 layouts in order and the hand-off views of each design (``make ECO=rev3

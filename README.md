@@ -121,8 +121,9 @@ each revision's synthesized netlist proved equal to its patched RTL. Only
 `make signoff` builds the clock trees, routing, the ECO layouts and the
 spare-cell base, proves their final netlists equal to the RTL, and runs the
 whole sign-off and the project's own checks. CI passed in a fresh clone of
-e7724af with an empty HOME in 9.3 minutes (15.1 minutes on a41d4e1, with a
-sign-off running beside it); later commits change only documents.
+96b4cbc with an empty HOME in 15.9 minutes, beside a function check at three
+threads (9.3 minutes on e7724af alone, before the datapath cases); later
+commits change only documents.
 
 build/ is best made a link to a folder outside the checkout. A stage is
 redone when the content of its inputs changes.
