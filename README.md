@@ -14,7 +14,8 @@ hold) with 127 clusters of spare cells, and revision 3 built on it as a
 metal-only ECO that uses 29 of those spares for the output stall flag
 (STATUS.STALLED, ID 0x504f4103). Release 1.4.1 builds revision 3 again on
 the base's own wires: seven masks change from the spare-cell base to
-revision 3 (M2 to M4 and V1 to V4), where release 1.4 changed thirteen.
+revision 3 (M2 to M4 and V1 to V4), where release 1.4 changed twelve by
+the same drawn-mask comparison (thirteen by shape).
 
 ![Revision 3: the spare clusters (navy) and the spares it uses (magenta)](doc/layout-rev3.png)
 
@@ -29,8 +30,8 @@ output stream's ports. Other pictures are in the release history page.
 One column a release, each from its own sign-off run on its own database
 (run records in runs/; the spare-cell base's from run 021 on commit 711703a,
 release 1.4.1's revision 3 from run 023 on commit 8739de4; release 1.4's
-revision 3, run 022, is in its release notes). SRAM views are typical only, so macro timing, power and
-leakage are estimates.
+revision 3, run 022, is in its release notes). SRAM views are typical only,
+so macro timing, power and leakage are estimates.
 
 | Target | Limit | 1.0.1 | 1.1 compact | 1.2 at 900 MHz | 1.3 revision 2 | 1.4 spare-cell base | 1.4.1 revision 3 |
 |---|---|---|---|---|---|---|---|
