@@ -9,8 +9,9 @@ is built and how the bench is held to the datapath:
   spare-cell base, with a routing stage that keeps every wire of the base
   and routes only the new nets and the new or removed branches, on M2 to
   M4. Seven masks change from the spare-cell base: M2, M3, M4, V1, V2, V3
-  and V4, where release 1.4's revision 3 changed thirteen (M1 to M7, V1 to
-  V6). Plan: Revision 3 ECO plan; run record 023.
+  and V4, where release 1.4's revision 3 changed twelve by the same
+  comparison (M2 to M7, V1 to V6) and thirteen by shape (M1 too). Plan:
+  Revision 3 ECO plan; run record 023.
 - Datapath cases for the mutant draws. Two case folders written by the
   model (``model/gen_datapath_cases.py``: lane, prefix-network, realignment
   and end-cell windows; score saturation, start rows below the minimum, a
