@@ -574,7 +574,14 @@ Every survivor of the eight draws before the new cases, by draw and number
 as in ``mutants/mutants.csv``. "Killed" names the case that fails on the
 changed RTL, "equivalent" a proof of the equivalence checker against the
 original RTL (the tools page, section Mutants), and "listed" the reason why no test
-reaches the change.
+reaches the change. The equivalence checker compares the SRAM macros at
+their pins, with their read data free, so a survivor whose change shows at
+those pins (a read enable, a macro clock, an idle read or the data written)
+cannot be proved equivalent and stays listed. Where a listed survivor's
+reason says that the change reaches no used value, the answer also gives
+the checker's result for it. A difference found with the read data free
+leaves such a survivor listed, since it may need read data that the macros
+never return.
 
 .. list-table::
    :header-rows: 1
@@ -595,7 +602,7 @@ reaches the change.
    * - 1 / 23
      - ``poa_trace_mem.sv:14``
      - u_trace_mem.ce stuck at 1 at pin ce_in of u_trace_mem.g_macro[1].u_macro
-     - listed: every reader of these macros takes the read data in the cycle after its own request, before a further read can change it, so reads in other cycles change no value that is used
+     - listed: every reader of these macros takes the read data in the cycle after its own request, before a further read can change it, so reads in other cycles change no value that is used. The change is seen at the macros' pins, where the equivalence checker compares them, so the checker cannot prove it equivalent
    * - 1 / 25
      - ``poa_realign.sv:160``
      - u_lanes.u_realign.g_output[19].shifted[30] stuck at 0 in 'group_start[COPY] ? SCORE_MIN : shifted[31:16]'
@@ -615,7 +622,7 @@ reaches the change.
    * - 2 / 22
      - ``poa_trace_mem.sv:14``
      - u_lanes.g_group[0].u_group.u_gate_candidate.clk inverted at pin clk of u_trace_mem.g_macro[0].u_macro
-     - listed: the macro samples its inputs at the falling edge, after they settle from the rising edge, so without delays it writes the same words and returns each read earlier; the traceback macros are never read in two cycles in a row, so every read is still on the port when it is used
+     - listed: the macro samples its inputs at the falling edge, after they settle from the rising edge, so without delays it writes the same words and returns each read earlier; the traceback macros are never read in two cycles in a row, so every read is still on the port when it is used. The change is seen at the macros' pins, where the equivalence checker compares them, so the checker cannot prove it equivalent
    * - 2 / 25
      - ``poa_update.sv:310``
      - bit 0 of a constant inverted in 'chain_word.weight1 == 8'd255'
@@ -627,7 +634,7 @@ reaches the change.
    * - 2 / 103 (control)
      - ``poa_consensus.sv:410``
      - u_consensus.load_node stuck at 1 as the condition of 'if (load_node) begin'
-     - listed: the node table read data changes only at the consensus unit's own reads in its phase, and the loads take the same word, so the field holds its value wherever a start operation reads it
+     - listed: the node table read data changes only at the consensus unit's own reads in its phase, and the loads take the same word, so the field holds its value wherever a start operation reads it. Not equivalent: the equivalence checker, with the macros' read data free, finds a difference at addr_in[7] of score macro 0 in frame 212 (165 s)
    * - 3 / 0
      - ``poa_realign.sv:160``
      - u_lanes.u_realign.g_output[29].g_e.e_next[14] stuck at 0
@@ -659,15 +666,15 @@ reaches the change.
    * - 4 / 9
      - ``poa_walker.sv:218``
      - u_walker.decide_node stuck at 1 in '(state == NODE_REQUEST) || decide_node'
-     - listed: the walker then also reads the table in traceback cycles that the graph update leaves free; each reader takes the data in the cycle after its own request, and the walker's state machine does not look at its request
+     - listed: the walker then also reads the table in traceback cycles that the graph update leaves free; each reader takes the data in the cycle after its own request, and the walker's state machine does not look at its request. The change is seen at the macros' pins, where the equivalence checker compares them, so the checker cannot prove it equivalent
    * - 4 / 101 (control)
      - ``poa_consensus.sv:420``
      - u_consensus.load_edge inverted as the condition of 'if (load_edge) begin'
-     - listed: the edge word stays on the read port from its load until its second edge is taken, so the field holds the same value when it is used
+     - listed: the edge word stays on the read port from its load until its second edge is taken, so the field holds the same value when it is used. Not equivalent: the equivalence checker, with the macros' read data free, finds a difference at addr_in[7] of score macro 0 in frame 214 (165 s)
    * - 4 / 103 (control)
      - ``poa_walker.sv:186``
      - 'column == 9'd0' stuck at 0
-     - listed: a cell of column 0 never has a diagonal or insertion move in the rows that the lane array writes (its diagonal candidate is the minimum, and column 0 takes no insertion), so the guard acts only on a corrupted score memory
+     - listed: a cell of column 0 never has a diagonal or insertion move in the rows that the lane array writes (its diagonal candidate is the minimum, and column 0 takes no insertion), so the guard acts only on a corrupted score memory. Not equivalent: the equivalence checker, with the macros' read data free, finds a difference at ce_in of score macro 0 in frame 1574 (675 s)
    * - 5 / 18
      - ``poa_reset_sync.sv:30``
      - u_clocking.u_core_reset.reset_in_n inverted in 'test_mode & reset_in_n'
@@ -679,7 +686,7 @@ reaches the change.
    * - 5 / 95 (control)
      - ``poa_window.sv:256``
      - 'node_count == 9'd0' inverted
-     - listed: the parameters are then loaded at the window's second kept subread instead of its first; both carry the parameters of the window's first header, the first subread only builds the chain, and the constants reload within three cycles, before the 34-cycle scale division lets the rows start
+     - listed: the parameters are then loaded at the window's second kept subread instead of its first; both carry the parameters of the window's first header, the first subread only builds the chain, and the constants reload within three cycles, before the 34-cycle scale division lets the rows start (the equivalence checker gave no answer in 768 s)
    * - 5 / 103 (control)
      - ``poa_update.sv:565``
      - u_update.succ_valid stuck at 0 in 'stopped <= 1'b1;'
@@ -687,7 +694,7 @@ reaches the change.
    * - 6 / 2
      - ``poa_pkg.sv:90``
      - bit 8 of a constant inverted in 'if (sum > 19'(SCORE_MAX)) begin'
-     - listed: gap + extend passes the maximum only where the previous gap value of an insertion run would lie above it, which no row holds; where the sum is not used, it is not seen
+     - listed: gap + extend passes the maximum only where the previous gap value of an insertion run would lie above it, which no row holds; where the sum is not used, it is not seen (the equivalence checker gave no answer in 780 s)
    * - 6 / 4
      - ``poa_lane.sv:78``
      - bit 2 of a constant inverted in '(open_sum[16] && !open_sum[15]) ? SCORE_MIN : open_sum[15:0]'
@@ -707,7 +714,7 @@ reaches the change.
    * - 6 / 15
      - ``poa_lane_constants.sv:61``
      - u_lanes.u_constants.params_used[0] stuck at 0
-     - listed: the constants then reload in every cycle; they reload from the registered parameters whenever these differ from the copy they were made from, so any other reload loads the same values (for stale held at 1 the equivalence checker gave no answer in 653 s)
+     - listed: the constants then reload in every cycle; they reload from the registered parameters whenever these differ from the copy they were made from, so any other reload loads the same values (for params_used[0] held at 0 the equivalence checker gave no answer in 784 s, and for stale held at 1, draw 8's number 15, in 653 s)
    * - 6 / 90 (control)
      - ``poa_consensus_out.sv:66``
      - 'in_valid && (!main_free || spare_valid)' stuck at 1
@@ -723,7 +730,7 @@ reaches the change.
    * - 6 / 98 (control)
      - ``poa_consensus.sv:525``
      - 'stage2_valid && stage2_kind != OP_FINISH && candidate_wins' stuck at 0 as the condition of 'if (stage2_valid && stage2_kind != OP_FINISH && candidate_wins) begin'
-     - listed: the linked flag of an entry is written to the score macros and read back only by an assertion of the backward pass
+     - listed: the linked flag of an entry is written to the score macros and read back only by an assertion of the backward pass. The change is seen at the macros' pins, where the equivalence checker compares them, so the checker cannot prove it equivalent
    * - 7 / 0
      - ``poa_csr.sv:117``
      - '!b_valid_q | csr_bready' stuck at 1
@@ -751,15 +758,15 @@ reaches the change.
    * - 7 / 105 (control)
      - ``poa_consensus.sv:449``
      - bit 0 of a constant inverted in 'previous_valid <= 1'b0;'
-     - listed: the first node of the topological order has no in-edge, and its start operation reads no entry, so the flag is not used before the first finish sets it
+     - listed: the first node of the topological order has no in-edge, and its start operation reads no entry, so the flag is not used before the first finish sets it. Not equivalent: the equivalence checker, with the macros' read data free, finds a difference at ce_in of score macro 0 in frame 1630 (143 s)
    * - 7 / 108 (control)
      - ``poa_consensus.sv:447``
      - the value after 'previous_valid <= 1'b0;' stuck at 1 in 'previous_valid <= 1'b0;'
-     - listed: the first node of the topological order has no in-edge, and its start operation reads no entry, so the flag is not used before the first finish sets it
+     - listed: the first node of the topological order has no in-edge, and its start operation reads no entry, so the flag is not used before the first finish sets it (the equivalence checker gave no answer in 754 s)
    * - 7 / 112 (control)
      - ``poa_walker.sv:220``
      - u_walker.edge_req stuck at 1
-     - listed: the walker then also reads the table in traceback cycles that the graph update leaves free; each reader takes the data in the cycle after its own request, and the walker's state machine does not look at its request
+     - listed: the walker then also reads the table in traceback cycles that the graph update leaves free; each reader takes the data in the cycle after its own request, and the walker's state machine does not look at its request. The change is seen at the macros' pins, where the equivalence checker compares them, so the checker cannot prove it equivalent
    * - 8 / 6
      - ``poa_prefix_max.sv:83``
      - bit 7 of 'value | ({17{winner[a]}} & group_key[a])' stuck at 0
@@ -775,11 +782,11 @@ reaches the change.
    * - 8 / 18
      - ``poa_score_mem.sv:14``
      - u_score_mem.ce stuck at 1 at pin ce_in of u_score_mem.g_macro[2].u_macro
-     - listed: every reader of these macros takes the read data in the cycle after its own request, before a further read can change it, so reads in other cycles change no value that is used
+     - listed: every reader of these macros takes the read data in the cycle after its own request, before a further read can change it, so reads in other cycles change no value that is used. The change is seen at the macros' pins, where the equivalence checker compares them, so the checker cannot prove it equivalent
    * - 8 / 27
      - ``poa_consensus.sv:560``
      - u_consensus.end_total[17] stuck at 0
-     - listed: a path has at most 255 edges of weight 255 and end weights of at most 31, so a total stays below 2^17
+     - listed: a path has at most 255 edges of weight 255 and end weights of at most 31, so a total stays below 2^17. Not equivalent: the equivalence checker, with the macros' read data free, finds a difference at addr_in[6] of traceback macro 0 in frame 874 (245 s)
    * - 8 / 28
      - ``poa_lane.sv:95``
      - u_lanes.g_group[3].u_group.g_lane[0].u_lane.gap_b[5] inverted in 'gap_a ^ gap_b'
@@ -787,7 +794,7 @@ reaches the change.
    * - 8 / 98 (control)
      - ``poa_subread_in.sv:187``
      - 'base_take && !drop' stuck at 1 in 'base_take && !drop && write_select == 1'(b)'
-     - listed: word 7 is written only while beat 7 is awaited, the beat writes it again when it comes, and a packet that ends before it is dropped
+     - listed: word 7 is written only while beat 7 is awaited, the beat writes it again when it comes, and a packet that ends before it is dropped. Not equivalent: the equivalence checker, with the macros' read data free, finds a difference at wd_in[1] of the node table in frame 690 (672 s)
    * - 8 / 105 (control)
      - ``poa_lane_array.sv:212``
      - u_lanes.g_group[0].u_group.rst_n stuck at 1 in 'if (!rst_n) begin'
@@ -795,7 +802,7 @@ reaches the change.
    * - 8 / 106 (control)
      - ``poa_window.sv:338``
      - u_window.divide_last stuck at 1 as the condition of 'if (divide_second) begin'
-     - listed: the scale factors are then written in every cycle of a division with the partial quotient and after it with the final one; the sequencer takes scale_f at the start of the rows and the walker and update use them after it, when both divisions are done
+     - listed: the scale factors are then written in every cycle of a division with the partial quotient and after it with the final one; the sequencer takes scale_f at the start of the rows and the walker and update use them after it, when both divisions are done. Not equivalent: the equivalence checker, with the macros' read data free, finds a difference at wd_in[8] of the node table in frame 3896 (631 s)
 
 With the new runs, the sign-off's function checks pass on release 1.0.1's
 configuration and on those of revisions 2 and 3 (``signoff run CONFIG --only
