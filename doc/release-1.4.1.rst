@@ -200,6 +200,13 @@ Open
   the changed masks. The sign-off's frozen check counts a via on the metal
   layers it touches, so it holds V5 to V8 and M6 to M9; the project's mask
   comparison shows M1 and M5 drawn as before.
+- The map's new rule, that a load of a repeated net reads the nearest
+  repeater, has no test of its own in the project's flow tests; run 023's
+  map log and its slew figures show its one use.
+- Eleven listed survivors argued to reach no used value were given to the
+  equivalence checker: seven are not equivalent with the macros' read data
+  left free, and four end without an answer in 754 to 784 s; they stay
+  survivors (verification plan, Datapath mutants).
 - As in release 1.4: a timer reads 420 (base) or 416 (revision 3) tied spare
   flop clock pins as unclocked; the tie routing of the base moved 339 nets
   of revision 2; and the other open items of the README.
