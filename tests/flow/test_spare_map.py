@@ -1,5 +1,6 @@
 """The spare map puts each new register and each mapped gate of a small ECO plan on the nearest free
-spare of its kind, and fails on a spare out of reach, a kind that no spare holds or a failed synthesis.
+spare of its kind, drives a long net through a chain of spare buffers, and fails on a spare out of
+reach, a kind that no spare holds or a failed synthesis.
 
 Synthesis is replaced by a small script that writes a fixed mapped block, so no tool is needed."""
 
@@ -30,6 +31,7 @@ LIBERTY = ("library (small) {\n"
            + liberty_cell("DFFHQNx1_ASAP7_75t_R", ["CLK", "D"], {"QN": "IQN"})
            + liberty_cell("SDFHx1_ASAP7_75t_R", ["CLK", "D", "SE", "SI"], {"QN": "IQN"})
            + liberty_cell("TIELOx1_ASAP7_75t_R", [], {"L": "0"})
+           + liberty_cell("BUFx2_ASAP7_75t_R", ["A"], {"Y": "A"})
            + "}\n")
 
 # Database: u_core.r takes a & b, and y is !r | c; every spare's inputs are tied low.
@@ -54,8 +56,9 @@ SPARES = [
     ("spare_tie_1", "TIELOx1_ASAP7_75t_R", "cluster_1", (5, 5)),
 ]
 SPARE_PINS = {"SDFHx1_ASAP7_75t_R": ["CLK", "D", "SE", "SI"], "NAND2xp33_ASAP7_75t_R": ["A", "B"],
-              "INVx1_ASAP7_75t_R": ["A"]}
-SPARE_OUTPUTS = {"SDFHx1_ASAP7_75t_R": "QN", "NAND2xp33_ASAP7_75t_R": "Y", "INVx1_ASAP7_75t_R": "Y"}
+              "INVx1_ASAP7_75t_R": ["A"], "BUFx2_ASAP7_75t_R": ["A"]}
+SPARE_OUTPUTS = {"SDFHx1_ASAP7_75t_R": "QN", "NAND2xp33_ASAP7_75t_R": "Y", "INVx1_ASAP7_75t_R": "Y",
+                 "BUFx2_ASAP7_75t_R": "Y"}
 
 # Plan: new registers u_core.t and u_core.u load n1 on u_core.r's clock, and n2 becomes !u_core.t & c.
 PLAN = """register u_core.t DFFHQNx1_ASAP7_75t_R
@@ -140,9 +143,10 @@ def stand_in(tmp_path, mapped=MAPPED, status=0):
     return f"{shlex.quote(sys.executable)} {shlex.quote(str(script))}"
 
 
-def run(tmp_path, spares=SPARES, reach=25, mapped=MAPPED, status=0):
+def run(tmp_path, spares=SPARES, reach=25, mapped=MAPPED, status=0, plan=PLAN, repeat_length=1000,
+        repeat_segment=100):
     (tmp_path / "small.lib").write_text(LIBERTY)
-    (tmp_path / "plan.txt").write_text(PLAN)
+    (tmp_path / "plan.txt").write_text(plan)
     (tmp_path / "database.v").write_text(netlist(spares))
     (tmp_path / "database.def").write_text(def_file(spares))
     (tmp_path / "spares.txt").write_text("# instance master cluster x_um y_um\n" + "".join(
@@ -152,7 +156,9 @@ def run(tmp_path, spares=SPARES, reach=25, mapped=MAPPED, status=0):
         [sys.executable, str(SCRIPT), "--plan", str(tmp_path / "plan.txt"), "--netlist", str(tmp_path / "database.v"),
          "--def", str(tmp_path / "database.def"), "--spares", str(tmp_path / "spares.txt"),
          "--lib", str(tmp_path / "small.lib"), "--synthesize", stand_in(tmp_path, mapped, status),
-         "--scan-flop", "SDFHx1_ASAP7_75t_R", "--repeater", "BUFx2_ASAP7_75t_R", "--repeat-length", "1000", "--reach", str(reach), "--prefix", "eco_map_",
+         "--scan-flop", "SDFHx1_ASAP7_75t_R", "--repeater", "BUFx2_ASAP7_75t_R",
+         "--repeat-length", str(repeat_length), "--repeat-segment", str(repeat_segment),
+         "--reach", str(reach), "--prefix", "eco_map_",
          "--work", str(tmp_path / "work"), "--out", str(out), "--report", str(tmp_path / "report.txt")],
         capture_output=True, text=True, timeout=60)
     return result, out
@@ -223,3 +229,117 @@ def test_stale_mapped_block_is_not_reused(tmp_path):
     result, out = run(tmp_path, mapped=None)
     assert result.returncode == 1, result.stdout
     assert "Spare map: FAIL synthesis of the patch block failed (exit 0)" in result.stdout
+
+
+# Long nets
+# u_core.r's D becomes !(!(u_core.t & c) & b), so x1 feeds u2 by g3 and u3 by u_core.r. No inverter
+# is free near u1, so u2 takes spare_inv_2, 29 um from its point of least wire, and x1 spans 39 um
+# (34 um from u1 to u2).
+PLAN_FORK = PLAN + """cell eco_2 NAND2xp33_ASAP7_75t_R h2
+connect eco_2 Y new eco_net_4
+connect eco_2 A new eco_net_5
+connect eco_2 B port b
+cell eco_3 NAND2xp33_ASAP7_75t_R h3
+connect eco_3 Y new eco_net_5
+connect eco_3 A new eco_net_1
+connect eco_3 B port c
+drive pin u_core.r D new eco_net_4
+"""
+
+MAPPED_FORK = """module eco_patch (i0, i1, i2, o0, o1);
+  input i0;
+  input i1;
+  input i2;
+  output o0;
+  output o1;
+  wire x1;
+  NAND2xp33_ASAP7_75t_R u1 (.A(i0), .B(i1), .Y(x1));
+  INVx1_ASAP7_75t_R u2 (.A(x1), .Y(o0));
+  NAND2xp33_ASAP7_75t_R u3 (.A(x1), .B(i2), .Y(o1));
+endmodule
+"""
+
+# Along x1 from u1 (5, 11) to u2 (38, 10) every 15 um, ceil(34 / 15) = 3 repeaters are placed near
+# (5, 11), (16, 10.7) and (27, 10.3). spare_buf_4 sits by u2 and spare_buf_5 by u1, off the line.
+BUFFERS = [
+    ("spare_buf_1", "BUFx2_ASAP7_75t_R", "cluster_1", (6, 12)),
+    ("spare_buf_2", "BUFx2_ASAP7_75t_R", "cluster_5", (16, 13)),
+    ("spare_buf_3", "BUFx2_ASAP7_75t_R", "cluster_6", (27, 13)),
+    ("spare_buf_4", "BUFx2_ASAP7_75t_R", "cluster_4", (36, 12)),
+    ("spare_buf_5", "BUFx2_ASAP7_75t_R", "cluster_7", (5, 20)),
+]
+SPARES_FORK = ([spare for spare in SPARES if spare[0] != "spare_inv_1"]
+               + [("spare_nand_3", "NAND2xp33_ASAP7_75t_R", "cluster_2", (10, 16))] + BUFFERS)
+
+
+def run_fork(tmp_path, spares=SPARES_FORK, repeat_length=30):
+    return run(tmp_path, spares=spares, reach=30, mapped=MAPPED_FORK, plan=PLAN_FORK,
+               repeat_length=repeat_length, repeat_segment=15)
+
+
+def test_long_net_runs_through_a_chain_of_the_nearest_spare_buffers(tmp_path):
+    result, out = run_fork(tmp_path)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert ("Spare map: 1 nets longer than 30 um driven through 3 spare BUFx2_ASAP7_75t_R; "
+            "eco_map_x1 39 um through 3") in result.stdout
+
+    # u1 drives the chain, and the last repeater drives x1
+    lines = out.read_text().splitlines()
+    assert "connect spare_nand_1 Y new eco_map_repeat_1" in lines
+    assert [line for line in lines if line.startswith("gate spare_buf") or line.startswith("connect spare_buf")] == [
+        "gate spare_buf_1 BUFx2_ASAP7_75t_R repeater",
+        "connect spare_buf_1 A new eco_map_repeat_1",
+        "connect spare_buf_1 Y new eco_map_repeat_2",
+        "gate spare_buf_2 BUFx2_ASAP7_75t_R repeater",
+        "connect spare_buf_2 A new eco_map_repeat_2",
+        "connect spare_buf_2 Y new eco_map_repeat_3",
+        "gate spare_buf_3 BUFx2_ASAP7_75t_R repeater",
+        "connect spare_buf_3 A new eco_map_repeat_3",
+        "connect spare_buf_3 Y new eco_map_x1",
+    ]
+    assert not any("eco_map_repeat_4" in line for line in lines)
+
+    report = (tmp_path / "report.txt").read_text().splitlines()
+    assert "used BUFx2_ASAP7_75t_R=3 INVx1_ASAP7_75t_R=1 NAND2xp33_ASAP7_75t_R=2 SDFHx1_ASAP7_75t_R=2" in report
+    assert [line.split()[0] for line in report if "repeater:eco_map_x1" in line] == \
+        ["spare_buf_1", "spare_buf_2", "spare_buf_3"]
+
+
+def test_each_load_of_a_long_net_reads_the_nearest_repeater(tmp_path):
+    result, out = run_fork(tmp_path)
+    assert result.returncode == 0, result.stdout + result.stderr
+    lines = out.read_text().splitlines()
+
+    # u3 at (10, 16) is nearest spare_buf_1, and u2 at (38, 10) nearest spare_buf_3
+    assert "gate spare_nand_3 NAND2xp33_ASAP7_75t_R u3" in lines
+    assert "connect spare_nand_3 A new eco_map_repeat_2" in lines
+    assert "gate spare_inv_2 INVx1_ASAP7_75t_R u2" in lines
+    assert "connect spare_inv_2 A new eco_map_x1" in lines
+    assert ("Spare map: 1 loads of repeated nets read an earlier repeater; spare_nand_3/A on eco_map_repeat_2\n"
+            in result.stdout)
+
+
+def test_net_at_the_repeat_length_takes_no_repeater(tmp_path):
+    # x1 of the first map spans 34 um, from u1 at (5, 11) to u2 at (38, 10), so a limit of 33 um repeats it
+    (tmp_path / "at").mkdir()
+    (tmp_path / "over").mkdir()
+    result, out = run(tmp_path / "at", spares=SPARES + BUFFERS, repeat_length=34)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "Spare map: 0 nets longer than 34 um driven through 0 spare BUFx2_ASAP7_75t_R\n" in result.stdout
+    assert out.read_text() == EXPECTED
+    assert "BUFx2" not in (tmp_path / "at" / "report.txt").read_text()
+
+    result, out = run(tmp_path / "over", spares=SPARES + BUFFERS, repeat_length=33)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "Spare map: 1 nets longer than 33 um driven through 1 spare BUFx2_ASAP7_75t_R; eco_map_x1 34 um through 1" \
+        in result.stdout
+
+
+def test_no_free_repeater_in_reach_fails(tmp_path):
+    # spare_buf_2 is taken by the second repeater, and spare_buf_5 is 31.7 um from the third point
+    spares = [spare for spare in SPARES_FORK if spare[0] not in ("spare_buf_3", "spare_buf_4")]
+    result, out = run_fork(tmp_path, spares=spares)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert ("Spare map: FAIL no free spare BUFx2_ASAP7_75t_R within 30.0 um of (27.0, 10.3) "
+            "for the 39 um net eco_map_x1") in result.stdout
+    assert not out.exists()
