@@ -49,9 +49,67 @@ Verdicts
      - runs 021, 013 and 019 of their releases; databases unchanged
      - SIGNOFF PASS each, as their release notes give
    * - all four, ``--release``
-     - the release run, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh
-       clone of the release commit with an empty build/ and HOME
-     - not run yet (below)
+     - run 024, the release run: ``make signoff SIGNOFF_FLAGS=--release`` in
+       a fresh clone of the release commit 2d7d207 with an empty build/ and
+       HOME (below)
+     - SIGNOFF PASS brayer_poa: 30 passed; not applicable: frozen, antenna,
+       levels, faults. SIGNOFF PASS brayer_poa_rev2: 31 passed; SIGNOFF PASS
+       brayer_poa_rev2_spare: 31 passed; SIGNOFF PASS brayer_poa_rev3: 31
+       passed; not applicable for these three: antenna, levels, faults.
+       Record 17 of 17 on each; the project's own checks and the revision
+       equivalence checks pass; make exits 0.
+
+The release run
+---------------
+
+Run 024 cloned commit 2d7d207 into a new folder with an empty build/ and
+an empty HOME and ran ``make signoff SIGNOFF_FLAGS=--release`` there, with
+nothing else in its environment but PATH and TERM. It built the four
+layouts in order (release 1.0.1, revision 2, the spare-cell base, revision
+3; 20 minutes at eight threads) and their hand-off views (5 minutes more),
+signed them off two at a time at four threads each, ran the project's own checks of each and the equivalence of the
+revisions' final netlists with their RTL, and exited 0 after 152 minutes.
+The four verdicts are in the table above. Figures of the run, each equal
+to its recorded row in runs/signoff.csv (the record check passed 17 of 17
+items on each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Setup, func SS
+     - Hold, FF
+     - Coverage, lines / branches
+     - Mutants, all / control
+   * - release 1.0.1
+     - +12.3 ps
+     - +6.6 ps
+     - 99.32 / 98.21%
+     - 28 of 30, 18 of 20
+   * - revision 2
+     - +12.2 ps
+     - +5.9 ps
+     - 99.32 / 98.23%
+     - 28 of 30, 19 of 20
+   * - spare-cell base
+     - +11.7 ps
+     - +5.9 ps
+     - 99.32 / 98.23%
+     - 28 of 30, 19 of 20
+   * - revision 3
+     - +11.7 ps
+     - +5.9 ps
+     - 99.33 / 98.24%
+     - 28 of 30, 19 of 20
+
+At ``--release`` the coverage and mutant checks count the design's bench
+alone, so these are the figures without the datapath cases (Open, below).
+
+Every hand-off file of the run is equal to its sum in the release notes:
+release 1.0.1's 17 files to the sums of release 1.0.1, revision 2's 17 to
+those of release 1.3, the spare-cell base's 17 to those of release 1.4,
+and revision 3's 17 to the sums below. ``git status`` in the clone showed
+no change after the run.
 
 CI (``bash .ci/run``) passed in a fresh clone of commit 96b4cbc with an
 empty HOME in 15.9 minutes, beside a function check at three threads.
@@ -62,6 +120,17 @@ eco-layout`` then ``make views`` for each, 36 minutes at THREADS=8). Every
 one of the 68 hand-off files is equal to the working build's, the committed
 views are unchanged, and the sums of release 1.0.1, release 1.3 and the
 spare-cell base are those of their release notes, 17 of 17 each.
+
+After the release commit
+------------------------
+
+Commit 65ed90a adds four tests of the map's repeater rules to the flow
+tests (a long net driven through a chain of the nearest free spare
+buffers; each load of a repeated net reading the nearest repeater, the
+rule that run 023's first sign-off called for; a net at the repeat length
+taking none; no free buffer within reach failing). Each was seen failing
+on a copy of the map with its rule broken. It changes no input of any
+layout, view or sign-off, so run 024 stands for it.
 
 Revision 3's views
 ------------------
@@ -186,11 +255,6 @@ them; the verification plan gives each.
 Open
 ----
 
-- The release run has not been run. It takes about half an hour of layout
-  and two and a half hours of sign-off, two at a time, and is to be started
-  at the beginning of a session: ``make signoff SIGNOFF_FLAGS=--release`` in
-  a fresh clone of the release commit with an empty build/ and HOME. Its
-  verdict lines and run belong in these notes when it has run.
 - The datapath cases are extra bench runs, which a sign-off with
   ``--release`` does not count: the design's own bench already has its
   twelve runs. At a release the mutant check counts the design's bench
@@ -200,9 +264,6 @@ Open
   the changed masks. The sign-off's frozen check counts a via on the metal
   layers it touches, so it holds V5 to V8 and M6 to M9; the project's mask
   comparison shows M1 and M5 drawn as before.
-- The map's new rule, that a load of a repeated net reads the nearest
-  repeater, has no test of its own in the project's flow tests; run 023's
-  map log and its slew figures show its one use.
 - Eleven listed survivors argued to reach no used value were given to the
   equivalence checker: seven are not equivalent with the macros' read data
   left free, and four end without an answer in 754 to 784 s; they stay

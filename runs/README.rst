@@ -298,3 +298,16 @@ diagnosis and the figures before and after.
      - 0
      - 13,122
      - 023-rev3-seven-masks.rst
+   * - 024
+     - 2d7d207
+     - release 1.4.1 run from a fresh clone with an empty build/ and HOME (make signoff
+       SIGNOFF_FLAGS=--release: release 1.0.1, revision 2, the spare-cell base, revision 3),
+       SIGNOFF PASS for all four, record 17 of 17 each, make exit 0 after 152 minutes; figures of
+       revision 3
+     - +11.7
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 13,122
+     - doc/release-1.4.1.rst

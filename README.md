@@ -30,8 +30,11 @@ output stream's ports. Other pictures are in the release history page.
 One column a release, each from its own sign-off run on its own database
 (run records in runs/; the spare-cell base's from run 021 on commit 711703a,
 release 1.4.1's revision 3 from run 023 on commit 8739de4; release 1.4's
-revision 3, run 022, is in its release notes). SRAM views are typical only,
-so macro timing, power and leakage are estimates.
+revision 3, run 022, is in its release notes). The release run 024 on
+commit 2d7d207 measured the same figures for release 1.0.1, revision 2, the
+spare-cell base and revision 3 (its record check held each to its row).
+SRAM views are typical only, so macro timing, power and leakage are
+estimates.
 
 | Target | Limit | 1.0.1 | 1.1 compact | 1.2 at 900 MHz | 1.3 revision 2 | 1.4 spare-cell base | 1.4.1 revision 3 |
 |---|---|---|---|---|---|---|---|
@@ -50,29 +53,28 @@ so macro timing, power and leakage are estimates.
 | Coverage, lines / branches | >= 90% | 99.3 / 98.2% | the same | 99.3 / 98.2% | 99.3 / 98.2% | the same as 1.3 | 99.3 / 98.4% (with the datapath cases) |
 | Mutants, all / control | >= 85% / 70% | 28/30, 18/20 | the same | 28/30, 18/20 | 28/30, 19/20 | the same as 1.3 | 28/30, 19/20; seeds 1 to 8, 26 to 29 of 30 and 15 to 20 of 20 |
 | Change against its start | | | | | 103 cells added, 29 removed, none moved | 2,071 spares added, none moved | 29 spares used; 7 masks; no cell added or moved |
-| Verdict | SIGNOFF PASS | run 013, 017 | runs 012, 014, 018 | runs 015, 016 | runs 019, 020 | run 021 | run 023 |
+| Verdict | SIGNOFF PASS | run 013, 017, 024 | runs 012, 014, 018 | runs 015, 016 | runs 019, 020, 024 | runs 021, 024 | runs 023, 024 |
 
 ## Status
 
 Closed: every release above ends in SIGNOFF PASS in its own sign-off run.
-Release 1.4.1's revision 3 (run 023, commit 8739de4) was signed off with
-`--record` in the working build: seven masks change from the spare-cell
-base (M2 to M4, V1 to V4), and the project's own checks pass (clock, scan
-shift, reset capture, X-check, Vt, utilization, hand-off SDCs, worst paths,
-and the final netlist proved equal to the RTL). With the datapath cases,
-every draw of the sign-off's mutant check with seeds 1 to 8 meets both bars
-(verification plan, Datapath mutants). A fresh clone of f000e5a with an
-empty build/ and HOME rebuilt the four layouts and the 17 hand-off files of
-each design byte for byte as signed off; release 1.0.1's, release 1.3's and
-the spare-cell base's match the sums in their release notes. Release notes:
-doc/release-1.4.1.rst.
+Release 1.4.1's release run (run 024: `make signoff SIGNOFF_FLAGS=--release`
+in a fresh clone of the release commit 2d7d207 with an empty build/ and
+HOME) ended in SIGNOFF PASS for release 1.0.1, revision 2, the spare-cell
+base and revision 3, with the record check 17 of 17 on each, the project's
+own checks (clock, scan shift, reset capture, X-check, Vt, utilization,
+hand-off SDCs, worst paths) and the revisions' netlist-to-RTL equivalence
+passing, and make exited 0 after 152 minutes. All 68 hand-off files of the
+run equal the sums in their release notes (release 1.0.1, 1.3, 1.4's
+spare-cell base, and 1.4.1's revision 3). Revision 3 changes seven masks
+from the spare-cell base (M2 to M4, V1 to V4). With the datapath cases,
+every draw of the sign-off's mutant check with seeds 1 to 8 meets both
+bars (verification plan, Datapath mutants). Commit 65ed90a, after the
+release commit, adds flow tests of the map's repeater rules and changes no
+design input. Release notes: doc/release-1.4.1.rst.
 
 Open:
 
-- The release run of release 1.4.1, `make signoff SIGNOFF_FLAGS=--release`
-  in a fresh clone of the release commit, has not been run: it takes about
-  half an hour of layout and two and a half hours of sign-off, two at a
-  time, and is to start at the beginning of a session.
 - The datapath cases run as extra bench runs, which a `--release` sign-off
   does not count (the design's bench has its twelve runs); there the mutant
   check counts the design's bench alone, and the draw of seed 3 would still
