@@ -111,8 +111,9 @@ those of release 1.3, the spare-cell base's 17 to those of release 1.4,
 and revision 3's 17 to the sums below. ``git status`` in the clone showed
 no change after the run.
 
-CI (``bash .ci/run``) passed in a fresh clone of commit 96b4cbc with an
-empty HOME in 15.9 minutes, beside a function check at three threads.
+CI (``bash .ci/run``) passed in a fresh clone of commit d5f27e1 with an
+empty HOME in 13.5 minutes on an otherwise idle machine (and on 96b4cbc in
+15.9 minutes, beside a function check at three threads).
 
 A fresh clone of commit f000e5a with an empty build/ and HOME built the four
 layouts in order and the hand-off views of each design (``make ECO=rev3
@@ -258,8 +259,14 @@ Open
 - The datapath cases are extra bench runs, which a sign-off with
   ``--release`` does not count: the design's own bench already has its
   twelve runs. At a release the mutant check counts the design's bench
-  alone, whose own draw catches 28 of 30 and 18 of 20; the draw of seed 3
-  would there still catch 23 of 30.
+  alone, whose own draw catches 28 of 30 and 18 of 20 (19 of 20 for the
+  revisions; run 024); the draw of seed 3 would there still catch 23 of
+  30. The bench allows twelve runs, and the datapath cases cannot ride in a
+  locked case's run: the bench gives a saturation run 120,000 cycles, and
+  the locked saturation case takes 36,944, the lane folder 27,996 and the
+  score folder 61,622 (coverage runs of the CI run on commit d5f27e1), so
+  the three do not fit one run, and replacing a locked case's run would
+  drop a locked test.
 - One new branch drops a V4 via onto an M5 wire of the base, so V4 is among
   the changed masks. The sign-off's frozen check counts a via on the metal
   layers it touches, so it holds V5 to V8 and M6 to M9; the project's mask
