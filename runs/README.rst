@@ -311,3 +311,14 @@ diagnosis and the figures before and after.
      - 0
      - 13,122
      - doc/release-1.4.1.rst
+   * - 025
+     - 29fdc4f (scripts); database of 8739de4
+     - breakdown of run 023's database and sign-off, nothing rebuilt: cells by cause, power by part
+       and unit, hold buffers by path and cause, oversized cells
+     - +11.7 (run 023)
+     - 0
+     - +5.9 (run 023)
+     - -
+     - -
+     - 13,122
+     - 025-rev3-breakdown.rst
