@@ -3,6 +3,9 @@
 # Synthesis
 SYNTHESIS = gatesyn
 SYNTH_RUN = $(SYNTHESIS) tools/synth.tcl
+# Stepping B0: the first run with clock gates, then the logic built anew around the flip-flops; make
+# sends the second run's output to the synthesis log.
+SYNTH_B0_RUN = $(SYNTHESIS) tools/synth_b0.tcl gates > $(SYNTH_DIR)/gates.log 2>&1 && $(SYNTHESIS) tools/synth_b0.tcl cells
 
 # Synthesis of a metal-only ECO's patch block onto the spare cells' kinds (flow/spare_map.py)
 SPARE_SYNTH_RUN = $(SYNTHESIS) tools/spare_remap.tcl
@@ -22,11 +25,15 @@ EQUIV_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 EQUIV_LIBS = $(foreach vt,RVT LVT,$(addprefix $(EQUIV_LIB_DIR)/asap7sc7p5t_,INVBUF_$(vt)_SS_nldm_220122.lib.gz \
 	SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
 	SEQ_$(vt)_SS_nldm_220123.lib)) $(foreach macro,$(MACRO_NAMES),$(EQUIV_LIB_DIR)/$(macro).lib)
-EQUIV = $(PYTHON) tools/equiv.py --synthesis $(SYNTHESIS) --equivalence $(EQUIVALENCE) --top $(DESIGN_TOP) \
-	--rtl $(RTL_FILES) --lib $(EQUIV_LIBS) --stages $(SYNTH_DIR)/stages --remove-port scan_out \
-	--threads $(EQUIV_THREADS) --budget 600
+EQUIV_REFERENCE ?= $(RTL_FILES)
+EQUIV_ARGS = --synthesis $(SYNTHESIS) --equivalence $(EQUIVALENCE) --top $(DESIGN_TOP) --lib $(EQUIV_LIBS) \
+	--remove-port scan_out --threads $(EQUIV_THREADS) --budget 600
+EQUIV = $(PYTHON) tools/equiv.py $(EQUIV_ARGS) --rtl $(EQUIV_REFERENCE) --stages $(SYNTH_DIR)/stages
 # EQUIV_NETLIST is the placed netlist, or the ECO's final one, and EQUIV_WORK its folder.
 EQUIV_RUN = $(EQUIV) --netlist $(EQUIV_NETLIST) --work $(BUILD)/equiv/$(EQUIV_WORK)
+# Stepping B0: the RTL against the netlist of the first synthesis run, with that run's stages
+EQUIV_GATES_RUN = $(PYTHON) tools/equiv.py $(EQUIV_ARGS) --rtl $(RTL_FILES) --stages $(SYNTH_DIR)/gates/stages \
+	--netlist $(SYNTH_DIR)/gates/$(DESIGN_TOP).v --work $(BUILD)/equiv/gates
 
 # The driver of cn_tvalid is complemented in a copy of the placed netlist, and the check has to
 # find it.
