@@ -127,6 +127,42 @@ FINAL_STAGE = metal_5_v1
 else ifneq ($(ECO),)
 $(error ECO is empty, rev2, spare or rev3, not $(ECO))
 endif
+
+# Stepping B0
+# STEPPING=b0 builds stepping B0 of release 1.5: revision 3's function, from the sources that make
+# ECO=rev3 patches, synthesized again in two runs (tools/synth_b0.tcl: clock gates for the enables,
+# then the logic built anew around the QN-only flip-flops) and laid out by the full flow on the
+# frozen outline, with release 1.2's pin order and the spare cells of release 1.4's plan. The views
+# keep the block's name.
+STEPPING ?=
+SYNTH_SCRIPT = tools/synth.tcl
+ifeq ($(STEPPING),b0)
+ifneq ($(GRADE)-$(OUTLINE)-$(ECO),800-frozen-)
+$(error STEPPING=b0 is built on the frozen outline at 800 MHz, with no ECO)
+endif
+include flow/b0/config.mk
+BUILD = $(BUILD_ROOT)/b0
+SYNTH_ROOT = $(BUILD)
+ECO_RTL_DIR = $(BUILD_ROOT)/rev3/src
+CONFIG_NAME = brayer_poa_b0
+OUTLINE_SETTINGS = flow/b0/config.mk
+VIEWS_COMMITTED = views_b0
+PICTURE = doc/layout-b0.png
+DESIGN_JSON = design_rev3.json
+SYNTH_SCRIPT = tools/synth_b0.tcl
+SYNTH_RUN = $(SYNTH_B0_RUN)
+# The equivalence check proves the RTL against the first run's netlist, and that netlist against
+# the one checked, with the stages of each run.
+EQUIV_REFERENCE = $(SYNTH_DIR)/gates/$(DESIGN_TOP).v
+SPARE_STAGES = b0
+export ECO_START_DB = $(FLOW_DIR)/13_drc_eco.odb
+# The clock stage orders each scan chain again by clock leaf, and writes the chains' report.
+SCAN_ORDER_SCRIPT = flow/scan_leaf_order.tcl
+SCAN_CHAIN_REPORT = $(FLOW_DIR)/9_clock_scan_chains.txt
+FINAL_STAGE = spare_3_v1
+else ifneq ($(STEPPING),)
+$(error STEPPING is empty or b0, not $(STEPPING))
+endif
 ECO_RTL_DIR ?= $(ECO_SOURCES)
 export OUTLINE GRADE CONFIG_NAME
 STAMP_DIR = $(BUILD)/stamps
@@ -150,7 +186,7 @@ STAGES = 1_floorplan 2_pins 3_tapcell 4_pdn 5_scan_swap 6_global_place 7_scan_st
 LAYOUT_COMMON = flow/libraries.tcl flow/open.tcl flow/constraints.tcl flow/wires.tcl $(FUNC_SDC) flow/config.mk $(OUTLINE_SETTINGS)
 
 .PHONY: signoff all model-test flow-test synth floorplan pins tapcell pdn scan-swap global-place scan-stitch place \
-	clock route finish gds picture layout ci-flow equiv equiv-fault equiv-test equiv-synth early clean FORCE
+	clock route finish gds picture layout ci-flow equiv equiv-gates equiv-fault equiv-test equiv-synth early clean FORCE
 all: place
 
 # Content stamps
@@ -188,11 +224,17 @@ eco-sources: $(if $(ECO_SOURCES),$(ECO_SOURCES)/applied)
 # and the ECO synthesize into their own folders.
 SYNTH_STAMP = $(SYNTH_ROOT)/stamps/synth.sha
 $(SYNTH_STAMP): $(if $(ECO_SOURCES),$(ECO_SOURCES)/applied)
-STAMP_INPUTS_synth = $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) flow/config.mk $(if $(filter 900,$(GRADE)),$(OUTLINE_SETTINGS))
+STAMP_INPUTS_synth = $(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) flow/config.mk $(if $(filter 900,$(GRADE)),$(OUTLINE_SETTINGS))
 $(SYNTH_STAMP): FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(STAMP_INPUTS_synth) | sed 's/ .*//' | sha256sum > $@.$$$$.new; \
 	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
+ifeq ($(STEPPING),b0)
+$(SYNTH_STAMP): b0-sources
+b0-sources:
+	@$(MAKE) --no-print-directory STEPPING= ECO=rev3 eco-sources
+.PHONY: b0-sources
+endif
 $(NETLIST): $(SYNTH_STAMP)
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
@@ -225,7 +267,7 @@ $(FLOW_DIR)/%.odb: $(STAMP_DIR)/%.sha
 # These stages load the slow and the fast corner together, and routing and finish the shift mode too.
 LAYOUT_CORNERS = flow/corners.tcl flow/open_corners.tcl flow/reports.tcl
 LAYOUT_SHIFT = flow/shift_mode.tcl $(SHIFT_SDC)
-STAMP_INPUTS_9_clock = $(FLOW_DIR)/8_place.odb flow/9_clock.tcl $(LAYOUT_COMMON) $(LAYOUT_CORNERS)
+STAMP_INPUTS_9_clock = $(FLOW_DIR)/8_place.odb flow/9_clock.tcl $(LAYOUT_COMMON) $(LAYOUT_CORNERS) $(SCAN_ORDER_SCRIPT)
 $(eval $(call stage_rule,8_place,9_clock))
 STAMP_INPUTS_10_route = $(FLOW_DIR)/9_clock.odb flow/10_route.tcl $(LAYOUT_COMMON) $(LAYOUT_CORNERS) $(LAYOUT_SHIFT)
 $(eval $(call stage_rule,9_clock,10_route))
@@ -409,18 +451,26 @@ endef
 # The first stage puts the spare clusters into free sites, with fill taken out only under them and
 # put back around them, and ties their inputs; the second routes the tie nets; the third mends any
 # V1 marker of that GDS at a spare cell. Every start cell stays where it is.
+# Stepping B0 takes the same stages on its own V1-mended database.
 ifeq ($(ECO),spare)
+SPARE_STAGES = base
+endif
+ifneq ($(SPARE_STAGES),)
 ECO_CLUSTERS = $(FLOW_DIR)/spare_1_place_added.txt
 STRIP_OUT = $(BUILD)/checks/without_spares
 STRIP_USED =
-# The spares join no chain: the chains are revision 2's.
-SCAN_CHAIN_REPORT = $(BASE_FLOW_DIR)/scan_chains.txt
 # The kit's own layout of DFFHQNx1 makes one V1.S.4 marker an instance, as DFFASRHQNx1's makes two.
 V1_CHECK += 'DFFHQNx1_*'
+ifeq ($(SPARE_STAGES),base)
+# The spares join no chain: the chains are revision 2's.
+SCAN_CHAIN_REPORT = $(BASE_FLOW_DIR)/scan_chains.txt
 base-layout:
 	@$(MAKE) --no-print-directory ECO=rev2 eco-layout
+else
+base-layout: $(FLOW_DIR)/13_drc_eco.gds
+endif
 SPARE_STAGE_COMMON = $(LAYOUT_COMMON) $(LAYOUT_CORNERS) $(LAYOUT_SHIFT) flow/spare/spare.tcl
-STAMP_INPUTS_spare_1_place = $(BASE_FLOW_DIR)/eco_7_v1.odb flow/spare/spare_1_place.tcl $(SPARE_STAGE_COMMON)
+STAMP_INPUTS_spare_1_place = $(ECO_START_DB) flow/spare/spare_1_place.tcl $(SPARE_STAGE_COMMON)
 $(STAMP_DIR)/spare_1_place.sha: base-layout
 $(FLOW_DIR)/spare_1_place_added.txt: $(FLOW_DIR)/spare_1_place.odb ;
 STAMP_INPUTS_spare_2_route = $(FLOW_DIR)/spare_1_place.odb $(FLOW_DIR)/spare_1_place_added.txt flow/spare/spare_2_route.tcl \
@@ -610,10 +660,13 @@ ci-flow: place
 # Equivalence
 # The placed netlist against the RTL, and a copy of it with one gate changed, which has to fail.
 $(FLOW_DIR)/8_place.v: $(FLOW_DIR)/8_place.odb ;
-EQUIV_NETLIST = $(if $(ECO),$(FLOW_DIR)/$(FINAL_STAGE).v,$(FLOW_DIR)/8_place.v)
-EQUIV_WORK = $(if $(ECO),eco,placed)
-equiv: $(EQUIV_NETLIST)
+EQUIV_NETLIST ?= $(if $(ECO)$(STEPPING),$(FLOW_DIR)/$(FINAL_STAGE).v,$(FLOW_DIR)/8_place.v)
+EQUIV_WORK = $(if $(ECO)$(STEPPING),$(if $(filter $(FLOW_DIR)/8_place.v,$(EQUIV_NETLIST)),placed,eco),placed)
+equiv: $(EQUIV_NETLIST) $(if $(STEPPING),equiv-gates)
 	$(EQUIV_RUN)
+# Stepping B0's first synthesis run against the RTL
+equiv-gates: $(NETLIST)
+	$(EQUIV_GATES_RUN)
 equiv-fault: $(FLOW_DIR)/8_place.v
 	$(EQUIV_FAULT_RUN)
 # The synthesized netlist against the RTL, for a revision whose layout CI does not build
@@ -764,10 +817,14 @@ checks-test:
 # fault. The compact outline and the speed grade each run their flow through placement, the
 # floorplan check and the placed netlist's equivalence; the speed grade's bench runs at its own clock.
 # Each revision in CI_ECOS runs as ci-eco. The layouts of the revisions are built only by make signoff.
+# Stepping B0 runs both synthesis runs, its flow through placement with the floorplan check, signoff
+# --early and both equivalence proofs of the placed netlist; its bench is revision 3's. Revision 3's
+# sources are patched before the parts start, since B0 reads them too.
 CI_JOBS = 3
 CI_THREADS = 4
 CI_ECOS = rev2 rev3
 ci:
+	@$(MAKE) --no-print-directory ECO=rev3 eco-sources
 	@$(MAKE) --no-print-directory -j $(CI_JOBS) --keep-going --output-sync=recurse THREADS=$(CI_THREADS) ci-parts
 
 # A part runs its steps one at a time, so that it takes no second job from the other parts.
@@ -775,7 +832,7 @@ CI_PART = --no-print-directory CI_SERIAL=1
 ifdef CI_SERIAL
 .NOTPARALLEL:
 endif
-ci-parts: ci-frozen ci-rtl $(addprefix ci-eco-,$(CI_ECOS)) ci-900 ci-equiv ci-compact ci-tests
+ci-parts: ci-frozen ci-rtl $(addprefix ci-eco-,$(CI_ECOS)) ci-b0 ci-900 ci-equiv ci-compact ci-tests
 # Release 1.0.1's flow and signoff --early, the longest path, in one part
 ci-frozen:
 	$(MAKE) $(CI_PART) ci-flow early
@@ -790,6 +847,8 @@ $(addprefix ci-eco-,$(CI_ECOS)): ci-eco-%:
 	$(MAKE) $(CI_PART) ECO=$* ci-eco
 ci-tests:
 	$(MAKE) $(CI_PART) model-test flow-test checks-test
+ci-b0:
+	$(MAKE) $(CI_PART) STEPPING=b0 ci-flow early equiv EQUIV_NETLIST=$(BUILD_ROOT)/b0/flow/8_place.v
 
 # The bench, coverage and mutants on the RTL; mutants joined once the bench passed, and coverage at
 # RTL freeze
@@ -802,7 +861,7 @@ ci-rtl: $(if $(ECO_SOURCES),$(ECO_SOURCES)/applied)
 # of its final netlist with the patched RTL, are left to make signoff.
 ci-eco: model-test equiv-synth ci-rtl
 
-.PHONY: ci ci-parts ci-frozen ci-equiv ci-compact ci-900 ci-tests ci-rtl $(addprefix ci-eco-,$(CI_ECOS))
+.PHONY: ci ci-parts ci-frozen ci-equiv ci-compact ci-900 ci-tests ci-b0 ci-rtl $(addprefix ci-eco-,$(CI_ECOS))
 
 # Sign-off of the database at the final Vt mix, then the project's own checks on it
 SIGNOFF_JOBS ?= 4
@@ -811,25 +870,33 @@ SIGNOFF_JOBS ?= 4
 # did.
 SIGNOFF_FLAGS ?=
 # make signoff of release 1.0.1 also signs off each design built on its database: revision 2, the
-# spare-cell base and revision 3, each on its own database. Their layouts are built first, one after
-# the other, since each starts from the one before; the four sign-offs then run in two streams side
-# by side (1.0.1 then the spare-cell base; revision 2 then revision 3), each stream one sign-off at a
-# time, which fits the machine's 15 cores and 48 GB. Every sign-off runs whatever another failed.
-SIGNOFF_LAYOUT = $(if $(ECO),eco-layout,vt-recovery eco)
-SIGNOFF_ECOS = $(if $(filter 800-frozen-,$(GRADE)-$(OUTLINE)-$(ECO)),rev2 spare rev3)
-# The final netlist of a design built on release 1.0.1's database (a revision, or the spare-cell base) is
-# also proved equal to its RTL here, and not in CI.
-SIGNOFF_EQUIV = $(if $(ECO), equiv)
+# spare-cell base and revision 3, each on its own database, and stepping B0, which is built from
+# revision 3's sources. The layouts are built first: the revisions one after the other, since each
+# starts from the one before, and B0 beside them. The five sign-offs then run in two streams side
+# by side (1.0.1, the spare-cell base, then B0; revision 2 then revision 3), each stream one
+# sign-off at a time, which fits the machine's 15 cores and 48 GB. Every sign-off runs whatever
+# another failed.
+SIGNOFF_LAYOUT = $(if $(ECO)$(STEPPING),eco-layout,vt-recovery eco)
+SIGNOFF_ECOS = $(if $(filter 800-frozen--,$(GRADE)-$(OUTLINE)-$(ECO)-$(STEPPING)),rev2 spare rev3)
+# The final netlist of a design built on release 1.0.1's database (a revision, or the spare-cell base),
+# and that of B0, is also proved equal to its RTL here, and not in CI.
+SIGNOFF_EQUIV = $(if $(ECO)$(STEPPING), equiv)
 ifeq ($(SIGNOFF_ECOS),)
 signoff: signoff-design
 else
 signoff:
-	$(MAKE) --no-print-directory ECO=rev3 eco-layout
+	$(MAKE) --no-print-directory ECO=rev3 eco-sources
+	$(MAKE) --no-print-directory -j 2 signoff-layout-revisions signoff-layout-b0
 	$(MAKE) --no-print-directory -j 2 signoff-stream-a signoff-stream-b
 endif
+signoff-layout-revisions:
+	$(MAKE) --no-print-directory ECO=rev3 eco-layout
+signoff-layout-b0:
+	$(MAKE) --no-print-directory STEPPING=b0 eco-layout
 signoff-stream-a:
 	@status=0; $(MAKE) --no-print-directory signoff-design || status=1; \
-	$(MAKE) --no-print-directory ECO=spare signoff-design || status=1; exit $$status
+	$(MAKE) --no-print-directory ECO=spare signoff-design || status=1; \
+	$(MAKE) --no-print-directory STEPPING=b0 signoff-design || status=1; exit $$status
 signoff-stream-b:
 	@status=0; $(MAKE) --no-print-directory ECO=rev2 signoff-design || status=1; \
 	$(MAKE) --no-print-directory ECO=rev3 signoff-design || status=1; exit $$status
@@ -841,4 +908,4 @@ signoff-design: $(SIGNOFF_LAYOUT) handoff
 			SCAN_NETLIST=$(FLOW_DIR)/$(FINAL_STAGE).v CHECK_SPEF_DIR=$(BUILD)/signoff/$(CONFIG_NAME)/parasitics || status=1; \
 	done; \
 	exit $$status
-.PHONY: signoff-design signoff-stream-a signoff-stream-b
+.PHONY: signoff-design signoff-stream-a signoff-stream-b signoff-layout-revisions signoff-layout-b0

@@ -192,6 +192,14 @@ foreach group $groups {
 global_connect
 estimate_parasitics -placement
 
+# Scan chains by clock leaf
+# Where SCAN_ORDER is leaf (stepping B0), each chain is ordered again by the leaves of the tree
+# that now stands, before hold repair (flow/scan_leaf_order.tcl).
+if {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) eq "leaf"} {
+  source $::env(FLOW_SCRIPTS)/scan_leaf_order.tcl
+  scan_leaf_order $::env(SCAN_CHAINS) $::env(FLOW_DIR)/9_clock_scan_chains.txt
+}
+
 # Constraints behind the tree
 # Port budgets now count from the registers' mean clock arrival.
 set ::clock_tree_built 1
