@@ -87,3 +87,11 @@ reason = "lockup latch where a scan chain passes from the clk registers to the c
 top = "brayer_poa_tb"
 files = ["build/rev2/src/tb/brayer_poa_tb.sv"]
 plusargs = ["+test=saturation +cases=tests/cases/datapath_lanes", "+test=saturation +cases=tests/cases/datapath_scores"]
+
+# Stress runs: AXI4-Lite requests offered while responses are held back, SCORING written with
+# every byte strobe pattern, and consensus stalls of 2,000 to 4,000 cycles at headers, inside
+# packets and at last beats (tb/brayer_poa_stress_tb.sv, on the cases in tests/cases)
+[[extra_bench]]
+top = "brayer_poa_stress_tb"
+files = ["build/rev2/src/tb/brayer_poa_stress_tb.sv"]
+plusargs = ["+test=port", "+test=stall +case=workload", "+test=stall +case=random", "+test=stall +case=lengths"]
