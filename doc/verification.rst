@@ -572,7 +572,8 @@ Survivors and their answers
 
 Every survivor of the eight draws before the new cases, by draw and number
 as in ``mutants/mutants.csv``. "Killed" names the case that fails on the
-changed RTL, "equivalent" a proof of the equivalence checker against the
+changed RTL, or the stress bench (below) for three survivors that no case
+file can reach, "equivalent" a proof of the equivalence checker against the
 original RTL (the tools page, section Mutants), and "listed" the reason why no test
 reaches the change. The equivalence checker compares the SRAM macros at
 their pins, with their read data free, so a survivor whose change shows at
@@ -718,7 +719,7 @@ never return.
    * - 6 / 90 (control)
      - ``poa_consensus_out.sv:66``
      - 'in_valid && (!main_free || spare_valid)' stuck at 1
-     - listed: the spare register also loads in cycles without a beat, so it changes only when a beat waits in it, none comes, and in_data, which is the score macros' read data, changes; that needs the output held until the next window reads the score macros. The equivalence checker, with the macros' read data free, finds a difference at cn_tdata in frame 298; release 1.0.1's bench holds the output for at most 60 cycles, and a trial case of 150 short windows under its heaviest backpressure did not reach it
+     - listed: the spare register also loads in cycles without a beat, so it changes only when a beat waits in it, none comes, and in_data, which is the score macros' read data, changes. While a beat waits in the spare entry the consensus unit issues no read, and the next window reaches the score macros only after the packet's last beat is taken, so the read data holds. The stress runs hold beats for 2,000 to 4,000 cycles at headers, inside packets and at last beats, and the mutant passes them (draw 6 with the stress bench, and a copy of the RTL with the change). The equivalence checker, with the macros' read data free, finds a difference at cn_tdata in frame 298
    * - 6 / 94 (control)
      - ``poa_subread_in.sv:136``
      - 'header_take & header_first' stuck at 1 as the condition of 'window_params <= scoring;'
@@ -734,7 +735,7 @@ never return.
    * - 7 / 0
      - ``poa_csr.sv:117``
      - '!b_valid_q | csr_bready' stuck at 1
-     - listed: the bench's AXI4-Lite master offers no write before it has taken the previous response, the locked bench cannot change, and case files make only complete SCORING writes
+     - killed by the stress bench: a write whose address and data are taken while the response of the write before it is held back takes effect at once, so awready rises before that response is taken (``test=port``, and every stall run)
    * - 7 / 2
      - ``poa_prefix_max.sv:83``
      - bit 13 of 'value | ({17{winner[a]}} & group_key[a])' stuck at 0 in 'value | ({17{winner[a]}} & group_key[a])'
@@ -750,7 +751,7 @@ never return.
    * - 7 / 96 (control)
      - ``poa_csr.sv:168``
      - u_csr.write_fire stuck at 1 as the condition of 'end else if (write_fire) begin'
-     - listed: the bench's AXI4-Lite master offers no write before it has taken the previous response, the locked bench cannot change, and case files make only complete SCORING writes
+     - killed by the stress bench: bresp follows the address of a write taken while the response of the write before it is held back (``test=port``, and every stall run)
    * - 7 / 101 (control)
      - ``poa_sequencer.sv:334``
      - u_sequencer.fetch_start stuck at 1 as the condition of 'if (fetch_start) begin'
@@ -774,7 +775,7 @@ never return.
    * - 8 / 8
      - ``poa_csr.sv:126``
      - u_csr.scoring[17] stuck at 0 in 'write_strobe[i] ? write_data[8\*i +: 8] : scoring[8\*i +: 8]'
-     - listed: only the register run writes SCORING with strobes off, while open is 4, whose bit 1 is 0; case files write all four bytes
+     - killed by the stress bench: a write with the gap open strobe low over an open value whose bit 1 is set, and which extend does not raise, read back (``test=port``; ``test=stall +case=random`` also catches it, in a SCORING record written in byte groups)
    * - 8 / 15
      - ``poa_lane_constants.sv:39``
      - u_lanes.u_constants.stale stuck at 1
@@ -842,3 +843,241 @@ The sign-off's own draw keeps its four survivors of release 1.0: a reset
 value of a sequencer datapath register, the walker's node-table request
 held high (as draw 4's number 9), the consensus length's trace-begin
 condition held high and the update's build-length load condition.
+
+Stress bench (release 1.5)
+--------------------------
+
+Four survivors of the draws above stayed listed because the locked bench
+never drives their case. Its AXI4-Lite master takes each write response
+before it offers the next write, it writes SCORING with all four strobes,
+and it holds the consensus stream for at most 60 cycles. The stress bench,
+``tb/brayer_poa_stress_tb.sv`` (top ``brayer_poa_stress_tb``), drives these
+cases. It was written from the interface specification and the case files,
+not from the RTL. It reads neither the ID value nor address 0x00c, so the
+same file runs on release 1.0.1 and on the patched sources of revisions 2
+and 3. Clocks, clk_csr_en and the drive and sample points are as in the
+locked bench. Both resets are held for the first 19 clk cycles and released
+together.
+
+Its AXI4-Lite master works each of the five channels from its own queue, so
+a write's address and data, and further writes and reads, are offered while
+an earlier response is held back. Each response has its own hold, counted in
+master cycles from the first cycle in which its valid is seen, and bready
+and rready are random while no response waits.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - What it does
+   * - ``test=port``
+     - A write to an unmapped address whose response is held for 90 master
+       cycles, with two SCORING writes and a CONTROL write offered behind it,
+       and two SCORING reads, the first held for 80 cycles. A SCORING read
+       held for 100 cycles while a write to SCORING takes effect. A write
+       address 40 cycles ahead of its data and a write data 50 cycles ahead
+       of its address, each behind a response held for 60 cycles. Then every
+       strobe pattern on SCORING over six starting values (all ones, all
+       zeros, 0x55aa55aa, 0xaa55aa55, 0x3cc3a50f and a random word), each
+       read back, and 400 random overlapping reads and writes with responses
+       held for up to 150 cycles. Last, the small case with register traffic
+       beside it.
+   * - ``test=stall +case=NAME``
+     - The case with one long stall of 2,000 to 4,000 cycles per packet,
+       taking in turn a header, a beat inside a packet and a last beat (a
+       one-beat packet is held at its header). Once each place has had one,
+       every fourth packet instead holds each of its beats for 100 to 400
+       cycles. cn_tready is random outside the stalls, and the subreads of
+       the following windows keep coming. Each SCORING record is written in
+       one to four writes of random byte strobes, with the gap open byte in
+       the last one, so the raise of open to extend acts as in one full
+       write, and then read back. Beside the case run reads of every
+       register and writes that change nothing (read-only and unmapped
+       addresses, CONTROL with no command bit, SCORING with no strobe), with
+       responses held for up to 120 cycles. It runs on ``workload``,
+       ``random`` and ``lengths``.
+
+The runs take 27,000 (``test=port``), 90,000 (``workload``), 105,000
+(``random``) and 31,000 (``lengths``) clk cycles, 2.4 s of wall time
+together in the coverage check's build of the bench.
+
+Checks
+~~~~~~
+
+A checker keeps its own model of the AXI4-Lite port from the handshakes at
+the ports and compares the port with it at every master clock edge. The
+model holds one write and one read. A write takes effect at the edge after
+its address and data are both held, or, when an earlier response still
+waits, at the edge that takes that response. The read is answered from the
+edge that takes its address, with the value before any write that takes
+effect at that edge. In every master cycle:
+
+- awready and wready are high exactly when the port holds no write address
+  and no write data, so no write is taken while one is held.
+- bvalid is high exactly while a response is owed, and bresp is OKAY for
+  CONTROL and SCORING and SLVERR for every other address.
+- arready is high exactly while no read response is owed, so no read is
+  taken while a response waits.
+- rvalid is high exactly while a read response is owed, rresp is OKAY for a
+  mapped address and SLVERR otherwise, and rdata holds while it waits. Reads
+  of SCORING return the model's value, computed from the byte strobes and
+  the raise of open to extend, CONTROL and unmapped addresses return 0, and
+  STATUS has PHASE_FAULT and bits 31:4 at 0. ID and the counters are only
+  held to their first value.
+
+No response valid may rise between the release of the resets and the first
+request, and the three readies must be high within 40 cycles of the
+release.
+
+On the consensus stream, a beat that waits must keep cn_tvalid high and
+cn_tdata and cn_tlast unchanged for as long as it waits, and every beat
+taken must equal the case's expected beat. After the last expected beat
+cn_tready stays high for 64 cycles, so an extra beat fails the run. After
+the case, WINDOWS must equal the packet count, ROWS the model's row count
+and DROPPED the number of input packets whose length or beat count is out
+of range.
+
+A run also fails unless it reached what it aims at. ``test=port`` must see
+write addresses and data taken while a response waits, a write and a read
+offered while the port is full, a write in effect at the edge that takes a
+waiting response with a different response code, a SCORING write in effect
+under a waiting SCORING read, write and read responses held for 50 master
+cycles or more, and every strobe pattern on SCORING. A stall run must hold
+some header, some beat inside a packet and some last beat for 1,500 cycles
+or more. Watchdogs end a run after 400,000 cycles, or after 20,000 cycles
+with no transfer on either stream.
+
+Where it runs
+~~~~~~~~~~~~~
+
+The four runs are an ``[[extra_bench]]`` entry in the sign-off
+configurations of release 1.0.1, revision 2, the spare-cell base and
+revision 3, each with the bench file of its own sources. They count for
+coverage and mutants, but not at a release. The sign-off's bench check runs
+only the design's own bench, so the stress runs were checked through the
+coverage check (``signoff run CONFIG --only lock,design,bench,coverage
+-j 4``). All four runs pass on each of the four configurations, and line and
+branch coverage are as before (99.32% and 98.34% for release 1.0.1, 99.32%
+and 98.36% for revision 2 and the spare-cell base, 99.33% and 98.37% for
+revision 3). The runs also pass in the simulator on release 1.0.1 and
+revisions 2 and 3.
+
+Fault injection
+~~~~~~~~~~~~~~~
+
+Each check was seen to fail on a copy of the RTL with one fault, built
+outside the repository and run through the four runs. The first four
+faults are the changes of the listed survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 40 16
+
+   * - Fault
+     - First failing check
+     - Runs failing
+   * - a write in effect while a response waits (mutant 7/0)
+     - awready high with a write held
+     - all four
+   * - bresp follows each write address taken (mutant 7/96)
+     - bresp of a held response
+     - all four
+   * - the gap open byte loses bit 1 when its strobe is low (mutant 8/8)
+     - SCORING read-back
+     - ``test=port``, ``random``
+   * - the output stage's spare entry loaded in every cycle (mutant 6/90)
+     - none
+     - none
+   * - wready not lowered when write data is taken
+     - wready high with write data held
+     - all four
+   * - bvalid one clk_csr cycle late
+     - bvalid with a response owed
+     - all four
+   * - bvalid high with no write
+     - response valid before any request
+     - all four
+   * - arready not lowered when a read is taken
+     - arready high with a read response owed
+     - all four
+   * - rvalid one clk_csr cycle late
+     - rvalid with a read response owed
+     - all four
+   * - OKAY for an unmapped read
+     - rresp
+     - all four
+   * - the read data register loads in every cycle
+     - rdata held and exact
+     - all four
+   * - STATUS bit 5 set
+     - STATUS reserved bits
+     - all four
+   * - arready low after reset
+     - readies within 40 cycles of the release
+     - all four
+   * - a beat given up after 1,023 stalled cycles
+     - beat held while it waits
+     - the three stall runs
+   * - the consensus unit issues a third beat into a full output stage
+     - beat compare
+     - the three stall runs
+   * - cn_tvalid never rises
+     - stream watchdog
+     - all four
+   * - WINDOWS, ROWS or DROPPED read one off (three copies)
+     - the counter of the copy
+     - all four
+
+The locked bench passes on the copy that gives up a beat after 1,023
+stalled cycles, as on the four mutants. The checks that a run reached its
+aim were seen to fail on changed copies of the bench: with no response held
+back, with strobe pattern 1011 turned into 1010, with stalls of 200 to 400
+cycles, and on the ``ends`` case, whose two packets offer no last beat to
+stall. The cycle watchdog failed with its limit cut to 10,000 cycles.
+
+Mutant draws
+~~~~~~~~~~~~
+
+The draws of seeds 6, 7 and 8 on release 1.0.1's configuration were run
+again with the stress bench (``signoff run signoff/brayer_poa.toml --only
+lock,design,bench,mutants,coverage --seed N -j 4``). "Before" is the figure
+with the datapath cases from the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Draw (``--seed``)
+     - All, before
+     - Control, before
+     - All, with the stress bench
+     - Control, with the stress bench
+   * - 6
+     - 28 of 30
+     - 17 of 20
+     - 28 of 30
+     - 17 of 20
+   * - 7
+     - 29 of 30
+     - 15 of 20
+     - 30 of 30
+     - 16 of 20
+   * - 8
+     - 26 of 30
+     - 16 of 20
+     - 27 of 30
+     - 17 of 20
+
+The stress bench kills three of the four survivors that it aims at: 7/0
+and 7/96, each first caught by ``test=stall +case=lengths`` in the draw,
+and 8/8, caught by ``test=port``. 6/90 survives, for the reason given in
+its row above. Seed 8's control figure also gains one for a reason outside
+the bench: mutant 102, which the earlier run counted as a survivor after
+its proof ran out of time, was set aside by rule this time and redrawn as
+number 111, which the locked bench catches. By the design's own bench
+alone, as at a release, every draw keeps its figure, since the stress runs
+do not count there.
