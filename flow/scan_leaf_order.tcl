@@ -3,14 +3,14 @@
 # Placement stitched each chain by location, before any tree existed, so neighbours in a chain sit
 # on different leaves of the tree about as often as not, and at FF a shift path from one flop's QN
 # straight into the next one's SI holds only where the capture leaf is not later than the launch
-# leaf. Each chain keeps its flops, its head, its lockup latch and its end; inside it the flops
-# that one leaf net clocks now follow each other, in the order in which the chain first met that
-# leaf, so a shift path crosses between leaves only where the chain leaves a leaf's group. The
-# groups keep the chain's order by location, so the chain's wire stays local.
+# leaf. Each chain keeps its flops, its head, its lockup latch (on its own leaf) and its end;
+# inside it the flops that one leaf net clocks now follow each other, in the order in which the
+# chain first met that leaf, so a shift path crosses between leaves only where the chain leaves a
+# leaf's group. The groups keep the chain's order by location, so the chain's wire stays local.
 
 # The element of the chain that a net feeds: a flop's SI, the lockup latch's D or the scan_out
-# gate, found through the buffers and inverter pairs that placement's repair put on the way. Returns the kind, the
-# instance and the net at its pin.
+# gate, found through the buffers and inverter pairs that placement's repair put on the way.
+# Returns the kind, the instance and the net at its pin.
 proc scan_leaf_next {net} {
   set found {}
   set stack [list $net]
@@ -161,10 +161,11 @@ proc scan_leaf_order {chains report_path} {
     foreach ordered $ordered_segments {
       if {$index == 1} {
         set last [lindex $ordered_segments 0 end]
+        # The latch keeps the leaf of the tree that it sits on: the chain's new last clk flop may lie
+        # elsewhere, and a latch joined to that flop's leaf took 72 ps of clock slew over the wire
+        # (trial B0-7's sign-off, limit 60 ps).
         [$lockup findITerm D] disconnect
         [$lockup findITerm D] connect $previous_net
-        [$lockup findITerm CLK] disconnect
-        [$lockup findITerm CLK] connect [[$last findITerm CLK] getNet]
         set previous_net [[$lockup findITerm Q] getNet]
         puts $report "chain $chain lockup [$lockup getName] between [$last getName] and [[lindex $ordered 0] getName]"
       }
