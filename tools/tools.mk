@@ -22,7 +22,9 @@ SIMULATOR = poppy
 EQUIVALENCE = eqcheck
 EQUIV_THREADS = 4
 EQUIV_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
-EQUIV_LIBS = $(foreach vt,RVT LVT,$(addprefix $(EQUIV_LIB_DIR)/asap7sc7p5t_,INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+# Stepping B0's final netlist holds SLVT clock cells (EQUIV_VTS in its settings).
+EQUIV_VTS ?= RVT LVT
+EQUIV_LIBS = $(foreach vt,$(EQUIV_VTS),$(addprefix $(EQUIV_LIB_DIR)/asap7sc7p5t_,INVBUF_$(vt)_SS_nldm_220122.lib.gz \
 	SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
 	SEQ_$(vt)_SS_nldm_220123.lib)) $(foreach macro,$(MACRO_NAMES),$(EQUIV_LIB_DIR)/$(macro).lib)
 EQUIV_REFERENCE ?= $(RTL_FILES)
