@@ -159,7 +159,15 @@ export ECO_START_DB = $(FLOW_DIR)/13_drc_eco.odb
 # The clock stage orders each scan chain again by clock leaf, and writes the chains' report.
 SCAN_ORDER_SCRIPT = flow/scan_leaf_order.tcl
 SCAN_CHAIN_REPORT = $(FLOW_DIR)/9_clock_scan_chains.txt
-FINAL_STAGE = spare_3_v1
+# After the spare cells, a scripted ECO on the routed database takes the clock cells on the paths of
+# the registers later than CLOCK_INSERTION_TARGET (ps at SS, derated, in the stage's terms: about
+# 344 ps by the project's check) to their SLVT twins, which keep every
+# footprint and wire (flow/b0/clock_vt.tcl): release 1.0.1's insertion limit is 350 ps by the
+# project's clock check, which B0's first layout with its chains ordered by leaf missed by 1.4 ps.
+STAGE_SCRIPT_DIR += flow/b0
+export CLOCK_INSERTION_TARGET = 355
+EQUIV_VTS = RVT LVT SLVT
+FINAL_STAGE = clock_vt
 else ifneq ($(STEPPING),)
 $(error STEPPING is empty or b0, not $(STEPPING))
 endif
@@ -484,7 +492,16 @@ $(FLOW_DIR)/spare_3_v1.odb: export ECO_MARKERS = $(FLOW_DIR)/spare_2_route_v1.tx
 $(eval $(call gds_rule,spare_3_v1))
 ECO_STAGES = spare_1_place spare_2_route spare_3_v1
 eco-layout: $(FLOW_DIR)/spare_3_v1.gds
-	@grep -hE "^Spare|^Detailed route|^wns|^tns|^worst slack" $(foreach stage,$(ECO_STAGES),$(FLOW_DIR)/$(stage).log)
+	@grep -hE "^Spare|^Clock VT|^Detailed route|^wns|^tns|^worst slack" $(foreach stage,$(ECO_STAGES),$(FLOW_DIR)/$(stage).log)
+endif
+
+# Stepping B0's clock insertion ECO after the spare cells
+ifeq ($(STEPPING),b0)
+STAMP_INPUTS_clock_vt = $(FLOW_DIR)/spare_3_v1.odb flow/b0/clock_vt.tcl $(LAYOUT_COMMON) $(LAYOUT_CORNERS) $(LAYOUT_SHIFT)
+$(eval $(call stage_rule,spare_3_v1,clock_vt))
+$(eval $(call gds_rule,clock_vt))
+ECO_STAGES += clock_vt
+eco-layout: $(FLOW_DIR)/clock_vt.gds
 endif
 
 # Revision 3 as a metal-only ECO on the spare-cell base

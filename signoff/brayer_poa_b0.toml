@@ -3,11 +3,11 @@ design = "design_rev3.json"
 
 # Stepping B0 of release 1.5: revision 3's function (its RTL and ID) built again from synthesis as
 # a new full-layer database on the frozen outline, with release 1.2's pin order and the spare cells
-# of release 1.4's plan (make STEPPING=b0).
+# of release 1.4's plan (make STEPPING=b0), after the clock insertion ECO (flow/b0/clock_vt.tcl).
 [files]
 synth = "build/b0/synth/brayer_poa.v"
-def = "build/b0/flow/spare_3_v1.def"
-gds = "build/b0/flow/spare_3_v1.gds"
+def = "build/b0/flow/clock_vt.def"
+gds = "build/b0/flow/clock_vt.gds"
 
 [[mode]]
 name = "func"
