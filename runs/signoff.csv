@@ -29,6 +29,21 @@ brayer_poa_900,setup_slack_ns,0.008648
 brayer_poa_900,synth_cells,75399
 brayer_poa_900,timed_endpoints,86521
 brayer_poa_900,wire_length_um,902906
+brayer_poa_b0,bench_cycles,78991
+brayer_poa_b0,bench_rows_per_kcycle,68.68
+brayer_poa_b0,cell_area_um2,12401.9
+brayer_poa_b0,core_area_um2,52666.9
+brayer_poa_b0,die_area_um2,55123.3
+brayer_poa_b0,excepted_endpoints,12
+brayer_poa_b0,exceptions,8
+brayer_poa_b0,hold_slack_ns,0.011321
+brayer_poa_b0,max_delays_ns,3.75
+brayer_poa_b0,period_ns,1.25
+brayer_poa_b0,power_mw,39.9252
+brayer_poa_b0,setup_slack_ns,0.006345
+brayer_poa_b0,synth_cells,74902
+brayer_poa_b0,timed_endpoints,87140
+brayer_poa_b0,wire_length_um,978300
 brayer_poa_compact,bench_cycles,78991
 brayer_poa_compact,bench_rows_per_kcycle,68.68
 brayer_poa_compact,cell_area_um2,12887.5
