@@ -34,6 +34,13 @@ Pictures
    Revision 2 of release 1.3: release 1.0.1's database with 103 cells added
    in free sites (magenta, drawn enlarged) and 29 removed.
 
+.. figure:: layout-rev3.png
+
+   Revision 3 of release 1.4.1 on the spare-cell base: the 127 spare
+   clusters (navy) and the 29 spares that revision 3 uses (magenta). It was
+   the README's picture until release 1.5, whose stepping B0 the README
+   now shows. Releases 1.4, 1.4.1 and 1.5 have their own release notes.
+
 Releases
 --------
 
