@@ -81,8 +81,8 @@ buffers by path and cause, and each plan item's outcome.
    * - registers with an inverter as their only load (the scan link left
        out)
      - under 5%
-     - 39.7%
-     - see run record 026 (missed; Open)
+     - 6,617 (39.7%)
+     - 3,274 (19.6%; missed, Open)
    * - standard-cell area
      - below revision 3
      - 13,122.1 um2

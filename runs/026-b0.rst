@@ -17,7 +17,7 @@ What was built
 
 The working build was made from the inputs of
 
-commit XXXXXXX
+commit 749794f
 
 with the two fixes that the first whole sign-offs called for (commits 3cc79e9
 and 749794f, below)::
