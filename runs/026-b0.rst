@@ -15,12 +15,9 @@ inverter as their only load.
 What was built
 --------------
 
-The working build was made from the inputs of
-
-commit 749794f
-
-with the two fixes that the first whole sign-offs called for (commits 3cc79e9
-and 749794f, below)::
+The working build was made from the inputs of commit 749794f, which holds
+the B0 flow of commit 94db24c and the two fixes that the first whole
+sign-offs called for (commits 3cc79e9 and 749794f, below)::
 
     make STEPPING=b0 eco-layout THREADS=8
     make STEPPING=b0 views

@@ -323,7 +323,7 @@ diagnosis and the figures before and after.
      - 13,122
      - 025-rev3-breakdown.rst
    * - 026
-     - 749794f, 3cc79e9, 749794f
+     - 749794f (flow of 94db24c, fixes 3cc79e9 and 749794f)
      - stepping B0 (release 1.5) from synthesis to GDS with spares (make STEPPING=b0 signoff
        SIGNOFF_FLAGS=--record), SIGNOFF PASS, own checks pass; two earlier sign-offs failed on the
        lockup latch's clock slew and on clk insertion (351.4 ps); census against revision 3
