@@ -232,6 +232,12 @@ Open
   macro for reads whose data no unit takes (d; the fakeram's views charge no
   read power, so no saving could be measured), clock gates for registers on
   the tree alone that need an RTL change (e beyond what synthesis gated).
+- The project's hand-off SDC check holds the extremes of the registers
+  near the mean clock arrival to the header within its tolerance; a
+  register at the window's edge can fall in or out between the two timers.
+  On B0's second layout it failed so (least early arrival 297.0 ps in the
+  header, 296.4 ps in the timer, func at SS); on the final database it
+  passes. The budgets count from the medians, which both timers agree on.
 - B0's setup margin at SS is +6.3 ps, less than revision 3's +11.7 ps: the
   insertion ECO's faster clock cells bring some capture registers earlier.
 - The standard cells' leakage in the leakage record is 0.42 uW above
