@@ -55,9 +55,15 @@ Verdicts
      - run 024 of release 1.4.1; databases unchanged
      - SIGNOFF PASS each, as release 1.4.1's notes give
    * - all five, ``--release``
-     - the release run, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh
-       clone of the release commit with an empty build/ and HOME
-     - not yet run (Open)
+     - run 027, the release run: ``make signoff SIGNOFF_FLAGS=--release`` in
+       a fresh clone of commit 1e6b772 with an empty build/ and HOME
+       (Release run, below)
+     - SIGNOFF PASS brayer_poa: 30 passed (not applicable: frozen, antenna,
+       levels, faults); SIGNOFF PASS brayer_poa_rev2, brayer_poa_rev2_spare,
+       brayer_poa_rev3: 31 passed each (not applicable: antenna, levels,
+       faults); SIGNOFF PASS brayer_poa_b0: 30 passed (not applicable:
+       frozen, antenna, levels, faults); record 17 of 17 on each; the own
+       checks and the equivalence proofs pass; make exits 0
 
 Before and after
 ----------------
@@ -191,6 +197,48 @@ The sha256 of each hand-off file of B0, from the hand-off of run 026
 The three SPEF files are one extraction written three times, as for the
 earlier releases.
 
+Release run
+-----------
+
+Run 027: a fresh clone of the release commit 1e6b772 with an empty build/
+and an empty HOME (``env -i PATH TERM HOME``), ``make signoff
+SIGNOFF_FLAGS=--release``, started at 08:45 UTC on 2026-12-25; make exited
+0 after 10,733 s (179 minutes): the five layouts within the first 16
+minutes (the revisions' chain beside B0), then the sign-offs, their views
+and the project's own checks in two streams (release 1.0.1, the spare-cell
+base and B0; revision 2 and revision 3).
+
+The verdict lines of the run's log in the order printed, and the closing
+line that the run's driver wrote::
+
+    SIGNOFF PASS brayer_poa: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS brayer_poa_rev2: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS brayer_poa_rev2_spare: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS brayer_poa_rev3: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS brayer_poa_b0: 30 passed; not applicable: frozen, antenna, levels, faults
+    make exit 0 after 10733 s at Fri Dec 25 11:44:31 UTC 2026
+
+- Verdicts: SIGNOFF PASS for all five (Verdicts, above). At ``--release``
+  the record check held each design's figures to its row in the sign-off
+  record, 17 of 17 each, so B0's figures are run 026's.
+- The mutant check at ``--release`` counts the design's bench alone: 28 of
+  30 on all five, control 18 of 20 (release 1.0.1) and 19 of 20 (the four
+  others).
+- The project's own checks pass on all five: clock insertion and skew (B0:
+  clk 347.0 ps, skew 46.7 ps, clk_csr 329.4 ps at SS), scan shift, reset
+  capture, X-check, Vt (B0: 26 SLVT cells, 0.03%), utilization, hand-off
+  SDCs (their only misses are the tied spare flops, 420, 416 and 427 on the
+  spare-cell base, revision 3 and B0, which the spare hand-off check
+  accepts by name), worst paths; the netlist-to-RTL proofs of revision 2,
+  the spare-cell base, revision 3 and both of B0's synthesis runs report
+  equivalent.
+- Hand-off files, by sha256 against the release notes: release 1.0.1 17 of
+  17 (release 1.0.1's notes), revision 2 17 of 17 (release 1.3), the
+  spare-cell base 17 of 17 (release 1.4), revision 3 17 of 17 (release
+  1.4.1), and B0 17 of 17 against B0's views above (run 026). ``git
+  status`` in the clone was empty after the run, so every committed view
+  was rebuilt byte for byte.
+
 Continuous integration
 ----------------------
 
@@ -205,12 +253,6 @@ committed views and the record rows, none of which CI reads.
 Open
 ----
 
-- The release run has not run: ``make signoff SIGNOFF_FLAGS=--release`` in
-  a fresh clone of the release commit with an empty build/ and HOME, for
-  release 1.0.1, revision 2, the spare-cell base, revision 3 and B0, with
-  the four earlier designs' hand-off files held to their release notes'
-  sums. It takes about three hours and a quarter (run 024 took 152 minutes
-  for four designs) and is to start at the beginning of a session.
 - At most 72,000 placed cells: missed, 87,129. Three attempts, each
   measured: the inversion taken into the logic (second synthesis run:
   registers with an inverter as only load 45.2% to 18.4% in synthesis, but

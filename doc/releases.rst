@@ -75,6 +75,13 @@ Three designs of the same frozen RTL and one ECO, each with its own sign-off con
      - run 020
      - release notes 1.3
 
+The later releases have their own release notes: 1.4 (the spare-cell base
+and revision 3 as a metal-only ECO; no release run of its own: its
+spare-cell base was signed off again in release 1.4.1's release run, and
+its revision 3 was replaced by release 1.4.1's), 1.4.1 (revision 3 on
+the base's wires; release run 024 on commit 2d7d207) and 1.5 (stepping B0;
+release run 027 on commit 1e6b772, which signs off all five designs of
+``make signoff``).
 
 Release 1.0.1 keeps release 1.0's layout (commit 46472ed, run 010) and
 changes its hand-off: the SPEF is now the sign-off's own extraction, the

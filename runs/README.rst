@@ -334,3 +334,16 @@ diagnosis and the figures before and after.
      - 0
      - 12,402
      - 026-b0.rst
+   * - 027
+     - 1e6b772
+     - release 1.5 run from a fresh clone with an empty build/ and HOME (make signoff
+       SIGNOFF_FLAGS=--release: release 1.0.1, revision 2, the spare-cell base, revision 3, B0),
+       SIGNOFF PASS for all five, record 17 of 17 each, 85 hand-off files equal to their release
+       notes' sums, make exit 0 after 179 minutes; figures of B0
+     - +6.3
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 12,402
+     - doc/release-1.5.rst

@@ -37,9 +37,9 @@ One column a release, each from its own sign-off run on its own database
 (run records in runs/; the spare-cell base's from run 021 on commit 711703a,
 release 1.4.1's revision 3 from run 023 on commit 8739de4, B0 from run 026
 on the layout of commit 749794f; release 1.4's revision 3, run 022, is in
-its release notes). The release run 024 on commit 2d7d207 measured the same
-figures for release 1.0.1, revision 2, the spare-cell base and revision 3
-(its record check held each to its row). SRAM views are typical only, so
+its release notes). The release run 027 on commit 1e6b772 measured the same
+figures for release 1.0.1, revision 2, the spare-cell base, revision 3 and
+B0 (its record check held each to its row). SRAM views are typical only, so
 macro timing, power and leakage are estimates.
 
 | Target | Limit | 1.0.1 | 1.1 compact | 1.2 at 900 MHz | 1.3 revision 2 | 1.4 spare-cell base | 1.4.1 revision 3 | 1.5 B0 |
@@ -59,33 +59,31 @@ macro timing, power and leakage are estimates.
 | Coverage, lines / branches | >= 90% | 99.3 / 98.2% | the same | 99.3 / 98.2% | 99.3 / 98.2% | the same as 1.3 | 99.3 / 98.4% (with the datapath cases) | 99.3 / 98.4% (with the extra benches) |
 | Mutants, all / control | >= 85% / 70% | 28/30, 18/20 | the same | 28/30, 18/20 | 28/30, 19/20 | the same as 1.3 | 28/30, 19/20; seeds 1 to 8, 26 to 29 of 30 and 15 to 20 of 20 | 28/30, 19/20; stress bench kills 3 more listed survivors |
 | Change against its start | | | | | 103 cells added, 29 removed, none moved | 2,071 spares added, none moved | 29 spares used; 7 masks; no cell added or moved | full-layer database from synthesis |
-| Verdict | SIGNOFF PASS | run 013, 017, 024 | runs 012, 014, 018 | runs 015, 016 | runs 019, 020, 024 | runs 021, 024 | runs 023, 024 | run 026 |
+| Verdict | SIGNOFF PASS | runs 013, 017, 024, 027 | runs 012, 014, 018 | runs 015, 016 | runs 019, 020, 024, 027 | runs 021, 024, 027 | runs 023, 024, 027 | runs 026, 027 |
 
 ## Status
 
 Closed: every release above ends in SIGNOFF PASS in its own sign-off run.
-B0's run 026 (`make STEPPING=b0 signoff SIGNOFF_FLAGS=--record`, layout of
-commit 749794f) ended in SIGNOFF PASS brayer_poa_b0 with 29 checks passed,
-and the project's own checks (clock insertion and skew, scan shift, reset
-capture, X-check, Vt, utilization, hand-off SDCs, worst paths) and both
-equivalence proofs of its final netlist passed. Against revision 3 it has
-12,401.9 um2 of standard cells (-5.5%) and 5.545 mW of standard-cell power
-on the workload (-26.6%); release notes: doc/release-1.5.rst, integration
-notes of B0, run records 025 (the breakdown) and 026. Release 1.4.1's
-release run 024 (fresh clone of 2d7d207, empty build/ and HOME,
-`make signoff SIGNOFF_FLAGS=--release`) ended in SIGNOFF PASS for release
-1.0.1, revision 2, the spare-cell base and revision 3 after 152 minutes,
-with all 68 hand-off files equal to their release notes' sums; those four
-databases have not changed since. A stress bench (AXI4-Lite responses held
-back, SCORING strobes, consensus stalls of thousands of cycles) runs as an
-extra bench of all five designs and kills three survivors that the
+Release 1.5's release run 027 (fresh clone of commit 1e6b772, empty build/
+and HOME, `make signoff SIGNOFF_FLAGS=--release`) ended in SIGNOFF PASS for
+release 1.0.1, revision 2, the spare-cell base, revision 3 and B0 after 179
+minutes, make exiting 0: all 85 hand-off files equal their release notes'
+sums (B0's those of run 026), and the project's own checks and the
+equivalence proofs pass on all five. B0's run 026 (`make STEPPING=b0
+signoff SIGNOFF_FLAGS=--record`, layout of commit 749794f) ended in SIGNOFF
+PASS brayer_poa_b0 with 29 checks passed, and the project's own checks
+(clock insertion and skew, scan shift, reset capture, X-check, Vt,
+utilization, hand-off SDCs, worst paths) and both equivalence proofs of its
+final netlist passed. Against revision 3 it has 12,401.9 um2 of standard
+cells (-5.5%) and 5.545 mW of standard-cell power on the workload (-26.6%);
+see the release notes of release 1.5, the integration notes of B0 and run
+records 025 (the breakdown) and 026. A stress bench (AXI4-Lite responses
+held back, SCORING strobes, consensus stalls of thousands of cycles) runs
+as an extra bench of all five designs and kills three survivors that the
 verification plan listed.
 
 Open:
 
-- Release 1.5's release run (`make signoff SIGNOFF_FLAGS=--release` in a
-  fresh clone of the release commit, now with B0 as the fifth design) has
-  not run; it takes about three and a quarter hours.
 - B0 misses two of its own targets: at most 72,000 placed cells (87,129),
   and fewer than 5% of registers with an inverter as their only load (the
   lane pipeline's register copies keep theirs, since every register keeps
