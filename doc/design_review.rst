@@ -465,3 +465,92 @@ Revision 3). W is the clk_csr edge at which a CONTROL write takes effect.
        DFFHQNx1 cells. Any other marker stops the ECO, and the map does not
        move to another spare by itself.
      - the ECO's V1 stage (result in the revision 3 run record)
+
+Derivative L40
+--------------
+
+The 40-lane derivative (the specification's Derivative L40 section) was
+reviewed the same way, against the requirements, the locked bench and
+limits, and the built 32-lane design. Rows DL-1 to DL-4 are that review's
+findings. The Status column reads open until the run in the Covered by
+column has been made and its result recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 26 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DL-1
+     - The first plan ran the locked bench with only the expected ID
+       changed. The derivative has B0's function, so 0x00c answers OKAY as
+       INPUT where the locked register test expects SLVERR, and its write
+       there sets HOLD. A consensus stall under the bench's random
+       cn_tready (high 85% of the time) sets STATUS.STALLED, which breaks
+       the STATUS reads after the small case in ``test=registers`` and
+       ``test=reset_csr``.
+     - high
+     - The derivative's bench is B0's: the locked bench with the committed
+       patches of revisions 2 and 3, and one more patch (``l40/tb.patch``)
+       that changes the expected ID to 0x504f5103. Software reads the lane
+       count from ID bits 15:12, not from a new register or an address that
+       the bench probes as unmapped (0x014, 0x018, 0x01c, 0x034, 0x400,
+       0xffc).
+     - every bench run of brayer_poa_l40, with the diff of
+       ``l40/tb.patch`` against B0's bench in its run record showing only
+       the ID value
+     - open
+   * - DL-2
+     - No cycle is free for a pipeline split. Each of the 10 cycles of row
+       availability already holds a stage, and at 32 lanes the realign
+       stage has the lane array's worst paths (16.0 ps of slack, run 009).
+       A stage added for the seven-level shifter or the six-level prefix
+       maximum makes a row usable only in cycle 11. The workload would
+       still stay above 50 rows per 1,000 cycles, so its figure would not
+       show it.
+     - high
+     - No stage is added. Logic moves between the existing stages (for
+       example the last shift level into the penalty stage), decided on the
+       trial netlist. An RTL assertion checks that a node's row is usable
+       by a successor at most 10 cycles after the read of its last
+       predecessor row.
+     - the assertion in every bench run at 32 and 40 lanes
+       (``make LANES=40 bench-32`` for 32 lanes), seen to fail on a copy
+       with one stage added (``make LANES=40 spacing-fault``)
+     - open
+   * - DL-3
+     - The clock plan had no margin over B0. B0's layout put clk's latest
+       register at 351.4 ps, behind the lane constants' clock gate and
+       seven buffers, and met 350 ps only after 26 SLVT clock cells, which
+       cost 13.6 ps of setup (run 026). M6 and M7 have no double width and
+       the trunk buffers are already LVT. If half of B0's insertion grows
+       with a reach about 10% longer, the derivative lands near 369 ps.
+     - high
+     - A trial clock tree on the trial placement before the RTL freeze,
+       with insertion budgeted by segment (pin to trunk, trunk, gate,
+       leaf). Levers that B0 did not use: a copy of each lane-array clock
+       gate for each group of eight lanes, SLVT clock cells from the first
+       tree where the budget needs them, and the clock root placed for the
+       latest branch. The floorplan changes inside the fixed outline before
+       a miss is listed.
+     - the project's clock check (``make LANES=40 check-clocks``,
+       insertion and skew at SS) on the trial tree and on every later tree,
+       with the insertion by segment in each run record
+     - open
+   * - DL-4
+     - The first band text gave SM0 and TB2 channels of their own, five
+       channels in all. With 10 um channels and the 20 um west margin the
+       band ends about 286 um from the core's west edge, which leaves about
+       24 um of a core of about 310 um for the walker and the consensus
+       output in the east column.
+     - medium
+     - Four facing pairs with four channels: SM0 with SM1, SM2 with SM3,
+       SM4 with TB0 and TB1 with TB2. A channel that a traceback macro
+       faces is 7 to 8 um wide, against 10 um between two score macros.
+     - the floorplan check (``make LANES=40 ci-flow``), which prints the
+       east column's width, and the layout picture of the trial placement
+     - open

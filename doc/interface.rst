@@ -185,8 +185,10 @@ answer SLVERR (2) and change nothing; reads of unmapped addresses return 0.
    * - 0x000
      - ID
      - RO
-     - 0x504f4103
-     - block identifier; bits 7:0 are the revision (3)
+     - 0x504f4103 (0x504f5103 on brayer_poa_l40)
+     - block identifier: bits 31:16 0x504f, bits 15:12 the lane count in
+       groups of eight (4 for 32 lanes, 5 for 40), bits 11:8 1, bits 7:0
+       the revision (3)
    * - 0x004
      - CONTROL
      - WO
@@ -251,28 +253,46 @@ The counters are 32 bits, wrap, and live in the clk domain. They are reset by
 rst_n and cleared by the CONTROL command, and read over the timed path between
 the two synchronous clocks.
 
-The ID tells the revisions apart. Each revision keeps every register of the
-one before it.
+The ID tells the revisions and the lane counts apart. Each revision keeps
+every register of the one before it.
 
 .. list-table::
    :header-rows: 1
 
    * - Revision
+     - Lanes
      - ID
      - Releases
      - Adds
    * - 1
+     - 32
      - 0x504f4101
      - 1.0.1, 1.1, 1.2
      -
    * - 2
+     - 32
      - 0x504f4102
      - 1.3
      - INPUT at 0x00c, STATUS.HELD
    * - 3
+     - 32
      - 0x504f4103
-     - 1.4
+     - 1.4, 1.5 (stepping B0)
      - CONTROL.CLEAR_STALLED, STATUS.STALLED
+   * - 3
+     - 40
+     - 0x504f5103
+     - 1.6 (brayer_poa_l40)
+     - no register; ID bits 15:12 read 5
+
+Software reads the lane count as 8 times ID[15:12]. Every 32-lane design
+reads 4 there, so the same code serves all of them. Software that checks
+the revision should compare bits 7:0 alone, since the whole ID differs
+between lane counts. The 40-lane derivative has revision 3's registers at
+the same addresses, with the same access, reset values and responses but
+for the ID, and every unmapped address stays unmapped. Its consensus can
+differ from a 32-lane design's on the same subreads, because its band holds
+40 columns (see the specification, Derivative L40).
 
 Revision 1 answers 0x00c as unmapped and reads STATUS bit 2 as 0. With HOLD
 at 0, revision 2 behaves exactly as revision 1 but for the ID and for address

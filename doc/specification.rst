@@ -801,3 +801,175 @@ four new registers join the scan chains. Stalls are ordinary backpressure, so
 software that compares STATUS as a whole sees bit 3 (see the interface
 description, Registers). A CONTROL write with bit 2 set answers OKAY in both
 revisions.
+
+Derivative L40: 40 lanes
+------------------------
+
+The derivative brayer_poa_l40 of release 1.6 computes 40 lanes a row instead
+of 32, for 25% more DP cells a cycle on the same ports, modes, clocks and
+targets as release 1.0.1. Its function is stepping B0's, that is revision
+3's, and its RTL is B0's with one patch (``l40/rtl.patch``) that sets LANES
+to 40 in ``poa_pkg`` and adds the lane count to the ID. Every size below
+follows from LANES in the RTL, and the model takes the lane count as an
+option (``--lanes 40``). The top module stays brayer_poa with the same ports
+and port prefixes, in the modes func and shift with clk at 1.25 ns and
+clk_csr at 2.5 ns. ``make LANES=40`` builds it into build/l40, with its
+hand-off views in views_l40/, its design description in design_l40.json and
+its sign-off configuration in signoff/brayer_poa_l40.toml.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - brayer_poa
+     - brayer_poa_l40
+   * - LANES, HALF_BAND
+     - 32, 16
+     - 40, 20
+   * - Score row
+     - 1,024 bits in four fakeram7_256x256
+     - 1,280 bits in five fakeram7_256x256
+   * - Traceback word
+     - 256 bits in two fakeram_256x128
+     - 384 bits in three fakeram_256x128, of which 320 are used
+   * - Macros
+     - eight
+     - ten (the node and edge tables are unchanged)
+   * - Realignment
+     - shift index 0 to 63 (six mux levels), 33 output lanes
+     - shift index 0 to 79 (seven mux levels), 41 output lanes
+   * - Prefix maximum
+     - four groups of eight lanes (five levels as a chain)
+     - five groups of eight lanes (six levels as a chain)
+   * - Read bases in the tag
+     - 32
+     - 40
+   * - Band offset clamp
+     - 0 to max(0, L+1-32)
+     - 0 to max(0, L+1-40)
+   * - ID
+     - 0x504f4103
+     - 0x504f5103
+
+The row and traceback layouts keep their rules: lane l sits in score macro
+l/8 and in traceback macro l/16, byte l%16. With 40 lanes the words split
+as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Lanes
+     - Bits of the row or traceback word
+   * - SM0 to SM4
+     - 8m to 8m+7 in score macro m
+     - row bits 256m+255 to 256m (SM4: 1279 to 1024)
+   * - TB0
+     - 0 to 15
+     - traceback bits 127 to 0
+   * - TB1
+     - 16 to 31
+     - traceback bits 255 to 128
+   * - TB2
+     - 32 to 39 in its low half
+     - traceback bits 319 to 256; bits 383 to 320 are always written as 0
+
+The walker reads only the bytes of lanes 0 to 39, and the consensus unit
+uses only the low bits of the traceback word, as at 32 lanes. The insertion
+keys of the prefix maximum stay 17 bits wide, which holds Hpre + i * extend
+up to lane 39 at an extend of 255.
+
+With HALF_BAND at 20 the band offset of node v is::
+
+    off(v) = clamp(((pos(v) * f) >> 8) - 20, 0, max(0, L + 1 - 40))
+
+For example, in a window whose first kept subread has 160 bases, a subread
+of L = 150 bases has f = 240. A node at position 40 gets offset 17 and
+covers columns 17 to 56, against 21 to 52 at 32 lanes. A sink at position
+160 scales to 150 and is clamped to 111, so its lane 39 holds column 150,
+the end cell (at 32 lanes it is clamped to 119, and lane 31 holds it). A
+subread of 36 bases in the same window clamps every offset to 0, so each
+band covers the whole subread, where at 32 lanes the bands cover 32 of its
+37 columns.
+
+Results therefore differ from the 32-lane block wherever the wider band
+reaches a cell that the narrower one could not. The model writes the
+derivative's expected outputs from the same inputs as the 32-lane cases.
+
+The rest of the function holds unchanged at 40 lanes. A node
+with k predecessors takes k+1 cycles, a start node takes the start row as a
+predecessor, and the pipeline keeps its ten stages, so a node's row is
+usable by a successor at most 10 cycles after the read of its last
+predecessor row. Logic may move between the existing stages (for example the
+last shift level into the penalty stage), but no stage is added. The RTL
+asserts the 10-cycle spacing. The tie order, the saturation rules, the
+traceback, the fusion, the limits and the node and edge words do not change.
+
+The ID gives the lane count in bits 15:12 as LANES/8, so the derivative
+reads 0x504f5103 and every 32-lane design 0x504f41xx. Software takes the
+lane count as 8 times ID[15:12]. No other register or address changes (see
+the interface description, Registers).
+
+Throughput in rows does not scale with lanes, since a node on a chain still
+waits about 10 cycles for its predecessor's row. DP cells per row do. The
+goal stays at 50 rows per 1,000 cycles on the sustained workload, which at
+40 lanes is 2,000 DP cells per 1,000 cycles against 1,600 at 32. The
+workload's bench run reports rows_per_kcycle, and the cell rate is 40 times
+that figure.
+
+Floorplan of L40
+~~~~~~~~~~~~~~~~
+
+The outline is a 1.5:1 rectangle at 52% utilization of the derivative's own
+scan-inserted netlist, by the rule of the Floorplan section, and it is fixed
+at the derivative's RTL freeze. The macros come to 19,583 um2 (five score
+macros, three traceback macros and two tables). Until the freeze the flow
+places a trial outline, which the derivative's layout settings hold.
+
+::
+
+     north +-------------------------------------------------------------------------------+
+           | CSR | read buffers | sequencer | node  edge | graph update | consensus        |
+           |     |              |           | table table|              |                  |
+     west  +-------------------------------------------------------------------+  cn_*     | east
+     sr_*, |        lane array, lanes 0..39 from west to east                  | walker,   |
+     csr_* +--+------+--+------+------+--+------+------+--+-----+-----+--+-----+ consensus |
+           |  | SM0  |ch| SM1  | SM2  |ch| SM3  | SM4  |ch| TB0 | TB1 |ch| TB2 | output    |
+     clk ->+--+------+--+------+------+--+------+------+--+-----+-----+--+-----+-----------+
+           south
+
+The south band holds the five score macros and the three traceback macros in
+four facing pairs from the west: SM0 with SM1, SM2 with SM3, SM4 with TB0
+and TB1 with TB2. Each pair shares one channel, four channels in all, and
+the left macro of each pair is turned R180 and the right one mirrored MX, as
+in the 32-lane block. A channel between two score macros is 10 um wide. A
+traceback macro has about half a score macro's pins (138 inputs and 128
+read-data outputs), so a channel that it faces needs 7 to 8 um. The band
+starts 20 um from the core's west edge, and its 216.4 um of macros, the
+four channels and that margin end it about 271 um from the west edge. The
+rest of the core's width is the east column beside the band, which holds
+the traceback walker and the consensus output stage. The floorplan check
+prints that column's width.
+
+Lane l sits over the score macro that stores it, so the 1,280 read wires run
+up, not along the band. The node and edge tables face each other at the
+north edge. The pins keep their edges: subread and AXI4-Lite pins on the
+west edge, consensus pins on the east edge, the clock pin at the southwest
+corner and the scan pins on the north edge.
+
+Clock of L40
+~~~~~~~~~~~~
+
+The caps do not change: clk insertion at most 350 ps, clk_csr at most 420
+ps and skew at most 80 ps for each clock, at SS by the project's clock
+check. The far corner lies about 10% farther from the southwest clock pin
+than in the 32-lane die, and B0's tree met 350 ps only after its clock
+cells on the latest branch were swapped to SLVT (run 026). So the clock is
+planned before the RTL freeze. A trial clock tree is built on the trial
+placement, and its insertion is budgeted by segment: pin to trunk, trunk,
+clock gate and leaf. Where a segment is over its budget, the tree takes
+levers that B0 did not use: a copy of each lane-array clock gate for each
+group of eight lanes beside its registers, SLVT clock cells from the first
+tree where the budget needs them, and the clock root placed for the latest
+branch. If 350 ps is still out of reach, the floorplan changes inside the
+fixed outline and the fixed clock pin corner before a miss is listed.

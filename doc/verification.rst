@@ -1081,3 +1081,54 @@ its proof ran out of time, was set aside by rule this time and redrawn as
 number 111, which the locked bench catches. By the design's own bench
 alone, as at a release, every draw keeps its figure, since the stress runs
 do not count there.
+
+Derivative L40 (release 1.6)
+----------------------------
+
+The 40-lane derivative has B0's function, so its bench is B0's, which is
+revision 3's: the locked bench with the patches in eco/tb.patch and
+eco/rev3/tb.patch. One more patch, l40/tb.patch, changes only the expected
+ID, to 0x504f5103, in the bench and in the four-state check. ``make
+LANES=40`` applies them, with the RTL patches of the same revisions and of
+the derivative, to copies of the sources in build/l40/src. Every test and check of revision 3's bench runs
+unchanged, with the same twelve runs, the hold and stall tests included.
+
+The runs read their cases from tests/cases/l40 (``+cases=tests/cases/l40``).
+That folder holds the input files of the 32-lane cases and the outputs that
+the model gives for them at 40 lanes, which differ from the 32-lane outputs
+wherever the wider band reaches a cell that the narrower one could not. The
+workload run prints ``FIGURE rows_per_kcycle`` as before. Its goal is still
+50 rows per 1,000 cycles, which at 40 lanes is 2,000 DP cells per 1,000
+cycles.
+
+Two extra benches run beside it, as in the 32-lane configurations, and
+count for coverage and mutants but not at a release:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bench
+     - Runs
+   * - datapath cases at 40 lanes
+     - ``+test=saturation`` on tests/cases/l40_datapath_lanes and
+       tests/cases/l40_datapath_scores, windows aimed at the lanes, prefix
+       groups, shifts and score saturation that the 40-lane cases leave out
+   * - stress bench
+     - its four runs (``test=port`` and ``test=stall`` on ``workload``,
+       ``random`` and ``lengths``) on tests/cases/l40, with no patch, since
+       it reads neither the ID nor 0x00c
+
+An assertion in the RTL checks row availability in every bench run: a
+node's row must be usable by a successor at most 10 cycles after the read
+of its last predecessor row. The workload's figure cannot stand in for it,
+because a row that took 11 cycles would still leave the workload above 50
+rows per 1,000 cycles. The assertion runs at both lane counts, at 40 lanes
+in every run of the derivative's bench and at 32 lanes by ``make LANES=40
+bench-32``. ``make LANES=40 spacing-fault`` runs the bench on a copy of
+the RTL with one stage added to the lane array's pipeline, made in the
+build folder, and the assertion must fail there.
+
+None of these runs has been recorded yet. Their results, with the coverage
+and mutant figures of signoff/brayer_poa_l40.toml, go into the derivative's
+run record.
