@@ -1111,9 +1111,10 @@ count for coverage and mutants but not at a release:
    * - Bench
      - Runs
    * - datapath cases at 40 lanes
-     - ``+test=saturation`` on tests/cases/l40_datapath_lanes and
-       tests/cases/l40_datapath_scores, windows aimed at the lanes, prefix
-       groups, shifts and score saturation that the 40-lane cases leave out
+     - ``+test=saturation`` on tests/cases/l40_datapath_lanes, whose
+       windows are aimed at the lanes, prefix groups and shifts of the
+       40-lane array, and on tests/cases/l40_datapath_scores, the inputs of
+       datapath_scores with their outputs at 40 lanes
    * - stress bench
      - its four runs (``test=port`` and ``test=stall`` on ``workload``,
        ``random`` and ``lengths``) on tests/cases/l40, with no patch, since
