@@ -128,6 +128,21 @@ else ifneq ($(ECO),)
 $(error ECO is empty, rev2, spare or rev3, not $(ECO))
 endif
 
+# Derivative L40
+# LANES=40 builds the 40-lane derivative of release 1.6, brayer_poa_l40: stepping B0's function,
+# synthesis and flow, with the lane count and ID of the derivative's patches (l40/), which apply
+# after revision 3's to copies of the sources in its build folder. Its outline, floorplan and the
+# settings that differ from B0's stand in flow/l40/. The views keep the block's name.
+LANES ?= 32
+ifeq ($(LANES),40)
+ifneq ($(GRADE)-$(OUTLINE)-$(ECO)-$(STEPPING),800-frozen--)
+$(error LANES=40 is built at 800 MHz on its own outline from B0's flow, with no OUTLINE, ECO or STEPPING)
+endif
+override STEPPING = b0
+else ifneq ($(LANES),32)
+$(error LANES is 32 or 40, not $(LANES))
+endif
+
 # Stepping B0
 # STEPPING=b0 builds stepping B0 of release 1.5: revision 3's function, from the sources that make
 # ECO=rev3 patches, synthesized again in two runs (tools/synth_b0.tcl: clock gates for the enables,
@@ -170,6 +185,20 @@ EQUIV_VTS = RVT LVT SLVT
 FINAL_STAGE = clock_vt
 else ifneq ($(STEPPING),)
 $(error STEPPING is empty or b0, not $(STEPPING))
+endif
+ifeq ($(LANES),40)
+include flow/l40/config.mk
+BUILD = $(BUILD_ROOT)/l40
+SYNTH_ROOT = $(BUILD)
+ECO_SOURCES = $(BUILD)/src
+ECO_RTL_DIR = $(ECO_SOURCES)
+ECO_MORE_PATCHES = eco/rev3/rtl.patch eco/rev3/model.patch eco/rev3/tb.patch l40/rtl.patch l40/tb.patch
+CONFIG_NAME = brayer_poa_l40
+OUTLINE_SETTINGS = flow/b0/config.mk flow/l40/config.mk
+VIEWS_COMMITTED = views_l40
+PICTURE = doc/layout-l40.png
+DESIGN_JSON = design_l40.json
+STAGE_SCRIPT_DIR := flow/l40 $(STAGE_SCRIPT_DIR)
 endif
 ECO_RTL_DIR ?= $(ECO_SOURCES)
 export OUTLINE GRADE CONFIG_NAME
@@ -237,7 +266,7 @@ $(SYNTH_STAMP): FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(STAMP_INPUTS_synth) | sed 's/ .*//' | sha256sum > $@.$$$$.new; \
 	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
-ifeq ($(STEPPING),b0)
+ifeq ($(STEPPING)-$(LANES),b0-32)
 $(SYNTH_STAMP): b0-sources
 b0-sources:
 	@$(MAKE) --no-print-directory STEPPING= ECO=rev3 eco-sources
@@ -926,3 +955,6 @@ signoff-design: $(SIGNOFF_LAYOUT) handoff
 	done; \
 	exit $$status
 .PHONY: signoff-design signoff-stream-a signoff-stream-b signoff-layout-revisions signoff-layout-b0
+
+# Derivative L40's bench runs at 32 lanes and its row-availability check (l40/bench.mk)
+-include l40/bench.mk

@@ -175,11 +175,15 @@ def check_macros(design, masters, settings, report):
               if masters[c["master"]]["class"].startswith("BLOCK")}
     boxes = {name: box_of(c, masters) for name, c in blocks.items()}
 
-    # South band: SM0 to SM3, TB0 and TB1 from the west, in facing pairs
+    # South band: every score macro, then every traceback macro, from the west in facing pairs
     band = sorted((n for n in blocks if boxes[n][1] < y0 + 1), key=lambda n: boxes[n][0])
-    expected = sorted((n for n in band if blocks[n]["master"] == "fakeram7_256x256"), key=index_of) + \
-        sorted((n for n in band if blocks[n]["master"] == "fakeram_256x128"), key=index_of)
-    report.check(len(band) == 6 and band == expected, "south band holds SM0 to SM3 then TB0, TB1 from the west")
+    score = sorted((n for n in blocks if blocks[n]["master"] == "fakeram7_256x256"), key=index_of)
+    trace = sorted((n for n in blocks if blocks[n]["master"] == "fakeram_256x128"), key=index_of)
+    report.check(len(band) % 2 == 0 and band == score + trace,
+                 "south band holds SM0 to SM%d then TB0 to TB%d from the west" % (len(score) - 1, len(trace) - 1))
+    if band:
+        east = x1 - max(boxes[n][2] for n in band)
+        report.check(east > 0, "east column beside the band %.2f um wide" % east)
     for left, right in zip(band[0::2], band[1::2]):
         orients = (blocks[left]["orient"], blocks[right]["orient"])
         report.check(orients == SOUTH_PAIRS, "pair %s, %s turned R180, MX (found %s)" % (left, right, ", ".join(orients)))

@@ -1,0 +1,13 @@
+# Layout settings of the derivative L40 (release 1.6), over flow/config.mk and flow/b0/config.mk
+# Only what differs from stepping B0 stands here; make LANES=40 reads this file last, and the
+# stages run the scripts of this folder where it has one.
+
+# Floorplan
+# The trial netlist (run 028) has 13,106.4 um2 of scan-inserted cells and 19,582.9 um2 of macros,
+# and 52% utilization of a 1.5:1 core gives 62,863.9 um2: 758 rows of 0.27 um (204.66 um, rounded
+# down) and 5,685 sites of 0.054 um (306.99 um), with B0's margins a die of 313.47 x 208.98 um.
+export CORE_ROWS = 758
+export CORE_SITES = 5685
+export CORE_UTILIZATION_MAX = 55
+export TABLE_CENTER_X = 153.495
+export CHANNEL_MIN_WIDTH_TRACE = 7
