@@ -900,7 +900,7 @@ def output_records(result):
 
 def dump_alignment(record, stream):
     """Rows in topological order, with H and E as 16-bit hex and the traceback
-    bytes of lanes 0 to 31, then the end cell and the path steps in walker order."""
+    bytes of lanes 0 to LANES-1, then the end cell and the path steps in walker order."""
     alignment = record.alignment
     stream.write("subread window %d index %d length %d rows %d f %d g %d outcome %s\n" % (
         record.window, record.index, record.length, record.rows, alignment.f, alignment.g,
@@ -939,13 +939,33 @@ def write_dump(result, stream, graph=False):
             dump_graph(record, stream)
 
 
+# Lane count
+# 32 for brayer_poa and 40 for brayer_poa_l40. Every function reads LANES and HALF_BAND
+# when it is called, so set_lanes changes the whole model.
+
+LANE_COUNTS = (32, 40)
+
+
+def set_lanes(count):
+    """Sets LANES and HALF_BAND and returns the previous lane count."""
+    global LANES, HALF_BAND
+    if count not in LANE_COUNTS:
+        raise ValueError("lane count %r is not one of %s" % (count, LANE_COUNTS))
+    previous = LANES
+    LANES = count
+    HALF_BAND = count // 2
+    return previous
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Brayer-POA reference model on a case file")
     parser.add_argument("input", help="NAME.in.hex")
     parser.add_argument("--expect", help="NAME.out.hex to compare with")
     parser.add_argument("--dump", help="write the per-subread DP dump to this file")
     parser.add_argument("--graph", action="store_true", help="add node and edge words to the dump")
+    parser.add_argument("--lanes", type=int, choices=LANE_COUNTS, default=32, help="lane count of the DP array")
     args = parser.parse_args(argv)
+    set_lanes(args.lanes)
 
     packets = packets_from_records(read_records(args.input))
     result = run(packets, keep_detail=args.dump is not None)
