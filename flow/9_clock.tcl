@@ -29,7 +29,11 @@ foreach inst [$block getInsts] {
 # Register tree
 # Nets of the tree that reach no register run on the trunk layers.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_TRUNK_LAYERS)
-clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) -apply_ndr none
+set tree_options {}
+if {[info exists ::env(CLOCK_TREE_OPTIONS)]} {
+  set tree_options $::env(CLOCK_TREE_OPTIONS)
+}
+clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) -apply_ndr none {*}$tree_options
 estimate_parasitics -placement
 
 # Nets of clk ahead of any clock gate
