@@ -776,7 +776,7 @@ $(STRIP_OUT).odb: $(CHECK_DB) flow/spare/strip_spares.tcl $(STRIP_USED)
 endif
 XCHECK_REPLACE ?=
 
-.PHONY: check-clocks check-vt check-utilization check-scan check-scan-reset check-xstate check-own checks-test worst-paths check-handoff-sdc
+.PHONY: check-clocks clock-budget check-vt check-utilization check-scan check-scan-reset check-xstate check-own checks-test worst-paths check-handoff-sdc
 
 # Insertion delay and skew of clk and clk_csr at SS, TT and FF, from CHECK_SPEF_DIR/CORNER.spef
 # where given, else from placement estimates
@@ -784,6 +784,13 @@ check-clocks: $(if $(STRIP_OUT),$(STRIP_OUT).odb)
 	$(PYTHON) flow/check_clocks.py --db $(CLOCK_CHECK_DB) --sdc $(CHECK_SDC) $(if $(CHECK_SPEF_DIR),--spef-dir $(CHECK_SPEF_DIR)) \
 		--insertion clk=350 clk_csr=420 --skew 80 --run "$(CHECK_LAYOUT_RUN)" --log-dir $(CHECK_DIR)/clocks \
 		--report $(REPORT_DIR)/clocks.txt
+
+# Insertion of the latest registers of clk and clk_csr by segment (pin to trunk, trunk, gate, leaf)
+# at SS, from CHECK_SPEF_DIR/CORNER.spef where given, else from placement estimates
+clock-budget: $(if $(STRIP_OUT),$(STRIP_OUT).odb)
+	$(PYTHON) flow/clock_budget.py --db $(CLOCK_CHECK_DB) --sdc $(CHECK_SDC) $(if $(CHECK_SPEF_DIR),--spef-dir $(CHECK_SPEF_DIR)) \
+		--insertion clk=350 clk_csr=420 --run "$(CHECK_LAYOUT_RUN)" --log-dir $(CHECK_DIR)/clock_budget \
+		--report $(REPORT_DIR)/clock_budget.txt
 
 # Vt mix of the cells, and the TT leakage record
 check-vt:
