@@ -33,7 +33,13 @@ set tree_options {}
 if {[info exists ::env(CLOCK_TREE_OPTIONS)]} {
   set tree_options $::env(CLOCK_TREE_OPTIONS)
 }
+# Where the tree's buffers are of a flavour that the settings bar from logic (CLOCK_CELL_VTS), they
+# are freed for the tree builder alone and barred again before any repair.
+if {[info exists ::env(CLOCK_CELL_VTS)]} {
+  unset_dont_use [concat $::env(CLOCK_ROOT_BUFFER) $::env(CLOCK_BUFFERS)]
+}
 clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) -apply_ndr none {*}$tree_options
+set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
 # Nets of clk ahead of any clock gate

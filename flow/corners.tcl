@@ -13,6 +13,11 @@ foreach corner $corners {
       $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz \
       $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
   }
+  if {[info exists ::env(CLOCK_CELL_VTS)]} {
+    foreach vt $::env(CLOCK_CELL_VTS) {
+      lappend corner_libraries($corner) $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    }
+  }
   # The memories have one typical view, which serves every corner.
   foreach macro $::env(MACRO_NAMES) {
     lappend corner_libraries($corner) $lib_dir/$macro.lib

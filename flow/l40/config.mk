@@ -11,3 +11,14 @@ export CORE_SITES = 5685
 export CORE_UTILIZATION_MAX = 55
 export TABLE_CENTER_X = 153.495
 export CHANNEL_MIN_WIDTH_TRACE = 7
+
+# Clock tree
+# The trial tree in B0's LVT buffers put the latest register of clk at 376.6 ps at SS by the
+# project's clock check, 275.3 ps of it in seven trunk cells (run 028). The tree is built from
+# SLVT buffers, whose Liberty the stages then read at every corner. Every other stage bars SLVT
+# cells, so that repair takes none for logic: with them free, the clock stage's repair added
+# 1,700 SLVT buffers to data paths.
+export CLOCK_CELL_VTS = SLVT
+export DONT_USE_CELLS += *_ASAP7_75t_SL
+export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
+export CLOCK_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
