@@ -22,3 +22,10 @@ export CLOCK_CELL_VTS = SLVT
 export DONT_USE_CELLS += *_ASAP7_75t_SL
 export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
 export CLOCK_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+
+# Routing
+# With B0's reserves, global routing ended one track over at five vertical gcell edges of one
+# column at x = 145 um, over the realignment in the middle of the lane array, where the supply via
+# stacks leave six vertical tracks (run 029). M3 keeping no reserve cleared them, and detailed
+# routing ended with no violation; a placement density of 0.50 instead left one edge over.
+export ROUTING_LAYER_ADJUSTMENTS = M2 0.1 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0
