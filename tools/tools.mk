@@ -17,6 +17,10 @@ LAYOUT_RUN = $(LAYOUT) -threads $(THREADS) -no_splash -exit
 # Simulation
 SIMULATOR = poppy
 
+# One bench run of the derivative's bench-32 and spacing-fault targets (l40/bench.mk): {top} and
+# {files} are filled in, and the run's plusargs follow.
+BENCH_SIM = $(SIMULATOR) sim --top {top} --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) -f {files}
+
 # Equivalence
 # The reference is the RTL as read, and the stages of synthesis guide the search.
 EQUIVALENCE = eqcheck
