@@ -9,7 +9,8 @@
 # leaf's group. The groups keep the chain's order by location, so the chain's wire stays local.
 
 # The element of the chain that a net feeds: a flop's SI, the lockup latch's D or the scan_out
-# gate, found through the buffers and inverter pairs that placement's repair put on the way.
+# gate, found through the buffers and inverter pairs that placement's repair put on the way, its
+# clock inverters used as inverters (CKINVDC) among them.
 # Returns the kind, the instance and the net at its pin.
 proc scan_leaf_next {net} {
   set found {}
@@ -29,7 +30,7 @@ proc scan_leaf_next {net} {
         lappend found [list lockup $inst $current]
       } elseif {$pin eq "B" && [string match scan_out_gate_* $name]} {
         lappend found [list end $inst $current]
-      } elseif {[string match BUF* $cell] || [string match INV* $cell]} {
+      } elseif {[regexp {^(BUF|INV|CKINV)} $cell]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend stack [$output getNet]
