@@ -199,6 +199,7 @@ VIEWS_COMMITTED = views_l40
 PICTURE = doc/layout-l40.png
 DESIGN_JSON = design_l40.json
 STAGE_SCRIPT_DIR := flow/l40 $(STAGE_SCRIPT_DIR)
+DRC_ECO_SECOND = 1
 endif
 ECO_RTL_DIR ?= $(ECO_SOURCES)
 export OUTLINE GRADE CONFIG_NAME
@@ -399,7 +400,9 @@ $(FLOW_DIR)/13_drc_eco.gds: $(STAMP_DIR)/13_drc_eco_gds.sha
 	$(PYTHON) flow/merge_gds.py --def $(FLOW_DIR)/13_drc_eco.def --top $(DESIGN_TOP) $(MERGE_GDS_VIEWS) \
 		--out $@ > $(FLOW_DIR)/13_drc_eco_gds.log 2>&1 || (tail -20 $(FLOW_DIR)/13_drc_eco_gds.log; exit 1)
 	@tail -1 $(FLOW_DIR)/13_drc_eco_gds.log
-	$(V1_CHECK) --gds $@ --work $(FLOW_DIR)/v1_13 --out $(FLOW_DIR)/13_drc_eco_v1.txt || { rm -f $@; exit 1; }
+	$(if $(DRC_ECO_SECOND),@status=0; $(V1_CHECK) --gds $@ --work $(FLOW_DIR)/v1_13 --out $(FLOW_DIR)/13_drc_eco_v1.txt || \
+		status=$$?; test $$status -le 1,$(V1_CHECK) --gds $@ --work $(FLOW_DIR)/v1_13 --out $(FLOW_DIR)/13_drc_eco_v1.txt || \
+		{ rm -f $@; exit 1; })
 eco: $(FLOW_DIR)/13_drc_eco.gds
 	@grep -E "^DRC ECO|^Detailed route|^wns|^tns|^worst slack" $(FLOW_DIR)/13_drc_eco.log
 
@@ -484,6 +487,19 @@ $(FLOW_DIR)/$(1).gds: $(STAMP_DIR)/$(1)_gds.sha
 $(FLOW_DIR)/$(1)_v1.txt: $(FLOW_DIR)/$(1).gds ;
 endef
 
+# Second round of the V1 spacing ECO, where the settings ask for one (DRC_ECO_SECOND): a cell that
+# the first round moved can meet a marker in its new row. The first round's markers are then only
+# counted, and the second round's GDS must have none.
+ifneq ($(DRC_ECO_SECOND),)
+STAMP_INPUTS_13_drc_eco_2 = $(FLOW_DIR)/13_drc_eco.odb $(FLOW_DIR)/13_drc_eco_v1.txt flow/13_drc_eco.tcl \
+	$(call stage_script,13_drc_eco_2) $(LAYOUT_COMMON) $(LAYOUT_CORNERS) $(LAYOUT_SHIFT)
+$(STAMP_DIR)/13_drc_eco_2.sha: $(FLOW_DIR)/13_drc_eco.gds
+$(FLOW_DIR)/13_drc_eco_v1.txt: $(FLOW_DIR)/13_drc_eco.gds ;
+$(FLOW_DIR)/13_drc_eco_2.odb: export ECO_MARKERS = $(FLOW_DIR)/13_drc_eco_v1.txt
+$(eval $(call gds_rule,13_drc_eco_2))
+export ECO_START_DB = $(FLOW_DIR)/13_drc_eco_2.odb
+endif
+
 # Spare-cell base on revision 2's final database
 # The first stage puts the spare clusters into free sites, with fill taken out only under them and
 # put back around them, and ties their inputs; the second routes the tie nets; the third mends any
@@ -504,7 +520,7 @@ SCAN_CHAIN_REPORT = $(BASE_FLOW_DIR)/scan_chains.txt
 base-layout:
 	@$(MAKE) --no-print-directory ECO=rev2 eco-layout
 else
-base-layout: $(FLOW_DIR)/13_drc_eco.gds
+base-layout: $(FLOW_DIR)/$(if $(DRC_ECO_SECOND),13_drc_eco_2,13_drc_eco).gds
 endif
 SPARE_STAGE_COMMON = $(LAYOUT_COMMON) $(LAYOUT_CORNERS) $(LAYOUT_SHIFT) flow/spare/spare.tcl
 STAMP_INPUTS_spare_1_place = $(ECO_START_DB) flow/spare/spare_1_place.tcl $(SPARE_STAGE_COMMON)
@@ -878,6 +894,7 @@ CI_THREADS = 4
 CI_ECOS = rev2 rev3
 ci:
 	@$(MAKE) --no-print-directory ECO=rev3 eco-sources
+	@$(MAKE) --no-print-directory LANES=40 eco-sources
 	@$(MAKE) --no-print-directory -j $(CI_JOBS) --keep-going --output-sync=recurse THREADS=$(CI_THREADS) ci-parts
 
 # A part runs its steps one at a time, so that it takes no second job from the other parts.
@@ -885,7 +902,7 @@ CI_PART = --no-print-directory CI_SERIAL=1
 ifdef CI_SERIAL
 .NOTPARALLEL:
 endif
-ci-parts: ci-frozen ci-rtl $(addprefix ci-eco-,$(CI_ECOS)) ci-b0 ci-900 ci-equiv ci-compact ci-tests
+ci-parts: ci-frozen ci-l40 ci-rtl $(addprefix ci-eco-,$(CI_ECOS)) ci-b0 ci-l40-rtl ci-900 ci-equiv ci-compact ci-tests
 # Release 1.0.1's flow and signoff --early, the longest path, in one part
 ci-frozen:
 	$(MAKE) $(CI_PART) ci-flow early
@@ -902,6 +919,13 @@ ci-tests:
 	$(MAKE) $(CI_PART) model-test flow-test checks-test
 ci-b0:
 	$(MAKE) $(CI_PART) STEPPING=b0 ci-flow early equiv EQUIV_NETLIST=$(BUILD_ROOT)/b0/flow/8_place.v
+# The derivative L40 runs as B0 does, through placement with the floorplan check, signoff --early and
+# both proofs of the placed netlist; in a second part, B0's bench at 32 lanes on its sources, the row
+# availability assertion on the copy with one stage added, and its own bench, coverage and mutants.
+ci-l40:
+	$(MAKE) $(CI_PART) LANES=40 ci-flow early equiv EQUIV_NETLIST=$(BUILD_ROOT)/l40/flow/8_place.v
+ci-l40-rtl:
+	$(MAKE) $(CI_PART) LANES=40 bench-32 spacing-fault ci-rtl
 
 # The bench, coverage and mutants on the RTL; mutants joined once the bench passed, and coverage at
 # RTL freeze
@@ -914,7 +938,7 @@ ci-rtl: $(if $(ECO_SOURCES),$(ECO_SOURCES)/applied)
 # of its final netlist with the patched RTL, are left to make signoff.
 ci-eco: model-test equiv-synth ci-rtl
 
-.PHONY: ci ci-parts ci-frozen ci-equiv ci-compact ci-900 ci-tests ci-b0 ci-rtl $(addprefix ci-eco-,$(CI_ECOS))
+.PHONY: ci ci-parts ci-frozen ci-equiv ci-compact ci-900 ci-tests ci-b0 ci-l40 ci-l40-rtl ci-rtl $(addprefix ci-eco-,$(CI_ECOS))
 
 # Sign-off of the database at the final Vt mix, then the project's own checks on it
 SIGNOFF_JOBS ?= 4

@@ -5,6 +5,11 @@
 # meets the tracks half a pitch shifted, and its pins get other access points.
 set stage_input $::env(FLOW_DIR)/12_vt_recovery.odb
 set stage_output $::env(FLOW_DIR)/13_drc_eco
+# A second round, where the settings ask for one, mends the markers that the first round's moves made.
+if {[info exists ::env(DRC_ECO_ROUND)] && $::env(DRC_ECO_ROUND) == 2} {
+  set stage_input $::env(FLOW_DIR)/13_drc_eco.odb
+  set stage_output $::env(FLOW_DIR)/13_drc_eco_2
+}
 source $::env(FLOW_SCRIPTS)/open_corners.tcl
 set_thread_count $::env(THREADS)
 set ::clock_tree_built 1
@@ -14,7 +19,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 proc route_in_detail {} {
-  detailed_route -output_drc $::env(FLOW_DIR)/13_drc_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  detailed_route -output_drc ${::stage_output}_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
   set category [[ord::get_db_block] findMarkerCategory DRC]
   puts "Detailed route: [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}] violations"
@@ -191,4 +196,4 @@ write_verilog -remove_cells $::env(FILL_CELLS) ${stage_output}.v
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef ${stage_output}.spef
 read_spef ${stage_output}.spef
-report_stage_timing 13_drc_eco
+report_stage_timing [file tail $stage_output]
