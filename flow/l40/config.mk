@@ -23,6 +23,11 @@ export DONT_USE_CELLS += *_ASAP7_75t_SL
 export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
 export CLOCK_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 
+# Finish
+# The fill beside the SLVT buffers must be of their implant. Only SLVT filler is offered, so that
+# no SLVT decap adds leakage.
+export FILL_CELLS += FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+
 # Routing
 # With B0's reserves, global routing ended one track over at five vertical gcell edges of one
 # column at x = 145 um, over the realignment in the middle of the lane array, where the supply via
