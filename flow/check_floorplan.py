@@ -279,7 +279,8 @@ def check_bus_order(design, report):
 
 
 def scan_loads(net, loads, net_of, components):
-    """Loads of a net that a chain may step to, through the buffers and inverters that repair added."""
+    """Loads of a net that a chain may step to, through the buffers and inverters that repair added,
+    its clock inverters (CKINVDC) among them."""
     found = []
     nets = [net]
     visited = set()
@@ -292,7 +293,7 @@ def scan_loads(net, loads, net_of, components):
             if inst == "PIN":
                 continue
             master = components[inst]["master"]
-            if master.startswith(("BUF", "INV", "HB")) and pin == "A":
+            if master.startswith(("BUF", "INV", "CKINV", "HB")) and pin == "A":
                 nets.append(net_of.get((inst, "Y")))
             elif pin in ("SI", "D", "B"):
                 found.append((inst, pin))

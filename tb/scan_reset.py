@@ -16,7 +16,8 @@ STATEMENT = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\{[^{}]*\}|\\\S+|[^\s(){}]+)?\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|\S+)\s*=\s*(\\\S+|\S+)\s*$", re.S)
 KEYWORDS = {"input", "output", "inout", "wire", "endmodule", "reg", "supply0", "supply1"}
-PASSING = ("BUF", "HB", "INV")
+PASSING = ("BUF", "HB", "INV", "CKINV")
+INVERTING = ("INV", "CKINV")
 NAME_SUFFIX = re.compile(r"\$_\w+_$")
 UNLOAD_LINE = re.compile(r"RESET (capture|release) chain (\d+) unload ([01xz]+)$")
 JUDGED = ("0", "1")
@@ -97,7 +98,7 @@ def trace_chains(cells, alias, count):
             for name, pin in loads.get(current, []):
                 master, pins = cells[name]
                 if master.startswith(PASSING) and pin == "A" and "Y" in pins:
-                    stack.append((root(pins["Y"]), odd ^ master.startswith("INV")))
+                    stack.append((root(pins["Y"]), odd ^ master.startswith(INVERTING)))
         return seen
 
     chains = []
