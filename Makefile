@@ -197,6 +197,7 @@ CONFIG_NAME = brayer_poa_l40
 OUTLINE_SETTINGS = flow/b0/config.mk flow/l40/config.mk
 VIEWS_COMMITTED = views_l40
 PICTURE = doc/layout-l40.png
+PLACEMENT_PICTURE = doc/layout-l40-placement.png
 DESIGN_JSON = design_l40.json
 STAGE_SCRIPT_DIR := flow/l40 $(STAGE_SCRIPT_DIR)
 DRC_ECO_SECOND = 1
@@ -223,7 +224,7 @@ export RTL_FILES = $(if $(ECO_RTL_DIR),$(addprefix $(ECO_RTL_DIR)/,$(BASE_RTL_FI
 STAGES = 1_floorplan 2_pins 3_tapcell 4_pdn 5_scan_swap 6_global_place 7_scan_stitch 8_place
 LAYOUT_COMMON = flow/libraries.tcl flow/open.tcl flow/constraints.tcl flow/wires.tcl $(FUNC_SDC) flow/config.mk $(OUTLINE_SETTINGS)
 
-.PHONY: signoff all model-test flow-test synth floorplan pins tapcell pdn scan-swap global-place scan-stitch place \
+.PHONY: signoff all model-test flow-test synth placement-picture floorplan pins tapcell pdn scan-swap global-place scan-stitch place \
 	clock route finish gds picture layout ci-flow equiv equiv-gates equiv-fault equiv-test equiv-synth early clean FORCE
 all: place
 
@@ -336,6 +337,13 @@ PICTURE_MARKS = $(strip $(if $(ECO_MARKED),--mark $(ECO_MARKED)) $(if $(ECO_CLUS
 	$(if $(filter-out 800,$(PICTURE_WIDTH)),--width $(PICTURE_WIDTH)))
 $(PICTURE): $(FLOW_DIR)/$(FINAL_STAGE).def flow/picture.py
 	$(PYTHON) flow/picture.py --def $(FLOW_DIR)/$(FINAL_STAGE).def --lef $(PICTURE_LEFS)$(if $(PICTURE_MARKS), $(PICTURE_MARKS)) --out $@
+
+# Picture of the placement alone, where the settings name one: the derivative L40's floorplan review
+ifneq ($(PLACEMENT_PICTURE),)
+$(PLACEMENT_PICTURE): $(FLOW_DIR)/8_place.def flow/picture.py
+	$(PYTHON) flow/picture.py --def $(FLOW_DIR)/8_place.def --lef $(PICTURE_LEFS) --out $@
+placement-picture: $(PLACEMENT_PICTURE)
+endif
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pins: $(FLOW_DIR)/2_pins.odb
