@@ -2,6 +2,8 @@
 
 The locked cases and datapath_scores keep their 32-lane inputs, copied unchanged, and get
 outputs at 40 lanes. l40_datapath_lanes holds windows of its own, aimed at the 40-lane array.
+l40_datapath_probes holds datapath_lanes' windows, then probe windows for faults that the
+other cases leave unseen at 40 lanes.
 The derivative has revision 3's function, so the outputs come from revision 3's model:
 
     make ECO=rev3 eco-sources
@@ -50,6 +52,37 @@ def window_cut_insertion(rng):
     return model.Params(2, 4, 4, 1), [template, read, template, template]
 
 
+def window_overhang(rng, count, length):
+    """count leading bases, none equal to the first template base, before a template of length
+    bases. With 32 the template's first base takes its diagonal from the start score of column 32,
+    which is output lane 33 of the realignment in a row at offset 0."""
+    template = datapath.random_bases(rng, length)
+    prefix = [datapath.other_base(rng, template[0]) for _ in range(count)]
+    return datapath.scoring(rng), [template, prefix + template, template]
+
+
+def window_short_first(rng, length, extend, gap_open):
+    """A 1-base first subread, then subreads of length bases. The first node keeps position 1,
+    so its band lies at offset length - 39, and lane 0 reads the start score of the column
+    before it."""
+    template = datapath.random_bases(rng, length)
+    scores = model.Params(rng.randrange(4), rng.randrange(1, 8), gap_open, extend)
+    return scores, [template[:1], template, datapath.random_bases(rng, 2) + template[2:], template]
+
+
+def long_header_records(rng, tag):
+    """A 30-base template, then headers of 257 to 320 bases with the beat count that their low
+    eight bits ask for (one up to 288, two above), which the block drops for length, and the
+    template again."""
+    case = gen_cases.Case(0)
+    template = datapath.random_bases(rng, 30)
+    case.packet(template, tag, False)
+    for length in LONG_LENGTHS:
+        case.packet(datapath.random_bases(rng, length), tag, False, beat_count=(length - 257) // 32 + 1)
+    case.packet(template, tag, True)
+    return case.records
+
+
 # Each window is (builder, seed, arguments), as in the datapath cases. The cut insertions were
 # kept for the realignment shift indices (s + 39) that they add, and with the skip of 39 bases
 # they reach every index from 0 to 79.
@@ -76,10 +109,31 @@ LANE_WINDOWS = [
     (window_cut_insertion, 1244, ()),
 ]
 
+# Probe windows after datapath_lanes' own
+PROBE_WINDOWS = [
+    # the start score of output lane 33 on the path, under random scoring
+    (window_overhang, 0, (32, 12)),
+    (window_overhang, 1, (32, 16)),
+    (window_overhang, 2, (32, 19)),
+    # band offsets 8, 11 and 10, where offset times extend carries into bit 5 of lane 0's start
+    # score sum (open at most twice extend)
+    (window_short_first, 0, (47, 4, 6)),
+    (window_short_first, 0, (50, 3, 5)),
+    (window_short_first, 0, (49, 6, 9)),
+    # 7 to 12 bases inserted after read base 1, from a lane 1 key of 206 across lane 8, where
+    # the insertion takes group 0's maximum
+    (datapath.window_insertion_sweep, 0, (1, 7, LARGE)),
+    (datapath.window_insertion_sweep, 0, (1, 9, LARGE)),
+    (datapath.window_insertion_sweep, 0, (1, 12, LARGE)),
+]
+LONG_LENGTHS = (257, 260, 288, 289, 300, 320)
+LONG_SEED = 0
+
 # Copies of the 32-lane inputs
 LOCKED = sorted(gen_cases.CASES)
 DATAPATH_COPIES = {"l40_datapath_scores": "datapath_scores"}
 LANE_CASE = ("l40_datapath_lanes", 0xC0)
+PROBE_CASE = ("l40_datapath_probes", datapath.CASES["datapath_lanes"][1])
 
 
 def output_header(source):
@@ -106,10 +160,16 @@ def copy_case(directory, source_name, target_name):
     return result
 
 
-def write_lane_case(directory):
-    name, first_tag = LANE_CASE
-    windows = [builder(random.Random(seed), *arguments) for builder, seed, arguments in LANE_WINDOWS]
-    records = datapath.case_records(windows, first_tag)
+def probe_records():
+    """datapath_lanes' input records, then the probe windows and the long headers."""
+    first_tag = PROBE_CASE[1]
+    windows = datapath.build_windows(datapath.LANE_WINDOWS + PROBE_WINDOWS)
+    records = datapath.case_records(windows, first_tag)[:-1]
+    tag = (first_tag + len(windows)) & 0xFF
+    return records + long_header_records(random.Random(LONG_SEED), tag) + [(model.KIND_END, 0)]
+
+
+def write_lane_case(directory, name, records):
     result = model.run(model.packets_from_records(records))
     folder = os.path.join(directory, name)
     os.makedirs(folder, exist_ok=True)
@@ -133,7 +193,9 @@ def write_all(directory):
         for target, source in DATAPATH_COPIES.items():
             run = datapath.RUN_NAME
             results[target] = copy_case(directory, os.path.join(source, run), os.path.join(target, run))
-        results[LANE_CASE[0]] = write_lane_case(directory)
+        windows = datapath.build_windows(LANE_WINDOWS)
+        results[LANE_CASE[0]] = write_lane_case(directory, LANE_CASE[0], datapath.case_records(windows, LANE_CASE[1]))
+        results[PROBE_CASE[0]] = write_lane_case(directory, PROBE_CASE[0], probe_records())
         return results
     finally:
         model.set_lanes(previous)

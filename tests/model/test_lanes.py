@@ -22,7 +22,7 @@ import poa_model as model  # noqa: E402
 
 LOCKED = sorted(gen_cases.CASES)
 DATAPATH = [os.path.join(name, datapath.RUN_NAME) for name in sorted(datapath.CASES)]
-L40_FOLDERS = ["l40", "l40_datapath_lanes", "l40_datapath_scores"]
+L40_FOLDERS = ["l40", "l40_datapath_lanes", "l40_datapath_probes", "l40_datapath_scores"]
 
 # Case files whose expected output changes at 40 lanes, by the run of gen_l40_cases.py --compare
 DIFFERENT_AT_40 = {"band_miss", "random", "datapath_scores"}
@@ -163,3 +163,96 @@ def test_40_lane_windows_reach_their_lanes():
     assert end_lanes == {39}
     assert set(range(80)) <= shifts
     assert 79 in skip_shifts
+
+
+# The probe case
+
+def detail_run(scores, reads):
+    packets = [model.Packet(len(read), 0, i == len(reads) - 1, read, params=scores if i == 0 else None)
+               for i, read in enumerate(reads)]
+    return model.run(packets, keep_detail=True)
+
+
+def probe_window_runs(builder):
+    with lanes(40):
+        for entry, seed, arguments in l40.PROBE_WINDOWS:
+            if entry is builder:
+                scores, reads = builder(random.Random(seed), *arguments)
+                yield arguments, scores, detail_run(scores, reads)
+
+
+def test_probe_case_starts_with_the_datapath_lanes_inputs_and_fits_the_bench():
+    lane_records = model.read_records(os.path.join(CASES, "datapath_lanes", datapath.RUN_NAME + ".in.hex"))
+    records = model.read_records(os.path.join(CASES, l40.PROBE_CASE[0], datapath.RUN_NAME + ".in.hex"))
+    assert records == l40.probe_records()
+    assert records[:len(lane_records) - 1] == lane_records[:-1]
+    with lanes(40):
+        result = model.run(model.packets_from_records(records))
+    assert len(result.packets) == len(datapath.LANE_WINDOWS) + len(l40.PROBE_WINDOWS) + 1
+    # the bench's budget is 120,000 cycles, and a row costs about 20
+    assert len(records) + 1 < gen_cases.MAX_RECORDS and result.total_rows < 4000
+
+
+def test_start_weight_window_keeps_its_start_row_at_queue_entry_twelve_at_40_lanes():
+    entry = next(e for e in datapath.LANE_WINDOWS if e[0] is datapath.window_start_weight)
+    scores, reads = entry[0](random.Random(entry[1]), *entry[2])
+    with lanes(40):
+        alignment = detail_run(scores, reads).subreads[2].alignment
+    slots = []
+    count = 0
+    for v in alignment.order:
+        slots += [count + i for i, u in enumerate(alignment.preds[v]) if u == model.START]
+        count += len(alignment.preds[v])
+    assert 12 in slots
+
+
+def test_overhang_windows_leave_the_start_row_in_output_lane_33():
+    runs = list(probe_window_runs(l40.window_overhang))
+    assert runs
+    for arguments, scores, result in runs:
+        alignment = result.subreads[1].alignment
+        kind, v, column = [step for step in alignment.steps if step[1] != model.START][-1]
+        # the start cell's column: one before a diagonal, the same for a deletion
+        start_column = column - 1 if kind == model.MOVE_DIAG else column
+        assert start_column - alignment.rows[v].offset + 1 == 33, arguments
+
+
+def test_short_first_windows_carry_into_bit_5_of_lane_0():
+    runs = list(probe_window_runs(l40.window_short_first))
+    assert runs
+    for arguments, scores, result in runs:
+        # lane 0's start score is the complement of a carry-save sum of open - 2 extend - 1 and
+        # offset times extend (offset below 16)
+        offsets = [alignment.rows[v].offset for alignment in
+                   (record.alignment for record in result.subreads[1:] if record.alignment is not None)
+                   for v in alignment.order if model.START in alignment.preds[v]]
+        carries = [offset for offset in offsets if 8 <= offset < 16
+                   and (scores.open - 2 * scores.extend - 1) >> 5 & 1 and offset * scores.extend >> 5 & 1]
+        assert carries, arguments
+
+
+def test_insertions_after_base_1_cross_lane_8_from_a_key_with_bit_7():
+    runs = list(probe_window_runs(datapath.window_insertion_sweep))
+    assert runs
+    for (column, count, _), scores, result in runs:
+        alignment = result.subreads[1].alignment
+        steps = [(v, step_column - alignment.rows[v].offset) for kind, v, step_column in alignment.steps
+                 if kind == model.MOVE_INS and v != model.START]
+        assert column == 1 and len({v for v, _ in steps}) == 1
+        assert sorted(lane for _, lane in steps) == list(range(2, count + 2)) and count + 1 >= 8
+        # lane 1's key, H plus extend, is the maximum of group 0
+        row = alignment.rows[steps[0][0]]
+        assert (row.h[1] + scores.extend) >> 7 & 1
+
+
+def test_long_headers_take_the_beat_count_of_their_low_bits_and_are_dropped():
+    records = l40.long_header_records(random.Random(l40.LONG_SEED), 0)
+    packets = model.packets_from_records(records)
+    long = [packet for packet in packets if packet.length > 256]
+    assert [packet.length for packet in long] == list(l40.LONG_LENGTHS)
+    assert min(l40.LONG_LENGTHS) == 257 and max(l40.LONG_LENGTHS) == 320
+    # the beat count that a length of at most 256 with the same low eight bits asks for
+    assert all(len(packet.beats) == ((packet.length & 0xFF) + 31) // 32 for packet in long)
+    with lanes(40):
+        consensus = model.run(packets).packets[0]
+    assert consensus.status == 1 << model.STATUS_LENGTH_DROP and consensus.kept == 2
