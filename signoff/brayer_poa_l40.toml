@@ -73,11 +73,12 @@ names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from the clk registers to the clk_csr registers"
 
 # Datapath cases: lane, prefix network, realignment and score saturation windows that the locked
-# cases leave out at 40 lanes (tests/cases/l40_datapath_*)
+# cases leave out at 40 lanes, and windows aimed at the survivors of the derivative's mutant draws
+# (tests/cases/l40_datapath_*, written by model/gen_l40_cases.py)
 [[extra_bench]]
 top = "brayer_poa_tb"
 files = ["build/l40/src/tb/brayer_poa_tb.sv"]
-plusargs = ["+test=saturation +cases=tests/cases/l40_datapath_lanes", "+test=saturation +cases=tests/cases/l40_datapath_scores"]
+plusargs = ["+test=saturation +cases=tests/cases/l40_datapath_lanes", "+test=saturation +cases=tests/cases/l40_datapath_scores", "+test=saturation +cases=tests/cases/l40_datapath_probes"]
 
 # Stress runs: AXI4-Lite requests offered while responses are held back, SCORING written with
 # every byte strobe pattern, and consensus stalls of 2,000 to 4,000 cycles at headers, inside
