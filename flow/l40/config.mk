@@ -3,13 +3,15 @@
 # stages run the scripts of this folder where it has one.
 
 # Floorplan
-# The trial netlist (run 028) has 13,106.4 um2 of scan-inserted cells and 19,582.9 um2 of macros,
-# and 52% utilization of a 1.5:1 core gives 62,863.9 um2: 758 rows of 0.27 um (204.66 um, rounded
-# down) and 5,685 sites of 0.054 um (306.99 um), with B0's margins a die of 313.47 x 208.98 um.
-export CORE_ROWS = 758
-export CORE_SITES = 5685
+# The outline is fixed at the RTL freeze (RTL of commit 9ec7dbc): the frozen scan-inserted netlist has
+# 13,182.4 um2 of cells and 19,582.9 um2 of macros, and 52% utilization of a 1.5:1 core needs
+# 63,010.2 um2, 204.96 um high. Whole rows and sites, rounded down: 759 rows of 0.27 um and 5,692
+# sites of 0.054 um, a core of 307.37 x 204.93 um (52.02%), and with B0's margins a die of
+# 313.85 x 209.25 um (65,673 um2). The trial outline of runs 028 and 029 had 758 rows and 5,685 sites.
+export CORE_ROWS = 759
+export CORE_SITES = 5692
 export CORE_UTILIZATION_MAX = 55
-export TABLE_CENTER_X = 153.495
+export TABLE_CENTER_X = 153.684
 export CHANNEL_MIN_WIDTH_TRACE = 7
 
 # Clock tree
@@ -22,6 +24,11 @@ export CLOCK_CELL_VTS = SLVT
 export DONT_USE_CELLS += *_ASAP7_75t_SL
 export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
 export CLOCK_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+# The buffers that drive the sink clusters are LVT. In run 029's all-SLVT tree the standard cells
+# leaked 66.75 uW at TT; at the clock stage LVT cluster drivers took the tree's SLVT buffers from
+# 1,149 to 442 and the leakage from 73.1 to 48.0 uW, for 9 ps more insertion (trial, 326.9 ps by
+# the clock check on placement estimates).
+export CLOCK_TREE_OPTIONS = -sink_clustering_buffer {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # Finish
 # The fill beside the SLVT buffers must be of their implant. Only SLVT filler is offered, so that
