@@ -39,5 +39,7 @@ export FILL_CELLS += FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 # With B0's reserves, global routing ended one track over at five vertical gcell edges of one
 # column at x = 145 um, over the realignment in the middle of the lane array, where the supply via
 # stacks leave six vertical tracks (run 029). M3 keeping no reserve cleared them, and detailed
-# routing ended with no violation; a placement density of 0.50 instead left one edge over.
-export ROUTING_LAYER_ADJUSTMENTS = M2 0.1 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0
+# routing ended with no violation; a placement density of 0.50 instead left one edge over. On the
+# frozen outline one horizontal edge of the lane array at (50, 108) um ended one track over, and M2
+# at 0.05 cleared it (run 030); with M3 back at 0.05 as well the edge stayed over.
+export ROUTING_LAYER_ADJUSTMENTS = M2 0.05 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0
