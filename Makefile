@@ -896,9 +896,9 @@ checks-test:
 # Each revision in CI_ECOS runs as ci-eco. The layouts of the revisions are built only by make signoff.
 # Stepping B0 runs both synthesis runs, its flow through placement with the floorplan check, signoff
 # --early and both equivalence proofs of the placed netlist; its bench is revision 3's. Revision 3's
-# sources are patched before the parts start, since B0 reads them too.
-CI_JOBS = 3
-CI_THREADS = 4
+# and the derivative L40's sources are patched before the parts start, since several parts read them.
+CI_JOBS = 4
+CI_THREADS = 3
 CI_ECOS = rev2 rev3
 ci:
 	@$(MAKE) --no-print-directory ECO=rev3 eco-sources
@@ -910,7 +910,7 @@ CI_PART = --no-print-directory CI_SERIAL=1
 ifdef CI_SERIAL
 .NOTPARALLEL:
 endif
-ci-parts: ci-frozen ci-l40 ci-rtl $(addprefix ci-eco-,$(CI_ECOS)) ci-b0 ci-l40-rtl ci-900 ci-equiv ci-compact ci-tests
+ci-parts: ci-frozen ci-l40-rtl ci-l40 ci-rtl $(addprefix ci-eco-,$(CI_ECOS)) ci-b0 ci-900 ci-equiv ci-compact ci-tests
 # Release 1.0.1's flow and signoff --early, the longest path, in one part
 ci-frozen:
 	$(MAKE) $(CI_PART) ci-flow early
