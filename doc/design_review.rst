@@ -472,8 +472,9 @@ Derivative L40
 The 40-lane derivative (the specification's Derivative L40 section) was
 reviewed the same way, against the requirements, the locked bench and
 limits, and the built 32-lane design. Rows DL-1 to DL-4 are that review's
-findings. The Status column reads open until the run in the Covered by
-column has been made and its result recorded.
+findings. Rows DL-5 and DL-6 came up while the derivative was built: the
+review had read the RTL as parametric in LANES, and two units were not. The
+Status column names the run that closed each row.
 
 .. list-table::
    :header-rows: 1
@@ -503,7 +504,8 @@ column has been made and its result recorded.
      - every bench run of brayer_poa_l40, with the diff of
        ``l40/tb.patch`` against B0's bench in its run record showing only
        the ID value
-     - open
+     - closed: every bench run of run 029 passes; the patch changes only
+       the ID value
    * - DL-2
      - No cycle is free for a pipeline split. Each of the 10 cycles of row
        availability already holds a stage, and at 32 lanes the realign
@@ -521,7 +523,8 @@ column has been made and its result recorded.
      - the assertion in every bench run at 32 and 40 lanes
        (``make LANES=40 bench-32`` for 32 lanes), seen to fail on a copy
        with one stage added (``make LANES=40 spacing-fault``)
-     - open
+     - closed: 18 of 18 runs at 32 lanes and every run at 40 lanes hold
+       it, and it fails in 18 of 18 runs with one stage added (run 029)
    * - DL-3
      - The clock plan had no margin over B0. B0's layout put clk's latest
        register at 351.4 ps, behind the lane constants' clock gate and
@@ -540,7 +543,9 @@ column has been made and its result recorded.
      - the project's clock check (``make LANES=40 check-clocks``,
        insertion and skew at SS) on the trial tree and on every later tree,
        with the insertion by segment in each run record
-     - open
+     - closed: the trial tree missed in LVT buffers (376.6 ps) and passed
+       in SLVT buffers (312.7 ps, run 028); the frozen layout's tree, SLVT
+       over LVT cluster drivers, reads 318.0 ps (run 030)
    * - DL-4
      - The first band text gave SM0 and TB2 channels of their own, five
        channels in all. With 10 um channels and the 20 um west margin the
@@ -553,4 +558,27 @@ column has been made and its result recorded.
        faces is 7 to 8 um wide, against 10 um between two score macros.
      - the floorplan check (``make LANES=40 ci-flow``), which prints the
        east column's width, and the layout picture of the trial placement
-     - open
+     - closed: 36.45 um of east column on the trial outline (36.83 um on
+       the frozen one), and the placement picture of run 029
+   * - DL-5
+     - The walker chose its traceback byte and its H and E with a lane
+       index of five bits, and clamped the band offset at L - 31. At 40
+       lanes it read lanes 32 to 39 as lanes 0 to 7 and never read the
+       third traceback macro.
+     - high
+     - The index takes $clog2(LANES) bits and the clamp max(0, L + 1 -
+       LANES), the same logic at 32 lanes.
+     - the equivalence proof of the trial netlist, which stopped on the
+       unread third traceback macro, and the bench at 40 lanes
+     - closed: commit 2e0a7fd, run 028
+   * - DL-6
+     - The base window, which carries a node's read bases from the subread
+       input through the sequencer's node queue to the lane array, was 64
+       bits wide. At 40 lanes, lanes 32 to 39 compared against base A, and
+       13 of the 18 bench runs failed.
+     - high
+     - The window takes 2 x LANES bits from as many head words as a window
+       of LANES bases can span, the same function at 32 lanes.
+     - every bench run at 40 lanes, and B0's bench at 32 lanes on the
+       derivative's sources
+     - closed: commit 8351ca7, run 029

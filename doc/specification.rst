@@ -808,8 +808,12 @@ Derivative L40: 40 lanes
 The derivative brayer_poa_l40 of release 1.6 computes 40 lanes a row instead
 of 32, for 25% more DP cells a cycle on the same ports, modes, clocks and
 targets as release 1.0.1. Its function is stepping B0's, that is revision
-3's, and its RTL is B0's with one patch (``l40/rtl.patch``) that sets LANES
-to 40 in ``poa_pkg`` and adds the lane count to the ID. Every size below
+3's, and its RTL is B0's with two patches. ``l40/spacing.patch`` adds the
+assertion on row availability. ``l40/rtl.patch`` sets LANES to 40 in
+``poa_pkg``, adds the lane count to the ID, and sizes by LANES three things
+that were written for 32 lanes: the walker's lane index, the walker's band
+offset clamp and the base window that carries a node's read bases from the
+subread input through the sequencer to the lane array. Every size below
 follows from LANES in the RTL, and the model takes the lane count as an
 option (``--lanes 40``). The top module stays brayer_poa with the same ports
 and port prefixes, in the modes func and shift with clk at 1.25 ns and
@@ -973,3 +977,10 @@ group of eight lanes beside its registers, SLVT clock cells from the first
 tree where the budget needs them, and the clock root placed for the latest
 branch. If 350 ps is still out of reach, the floorplan changes inside the
 fixed outline and the fixed clock pin corner before a miss is listed.
+
+The trial tree in B0's LVT buffers reached 376.6 ps, 275 ps of it in seven
+trunk buffers, and no copy of the clock gates alone brought it under 350
+ps (run 028). The derivative's tree therefore takes SLVT buffers from the
+root down to the sink clusters, whose drivers stay LVT, which keeps the
+SLVT cells to the trunk's few hundred and their leakage to a third of an
+all-SLVT tree's. The stages bar SLVT cells from every other use.

@@ -1102,7 +1102,12 @@ workload run prints ``FIGURE rows_per_kcycle`` as before. Its goal is still
 cycles.
 
 Two extra benches run beside it, as in the 32-lane configurations, and
-count for coverage and mutants but not at a release:
+count for coverage and mutants but not at a release. The datapath bench has
+a third run on tests/cases/l40_datapath_probes, whose windows kill survivors
+of the derivative's mutant draws: the 32-lane datapath_lanes inputs with
+their 40-lane outputs, a subread 32 bases ahead of its template, a start row
+at band offsets 8 to 15, packet headers of 257 to 320 bases and insertions
+after the first read base.
 
 .. list-table::
    :header-rows: 1
@@ -1122,7 +1127,13 @@ count for coverage and mutants but not at a release:
 
 An assertion in the RTL checks row availability in every bench run: a
 node's row must be usable by a successor at most 10 cycles after the read
-of its last predecessor row. The workload's figure cannot stand in for it,
+of its last predecessor row. It is made at the score macros
+(l40/spacing.patch): every row write of the lane array must come exactly 9
+cycles after the tag of its node's last predecessor (a row read or the start
+row) and carry that node's address, so that a successor can read the row in
+cycle 10. It is exact rather than at most, so a pipeline one stage shorter
+fails it too, and it counts from the tag, so a register added before the
+tag is not seen. The workload's figure cannot stand in for it,
 because a row that took 11 cycles would still leave the workload above 50
 rows per 1,000 cycles. The assertion runs at both lane counts, at 40 lanes
 in every run of the derivative's bench and at 32 lanes by ``make LANES=40
@@ -1130,6 +1141,5 @@ bench-32``. ``make LANES=40 spacing-fault`` runs the bench on a copy of
 the RTL with one stage added to the lane array's pipeline, made in the
 build folder, and the assertion must fail there.
 
-None of these runs has been recorded yet. Their results, with the coverage
-and mutant figures of signoff/brayer_poa_l40.toml, go into the derivative's
-run record.
+The results stand in runs 029 and 030, with the coverage and mutant
+figures of signoff/brayer_poa_l40.toml.

@@ -347,3 +347,33 @@ diagnosis and the figures before and after.
      - 0
      - 12,402
      - doc/release-1.5.rst
+   * - 028
+     - 2e0a7fd, d07ca66
+     - clock tree (derivative L40, trial outline)
+     - +47.9 (placement)
+     - 0
+     - -
+     - -
+     - -
+     - 13,077 (floorplan)
+     - 028-l40-trial.rst
+   * - 029
+     - 203e214
+     - sign-off (derivative L40, trial outline): FAIL on the record check alone
+     - +16.4
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 14,915
+     - 029-l40-first-pass.rst
+   * - 030
+     - 769fc93
+     - sign-off with --record (derivative L40 at its freeze): SIGNOFF PASS
+     - +17.8
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 15,002
+     - 030-l40-freeze.rst

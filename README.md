@@ -23,6 +23,15 @@ ordered by clock leaf, release 1.2's pin order and the spare-cell plan
 placed again. Against revision 3 it has 5.5% less standard-cell area and
 26.6% less standard-cell power on the workload, at the same cell count.
 
+Release 1.6, in progress, adds the derivative L40 (brayer_poa_l40): 40
+lanes over five score and three traceback macros, ten macros in all, with
+B0's function and every target of release 1.0.1, for 25% more DP cells a
+cycle. Its ID is 0x504f5103, and software reads the lane count as 8 times
+ID bits 15:12. `make LANES=40` builds it beside the five released designs
+(release 1.0.1 and B0 rebuild byte for byte from the scripts it changed).
+Its RTL is frozen at commit 9ec7dbc, and its
+freeze pass (run 030) ended in SIGNOFF PASS (see Derivative L40 below).
+
 ![Stepping B0: cells by unit and its 130 spare clusters (navy)](doc/layout-b0.png)
 
 B0's final database, cells coloured by unit: the lane array (blue) over
@@ -60,6 +69,73 @@ macro timing, power and leakage are estimates.
 | Mutants, all / control | >= 85% / 70% | 28/30, 18/20 | the same | 28/30, 18/20 | 28/30, 19/20 | the same as 1.3 | 28/30, 19/20; seeds 1 to 8, 26 to 29 of 30 and 15 to 20 of 20 | 28/30, 19/20; stress bench kills 3 more listed survivors |
 | Change against its start | | | | | 103 cells added, 29 removed, none moved | 2,071 spares added, none moved | 29 spares used; 7 masks; no cell added or moved | full-layer database from synthesis |
 | Verdict | SIGNOFF PASS | runs 013, 017, 024, 027 | runs 012, 014, 018 | runs 015, 016 | runs 019, 020, 024, 027 | runs 021, 024, 027 | runs 023, 024, 027 | runs 026, 027 |
+
+## Derivative L40
+
+The derivative brayer_poa_l40 of release 1.6 is built by `make LANES=40`
+from B0's sources and flow with the derivative's patches (l40/): the row
+availability assertion, and LANES 40 with the ID, the walker and the base
+window sized by it. Its RTL froze at commit 9ec7dbc, and the outline is
+fixed from that netlist: 52% of 13,182.4 um2 of scan-inserted cells and
+19,582.9 um2 of macros on a 1.5:1 core, 759 rows by 5,692 sites, a die of
+313.85 x 209.25 um. Later RTL changes need a reason from a report, a review
+or a failing test. The floorplan, the clock tree in SLVT buffers over LVT
+cluster drivers, the routing reserves and the second round of the V1 ECO
+stand in flow/l40/; [its layout](doc/layout-l40.png) and the
+[trial placement](doc/layout-l40-placement.png) are in doc/.
+
+Targets of release 1.0.1, with the derivative's own cell ceiling, against
+its first full pass (run 029, trial outline) and its freeze pass (run 030,
+frozen RTL and outline, layout of commit 769fc93). SRAM views are typical
+only, so macro timing, power and leakage are estimates.
+
+| Target | Limit | Run 029 | Run 030 |
+|---|---|---|---|
+| Verdict | SIGNOFF PASS | FAIL on the record check alone (29 passed) | SIGNOFF PASS, 29 passed, with --record |
+| Setup slack, func SS (TT, FF) | >= 0 at 1.25 ns | +16.4 ps (+241.1, +361.4) | +17.8 ps (+245.9, +351.1) |
+| Hold slack, worst | >= 0 | +3.7 ps (shift FF) | +9.8 ps (FF) |
+| clk / clk_csr insertion, SS (clock check) | <= 350 / 420 ps | 333.9 / 320.8 ps | 318.0 / 303.7 ps |
+| Skew at SS, clk / clk_csr | <= 80 ps | 44.7 / 3.7 ps | 43.1 / 1.2 ps |
+| Static IR drop | <= 3% | 0.89% | 0.89% |
+| Vt mix (SLVT / RVT) | <= 25% / >= 35% | 1.0% / 96.1% | 0.4% / 96.2% |
+| TT leakage, standard cells | recorded | 66.75 uW | 45.24 uW |
+| Power on the workload | recorded | 49.5 mW (macros 43.0) | 49.5 mW (macros 43.0) |
+| Sustained workload | >= 50 rows / 1,000 cycles | 68.68 (2,747 DP cells) | 68.68 (2,747 DP cells) |
+| Die area | fixed at the freeze | 65,509 um2 (trial) | 65,673 um2 (313.85 x 209.25 um) |
+| Placed cells | at most 121,000 (locked) | 105,203 | 104,712 |
+| Router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean |
+| Coverage, lines / branches | >= 90% | 99.3 / 98.3% | 99.3 / 98.3% |
+| Mutants, all / control (own bench) | >= 85% / 70% | 86.7% / 90.0% | 86.7% / 95.0% (with the extra benches 93.3% / 95.0%) |
+
+The derivative's flow changed scripts that the released designs share, each
+only where the derivative's settings ask: release 1.0.1 and B0, rebuilt from
+them in the working build, give all 17 hand-off files equal to their release
+notes' sums (run 030); revision 2, the spare-cell base and revision 3,
+which start from release 1.0.1's database, were not rebuilt.
+
+Closed for the derivative: the function at 40 lanes (every bench run, B0's
+bench at 32 lanes on its sources, the row availability assertion and its
+fault), the trial netlist, floorplan and clock tree (run 028), the first
+full pass (run 029), the RTL freeze and the frozen outline, and the freeze
+pass with SIGNOFF PASS and the project's own checks (run 030). Rows DL-1 to
+DL-6 of the design review are closed.
+
+Open for the derivative:
+
+- The draws of seeds 3 and 6 catch 24 of 30 mutants by the derivative's
+  own bench, under the 85% that binds at a release (the default draw, which
+  the sign-off takes, catches 26 of 30; the extra benches bring seed 3 to
+  29 of 30). Survivor 9 of seed 6 (a shifter bit at shift indices 8 to 15)
+  has no test.
+- The SLVT clock tree: 426 SLVT buffers above LVT cluster drivers. The
+  standard cells leak 45.24 uW at TT against B0's 16.5 uW, for 20% more
+  cells; gate copies, which would cut insertion without SLVT, were tried
+  only on a copy of the clock stage.
+- The outline is fixed, but its die-area goal joins the locked limits only
+  when the lock adds it; until then the project's utilization check holds
+  it.
+- The derivative's release run, its integration and release notes, and its
+  hand-off budgets belong to release 1.6's second part.
 
 ## Status
 
@@ -127,23 +203,32 @@ make ECO=spare signoff           # the spare-cell base alone (build/spare/, view
 make ECO=rev3 signoff            # revision 3 alone (build/rev3/, views_rev3/)
 make ECO=rev3 equiv              # revision 3's final netlist proved equal to its RTL
 make STEPPING=b0 signoff         # stepping B0 alone (build/b0/, views_b0/); STEPPING=b0 equiv proves it
+make LANES=40 signoff            # the derivative L40 (build/l40/, views_l40/); LANES=40 equiv proves it
+make LANES=40 bench-32           # B0's bench at 32 lanes on the derivative's sources, with the row
+                                 # availability assertion; spacing-fault shows it failing with one stage added
+make LANES=40 check-clocks       # clock insertion and skew; clock-budget splits the latest by segment
 make OUTLINE=compact signoff     # release 1.1; GRADE=900 for release 1.2; ECO=rev2 for release 1.3
 ```
 
-CI (`bash .ci/run`, which runs `make ci`) runs its parts three at a time
-with four threads each: the model, flow and check tests; the RTL bench,
+CI (`bash .ci/run`, which runs `make ci`) runs its parts four at a time
+with three threads each: the model, flow and check tests; the RTL bench,
 coverage and mutants of release 1.0.1 and of revisions 2 and 3, and the
 speed grade's bench at its own clock; each 800 and 900 MHz design's flow
 through placement with its floorplan check and its placed netlist proved
 equal to the RTL, B0's through both of its synthesis runs; release 1.0.1's
 and B0's signoff --early and a planted fault; and each revision's
-synthesized netlist proved equal to its patched RTL. Only `make signoff`
+synthesized netlist proved equal to its patched RTL. The derivative L40
+runs as B0 does, through placement with its floorplan check, signoff
+--early and both proofs, and in a second part B0's bench at 32 lanes on its
+sources, the row availability assertion on the copy with one stage added,
+and its own bench, coverage and mutants. Only `make signoff`
 builds the clock trees, routing, the ECO layouts and the spare cells, proves
 the final netlists equal to the RTL, and runs the whole sign-off and the
-project's own checks. CI passed in a fresh clone of 749794f with an empty
-HOME in 20.4 minutes (1,223 s), beside B0's whole sign-off on the same
+project's own checks; `make LANES=40 signoff` does the same for the
+derivative. CI passed in a fresh clone of aaa8e9e with an empty HOME in
+21.9 minutes (1,317 s), beside the derivative's whole sign-off on the same
 machine; the commits after it change documents, committed views, the run
-record and the sign-off record rows, which CI does not read.
+records and the sign-off record rows, which CI does not read.
 
 build/ is best made a link to a folder outside the checkout. A stage is
 redone when the content of its inputs changes.
