@@ -927,8 +927,9 @@ Floorplan of L40
 The outline is a 1.5:1 rectangle at 52% utilization of the derivative's own
 scan-inserted netlist, by the rule of the Floorplan section, and it is fixed
 at the derivative's RTL freeze. The macros come to 19,583 um2 (five score
-macros, three traceback macros and two tables). Until the freeze the flow
-places a trial outline, which the derivative's layout settings hold.
+macros, three traceback macros and two tables), and the frozen netlist's
+scan-inserted cells to 13,182.4 um2, so the core is 759 rows by 5,692 sites
+(307.37 x 204.93 um) and the die 313.85 x 209.25 um.
 
 ::
 
