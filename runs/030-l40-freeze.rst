@@ -211,8 +211,11 @@ checks. Unset, each runs as before. Release 1.0.1 and B0 were rebuilt from
 these scripts in the working build (``make eco handoff``, whose layout
 stages ran at 4 threads by mistake, and ``make STEPPING=b0 eco-layout
 handoff`` at 8): all 17 hand-off files of each equal their release notes'
-sums. Revision 2, the spare-cell base and revision 3 start from release
-1.0.1's final database, and were not rebuilt here.
+sums. Revision 2, the spare-cell base and revision 3, which start from
+release 1.0.1's final database, were then rebuilt the same way (``make
+ECO=rev3 eco-layout`` and ``make ECO=NAME handoff`` for rev2, spare and
+rev3, at 8 threads): 17 of 17 again for each against release notes 1.3, 1.4
+and 1.4.1, so 85 of 85 hand-off files of the five released designs.
 
 Function of the frozen RTL
 --------------------------

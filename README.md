@@ -27,8 +27,8 @@ Release 1.6, in progress, adds the derivative L40 (brayer_poa_l40): 40
 lanes over five score and three traceback macros, ten macros in all, with
 B0's function and every target of release 1.0.1, for 25% more DP cells a
 cycle. Its ID is 0x504f5103, and software reads the lane count as 8 times
-ID bits 15:12. `make LANES=40` builds it beside the five released designs
-(release 1.0.1 and B0 rebuild byte for byte from the scripts it changed).
+ID bits 15:12. `make LANES=40` builds it beside the five released designs,
+which rebuild byte for byte from the scripts it changed.
 Its RTL is frozen at commit 9ec7dbc, and its
 freeze pass (run 030) ended in SIGNOFF PASS (see Derivative L40 below).
 
@@ -108,10 +108,9 @@ only, so macro timing, power and leakage are estimates.
 | Mutants, all / control (own bench) | >= 85% / 70% | 86.7% / 90.0% | 86.7% / 95.0% (with the extra benches 93.3% / 95.0%) |
 
 The derivative's flow changed scripts that the released designs share, each
-only where the derivative's settings ask: release 1.0.1 and B0, rebuilt from
-them in the working build, give all 17 hand-off files equal to their release
-notes' sums (run 030); revision 2, the spare-cell base and revision 3,
-which start from release 1.0.1's database, were not rebuilt.
+only where the derivative's settings ask. All five released designs were
+rebuilt from them in the working build, and each gives all 17 hand-off
+files equal to its release notes' sums, 85 in all (run 030).
 
 Closed for the derivative: the function at 40 lanes (every bench run, B0's
 bench at 32 lanes on its sources, the row availability assertion and its
