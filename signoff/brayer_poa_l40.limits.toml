@@ -72,5 +72,8 @@ load_ff = 5.0
 figure = "bench_rows_per_kcycle"
 min = 50
 
-# The outline is fixed at the derivative's RTL freeze (1.5:1 at 52% of its scan-inserted netlist)
-# and added here then as a goal on die_area_um2.
+# Outline fixed at the derivative's RTL freeze: a 1.5:1 die of 313.85 x 209.25 um (core 307.37 x 204.93 um),
+# from 52% utilization of its frozen scan-inserted netlist.
+[[goal]]
+figure = "die_area_um2"
+max = 65674
