@@ -93,7 +93,9 @@ so clk_csr rises at the clk edge that follows the cycle after clk_csr_en was
 high. With clk_csr_en high in the cycles that begin at edges 0, 2, 4 and so
 on, clk_csr rises at edges 2, 4, 6, in phase with the AXI4-Lite master's
 clock. clk_csr_en must alternate. When it is high or low in two cycles in a
-row, ``STATUS.PHASE_FAULT`` is set. In test mode the gate is open and the
+row, ``STATUS.PHASE_FAULT`` is set: when clk_csr_en has one level in the clk
+cycles that begin at edges c and c+1, the flag is 1 from the clk cycle that
+begins at edge c+3, and a clear at that edge loses to the set. In test mode the gate is open and the
 clk_csr registers run on clk.
 
 Every cycle statement of this description that counts clk_csr edges as every
@@ -156,8 +158,11 @@ taken.
    * - 29:24
      - status: 0 NODE_LIMIT, 1 EDGE_LIMIT, 2 INDEG_LIMIT, 3 LENGTH_DROP,
        4 BAND_MISS, 5 WEIGHT_SAT
+   * - 31:30
+     - zero
    * - 39:32
-     - subreads kept (fused or building the graph), saturating at 255
+     - subreads kept (fused or building the graph), saturating at 255; a
+       band miss is not counted
    * - 47:40
      - subreads received, saturating at 255
    * - 63:48
@@ -173,6 +178,8 @@ effect in the cycle after both are held, and bvalid rises with it. arready is
 high while no read response is pending, and rvalid rises in the cycle after
 the address is taken. Unmapped addresses and writes to read-only registers
 answer SLVERR (2) and change nothing; reads of unmapped addresses return 0.
+Every address bit is decoded, so an address that is not a multiple of four is
+unmapped.
 
 .. list-table::
    :header-rows: 1
@@ -225,7 +232,7 @@ answer SLVERR (2) and change nothing; reads of unmapped addresses return 0.
      - SUBREADS
      - RO
      - 0
-     - subreads kept
+     - subreads fused or building the graph; a band miss is not counted
    * - 0x028
      - DROPPED
      - RO
@@ -251,7 +258,13 @@ neither PHASE_FAULT, nor STALLED, nor a window in progress.
 
 The counters are 32 bits, wrap, and live in the clk domain. They are reset by
 rst_n and cleared by the CONTROL command, and read over the timed path between
-the two synchronous clocks.
+the two synchronous clocks. The clear acts at clk edge W+2 of its CONTROL
+write (W as defined in Input hold), as CLEAR_STALLED does, and wins over an
+event counted at that edge. WINDOWS counts a packet at the second clk edge
+after the edge at which its cn_tlast beat is taken, so after a clear it counts
+exactly the packets whose cn_tlast beat is taken at W+1 or later: a packet
+sent at W+1 or W+2 is still counted. The other counters count internal
+events, whose cycle the ports do not show.
 
 The ID tells the revisions and the lane counts apart. Each revision keeps
 every register of the one before it.
@@ -486,7 +499,9 @@ Where requests meet
 - A SCORING write while a window is in progress: the window keeps its
   captured parameters.
 - A CONTROL counter clear in the same clk cycle as a counted event: the
-  counter reads 0 afterwards.
+  counter reads 0 afterwards (see Registers for the cycle of each).
+- A PHASE_FAULT clear pulse at the clk edge at which a fault sets the flag:
+  PHASE_FAULT stays 1.
 - A CLEAR_STALLED pulse and a stalled beat at one clk edge, W+2 of the
   write (see Output stall flag): STALLED stays 1.
 - A STATUS read whose address is taken at W+2 of a CLEAR_STALLED write: it
