@@ -192,7 +192,7 @@ BUILD = $(BUILD_ROOT)/l40
 SYNTH_ROOT = $(BUILD)
 ECO_SOURCES = $(BUILD)/src
 ECO_RTL_DIR = $(ECO_SOURCES)
-ECO_MORE_PATCHES = eco/rev3/rtl.patch eco/rev3/model.patch eco/rev3/tb.patch l40/spacing.patch l40/rtl.patch l40/tb.patch
+ECO_MORE_PATCHES = eco/rev3/rtl.patch eco/rev3/model.patch eco/rev3/tb.patch l40/spacing.patch l40/rtl.patch l40/tb.patch l40/reset.patch l40/busy.patch
 CONFIG_NAME = brayer_poa_l40
 OUTLINE_SETTINGS = flow/b0/config.mk flow/l40/config.mk
 VIEWS_COMMITTED = views_l40
@@ -933,7 +933,7 @@ ci-b0:
 ci-l40:
 	$(MAKE) $(CI_PART) LANES=40 ci-flow early equiv EQUIV_NETLIST=$(BUILD_ROOT)/l40/flow/8_place.v
 ci-l40-rtl:
-	$(MAKE) $(CI_PART) LANES=40 bench-32 spacing-fault ci-rtl
+	$(MAKE) $(CI_PART) LANES=40 bench-32 spacing-fault reset-reach reset-reach-fault ci-rtl
 
 # The bench, coverage and mutants on the RTL; mutants joined once the bench passed, and coverage at
 # RTL freeze
@@ -997,3 +997,4 @@ signoff-design: $(SIGNOFF_LAYOUT) handoff
 
 # Derivative L40's bench runs at 32 lanes and its row-availability check (l40/bench.mk)
 -include l40/bench.mk
+-include l40/reset_reach.mk

@@ -43,3 +43,8 @@ export FILL_CELLS += FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 # frozen outline one horizontal edge of the lane array at (50, 108) um ended one track over, and M2
 # at 0.05 cleared it (run 030); with M3 back at 0.05 as well the edge stayed over.
 export ROUTING_LAYER_ADJUSTMENTS = M2 0.05 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0
+
+# Scan
+# Every reset synchronizer stays a plain flip-flop chain, the timed ones too (their instances
+# end in _reset_csr or _timed_reset), so that nothing but each second stage reads its first.
+export SCAN_EXCLUDE = u_clocking.u_*_reset*.*
