@@ -389,9 +389,12 @@ $(FLOW_DIR)/12_vt_recovery.gds: $(STAMP_DIR)/12_vt_recovery_gds.sha
 # The router does not know the deck's end-cap dependent V1 corner spacing, and the sign-off deck
 # samples the die, so the V1 rules of the platform's deck run over all of it. The cells under a
 # marker move one row and their nets are routed again; the ECO's GDS must then have none, apart
-# from those that the kit's own layout of DFFASRHQNx1 makes (two an instance).
+# from those that the kit's own layout of DFFASRHQNx1 makes (two an instance). The derivative L40's
+# timed reset synchronizers are plain DFFHQNx1 flip-flops, whose own layout makes one an instance
+# (as the spare cells' below), so every V1 check of the derivative lists those apart too, the
+# second round's included.
 V1_CHECK = $(PYTHON) flow/via_markers.py --deck $(PLATFORM_DIR)/drc/asap7.lydrc --threads $(THREADS) \
-	--kit-cells 'DFFASRHQNx1_*'
+	--kit-cells 'DFFASRHQNx1_*'$(if $(filter 40,$(LANES)), 'DFFHQNx1_*')
 STAMP_INPUTS_12_vt_recovery_v1 = $(FLOW_DIR)/12_vt_recovery.gds flow/via_markers.py
 $(STAMP_DIR)/12_vt_recovery_v1.sha: $(FLOW_DIR)/12_vt_recovery.gds
 $(FLOW_DIR)/12_vt_recovery_v1.txt: $(STAMP_DIR)/12_vt_recovery_v1.sha
@@ -521,7 +524,9 @@ ECO_CLUSTERS = $(FLOW_DIR)/spare_1_place_added.txt
 STRIP_OUT = $(BUILD)/checks/without_spares
 STRIP_USED =
 # The kit's own layout of DFFHQNx1 makes one V1.S.4 marker an instance, as DFFASRHQNx1's makes two.
+ifneq ($(LANES),40)
 V1_CHECK += 'DFFHQNx1_*'
+endif
 ifeq ($(SPARE_STAGES),base)
 # The spares join no chain: the chains are revision 2's.
 SCAN_CHAIN_REPORT = $(BASE_FLOW_DIR)/scan_chains.txt
