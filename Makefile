@@ -938,7 +938,7 @@ ci-b0:
 ci-l40:
 	$(MAKE) $(CI_PART) LANES=40 ci-flow early equiv EQUIV_NETLIST=$(BUILD_ROOT)/l40/flow/8_place.v
 ci-l40-rtl:
-	$(MAKE) $(CI_PART) LANES=40 bench-32 spacing-fault reset-reach reset-reach-fault ci-rtl
+	$(MAKE) $(CI_PART) LANES=40 bench-32 spacing-fault reset-fault reset-reach reset-reach-fault ci-rtl
 
 # The bench, coverage and mutants on the RTL; mutants joined once the bench passed, and coverage at
 # RTL freeze

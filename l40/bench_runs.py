@@ -47,6 +47,8 @@ def main():
     parser.add_argument("--out", required=True, help="folder for file lists and logs")
     parser.add_argument("--assertion", required=True, help="text of the assertion's failure message")
     parser.add_argument("--fault", action="store_true", help="a fault copy: some run must print the assertion's message")
+    parser.add_argument("--expect", nargs=2, action="append", default=[], metavar=("PLUSARGS", "MESSAGE"),
+                        help="a fault copy: run the design's bench with PLUSARGS alone, which must fail with MESSAGE")
     args = parser.parse_args()
 
     out_dir = pathlib.Path(args.out)
@@ -62,6 +64,8 @@ def main():
         models = [pathlib.Path(model) for macro in config.get("macro", []) for model in macro["model"]]
         cells, _ = cell_files(args.cells_dir)
         runs = bench_runs(design, config)
+        if args.expect:
+            runs = [(design["bench"]["top"], design["bench"]["files"], plusargs) for plusargs, _ in args.expect]
         for path in rtl + models:
             if not path.is_file():
                 raise CheckError("missing input %s" % path)
@@ -91,6 +95,16 @@ def main():
             log.flush()
             returncode = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
         passed, bench_pass, seen, tail = check_log(log_path, returncode, args.assertion)
+        if args.expect:
+            message = args.expect[number - 1][1]
+            seen = next((line.strip() for line in log_path.read_text(errors="replace").splitlines() if message in line), None)
+            failed = returncode != 0 and not bench_pass
+            result = "fault seen" if seen and failed else "FAIL, %s" % ("BENCH PASS" if bench_pass else "%r not printed" % message)
+            failures += 0 if seen and failed else 1
+            print("%-4d %-22s %-50s %s" % (number, top, plusargs, result))
+            if seen:
+                print("     " + seen)
+            continue
         if args.fault:
             result = "%s, bench %s" % ("fault seen" if seen else "fault not seen", "PASS" if bench_pass else "FAIL")
             fault_line = fault_line or seen
@@ -101,6 +115,12 @@ def main():
         if not args.fault and not passed:
             print("\n".join("     " + line for line in tail))
 
+    if args.expect:
+        if failures:
+            print("FAULT RUNS FAIL %d of %d runs did not fail with their message (logs in %s)" % (failures, len(runs), out_dir))
+            return 1
+        print("FAULT RUNS PASS %d runs, each failed with its own message" % len(runs))
+        return 0
     if args.fault:
         if failures:
             print("FAULT RUNS FAIL %d of %d runs could not start (logs in %s)" % (failures, len(runs), out_dir))
