@@ -783,6 +783,10 @@ RESET_VALUES ?= $(SCAN_RESET_DIR)/reset_values.txt
 RESET_LIBS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
 	$(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 RESET_NETS = u_clocking.core_reset_n u_clocking.csr_reset_n u_clocking.core_reset_csr_n
+# The derivative L40's timed resets of the counters and of SCORING, INPUT.HOLD and the command levels
+ifeq ($(LANES),40)
+RESET_NETS += u_clocking.core_reset_timed_n u_clocking.csr_reset_timed_n
+endif
 XCHECK_DIR ?= $(CHECK_DIR)/xcheck
 # A database with spare cells is checked for clocks and scan without its unused spares, which drive
 # nothing and whose inputs and clock pins tie cells hold (flow/spare/strip_spares.tcl checks each
