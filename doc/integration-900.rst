@@ -189,3 +189,11 @@ Estimates
 As for release 1.0.1: the memories' views are typical only, so the memory
 paths, the power and the leakage that rest on them are estimates; the
 timing derates them by 10%.
+
+Known faults
+------------
+
+The 900 MHz grade of release 1.2 has the two faults that the interface
+description lists under Resets, Faults of releases 1.0.1 to 1.5, and the
+integration rule given there for rst_n alone and rst_csr_n alone applies to
+it. The derivative brayer_poa_l40 of release 1.6 carries the mends.

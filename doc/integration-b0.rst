@@ -405,3 +405,11 @@ Estimates
 The SRAM macros' views are typical only, so every path to or from a macro
 pin, the macro power and leakage, the totals that include them and the IR
 drop are estimates, as for the earlier releases.
+
+Known faults
+------------
+
+Stepping B0 has the two faults that the interface description lists under
+Resets, Faults of releases 1.0.1 to 1.5, and the integration rule given there
+for rst_n alone and rst_csr_n alone applies to it. The derivative
+brayer_poa_l40 of release 1.6 carries the mends.

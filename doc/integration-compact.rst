@@ -144,3 +144,11 @@ uncertainty (run 012). The hand-off SDCs in a fresh timer give the same WNS
 (shift FF hold +7.38 against +7.29 ps), 0 unclocked registers and 0
 unconstrained endpoints in every mode and corner, and every port group
 within 2.0 ps of the sign-off (``make OUTLINE=compact check-handoff-sdc``).
+
+Known faults
+------------
+
+The compact outline of release 1.1 has the two faults that the interface
+description lists under Resets, Faults of releases 1.0.1 to 1.5, and the
+integration rule given there for rst_n alone and rst_csr_n alone applies to
+it. The derivative brayer_poa_l40 of release 1.6 carries the mends.

@@ -90,3 +90,11 @@ flops sit between existing ones: HOLD after ``u_csr.r_data_q[1]`` in chain
 15, and the count's two bits after ``u_update.chain_word[59]`` in chain 14
 and after ``u_update.chain_word[47]`` in chain 10. The new scan connections
 are timed in shift mode (hold +5.9 ps at FF, the block's worst).
+
+Known faults
+------------
+
+Revision 2 has the two faults that the interface description lists under
+Resets, Faults of releases 1.0.1 to 1.5, and the integration rule given there
+for rst_n alone and rst_csr_n alone applies to it. The derivative
+brayer_poa_l40 of release 1.6 carries the mends.

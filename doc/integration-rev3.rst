@@ -455,3 +455,11 @@ flops to existing leaves as new sinks. The sign-off configuration of
 revision 3 holds ports, pins, pin order, outline, base layers and clock
 tree against the base, with those four flops as its only exceptions, and
 holds V5 to V8 and M6 to M9 as the base has them.
+
+Known faults
+------------
+
+The spare-cell base and revision 3 have the two faults that the interface
+description lists under Resets, Faults of releases 1.0.1 to 1.5, and the
+integration rule given there for rst_n alone and rst_csr_n alone applies to
+them. The derivative brayer_poa_l40 of release 1.6 carries the mends.

@@ -315,3 +315,11 @@ from a macro pin (timed with 10% derates at every corner), the workload
 power's 34.4 mW of macro power, the 1,031.2 uW of macro leakage in the
 leakage record and the totals that include it, the IR drop that this power
 feeds, and the macro arcs inside the block's Liberty models.
+
+Known faults
+------------
+
+Release 1.0.1 has the two faults that the interface description lists under
+Resets, Faults of releases 1.0.1 to 1.5, and the integration rule given there
+for rst_n alone and rst_csr_n alone applies to it. The derivative
+brayer_poa_l40 of release 1.6 carries the mends.

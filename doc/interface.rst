@@ -207,7 +207,9 @@ unmapped.
      - STATUS
      - RO
      - 0
-     - bit 0 PHASE_FAULT, bit 1 BUSY (a window is in progress), bit 2 HELD
+     - bit 0 PHASE_FAULT, bit 1 BUSY (a window is in progress: from its
+       first header until its consensus packet is sent, windows waiting in
+       the read buffers included; cycles in Input hold), bit 2 HELD
        (the input is held and every window it has begun has been sent),
        bit 3 STALLED (the consensus collector has held a beat back since
        STALLED was last cleared); bits 31:4 read 0
@@ -379,6 +381,14 @@ that write rises. It is also a clk edge.
    * - HELD falls
      - the clk cycle that begins at W of a write of HOLD = 0, or at the
        clk_csr edge at which rst_csr_n clears HOLD
+   * - BUSY rises, the header that begins a window taken at clk edge H
+     - the clk cycle that begins at H, so a STATUS read whose address is
+       taken at H+1 or later shows it (brayer_poa_l40); on releases 1.0.1
+       to 1.5 only after the last beat of the window's first packet
+   * - BUSY falls, the cn_tlast beat of the last owed window taken at clk
+       edge T
+     - the clk cycle that begins at T+2, so a read whose address is taken at
+       T+3 or later shows 0, unless a header has begun another window
 
 A STATUS read returns HELD as it stands in the last clk cycle of the clk_csr
 cycle in which its read address is taken, since the read data register
@@ -471,19 +481,23 @@ at W+1, and STALLED falls at W+2 unless the stream stalls then.
 STALLED and its clear path under the resets:
 
 - rst_n alone clears STALLED and the clear pulse at the first clk edge at
-  which it is asserted. The csr readies are low from the moment rst_n is
-  asserted until the third clk_csr edge at which it is high again (see
-  Resets), so every read whose address is taken after that returns STALLED 0
-  until the next stall. A CLEAR_STALLED write that the port already held
+  which it is asserted. The csr readies are low from the second clk_csr edge
+  at which rst_n is asserted on brayer_poa_l40, and from the moment it is
+  asserted on releases 1.0.1 to 1.5, until the third clk_csr edge at which it
+  is high again (see Resets), so every read whose address is taken after
+  that returns STALLED 0 until the next stall. A CLEAR_STALLED write that the port already held
   takes effect as usual at W, but its pulse is lost when the clk domain is in
   reset at clk edge W+1, that is, when rst_n is low at any of the clk edges
   W-1, W and W+1. This changes nothing that can be seen, since STALLED is 0
   then and cn_tvalid stays low until a window has been sent.
 - rst_csr_n alone keeps STALLED, and the clk domain keeps watching the stream,
   so a stall while rst_csr_n is asserted is recorded. It clears the command
-  level at the first clk_csr edge at which it is asserted. A write whose W has
-  not come when rst_csr_n is asserted is lost with the rest of the port's
-  state. A level already raised at W has given its pulse at W+1 before
+  level at the third clk_csr edge at which it is asserted on brayer_poa_l40,
+  and at the first on releases 1.0.1 to 1.5. A write whose W comes after the
+  first clk_csr edge at which rst_csr_n is asserted is lost with the rest of
+  the port's state; on brayer_poa_l40 a write whose W is that first edge
+  still takes effect and gives its command, and on releases 1.0.1 to 1.5 it
+  is lost too. A level already raised at W has given its pulse at W+1 before
   rst_csr_n can clear it at W+2, so that clear completes and STALLED falls at
   W+2 as usual. The first read after rst_csr_n, taken at the third clk_csr
   edge at which rst_csr_n is high, returns STALLED as it stands, stalls
@@ -529,13 +543,28 @@ Resets
 
 Both resets are asserted asynchronously and released synchronously, each by a
 two-stage synchronizer on its own clock. The synchronizer's output falls as
-soon as its reset port is asserted. Every register that a reset clears takes
-that output synchronously, as a term of its data input, at the next rising
-edge of its own clock, so rst_n acts at the first clk edge and rst_csr_n at
-the first clk_csr edge at which it is asserted. Only the port outputs of the
-table below fall at once, since the synchronizer output also gates them.
-Each reset is the reset of its interface, so the partner on that interface is
-reset with it, as AXI requires.
+soon as its reset port is asserted, and registers read only inside that
+reset's domain take it synchronously, as a term of their data input, at the
+next rising edge of their own clock: rst_n acts at the first clk edge and
+rst_csr_n at the first clk_csr edge at which it is asserted. Each reset is the
+reset of its interface, so the partner on that interface is reset with it, as
+AXI requires, and the port outputs of the first table below fall at once,
+since the synchronizer output also gates them.
+
+On brayer_poa_l40 every register that is read across the two resets takes
+its reset from a timed synchronizer, which samples its domain's synchronizer
+output at two clock edges and so asserts and releases only at edges of its
+clock. SCORING, INPUT.HOLD and the CONTROL command levels, which the clk
+domain reads, take their reset values at the third clk_csr edge at which
+rst_csr_n is asserted. The event counters, which the AXI4-Lite port reads,
+take theirs at the third clk edge at which rst_n is asserted. The term of the
+clk domain's reset that closes the AXI4-Lite readies falls at the second
+clk_csr edge at which rst_n is asserted. None of these changes between edges
+of its clock, so none loads a mix of old and reset bits, and while rst_csr_n
+is high csr_awready, csr_wready and csr_arready change only at clk_csr edges:
+the master and the port see each handshake alike. The designs of releases
+1.0.1 to 1.5 take all of them from the first synchronizer (see Faults of
+releases 1.0.1 to 1.5 below).
 
 .. list-table::
    :header-rows: 1
@@ -549,24 +578,40 @@ reset with it, as AXI requires.
        STATUS.PHASE_FAULT, STATUS.STALLED, the clk command pulses, the count
        of windows begun and unsent; not HOLD
      - 4 clk cycles
-     - sr_tready, cn_tvalid low from the cycle it is asserted; csr_awready,
-       csr_wready and csr_arready low too, since the logic behind the
-       AXI4-Lite port is in reset
+     - sr_tready, cn_tvalid low from the cycle it is asserted. csr_awready,
+       csr_wready and csr_arready low, since the logic behind the AXI4-Lite
+       port is in reset: on brayer_poa_l40 from the second clk_csr edge at
+       which rst_n is asserted, on releases 1.0.1 to 1.5 from the moment it
+       is asserted
    * - rst_csr_n
      - SCORING, INPUT.HOLD, the CONTROL command levels, the AXI4-Lite port
        state; not STALLED
      - 4 clk_csr cycles (8 clk cycles)
      - every csr ready and valid output low from the cycle it is asserted
 
-rst_n alone leaves SCORING, any held AXI4-Lite write and clk_csr running.
-A command written while rst_n is asserted is not accepted. The register that
-samples clk_csr_en is not reset, so clk_csr keeps its phase through rst_n.
-rst_csr_n alone leaves windows in progress untouched, since they hold their
-own parameters.
+rst_n alone leaves SCORING, any held AXI4-Lite write and clk_csr running. The
+register that samples clk_csr_en is not reset, so clk_csr keeps its phase
+through rst_n. rst_csr_n alone leaves windows in progress untouched, since
+they hold their own parameters.
+
+On brayer_poa_l40 a transfer taken at the first or the second clk_csr edge at
+which rst_n is asserted completes as any other. A write to SCORING or INPUT
+takes effect at its W. A CONTROL write answers OKAY, but its command is lost
+in the clk domain's reset. A read returns the registers as they stand in the
+clk cycle before the edge that takes its address, so the clk domain's fields
+may already read their reset values (the counters from the third clk edge at
+which rst_n is asserted). An address or data beat that the port has not
+taken by the second edge waits until the readies return. On releases 1.0.1
+to 1.5 no transfer is taken from the moment rst_n is asserted, but see the
+first fault below.
 
 A synchronizer releases its domain at the second edge of its own clock at
 which the reset port is high. The ports then take their first transfers as
-follows, with R the first clk edge at which rst_n is high.
+follows, with R the first clk edge at which rst_n is high. The timed
+synchronizers release two edges of their clock later than their domain; a
+SCORING, INPUT or CONTROL write that the port takes in between wins over the
+reset, and no counted event comes that soon after rst_n, so the later release
+cannot be seen at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -600,15 +645,46 @@ awready and wready low until it takes effect. rst_n alone keeps HOLD, so if
 HOLD is 1 when rst_n ends, the input is at a boundary and takes no header
 until HOLD is written 0. HELD then reads 1, since no window has begun.
 
-rst_csr_n alone clears HOLD at the first clk_csr rising edge at which it is
-asserted. The clear is synchronous: the reset synchronizer's output falls at
-once, and HOLD takes it at that edge. HELD falls in the clk cycle that begins at that edge, and from then
-on sr_tready follows the read buffers, so a held input resumes. With both
-resets asserted together, HOLD and the count of windows are both cleared, and
-after both end the input takes a header at R+2. Released together, the
-AXI4-Lite port takes its first transfer at the fourth clk_csr edge at which
-both are high, one clk_csr cycle after the time of rst_csr_n alone.
+rst_csr_n alone clears HOLD synchronously: at the third clk_csr edge at which
+it is asserted on brayer_poa_l40, and at the first on releases 1.0.1 to 1.5.
+HELD falls in the clk cycle that begins at that edge, and from then on
+sr_tready follows the read buffers, so a held input resumes. With both resets
+asserted together, HOLD and the count of windows are both cleared, and after
+both end the input takes a header at R+2. Released together, the AXI4-Lite
+port takes its first transfer at the fourth clk_csr edge at which both are
+high, one clk_csr cycle after the time of rst_csr_n alone.
 
 An INPUT write that the AXI4-Lite port already holds when rst_n is asserted
-takes effect as usual, since the port runs on clk_csr. A new write is not
-accepted while rst_n is asserted.
+takes effect as usual, since the port runs on clk_csr.
+
+Faults of releases 1.0.1 to 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every design of releases 1.0.1 to 1.5 (1.0.1, the compact outline of 1.1, the
+900 MHz grade of 1.2, revision 2, the spare-cell base, revision 3 and
+stepping B0) has the two faults below. brayer_poa_l40 of release 1.6 has
+neither.
+
+1. rst_n alone can split an AXI4-Lite handshake. The readies fall within
+   about 100 ps of rst_n, between two clk_csr edges, through the
+   asynchronous clear of the clk domain's reset synchronizer and of its
+   copy on clk_csr. A master that samples a ready as high at a clk_csr edge
+   that the port already sees low counts a transfer that the port did not
+   take: a read then never gets its R beat and the master waits forever, or
+   a write never gets its B beat. With the delays the other way round, or a
+   register at that edge going metastable, the port takes a request that the
+   master did not see taken, so a write is done twice or an R beat comes that
+   no read is owed, and the captured address and read data can mix old and
+   new bits. In the same way SCORING, INPUT.HOLD and the command levels can
+   load a mix of old and reset bits at the first clk_csr edge of rst_csr_n
+   alone, and a window whose first header is taken in the next two clk cycles
+   can capture that mix; HOLD can then change sr_tready between clk edges. A
+   counter read whose address is taken at the clk_csr edge after rst_n is
+   asserted can return a mix of its old value and 0. Integration rule for
+   these designs: assert rst_n alone only while the AXI4-Lite master offers
+   no request and has none outstanding, or assert rst_csr_n with it, and
+   assert rst_csr_n alone only while the subread source offers no header.
+2. STATUS.BUSY reads 0 while a window that has begun is still receiving its
+   first packet: it rises only when that packet's last beat has been taken.
+   With HOLD set, HELD still tells whether every window begun has been
+   sent.

@@ -143,6 +143,13 @@ three SPEF files are one extraction and have one sum.
 Open
 ----
 
+- Two faults found after this release stay in its design (the interface
+  description, Resets, Faults of releases 1.0.1 to 1.5): rst_n alone can
+  split an AXI4-Lite handshake, and rst_csr_n alone can leave a mix of old
+  and reset bits in SCORING for a clk_csr cycle; STATUS.BUSY
+  reads 0 while a window's first packet is coming in. The interface
+  description gives the integration rule that avoids the first. The
+  derivative brayer_poa_l40 of release 1.6 carries the mends.
 - clk insertion at SS is 347.7 ps, 2.3 ps inside the limit, and 16.2 ps later
   than release 1.0.1's; a spine balanced for one outline has to allow the
   difference for the other.

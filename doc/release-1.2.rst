@@ -150,6 +150,13 @@ the release run below.
 Open
 ----
 
+- Two faults found after this release stay in its design (the interface
+  description, Resets, Faults of releases 1.0.1 to 1.5): rst_n alone can
+  split an AXI4-Lite handshake, and rst_csr_n alone can leave a mix of old
+  and reset bits in SCORING for a clk_csr cycle; STATUS.BUSY
+  reads 0 while a window's first packet is coming in. The interface
+  description gives the integration rule that avoids the first. The
+  derivative brayer_poa_l40 of release 1.6 carries the mends.
 - The margin is thinner than release 1.0.1's: +8.6 ps of setup at SS with
   1,105 endpoints within 50 ps (559 at 800 MHz); the prefix maximum and the
   lanes' compare-and-select lead. The worst paths launch from prefix-network

@@ -156,6 +156,13 @@ agreement check (24 items). The sha256 of every view of release run 020::
 Open
 ----
 
+- Two faults found after this release stay in its design (the interface
+  description, Resets, Faults of releases 1.0.1 to 1.5): rst_n alone can
+  split an AXI4-Lite handshake, and rst_csr_n alone can leave a mix of old
+  and reset bits in SCORING and INPUT.HOLD for a clk_csr cycle; STATUS.BUSY
+  reads 0 while a window's first packet is coming in. The interface
+  description gives the integration rule that avoids the first. The
+  derivative brayer_poa_l40 of release 1.6 carries the mends.
 - The worst hold path is now the ECO's: the scan input of the count's first
   flop, +5.9 ps at FF in both modes, against release 1.0.1's +6.6 ps.
 - clk_csr skew rose to 14.9 ps at SS, with HOLD at the far end of the

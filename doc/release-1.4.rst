@@ -201,6 +201,13 @@ Revision 3 (views_rev3/, run 022)::
 Open
 ----
 
+- Two faults found after this release stay in its design (the interface
+  description, Resets, Faults of releases 1.0.1 to 1.5): rst_n alone can
+  split an AXI4-Lite handshake, and rst_csr_n alone can leave a mix of old
+  and reset bits in SCORING and INPUT.HOLD for a clk_csr cycle; STATUS.BUSY
+  reads 0 while a window's first packet is coming in. The interface
+  description gives the integration rule that avoids the first. The
+  derivative brayer_poa_l40 of release 1.6 carries the mends.
 - The release run (``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone
   of the release commit) has not been run; the fresh-clone rebuild of the
   layouts and views above stands in for its build half only.

@@ -253,6 +253,13 @@ committed views and the record rows, none of which CI reads.
 Open
 ----
 
+- Two faults found after this release stay in its design (the interface
+  description, Resets, Faults of releases 1.0.1 to 1.5): rst_n alone can
+  split an AXI4-Lite handshake, and rst_csr_n alone can leave a mix of old
+  and reset bits in SCORING and INPUT.HOLD for a clk_csr cycle; STATUS.BUSY
+  reads 0 while a window's first packet is coming in. The interface
+  description gives the integration rule that avoids the first. The
+  derivative brayer_poa_l40 of release 1.6 carries the mends.
 - At most 72,000 placed cells: missed, 87,129. Three attempts, each
   measured: the inversion taken into the logic (second synthesis run:
   registers with an inverter as only load 45.2% to 18.4% in synthesis, but

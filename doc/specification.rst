@@ -808,12 +808,14 @@ Derivative L40: 40 lanes
 The derivative brayer_poa_l40 of release 1.6 computes 40 lanes a row instead
 of 32, for 25% more DP cells a cycle on the same ports, modes, clocks and
 targets as release 1.0.1. Its function is stepping B0's, that is revision
-3's, and its RTL is B0's with two patches. ``l40/spacing.patch`` adds the
+3's, and its RTL is B0's with four patches. ``l40/spacing.patch`` adds the
 assertion on row availability. ``l40/rtl.patch`` sets LANES to 40 in
 ``poa_pkg``, adds the lane count to the ID, and sizes by LANES three things
 that were written for 32 lanes: the walker's lane index, the walker's band
 offset clamp and the base window that carries a node's read bases from the
-subread input through the sequencer to the lane array. Every size below
+subread input through the sequencer to the lane array. ``l40/reset.patch``
+and ``l40/busy.patch`` mend two faults that every earlier design has (see
+Resets and BUSY of L40 below). Every size below
 follows from LANES in the RTL, and the model takes the lane count as an
 option (``--lanes 40``). The top module stays brayer_poa with the same ports
 and port prefixes, in the modes func and shift with clk at 1.25 ns and
@@ -920,6 +922,54 @@ goal stays at 50 rows per 1,000 cycles on the sustained workload, which at
 40 lanes is 2,000 DP cells per 1,000 cycles against 1,600 at 32. The
 workload's bench run reports rows_per_kcycle, and the cell rate is 40 times
 that figure.
+
+Resets and BUSY of L40
+~~~~~~~~~~~~~~~~~~~~~~
+
+Registers that a partner outside their own reset reads take their reset
+from a timed synchronizer in ``u_clocking``: a ``poa_reset_sync`` with
+ASYNC_ASSERT 0, two plain flip-flops that sample their domain's synchronizer
+output, so the reset asserts and releases only at edges of their clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timed reset
+     - Clock, input
+     - Registers
+     - Read by
+   * - core_reset_csr_n
+     - clk_csr, core_reset_n
+     - the term that closes csr_awready, csr_wready and csr_arready
+     - the AXI4-Lite master
+   * - csr_reset_timed_n
+     - clk_csr, csr_reset_n
+     - SCORING, INPUT.HOLD, the three command levels
+     - the clk domain
+   * - core_reset_timed_n
+     - clk, core_reset_n
+     - the five event counters
+     - the AXI4-Lite port
+
+core_reset_csr_n existed before, with an asynchronous clear from
+core_reset_n, so the readies fell between clk_csr edges. Each of these
+resets asserts two edges after its domain's and releases two edges after it.
+On release, a SCORING, INPUT or CONTROL write that the port takes before
+csr_reset_timed_n releases wins over it, and the RTL asserts that no counted
+event comes while the counters are still in reset after rst_n (counter
+release). The raw resets still reach only the first synchronizers'
+asynchronous pins, and every synchronizer flop stays out of the scan chains.
+Registers read only inside their own reset keep the first synchronizer's
+output, which is harmless there. The project's reset reach check (make
+LANES=40 reset-reach) reads the RTL with test_mode at 0 and follows each
+reset port through the logic and through asynchronous clears: rst_n may not
+reach an AXI4-Lite output, a clk_csr register or a counter, and rst_csr_n
+only the AXI4-Lite port's own registers and outputs.
+
+STATUS bit 1 reads BUSY as the window control's busy term or a non-zero
+count of windows begun and not yet sent, which the subread input keeps for
+HELD, so BUSY is 1 from the header that begins a window until that window's
+consensus packet is sent.
 
 Floorplan of L40
 ~~~~~~~~~~~~~~~~

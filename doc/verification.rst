@@ -1141,5 +1141,58 @@ bench-32``. ``make LANES=40 spacing-fault`` runs the bench on a copy of
 the RTL with one stage added to the lane array's pipeline, made in the
 build folder, and the assertion must fail there.
 
-The results stand in runs 029 and 030, with the coverage and mutant
+Resets and BUSY at L40
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative carries the mends of the interface description's Resets and
+STATUS.BUSY (l40/reset.patch, l40/busy.patch), and its bench the checks of
+them (l40/reset_tb.patch, applied after the two). B0's bench at 32 lanes
+(``make LANES=40 bench-32``) keeps those checks, since only the ID patch is
+taken back there.
+
+- Every run: the port rule holds csr_awready, csr_wready and csr_arready low
+  from the second clk_csr edge at which rst_n is asserted until the third at
+  which it is high, and a monitor fails any change of the three between
+  clk_csr edges while rst_csr_n is high.
+- ``test=reset_core``: rst_n alone asserted between the master's sample
+  point and the next clk_csr edge, and again before the sample point, with a
+  SCORING write and a STATUS read offered; the master counts both as taken
+  at that edge, and each must get exactly one OKAY response, the write taking
+  effect. A WINDOWS read taken at the third clk edge of rst_n returns the
+  count before the reset, since the counters reset at that edge.
+- ``test=registers``: four 200-base windows, each held for 400 cycles after
+  its header and two base beats, with STATUS read at every clk_csr edge
+  around the header and the cn_tlast beat: BUSY reads 0 at the header's edge
+  H and 1 from H+1, 1 at T+1 and T+2 after the cn_tlast edge T, and 0 from
+  T+3.
+- ``test=reset_csr``: HOLD clears at the third clk_csr edge of rst_csr_n in
+  both phases of the master clock, a window begun there aligns with the
+  reset SCORING, and a CONTROL write whose W is the first clk_csr edge of
+  rst_csr_n gives its command.
+- An assertion in the RTL (counter release) fails any counted event while
+  the counters are still in reset after the clk domain's release.
+
+``make LANES=40 reset-fault`` runs the steps on a copy without the two
+mends, and passes only where the edge monitor, the handshake step and the
+BUSY step each fail with their own message, and the readies rule on a copy
+whose readies stay open through rst_n. In zero-delay simulation a mix of old
+and reset bits cannot show, so the structural side stands in the reset reach
+check (``make LANES=40 reset-reach``, flow/check_reset_reach.py): it reads the
+RTL flat with test_mode at 0 and follows each reset port through the logic
+and through asynchronous clears, and fails where rst_n reaches an AXI4-Lite
+output, a clk_csr register or a counter, or rst_csr_n anything but the
+AXI4-Lite port's own registers and outputs and its synchronizers.
+``make LANES=40 reset-reach-fault`` runs it on the RTL without
+l40/reset.patch, where it must fail on SCORING, INPUT.HOLD, the command
+levels, the counters, the port registers and the readies. All four targets
+run in CI.
+
+Not covered: an INPUT write whose W is the first clk_csr edge of rst_csr_n
+(HOLD then reads 1 for two clk_csr cycles before it clears), and in test
+mode a capture with rst_csr_n low loads the reset values of SCORING,
+INPUT.HOLD and the command levels only when the scan-loaded port state holds
+no write to fire, since the write wins over the timed reset; the scan reset
+check counts those 36 flops as unknown.
+
+The results stand in runs 029, 030 and 031, with the coverage and mutant
 figures of signoff/brayer_poa_l40.toml.
