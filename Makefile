@@ -201,6 +201,10 @@ PLACEMENT_PICTURE = doc/layout-l40-placement.png
 DESIGN_JSON = design_l40.json
 STAGE_SCRIPT_DIR := flow/l40 $(STAGE_SCRIPT_DIR)
 DRC_ECO_SECOND = 1
+# The hand-off parasitics come from the routed database written and read back, as the sign-off
+# extracts its own (flow/handoff_parasitics.tcl): in run 031 the DEF as read numbered one net's
+# nodes otherwise. A hand-off setting, so it stands here and not among the layout settings.
+HANDOFF_PARASITICS_REREAD = 1
 endif
 ECO_RTL_DIR ?= $(ECO_SOURCES)
 export OUTLINE GRADE CONFIG_NAME
@@ -692,7 +696,9 @@ handoff: $(HANDOFF_LEAKAGE_DBS) $(HANDOFF_GDS) $(HANDOFF_DEF)
 	done
 	@$(PYTHON) flow/leakage_record.py --rows $(HANDOFF_WORK)/leakage_rows.txt --closed $(CLOSED_DB) \
 		--final $(HANDOFF_DB) --out $(HANDOFF_DIR)/leakage.txt
-	@$(HANDOFF_EXTRACT_RUN) flow/handoff_parasitics.tcl > $(HANDOFF_WORK)/parasitics.log 2>&1 || \
+	@$(if $(HANDOFF_PARASITICS_REREAD),HANDOFF_PARASITICS_STEP=db $(HANDOFF_EXTRACT_RUN) flow/handoff_parasitics.tcl \
+		> $(HANDOFF_WORK)/parasitics_db.log 2>&1 || { tail -20 $(HANDOFF_WORK)/parasitics_db.log; exit 1; }; \
+		HANDOFF_PARASITICS_STEP=extract )$(HANDOFF_EXTRACT_RUN) flow/handoff_parasitics.tcl > $(HANDOFF_WORK)/parasitics.log 2>&1 || \
 		{ tail -20 $(HANDOFF_WORK)/parasitics.log; exit 1; }
 	@grep "^Handoff" $(HANDOFF_WORK)/parasitics.log
 	@for step in $(HANDOFF_CORNERS) block; do \

@@ -7,17 +7,41 @@
 # sign-off's, line for line below the header (check_handoff_sdc.py holds it to that).
 #
 # The kit has one set of extraction rules, so one extraction serves the three corners.
+#
+# The sign-off reads the DEF, writes a database and extracts from that database read back. The
+# extractor numbers a net's nodes in the order of its wire in the database, and for one net of the
+# derivative L40's run 031 that order differed between the DEF as read and the database read back,
+# so 35 lines of the SPEF differed from the sign-off's; the cut resistances, which the sign-off
+# sets from decimal figures, changed the numbering of that net too. Where HANDOFF_PARASITICS_STEP
+# is set, this script runs in two sessions as the sign-off does: "db" writes the database, and
+# "extract" reads it back, sets the cut resistances as the sign-off does and extracts. Unset, one
+# session reads the DEF and extracts, as for the released designs, whose release runs found their
+# SPEF equal to the sign-off's.
 set top $::env(DESIGN_TOP)
 set name $::env(HANDOFF_NAME)
 set out_dir $::env(HANDOFF_DIR)
-set lef_dir $::env(PLATFORM_DIR)/lef
-foreach lef [concat [list $lef_dir/asap7_tech_1x_201209.lef] [lsort [glob $lef_dir/asap7sc7p5t_28_*_1x_220121a.lef]] \
-    [lmap macro $::env(MACRO_NAMES) { string cat $lef_dir/$macro.lef }]] {
-  read_lef $lef
+set step [expr {[info exists ::env(HANDOFF_PARASITICS_STEP)] ? $::env(HANDOFF_PARASITICS_STEP) : "all"}]
+if {$step ni {all db extract}} {
+  error "handoff parasitics: HANDOFF_PARASITICS_STEP is db or extract, not $step"
 }
-read_def $::env(HANDOFF_DEF)
+set database $::env(HANDOFF_WORK)/parasitics.odb
+if {$step eq "extract"} {
+  read_db $database
+} else {
+  set lef_dir $::env(PLATFORM_DIR)/lef
+  foreach lef [concat [list $lef_dir/asap7_tech_1x_201209.lef] [lsort [glob $lef_dir/asap7sc7p5t_28_*_1x_220121a.lef]] \
+      [lmap macro $::env(MACRO_NAMES) { string cat $lef_dir/$macro.lef }]] {
+    read_lef $lef
+  }
+  read_def $::env(HANDOFF_DEF)
+}
 if {[[ord::get_db_block] getName] ne $top} {
-  error "handoff parasitics: the DEF holds [[ord::get_db_block] getName], not $top"
+  error "handoff parasitics: the layout holds [[ord::get_db_block] getName], not $top"
+}
+if {$step eq "db"} {
+  write_db $database
+  puts "Handoff parasitics: database $database"
+  exit
 }
 
 # Cut resistances
@@ -34,8 +58,14 @@ foreach {line layer kilohms} [regexp -all -inline -line {^\s*set_layer_rc\s+-via
   if {$tech_layer eq "NULL"} {
     error "handoff parasitics: the RC settings name cut layer $layer, which the technology lacks"
   }
-  $tech_layer setResistance [expr {$kilohms * 1000.0}]
-  puts [format "Handoff parasitics: %s %.1f ohm a cut" $layer [expr {$kilohms * 1000.0}]]
+  set ohms [expr {$kilohms * 1000.0}]
+  if {$step ne "all"} {
+    # The sign-off sets each cut's resistance from its decimal figure in ohms: 8.2 ohm is not
+    # the double that 8.20E-03 times 1000 gives, and the extractor merges segments by resistance.
+    set ohms [expr {double([format %.6g $ohms])}]
+  }
+  $tech_layer setResistance $ohms
+  puts [format "Handoff parasitics: %s %.1f ohm a cut" $layer $ohms]
   incr cuts
 }
 if {$cuts == 0} {
@@ -68,3 +98,6 @@ foreach corner $::env(HANDOFF_CORNERS) {
   puts "Handoff parasitics: $spef"
 }
 file delete $raw
+if {$step eq "extract"} {
+  file delete $database
+}
