@@ -61,19 +61,19 @@ brayer_poa_compact,timed_endpoints,86521
 brayer_poa_compact,wire_length_um,906182
 brayer_poa_l40,bench_cycles,78991
 brayer_poa_l40,bench_rows_per_kcycle,68.68
-brayer_poa_l40,cell_area_um2,15002.1
+brayer_poa_l40,cell_area_um2,14898.2
 brayer_poa_l40,core_area_um2,62988.9
 brayer_poa_l40,die_area_um2,65672.7
 brayer_poa_l40,excepted_endpoints,12
 brayer_poa_l40,exceptions,8
-brayer_poa_l40,hold_slack_ns,0.009809
+brayer_poa_l40,hold_slack_ns,0.010896
 brayer_poa_l40,max_delays_ns,3.75
 brayer_poa_l40,period_ns,1.25
-brayer_poa_l40,power_mw,49.4923
-brayer_poa_l40,setup_slack_ns,0.017753
-brayer_poa_l40,synth_cells,90695
-brayer_poa_l40,timed_endpoints,103651
-brayer_poa_l40,wire_length_um,1.21425e+06
+brayer_poa_l40,power_mw,49.3018
+brayer_poa_l40,setup_slack_ns,0.00731
+brayer_poa_l40,synth_cells,90907
+brayer_poa_l40,timed_endpoints,103618
+brayer_poa_l40,wire_length_um,1.23767e+06
 brayer_poa_rev2,bench_cycles,78991
 brayer_poa_rev2,bench_rows_per_kcycle,68.68
 brayer_poa_rev2,cell_area_um2,12872.8

@@ -3,9 +3,9 @@
 # Port budgets count from the clock arrival at a reference register, the one nearest the mean arrival
 # of its clock, as the project's SDC counts them; here from the median arrival of the registers near
 # the mean. Measured on the routed block at FF, from the clock edge:
-#   clk      early 180.8 to 183.3 ps (median 182.1), late 209.1 to 212.0 ps (median 210.6) over 2031 registers within 0.5 ps of the mean 196.3 ps (19701 registers)
-#   clk_csr  early 181.3 to 182.2 ps (median 181.7), late 210.7 to 211.8 ps (median 211.3) over 121 registers within 0.5 ps of the mean 196.5 ps (129 registers)
-#            source latency early 152.6 ps, late 177.3 ps at u_clocking.u_csr_gate.u_cell/GCLK, which the timer adds itself
+#   clk      early 180.0 to 182.8 ps (median 181.4), late 208.3 to 211.4 ps (median 209.9) over 978 registers within 0.5 ps of the mean 195.6 ps (19703 registers)
+#   clk_csr  early 178.1 to 178.9 ps (median 178.4), late 206.7 to 207.7 ps (median 207.1) over 116 registers within 0.5 ps of the mean 192.8 ps (131 registers)
+#            source latency early 148.5 ps, late 172.1 ps at u_clocking.u_csr_gate.u_cell/GCLK, which the timer adds itself
 # An input delay is its budget plus the median late (-max) or early arrival (-min), an output delay its
 # budget less the same figure, each less the source latency of a generated clock, as the comment above
 # each delay shows.
@@ -82,74 +82,74 @@ set_load 5 [get_ports {scan_out[*]}]
 set_load 5 [get_ports sr_tready]
 
 # Subread stream and clock phase
-# -max budget 500 + median late arrival of clk 210.6 = 710.6
-set_input_delay -clock clk -max 710.6 [get_ports clk_csr_en]
-set_input_delay -clock clk -max 710.6 [get_ports {sr_tdata[*]}]
-set_input_delay -clock clk -max 710.6 [get_ports sr_tlast]
-set_input_delay -clock clk -max 710.6 [get_ports sr_tvalid]
-# -min budget 0 + median early arrival of clk 182.1 = 182.1
-set_input_delay -clock clk -min 182.1 [get_ports clk_csr_en]
-set_input_delay -clock clk -min 182.1 [get_ports {sr_tdata[*]}]
-set_input_delay -clock clk -min 182.1 [get_ports sr_tlast]
-set_input_delay -clock clk -min 182.1 [get_ports sr_tvalid]
-# -max budget 500 - median late arrival of clk 210.6 = 289.4
-set_output_delay -clock clk -max 289.4 [get_ports sr_tready]
-# -min budget 0 - median early arrival of clk 182.1 = -182.1
-set_output_delay -clock clk -min -182.1 [get_ports sr_tready]
+# -max budget 500 + median late arrival of clk 209.9 = 709.9
+set_input_delay -clock clk -max 709.9 [get_ports clk_csr_en]
+set_input_delay -clock clk -max 709.9 [get_ports {sr_tdata[*]}]
+set_input_delay -clock clk -max 709.9 [get_ports sr_tlast]
+set_input_delay -clock clk -max 709.9 [get_ports sr_tvalid]
+# -min budget 0 + median early arrival of clk 181.4 = 181.4
+set_input_delay -clock clk -min 181.4 [get_ports clk_csr_en]
+set_input_delay -clock clk -min 181.4 [get_ports {sr_tdata[*]}]
+set_input_delay -clock clk -min 181.4 [get_ports sr_tlast]
+set_input_delay -clock clk -min 181.4 [get_ports sr_tvalid]
+# -max budget 500 - median late arrival of clk 209.9 = 290.1
+set_output_delay -clock clk -max 290.1 [get_ports sr_tready]
+# -min budget 0 - median early arrival of clk 181.4 = -181.4
+set_output_delay -clock clk -min -181.4 [get_ports sr_tready]
 
 # Consensus stream
-# -max budget 560 + median late arrival of clk 210.6 = 770.6
-set_input_delay -clock clk -max 770.6 [get_ports cn_tready]
-# -min budget 0 + median early arrival of clk 182.1 = 182.1
-set_input_delay -clock clk -min 182.1 [get_ports cn_tready]
-# -max budget 560 - median late arrival of clk 210.6 = 349.4
-set_output_delay -clock clk -max 349.4 [get_ports {cn_tdata[*]}]
-set_output_delay -clock clk -max 349.4 [get_ports cn_tlast]
-set_output_delay -clock clk -max 349.4 [get_ports cn_tvalid]
-# -min budget 0 - median early arrival of clk 182.1 = -182.1
-set_output_delay -clock clk -min -182.1 [get_ports {cn_tdata[*]}]
-set_output_delay -clock clk -min -182.1 [get_ports cn_tlast]
-set_output_delay -clock clk -min -182.1 [get_ports cn_tvalid]
+# -max budget 560 + median late arrival of clk 209.9 = 769.9
+set_input_delay -clock clk -max 769.9 [get_ports cn_tready]
+# -min budget 0 + median early arrival of clk 181.4 = 181.4
+set_input_delay -clock clk -min 181.4 [get_ports cn_tready]
+# -max budget 560 - median late arrival of clk 209.9 = 350.1
+set_output_delay -clock clk -max 350.1 [get_ports {cn_tdata[*]}]
+set_output_delay -clock clk -max 350.1 [get_ports cn_tlast]
+set_output_delay -clock clk -max 350.1 [get_ports cn_tvalid]
+# -min budget 0 - median early arrival of clk 181.4 = -181.4
+set_output_delay -clock clk -min -181.4 [get_ports {cn_tdata[*]}]
+set_output_delay -clock clk -min -181.4 [get_ports cn_tlast]
+set_output_delay -clock clk -min -181.4 [get_ports cn_tvalid]
 
 # AXI4-Lite
-# -max budget 1100 + median late arrival of clk_csr less source latency 34.0 = 1134.0
-set_input_delay -clock clk_csr -max 1134.0 [get_ports {csr_araddr[*]}]
-set_input_delay -clock clk_csr -max 1134.0 [get_ports csr_arvalid]
-set_input_delay -clock clk_csr -max 1134.0 [get_ports {csr_awaddr[*]}]
-set_input_delay -clock clk_csr -max 1134.0 [get_ports csr_awvalid]
-set_input_delay -clock clk_csr -max 1134.0 [get_ports csr_bready]
-set_input_delay -clock clk_csr -max 1134.0 [get_ports csr_rready]
-set_input_delay -clock clk_csr -max 1134.0 [get_ports {csr_wdata[*]}]
-set_input_delay -clock clk_csr -max 1134.0 [get_ports {csr_wstrb[*]}]
-set_input_delay -clock clk_csr -max 1134.0 [get_ports csr_wvalid]
-# -min budget 0 + median early arrival of clk_csr less source latency 29.1 = 29.1
-set_input_delay -clock clk_csr -min 29.1 [get_ports {csr_araddr[*]}]
-set_input_delay -clock clk_csr -min 29.1 [get_ports csr_arvalid]
-set_input_delay -clock clk_csr -min 29.1 [get_ports {csr_awaddr[*]}]
-set_input_delay -clock clk_csr -min 29.1 [get_ports csr_awvalid]
-set_input_delay -clock clk_csr -min 29.1 [get_ports csr_bready]
-set_input_delay -clock clk_csr -min 29.1 [get_ports csr_rready]
-set_input_delay -clock clk_csr -min 29.1 [get_ports {csr_wdata[*]}]
-set_input_delay -clock clk_csr -min 29.1 [get_ports {csr_wstrb[*]}]
-set_input_delay -clock clk_csr -min 29.1 [get_ports csr_wvalid]
-# -max budget 1100 - median late arrival of clk_csr less source latency 34.0 = 1066.0
-set_output_delay -clock clk_csr -max 1066.0 [get_ports csr_arready]
-set_output_delay -clock clk_csr -max 1066.0 [get_ports csr_awready]
-set_output_delay -clock clk_csr -max 1066.0 [get_ports {csr_bresp[*]}]
-set_output_delay -clock clk_csr -max 1066.0 [get_ports csr_bvalid]
-set_output_delay -clock clk_csr -max 1066.0 [get_ports {csr_rdata[*]}]
-set_output_delay -clock clk_csr -max 1066.0 [get_ports {csr_rresp[*]}]
-set_output_delay -clock clk_csr -max 1066.0 [get_ports csr_rvalid]
-set_output_delay -clock clk_csr -max 1066.0 [get_ports csr_wready]
-# -min budget 0 - median early arrival of clk_csr less source latency 29.1 = -29.1
-set_output_delay -clock clk_csr -min -29.1 [get_ports csr_arready]
-set_output_delay -clock clk_csr -min -29.1 [get_ports csr_awready]
-set_output_delay -clock clk_csr -min -29.1 [get_ports {csr_bresp[*]}]
-set_output_delay -clock clk_csr -min -29.1 [get_ports csr_bvalid]
-set_output_delay -clock clk_csr -min -29.1 [get_ports {csr_rdata[*]}]
-set_output_delay -clock clk_csr -min -29.1 [get_ports {csr_rresp[*]}]
-set_output_delay -clock clk_csr -min -29.1 [get_ports csr_rvalid]
-set_output_delay -clock clk_csr -min -29.1 [get_ports csr_wready]
+# -max budget 1100 + median late arrival of clk_csr less source latency 35.0 = 1135.0
+set_input_delay -clock clk_csr -max 1135.0 [get_ports {csr_araddr[*]}]
+set_input_delay -clock clk_csr -max 1135.0 [get_ports csr_arvalid]
+set_input_delay -clock clk_csr -max 1135.0 [get_ports {csr_awaddr[*]}]
+set_input_delay -clock clk_csr -max 1135.0 [get_ports csr_awvalid]
+set_input_delay -clock clk_csr -max 1135.0 [get_ports csr_bready]
+set_input_delay -clock clk_csr -max 1135.0 [get_ports csr_rready]
+set_input_delay -clock clk_csr -max 1135.0 [get_ports {csr_wdata[*]}]
+set_input_delay -clock clk_csr -max 1135.0 [get_ports {csr_wstrb[*]}]
+set_input_delay -clock clk_csr -max 1135.0 [get_ports csr_wvalid]
+# -min budget 0 + median early arrival of clk_csr less source latency 29.9 = 29.9
+set_input_delay -clock clk_csr -min 29.9 [get_ports {csr_araddr[*]}]
+set_input_delay -clock clk_csr -min 29.9 [get_ports csr_arvalid]
+set_input_delay -clock clk_csr -min 29.9 [get_ports {csr_awaddr[*]}]
+set_input_delay -clock clk_csr -min 29.9 [get_ports csr_awvalid]
+set_input_delay -clock clk_csr -min 29.9 [get_ports csr_bready]
+set_input_delay -clock clk_csr -min 29.9 [get_ports csr_rready]
+set_input_delay -clock clk_csr -min 29.9 [get_ports {csr_wdata[*]}]
+set_input_delay -clock clk_csr -min 29.9 [get_ports {csr_wstrb[*]}]
+set_input_delay -clock clk_csr -min 29.9 [get_ports csr_wvalid]
+# -max budget 1100 - median late arrival of clk_csr less source latency 35.0 = 1065.0
+set_output_delay -clock clk_csr -max 1065.0 [get_ports csr_arready]
+set_output_delay -clock clk_csr -max 1065.0 [get_ports csr_awready]
+set_output_delay -clock clk_csr -max 1065.0 [get_ports {csr_bresp[*]}]
+set_output_delay -clock clk_csr -max 1065.0 [get_ports csr_bvalid]
+set_output_delay -clock clk_csr -max 1065.0 [get_ports {csr_rdata[*]}]
+set_output_delay -clock clk_csr -max 1065.0 [get_ports {csr_rresp[*]}]
+set_output_delay -clock clk_csr -max 1065.0 [get_ports csr_rvalid]
+set_output_delay -clock clk_csr -max 1065.0 [get_ports csr_wready]
+# -min budget 0 - median early arrival of clk_csr less source latency 29.9 = -29.9
+set_output_delay -clock clk_csr -min -29.9 [get_ports csr_arready]
+set_output_delay -clock clk_csr -min -29.9 [get_ports csr_awready]
+set_output_delay -clock clk_csr -min -29.9 [get_ports {csr_bresp[*]}]
+set_output_delay -clock clk_csr -min -29.9 [get_ports csr_bvalid]
+set_output_delay -clock clk_csr -min -29.9 [get_ports {csr_rdata[*]}]
+set_output_delay -clock clk_csr -min -29.9 [get_ports {csr_rresp[*]}]
+set_output_delay -clock clk_csr -min -29.9 [get_ports csr_rvalid]
+set_output_delay -clock clk_csr -min -29.9 [get_ports csr_wready]
 
 # Resets
 # rst_n is asynchronous and meets only the clk synchronizer, whose release must come within a clk period.

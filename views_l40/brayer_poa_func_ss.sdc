@@ -3,9 +3,9 @@
 # Port budgets count from the clock arrival at a reference register, the one nearest the mean arrival
 # of its clock, as the project's SDC counts them; here from the median arrival of the registers near
 # the mean. Measured on the routed block at SS, from the clock edge:
-#   clk      early 270.5 to 274.7 ps (median 272.3), late 315.8 to 320.5 ps (median 318.4) over 1487 registers within 0.5 ps of the mean 295.4 ps (19701 registers)
-#   clk_csr  early 269.9 to 270.7 ps (median 270.4), late 317.7 to 318.8 ps (median 318.3) over 125 registers within 0.5 ps of the mean 294.3 ps (129 registers)
-#            source latency early 223.5 ps, late 262.7 ps at u_clocking.u_csr_gate.u_cell/GCLK, which the timer adds itself
+#   clk      early 268.9 to 272.6 ps (median 270.5), late 314.6 to 318.7 ps (median 316.8) over 444 registers within 0.5 ps of the mean 293.7 ps (19703 registers)
+#   clk_csr  early 262.7 to 263.6 ps (median 263.1), late 308.7 to 309.8 ps (median 309.2) over 117 registers within 0.5 ps of the mean 286.2 ps (131 registers)
+#            source latency early 214.8 ps, late 251.6 ps at u_clocking.u_csr_gate.u_cell/GCLK, which the timer adds itself
 # An input delay is its budget plus the median late (-max) or early arrival (-min), an output delay its
 # budget less the same figure, each less the source latency of a generated clock, as the comment above
 # each delay shows.
@@ -82,74 +82,74 @@ set_load 5 [get_ports {scan_out[*]}]
 set_load 5 [get_ports sr_tready]
 
 # Subread stream and clock phase
-# -max budget 500 + median late arrival of clk 318.4 = 818.4
-set_input_delay -clock clk -max 818.4 [get_ports clk_csr_en]
-set_input_delay -clock clk -max 818.4 [get_ports {sr_tdata[*]}]
-set_input_delay -clock clk -max 818.4 [get_ports sr_tlast]
-set_input_delay -clock clk -max 818.4 [get_ports sr_tvalid]
-# -min budget 0 + median early arrival of clk 272.3 = 272.3
-set_input_delay -clock clk -min 272.3 [get_ports clk_csr_en]
-set_input_delay -clock clk -min 272.3 [get_ports {sr_tdata[*]}]
-set_input_delay -clock clk -min 272.3 [get_ports sr_tlast]
-set_input_delay -clock clk -min 272.3 [get_ports sr_tvalid]
-# -max budget 500 - median late arrival of clk 318.4 = 181.6
-set_output_delay -clock clk -max 181.6 [get_ports sr_tready]
-# -min budget 0 - median early arrival of clk 272.3 = -272.3
-set_output_delay -clock clk -min -272.3 [get_ports sr_tready]
+# -max budget 500 + median late arrival of clk 316.8 = 816.8
+set_input_delay -clock clk -max 816.8 [get_ports clk_csr_en]
+set_input_delay -clock clk -max 816.8 [get_ports {sr_tdata[*]}]
+set_input_delay -clock clk -max 816.8 [get_ports sr_tlast]
+set_input_delay -clock clk -max 816.8 [get_ports sr_tvalid]
+# -min budget 0 + median early arrival of clk 270.5 = 270.5
+set_input_delay -clock clk -min 270.5 [get_ports clk_csr_en]
+set_input_delay -clock clk -min 270.5 [get_ports {sr_tdata[*]}]
+set_input_delay -clock clk -min 270.5 [get_ports sr_tlast]
+set_input_delay -clock clk -min 270.5 [get_ports sr_tvalid]
+# -max budget 500 - median late arrival of clk 316.8 = 183.2
+set_output_delay -clock clk -max 183.2 [get_ports sr_tready]
+# -min budget 0 - median early arrival of clk 270.5 = -270.5
+set_output_delay -clock clk -min -270.5 [get_ports sr_tready]
 
 # Consensus stream
-# -max budget 560 + median late arrival of clk 318.4 = 878.4
-set_input_delay -clock clk -max 878.4 [get_ports cn_tready]
-# -min budget 0 + median early arrival of clk 272.3 = 272.3
-set_input_delay -clock clk -min 272.3 [get_ports cn_tready]
-# -max budget 560 - median late arrival of clk 318.4 = 241.6
-set_output_delay -clock clk -max 241.6 [get_ports {cn_tdata[*]}]
-set_output_delay -clock clk -max 241.6 [get_ports cn_tlast]
-set_output_delay -clock clk -max 241.6 [get_ports cn_tvalid]
-# -min budget 0 - median early arrival of clk 272.3 = -272.3
-set_output_delay -clock clk -min -272.3 [get_ports {cn_tdata[*]}]
-set_output_delay -clock clk -min -272.3 [get_ports cn_tlast]
-set_output_delay -clock clk -min -272.3 [get_ports cn_tvalid]
+# -max budget 560 + median late arrival of clk 316.8 = 876.8
+set_input_delay -clock clk -max 876.8 [get_ports cn_tready]
+# -min budget 0 + median early arrival of clk 270.5 = 270.5
+set_input_delay -clock clk -min 270.5 [get_ports cn_tready]
+# -max budget 560 - median late arrival of clk 316.8 = 243.2
+set_output_delay -clock clk -max 243.2 [get_ports {cn_tdata[*]}]
+set_output_delay -clock clk -max 243.2 [get_ports cn_tlast]
+set_output_delay -clock clk -max 243.2 [get_ports cn_tvalid]
+# -min budget 0 - median early arrival of clk 270.5 = -270.5
+set_output_delay -clock clk -min -270.5 [get_ports {cn_tdata[*]}]
+set_output_delay -clock clk -min -270.5 [get_ports cn_tlast]
+set_output_delay -clock clk -min -270.5 [get_ports cn_tvalid]
 
 # AXI4-Lite
-# -max budget 1100 + median late arrival of clk_csr less source latency 55.6 = 1155.6
-set_input_delay -clock clk_csr -max 1155.6 [get_ports {csr_araddr[*]}]
-set_input_delay -clock clk_csr -max 1155.6 [get_ports csr_arvalid]
-set_input_delay -clock clk_csr -max 1155.6 [get_ports {csr_awaddr[*]}]
-set_input_delay -clock clk_csr -max 1155.6 [get_ports csr_awvalid]
-set_input_delay -clock clk_csr -max 1155.6 [get_ports csr_bready]
-set_input_delay -clock clk_csr -max 1155.6 [get_ports csr_rready]
-set_input_delay -clock clk_csr -max 1155.6 [get_ports {csr_wdata[*]}]
-set_input_delay -clock clk_csr -max 1155.6 [get_ports {csr_wstrb[*]}]
-set_input_delay -clock clk_csr -max 1155.6 [get_ports csr_wvalid]
-# -min budget 0 + median early arrival of clk_csr less source latency 46.8 = 46.8
-set_input_delay -clock clk_csr -min 46.8 [get_ports {csr_araddr[*]}]
-set_input_delay -clock clk_csr -min 46.8 [get_ports csr_arvalid]
-set_input_delay -clock clk_csr -min 46.8 [get_ports {csr_awaddr[*]}]
-set_input_delay -clock clk_csr -min 46.8 [get_ports csr_awvalid]
-set_input_delay -clock clk_csr -min 46.8 [get_ports csr_bready]
-set_input_delay -clock clk_csr -min 46.8 [get_ports csr_rready]
-set_input_delay -clock clk_csr -min 46.8 [get_ports {csr_wdata[*]}]
-set_input_delay -clock clk_csr -min 46.8 [get_ports {csr_wstrb[*]}]
-set_input_delay -clock clk_csr -min 46.8 [get_ports csr_wvalid]
-# -max budget 1100 - median late arrival of clk_csr less source latency 55.6 = 1044.4
-set_output_delay -clock clk_csr -max 1044.4 [get_ports csr_arready]
-set_output_delay -clock clk_csr -max 1044.4 [get_ports csr_awready]
-set_output_delay -clock clk_csr -max 1044.4 [get_ports {csr_bresp[*]}]
-set_output_delay -clock clk_csr -max 1044.4 [get_ports csr_bvalid]
-set_output_delay -clock clk_csr -max 1044.4 [get_ports {csr_rdata[*]}]
-set_output_delay -clock clk_csr -max 1044.4 [get_ports {csr_rresp[*]}]
-set_output_delay -clock clk_csr -max 1044.4 [get_ports csr_rvalid]
-set_output_delay -clock clk_csr -max 1044.4 [get_ports csr_wready]
-# -min budget 0 - median early arrival of clk_csr less source latency 46.8 = -46.8
-set_output_delay -clock clk_csr -min -46.8 [get_ports csr_arready]
-set_output_delay -clock clk_csr -min -46.8 [get_ports csr_awready]
-set_output_delay -clock clk_csr -min -46.8 [get_ports {csr_bresp[*]}]
-set_output_delay -clock clk_csr -min -46.8 [get_ports csr_bvalid]
-set_output_delay -clock clk_csr -min -46.8 [get_ports {csr_rdata[*]}]
-set_output_delay -clock clk_csr -min -46.8 [get_ports {csr_rresp[*]}]
-set_output_delay -clock clk_csr -min -46.8 [get_ports csr_rvalid]
-set_output_delay -clock clk_csr -min -46.8 [get_ports csr_wready]
+# -max budget 1100 + median late arrival of clk_csr less source latency 57.6 = 1157.6
+set_input_delay -clock clk_csr -max 1157.6 [get_ports {csr_araddr[*]}]
+set_input_delay -clock clk_csr -max 1157.6 [get_ports csr_arvalid]
+set_input_delay -clock clk_csr -max 1157.6 [get_ports {csr_awaddr[*]}]
+set_input_delay -clock clk_csr -max 1157.6 [get_ports csr_awvalid]
+set_input_delay -clock clk_csr -max 1157.6 [get_ports csr_bready]
+set_input_delay -clock clk_csr -max 1157.6 [get_ports csr_rready]
+set_input_delay -clock clk_csr -max 1157.6 [get_ports {csr_wdata[*]}]
+set_input_delay -clock clk_csr -max 1157.6 [get_ports {csr_wstrb[*]}]
+set_input_delay -clock clk_csr -max 1157.6 [get_ports csr_wvalid]
+# -min budget 0 + median early arrival of clk_csr less source latency 48.3 = 48.3
+set_input_delay -clock clk_csr -min 48.3 [get_ports {csr_araddr[*]}]
+set_input_delay -clock clk_csr -min 48.3 [get_ports csr_arvalid]
+set_input_delay -clock clk_csr -min 48.3 [get_ports {csr_awaddr[*]}]
+set_input_delay -clock clk_csr -min 48.3 [get_ports csr_awvalid]
+set_input_delay -clock clk_csr -min 48.3 [get_ports csr_bready]
+set_input_delay -clock clk_csr -min 48.3 [get_ports csr_rready]
+set_input_delay -clock clk_csr -min 48.3 [get_ports {csr_wdata[*]}]
+set_input_delay -clock clk_csr -min 48.3 [get_ports {csr_wstrb[*]}]
+set_input_delay -clock clk_csr -min 48.3 [get_ports csr_wvalid]
+# -max budget 1100 - median late arrival of clk_csr less source latency 57.6 = 1042.4
+set_output_delay -clock clk_csr -max 1042.4 [get_ports csr_arready]
+set_output_delay -clock clk_csr -max 1042.4 [get_ports csr_awready]
+set_output_delay -clock clk_csr -max 1042.4 [get_ports {csr_bresp[*]}]
+set_output_delay -clock clk_csr -max 1042.4 [get_ports csr_bvalid]
+set_output_delay -clock clk_csr -max 1042.4 [get_ports {csr_rdata[*]}]
+set_output_delay -clock clk_csr -max 1042.4 [get_ports {csr_rresp[*]}]
+set_output_delay -clock clk_csr -max 1042.4 [get_ports csr_rvalid]
+set_output_delay -clock clk_csr -max 1042.4 [get_ports csr_wready]
+# -min budget 0 - median early arrival of clk_csr less source latency 48.3 = -48.3
+set_output_delay -clock clk_csr -min -48.3 [get_ports csr_arready]
+set_output_delay -clock clk_csr -min -48.3 [get_ports csr_awready]
+set_output_delay -clock clk_csr -min -48.3 [get_ports {csr_bresp[*]}]
+set_output_delay -clock clk_csr -min -48.3 [get_ports csr_bvalid]
+set_output_delay -clock clk_csr -min -48.3 [get_ports {csr_rdata[*]}]
+set_output_delay -clock clk_csr -min -48.3 [get_ports {csr_rresp[*]}]
+set_output_delay -clock clk_csr -min -48.3 [get_ports csr_rvalid]
+set_output_delay -clock clk_csr -min -48.3 [get_ports csr_wready]
 
 # Resets
 # rst_n is asynchronous and meets only the clk synchronizer, whose release must come within a clk period.

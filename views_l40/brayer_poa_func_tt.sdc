@@ -3,9 +3,9 @@
 # Port budgets count from the clock arrival at a reference register, the one nearest the mean arrival
 # of its clock, as the project's SDC counts them; here from the median arrival of the registers near
 # the mean. Measured on the routed block at TT, from the clock edge:
-#   clk      early 211.8 to 215.0 ps (median 213.2), late 246.0 to 249.4 ps (median 247.8) over 1663 registers within 0.5 ps of the mean 230.6 ps (19701 registers)
-#   clk_csr  early 211.8 to 212.6 ps (median 212.2), late 247.5 to 248.6 ps (median 248.1) over 126 registers within 0.5 ps of the mean 230.1 ps (129 registers)
-#            source latency early 177.0 ps, late 206.5 ps at u_clocking.u_csr_gate.u_cell/GCLK, which the timer adds itself
+#   clk      early 211.0 to 213.9 ps (median 212.2), late 245.0 to 248.1 ps (median 246.7) over 775 registers within 0.5 ps of the mean 229.4 ps (19703 registers)
+#   clk_csr  early 207.1 to 207.9 ps (median 207.4), late 241.6 to 242.8 ps (median 242.1) over 120 registers within 0.5 ps of the mean 224.9 ps (131 registers)
+#            source latency early 171.1 ps, late 199.2 ps at u_clocking.u_csr_gate.u_cell/GCLK, which the timer adds itself
 # An input delay is its budget plus the median late (-max) or early arrival (-min), an output delay its
 # budget less the same figure, each less the source latency of a generated clock, as the comment above
 # each delay shows.
@@ -82,74 +82,74 @@ set_load 5 [get_ports {scan_out[*]}]
 set_load 5 [get_ports sr_tready]
 
 # Subread stream and clock phase
-# -max budget 500 + median late arrival of clk 247.8 = 747.8
-set_input_delay -clock clk -max 747.8 [get_ports clk_csr_en]
-set_input_delay -clock clk -max 747.8 [get_ports {sr_tdata[*]}]
-set_input_delay -clock clk -max 747.8 [get_ports sr_tlast]
-set_input_delay -clock clk -max 747.8 [get_ports sr_tvalid]
-# -min budget 0 + median early arrival of clk 213.2 = 213.2
-set_input_delay -clock clk -min 213.2 [get_ports clk_csr_en]
-set_input_delay -clock clk -min 213.2 [get_ports {sr_tdata[*]}]
-set_input_delay -clock clk -min 213.2 [get_ports sr_tlast]
-set_input_delay -clock clk -min 213.2 [get_ports sr_tvalid]
-# -max budget 500 - median late arrival of clk 247.8 = 252.2
-set_output_delay -clock clk -max 252.2 [get_ports sr_tready]
-# -min budget 0 - median early arrival of clk 213.2 = -213.2
-set_output_delay -clock clk -min -213.2 [get_ports sr_tready]
+# -max budget 500 + median late arrival of clk 246.7 = 746.7
+set_input_delay -clock clk -max 746.7 [get_ports clk_csr_en]
+set_input_delay -clock clk -max 746.7 [get_ports {sr_tdata[*]}]
+set_input_delay -clock clk -max 746.7 [get_ports sr_tlast]
+set_input_delay -clock clk -max 746.7 [get_ports sr_tvalid]
+# -min budget 0 + median early arrival of clk 212.2 = 212.2
+set_input_delay -clock clk -min 212.2 [get_ports clk_csr_en]
+set_input_delay -clock clk -min 212.2 [get_ports {sr_tdata[*]}]
+set_input_delay -clock clk -min 212.2 [get_ports sr_tlast]
+set_input_delay -clock clk -min 212.2 [get_ports sr_tvalid]
+# -max budget 500 - median late arrival of clk 246.7 = 253.3
+set_output_delay -clock clk -max 253.3 [get_ports sr_tready]
+# -min budget 0 - median early arrival of clk 212.2 = -212.2
+set_output_delay -clock clk -min -212.2 [get_ports sr_tready]
 
 # Consensus stream
-# -max budget 560 + median late arrival of clk 247.8 = 807.8
-set_input_delay -clock clk -max 807.8 [get_ports cn_tready]
-# -min budget 0 + median early arrival of clk 213.2 = 213.2
-set_input_delay -clock clk -min 213.2 [get_ports cn_tready]
-# -max budget 560 - median late arrival of clk 247.8 = 312.2
-set_output_delay -clock clk -max 312.2 [get_ports {cn_tdata[*]}]
-set_output_delay -clock clk -max 312.2 [get_ports cn_tlast]
-set_output_delay -clock clk -max 312.2 [get_ports cn_tvalid]
-# -min budget 0 - median early arrival of clk 213.2 = -213.2
-set_output_delay -clock clk -min -213.2 [get_ports {cn_tdata[*]}]
-set_output_delay -clock clk -min -213.2 [get_ports cn_tlast]
-set_output_delay -clock clk -min -213.2 [get_ports cn_tvalid]
+# -max budget 560 + median late arrival of clk 246.7 = 806.7
+set_input_delay -clock clk -max 806.7 [get_ports cn_tready]
+# -min budget 0 + median early arrival of clk 212.2 = 212.2
+set_input_delay -clock clk -min 212.2 [get_ports cn_tready]
+# -max budget 560 - median late arrival of clk 246.7 = 313.3
+set_output_delay -clock clk -max 313.3 [get_ports {cn_tdata[*]}]
+set_output_delay -clock clk -max 313.3 [get_ports cn_tlast]
+set_output_delay -clock clk -max 313.3 [get_ports cn_tvalid]
+# -min budget 0 - median early arrival of clk 212.2 = -212.2
+set_output_delay -clock clk -min -212.2 [get_ports {cn_tdata[*]}]
+set_output_delay -clock clk -min -212.2 [get_ports cn_tlast]
+set_output_delay -clock clk -min -212.2 [get_ports cn_tvalid]
 
 # AXI4-Lite
-# -max budget 1100 + median late arrival of clk_csr less source latency 41.6 = 1141.6
-set_input_delay -clock clk_csr -max 1141.6 [get_ports {csr_araddr[*]}]
-set_input_delay -clock clk_csr -max 1141.6 [get_ports csr_arvalid]
-set_input_delay -clock clk_csr -max 1141.6 [get_ports {csr_awaddr[*]}]
-set_input_delay -clock clk_csr -max 1141.6 [get_ports csr_awvalid]
-set_input_delay -clock clk_csr -max 1141.6 [get_ports csr_bready]
-set_input_delay -clock clk_csr -max 1141.6 [get_ports csr_rready]
-set_input_delay -clock clk_csr -max 1141.6 [get_ports {csr_wdata[*]}]
-set_input_delay -clock clk_csr -max 1141.6 [get_ports {csr_wstrb[*]}]
-set_input_delay -clock clk_csr -max 1141.6 [get_ports csr_wvalid]
-# -min budget 0 + median early arrival of clk_csr less source latency 35.3 = 35.3
-set_input_delay -clock clk_csr -min 35.3 [get_ports {csr_araddr[*]}]
-set_input_delay -clock clk_csr -min 35.3 [get_ports csr_arvalid]
-set_input_delay -clock clk_csr -min 35.3 [get_ports {csr_awaddr[*]}]
-set_input_delay -clock clk_csr -min 35.3 [get_ports csr_awvalid]
-set_input_delay -clock clk_csr -min 35.3 [get_ports csr_bready]
-set_input_delay -clock clk_csr -min 35.3 [get_ports csr_rready]
-set_input_delay -clock clk_csr -min 35.3 [get_ports {csr_wdata[*]}]
-set_input_delay -clock clk_csr -min 35.3 [get_ports {csr_wstrb[*]}]
-set_input_delay -clock clk_csr -min 35.3 [get_ports csr_wvalid]
-# -max budget 1100 - median late arrival of clk_csr less source latency 41.6 = 1058.4
-set_output_delay -clock clk_csr -max 1058.4 [get_ports csr_arready]
-set_output_delay -clock clk_csr -max 1058.4 [get_ports csr_awready]
-set_output_delay -clock clk_csr -max 1058.4 [get_ports {csr_bresp[*]}]
-set_output_delay -clock clk_csr -max 1058.4 [get_ports csr_bvalid]
-set_output_delay -clock clk_csr -max 1058.4 [get_ports {csr_rdata[*]}]
-set_output_delay -clock clk_csr -max 1058.4 [get_ports {csr_rresp[*]}]
-set_output_delay -clock clk_csr -max 1058.4 [get_ports csr_rvalid]
-set_output_delay -clock clk_csr -max 1058.4 [get_ports csr_wready]
-# -min budget 0 - median early arrival of clk_csr less source latency 35.3 = -35.3
-set_output_delay -clock clk_csr -min -35.3 [get_ports csr_arready]
-set_output_delay -clock clk_csr -min -35.3 [get_ports csr_awready]
-set_output_delay -clock clk_csr -min -35.3 [get_ports {csr_bresp[*]}]
-set_output_delay -clock clk_csr -min -35.3 [get_ports csr_bvalid]
-set_output_delay -clock clk_csr -min -35.3 [get_ports {csr_rdata[*]}]
-set_output_delay -clock clk_csr -min -35.3 [get_ports {csr_rresp[*]}]
-set_output_delay -clock clk_csr -min -35.3 [get_ports csr_rvalid]
-set_output_delay -clock clk_csr -min -35.3 [get_ports csr_wready]
+# -max budget 1100 + median late arrival of clk_csr less source latency 42.9 = 1142.9
+set_input_delay -clock clk_csr -max 1142.9 [get_ports {csr_araddr[*]}]
+set_input_delay -clock clk_csr -max 1142.9 [get_ports csr_arvalid]
+set_input_delay -clock clk_csr -max 1142.9 [get_ports {csr_awaddr[*]}]
+set_input_delay -clock clk_csr -max 1142.9 [get_ports csr_awvalid]
+set_input_delay -clock clk_csr -max 1142.9 [get_ports csr_bready]
+set_input_delay -clock clk_csr -max 1142.9 [get_ports csr_rready]
+set_input_delay -clock clk_csr -max 1142.9 [get_ports {csr_wdata[*]}]
+set_input_delay -clock clk_csr -max 1142.9 [get_ports {csr_wstrb[*]}]
+set_input_delay -clock clk_csr -max 1142.9 [get_ports csr_wvalid]
+# -min budget 0 + median early arrival of clk_csr less source latency 36.3 = 36.3
+set_input_delay -clock clk_csr -min 36.3 [get_ports {csr_araddr[*]}]
+set_input_delay -clock clk_csr -min 36.3 [get_ports csr_arvalid]
+set_input_delay -clock clk_csr -min 36.3 [get_ports {csr_awaddr[*]}]
+set_input_delay -clock clk_csr -min 36.3 [get_ports csr_awvalid]
+set_input_delay -clock clk_csr -min 36.3 [get_ports csr_bready]
+set_input_delay -clock clk_csr -min 36.3 [get_ports csr_rready]
+set_input_delay -clock clk_csr -min 36.3 [get_ports {csr_wdata[*]}]
+set_input_delay -clock clk_csr -min 36.3 [get_ports {csr_wstrb[*]}]
+set_input_delay -clock clk_csr -min 36.3 [get_ports csr_wvalid]
+# -max budget 1100 - median late arrival of clk_csr less source latency 42.9 = 1057.1
+set_output_delay -clock clk_csr -max 1057.1 [get_ports csr_arready]
+set_output_delay -clock clk_csr -max 1057.1 [get_ports csr_awready]
+set_output_delay -clock clk_csr -max 1057.1 [get_ports {csr_bresp[*]}]
+set_output_delay -clock clk_csr -max 1057.1 [get_ports csr_bvalid]
+set_output_delay -clock clk_csr -max 1057.1 [get_ports {csr_rdata[*]}]
+set_output_delay -clock clk_csr -max 1057.1 [get_ports {csr_rresp[*]}]
+set_output_delay -clock clk_csr -max 1057.1 [get_ports csr_rvalid]
+set_output_delay -clock clk_csr -max 1057.1 [get_ports csr_wready]
+# -min budget 0 - median early arrival of clk_csr less source latency 36.3 = -36.3
+set_output_delay -clock clk_csr -min -36.3 [get_ports csr_arready]
+set_output_delay -clock clk_csr -min -36.3 [get_ports csr_awready]
+set_output_delay -clock clk_csr -min -36.3 [get_ports {csr_bresp[*]}]
+set_output_delay -clock clk_csr -min -36.3 [get_ports csr_bvalid]
+set_output_delay -clock clk_csr -min -36.3 [get_ports {csr_rdata[*]}]
+set_output_delay -clock clk_csr -min -36.3 [get_ports {csr_rresp[*]}]
+set_output_delay -clock clk_csr -min -36.3 [get_ports csr_rvalid]
+set_output_delay -clock clk_csr -min -36.3 [get_ports csr_wready]
 
 # Resets
 # rst_n is asynchronous and meets only the clk synchronizer, whose release must come within a clk period.
