@@ -473,8 +473,12 @@ The 40-lane derivative (the specification's Derivative L40 section) was
 reviewed the same way, against the requirements, the locked bench and
 limits, and the built 32-lane design. Rows DL-1 to DL-4 are that review's
 findings. Rows DL-5 and DL-6 came up while the derivative was built: the
-review had read the RTL as parametric in LANES, and two units were not. The
-Status column names the run that closed each row.
+review had read the RTL as parametric in LANES, and two units were not.
+Rows DL-7 and DL-8 are faults of revision 3's function, which every design
+of releases 1.0.1 to 1.5 shares, found after the derivative's freeze; the
+derivative carries the mends, and the released designs keep the faults (the
+interface description, Resets, Faults of releases 1.0.1 to 1.5). The Status
+column names the run that closed each row.
 
 .. list-table::
    :header-rows: 1
@@ -582,3 +586,31 @@ Status column names the run that closed each row.
      - every bench run at 40 lanes, and B0's bench at 32 lanes on the
        derivative's sources
      - closed: commit 8351ca7, run 029
+   * - DL-7
+     - rst_n alone, asserted between a clk_csr edge and the master's sample of
+       the readies, lowers csr_awready, csr_wready and csr_arready at once
+       through the asynchronous clear of the clk domain's synchronizer and of
+       its copy on clk_csr. The master counts a read as taken that the port
+       never took, and waits forever for its R beat; with other delays a
+       write is done twice. rst_csr_n alone can load a mix of old and reset
+       bits into SCORING, INPUT.HOLD and the command levels at its first
+       clk_csr edge, where the clk domain reads them, and rst_n alone into
+       the counters that the port reads.
+     - high
+     - Every register read across the two resets resets from a timed
+       synchronizer (two plain flip-flops on the sampling clock), so it
+       changes only at its clock's edges; the readies fall at the second
+       clk_csr edge at which rst_n is asserted (l40/reset.patch).
+     - the split-handshake step and the readies monitor of the derivative's
+       bench, the reset reach check and its fault run, the counter release
+       assertion
+     - closed for brayer_poa_l40 (run 031); open on releases 1.0.1 to 1.5
+   * - DL-8
+     - STATUS.BUSY reads 0 while a window's first packet is still coming
+       in: the window control sees a subread only once its packet is in a
+       read buffer.
+     - low
+     - STATUS bit 1 reads the window control's busy term or a non-zero count
+       of windows begun and not sent (l40/busy.patch).
+     - the BUSY step of the derivative's bench
+     - closed for brayer_poa_l40 (run 031); open on releases 1.0.1 to 1.5

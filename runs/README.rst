@@ -377,3 +377,13 @@ diagnosis and the figures before and after.
      - 0
      - 15,002
      - 030-l40-freeze.rst
+   * - 031
+     - be4a20c
+     - sign-off with --record (derivative L40 with the reset and BUSY mends): SIGNOFF PASS
+     - +7.3
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 14,898
+     - 031-l40-reset-busy.rst

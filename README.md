@@ -29,8 +29,12 @@ B0's function and every target of release 1.0.1, for 25% more DP cells a
 cycle. Its ID is 0x504f5103, and software reads the lane count as 8 times
 ID bits 15:12. `make LANES=40` builds it beside the five released designs,
 which rebuild byte for byte from the scripts it changed.
-Its RTL is frozen at commit 9ec7dbc, and its
-freeze pass (run 030) ended in SIGNOFF PASS (see Derivative L40 below).
+Its RTL froze at commit 9ec7dbc, and its freeze pass (run 030) ended in
+SIGNOFF PASS. It alone carries the mends of two faults that every released
+design keeps (design review DL-7 and DL-8): the AXI4-Lite readies and every
+register read across the two resets now change only at clock edges, and
+STATUS.BUSY covers a window from its first header. Run 031 laid the mended
+RTL out and ended in SIGNOFF PASS (see Derivative L40 below).
 
 ![Stepping B0: cells by unit and its 130 spare clusters (navy)](doc/layout-b0.png)
 
@@ -74,38 +78,43 @@ macro timing, power and leakage are estimates.
 
 The derivative brayer_poa_l40 of release 1.6 is built by `make LANES=40`
 from B0's sources and flow with the derivative's patches (l40/): the row
-availability assertion, and LANES 40 with the ID, the walker and the base
-window sized by it. Its RTL froze at commit 9ec7dbc, and the outline is
-fixed from that netlist: 52% of 13,182.4 um2 of scan-inserted cells and
-19,582.9 um2 of macros on a 1.5:1 core, 759 rows by 5,692 sites, a die of
-313.85 x 209.25 um. Later RTL changes need a reason from a report, a review
-or a failing test. The floorplan, the clock tree in SLVT buffers over LVT
+availability assertion, LANES 40 with the ID, the walker and the base
+window sized by it, and the reset and BUSY mends with their bench checks.
+Its RTL froze at commit 9ec7dbc, and the outline is fixed from that
+netlist: 52% of 13,182.4 um2 of scan-inserted cells and 19,582.9 um2 of
+macros on a 1.5:1 core, 759 rows by 5,692 sites, a die of 313.85 x 209.25
+um, which the locked limits now hold as a goal (at most 65,674 um2). Later
+RTL changes need a reason from a report, a review or a failing test; the
+two mends (l40/reset.patch, l40/busy.patch, RTL of commit daf67f3) each
+came from a bench test that fails without them. The floorplan, the clock tree in SLVT buffers over LVT
 cluster drivers, the routing reserves and the second round of the V1 ECO
 stand in flow/l40/; [its layout](doc/layout-l40.png) and the
 [trial placement](doc/layout-l40-placement.png) are in doc/.
 
 Targets of release 1.0.1, with the derivative's own cell ceiling, against
-its first full pass (run 029, trial outline) and its freeze pass (run 030,
-frozen RTL and outline, layout of commit 769fc93). SRAM views are typical
-only, so macro timing, power and leakage are estimates.
+its first full pass (run 029, trial outline), its freeze pass (run 030,
+frozen RTL and outline, layout of commit 769fc93) and the pass with the
+reset and BUSY mends (run 031, layout of commit be4a20c; the figures of the
+current design). SRAM views are typical only, so macro timing, power and
+leakage are estimates.
 
-| Target | Limit | Run 029 | Run 030 |
-|---|---|---|---|
-| Verdict | SIGNOFF PASS | FAIL on the record check alone (29 passed) | SIGNOFF PASS, 29 passed, with --record |
-| Setup slack, func SS (TT, FF) | >= 0 at 1.25 ns | +16.4 ps (+241.1, +361.4) | +17.8 ps (+245.9, +351.1) |
-| Hold slack, worst | >= 0 | +3.7 ps (shift FF) | +9.8 ps (FF) |
-| clk / clk_csr insertion, SS (clock check) | <= 350 / 420 ps | 333.9 / 320.8 ps | 318.0 / 303.7 ps |
-| Skew at SS, clk / clk_csr | <= 80 ps | 44.7 / 3.7 ps | 43.1 / 1.2 ps |
-| Static IR drop | <= 3% | 0.89% | 0.89% |
-| Vt mix (SLVT / RVT) | <= 25% / >= 35% | 1.0% / 96.1% | 0.4% / 96.2% |
-| TT leakage, standard cells | recorded | 66.75 uW | 45.24 uW |
-| Power on the workload | recorded | 49.5 mW (macros 43.0) | 49.5 mW (macros 43.0) |
-| Sustained workload | >= 50 rows / 1,000 cycles | 68.68 (2,747 DP cells) | 68.68 (2,747 DP cells) |
-| Die area | fixed at the freeze | 65,509 um2 (trial) | 65,673 um2 (313.85 x 209.25 um) |
-| Placed cells | at most 121,000 (locked) | 105,203 | 104,712 |
-| Router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean |
-| Coverage, lines / branches | >= 90% | 99.3 / 98.3% | 99.3 / 98.3% |
-| Mutants, all / control (own bench) | >= 85% / 70% | 86.7% / 90.0% | 86.7% / 95.0% (with the extra benches 93.3% / 95.0%) |
+| Target | Limit | Run 029 | Run 030 | Run 031 |
+|---|---|---|---|---|
+| Verdict | SIGNOFF PASS | FAIL on the record check alone (29 passed) | SIGNOFF PASS, 29 passed, with --record | SIGNOFF PASS, 29 passed, with --record |
+| Setup slack, func SS (TT, FF) | >= 0 at 1.25 ns | +16.4 ps (+241.1, +361.4) | +17.8 ps (+245.9, +351.1) | +7.3 ps (+235.9, +358.1) |
+| Hold slack, worst | >= 0 | +3.7 ps (shift FF) | +9.8 ps (FF) | +10.9 ps (shift FF) |
+| clk / clk_csr insertion, SS (clock check) | <= 350 / 420 ps | 333.9 / 320.8 ps | 318.0 / 303.7 ps | 320.4 / 295.3 ps |
+| Skew at SS, clk / clk_csr | <= 80 ps | 44.7 / 3.7 ps | 43.1 / 1.2 ps | 54.7 (registers alone 39.8) / 1.4 ps |
+| Static IR drop | <= 3% | 0.89% | 0.89% | 0.92% |
+| Vt mix (SLVT / RVT) | <= 25% / >= 35% | 1.0% / 96.1% | 0.4% / 96.2% | 0.4% / 96.1% |
+| TT leakage, standard cells | recorded | 66.75 uW | 45.24 uW | 44.16 uW |
+| Power on the workload | recorded | 49.5 mW (macros 43.0) | 49.5 mW (macros 43.0) | 49.3 mW (macros 43.0) |
+| Sustained workload | >= 50 rows / 1,000 cycles | 68.68 (2,747 DP cells) | 68.68 (2,747 DP cells) | 68.68 (2,747 DP cells) |
+| Die area | <= 65,674 um2 (locked goal since the freeze) | 65,509 um2 (trial) | 65,673 um2 (313.85 x 209.25 um) | 65,673 um2 |
+| Placed cells | at most 121,000 (locked) | 105,203 | 104,712 | 105,087 |
+| Router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean |
+| Coverage, lines / branches | >= 90% | 99.3 / 98.3% | 99.3 / 98.3% | 99.3 / 98.3% |
+| Mutants, all / control (own bench) | >= 85% / 70% | 86.7% / 90.0% | 86.7% / 95.0% (with the extra benches 93.3% / 95.0%) | 86.7% / 95.0% (93.3% / 95.0%) |
 
 The derivative's flow changed scripts that the released designs share, each
 only where the derivative's settings ask. All five released designs were
@@ -115,9 +124,21 @@ files equal to its release notes' sums, 85 in all (run 030).
 Closed for the derivative: the function at 40 lanes (every bench run, B0's
 bench at 32 lanes on its sources, the row availability assertion and its
 fault), the trial netlist, floorplan and clock tree (run 028), the first
-full pass (run 029), the RTL freeze and the frozen outline, and the freeze
-pass with SIGNOFF PASS and the project's own checks (run 030). Rows DL-1 to
-DL-6 of the design review are closed.
+full pass (run 029), the RTL freeze and the frozen outline, the freeze pass
+with SIGNOFF PASS and the project's own checks (run 030), and the reset and
+BUSY mends (run 031: SIGNOFF PASS with --record, the project's own checks
+and both proofs on the same database, the hand-off constraint check after
+the hand-off extraction was made to match the sign-off's; the bench checks
+with their fault run, and the reset reach check with its fault run, in CI).
+The die-area goal is in the locked limits, and the sign-off's size check
+holds it. Rows DL-1 to DL-8 of the design review are closed for the
+derivative. Its second V1 round and B0's clock insertion ECO stay in its
+flow as guards; in run 031 the first V1 round moved one cell, the second
+found nothing, and the clock ECO swapped none. The shared scripts that
+run 031 changed (the V1 check's kit cells, the hand-off extraction, the
+reset nets of the reset capture check) change their commands for the
+derivative alone; the released designs were not rebuilt in this run, and
+their 85 hand-off sums stand from run 030.
 
 Open for the derivative:
 
@@ -130,9 +151,17 @@ Open for the derivative:
   standard cells leak 45.24 uW at TT against B0's 16.5 uW, for 20% more
   cells; gate copies, which would cut insertion without SLVT, were tried
   only on a copy of the clock stage.
-- The outline is fixed, but its die-area goal joins the locked limits only
-  when the lock adds it; until then the project's utilization check holds
-  it.
+- Run 031's setup margin is +7.3 ps, against +17.8 ps in run 030, on three
+  input paths from sr_tdata[1]; the cause was not traced.
+- Not covered: an INPUT write whose W is the first clk_csr edge of
+  rst_csr_n (HOLD reads 1 for two clk_csr cycles before the reset clears
+  it). In a scan capture with rst_csr_n low, SCORING, INPUT.HOLD and the
+  command levels load their reset values only where the scan-loaded port
+  state holds no write to fire, so the reset capture check leaves those 36
+  flops out.
+- The build folder of run 031 had its layout stages 1 to 8 rewritten after
+  the sign-off (run record 031), so it no longer rebuilds by content alone;
+  a fresh build does.
 - The derivative's release run, its integration and release notes, and its
   hand-off budgets belong to release 1.6's second part.
 
@@ -159,6 +188,14 @@ verification plan listed.
 
 Open:
 
+- Every design of releases 1.0.1 to 1.5 keeps two faults (the interface
+  description, Resets, Faults of releases 1.0.1 to 1.5): rst_n alone can
+  split an AXI4-Lite handshake so that an access hangs or is done twice,
+  rst_csr_n alone can leave a mix of old and reset bits in SCORING (and
+  INPUT.HOLD from revision 2) for a clk_csr cycle, and STATUS.BUSY reads 0
+  while a window's first packet is coming in. Their release and
+  integration notes say so and give the integration rule; only the
+  derivative L40 carries the mends.
 - B0 misses two of its own targets: at most 72,000 placed cells (87,129),
   and fewer than 5% of registers with an inverter as their only load (the
   lane pipeline's register copies keep theirs, since every register keeps
@@ -205,6 +242,9 @@ make STEPPING=b0 signoff         # stepping B0 alone (build/b0/, views_b0/); STE
 make LANES=40 signoff            # the derivative L40 (build/l40/, views_l40/); LANES=40 equiv proves it
 make LANES=40 bench-32           # B0's bench at 32 lanes on the derivative's sources, with the row
                                  # availability assertion; spacing-fault shows it failing with one stage added
+make LANES=40 reset-reach        # where each reset port can change a register or output between clock
+                                 # edges; reset-reach-fault and reset-fault show the checks failing without
+                                 # the mends
 make LANES=40 check-clocks       # clock insertion and skew; clock-budget splits the latest by segment
 make OUTLINE=compact signoff     # release 1.1; GRADE=900 for release 1.2; ECO=rev2 for release 1.3
 ```
@@ -220,14 +260,16 @@ synthesized netlist proved equal to its patched RTL. The derivative L40
 runs as B0 does, through placement with its floorplan check, signoff
 --early and both proofs, and in a second part B0's bench at 32 lanes on its
 sources, the row availability assertion on the copy with one stage added,
-and its own bench, coverage and mutants. Only `make signoff`
+the reset reach check and the reset and BUSY bench steps with their fault
+runs, and its own bench, coverage and mutants. Only `make signoff`
 builds the clock trees, routing, the ECO layouts and the spare cells, proves
 the final netlists equal to the RTL, and runs the whole sign-off and the
 project's own checks; `make LANES=40 signoff` does the same for the
-derivative. CI passed in a fresh clone of aaa8e9e with an empty HOME in
-21.9 minutes (1,317 s), beside the derivative's whole sign-off on the same
-machine; the commits after it change documents, committed views, the run
-records and the sign-off record rows, which CI does not read.
+derivative. CI passed in a fresh clone of 790203d with an empty HOME in
+18.5 minutes (1,113 s), beside the derivative's own checks of run 031 on
+the same machine; the commits after it change the hand-off extraction of
+the derivative (which CI does not run), documents, committed views, the run
+records and the sign-off record rows.
 
 build/ is best made a link to a folder outside the checkout. A stage is
 redone when the content of its inputs changes.
