@@ -202,8 +202,8 @@ DESIGN_JSON = design_l40.json
 STAGE_SCRIPT_DIR := flow/l40 $(STAGE_SCRIPT_DIR)
 DRC_ECO_SECOND = 1
 # The hand-off parasitics come from the routed database written and read back, as the sign-off
-# extracts its own (flow/handoff_parasitics.tcl): in run 031 the DEF as read numbered one net's
-# nodes otherwise. A hand-off setting, so it stands here and not among the layout settings.
+# extracts its own (flow/handoff_parasitics.tcl), since the DEF as read can number a net's nodes
+# otherwise. A hand-off setting, so it stands here and not among the layout settings.
 HANDOFF_PARASITICS_REREAD = 1
 endif
 ECO_RTL_DIR ?= $(ECO_SOURCES)

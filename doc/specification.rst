@@ -951,9 +951,8 @@ output, so the reset asserts and releases only at edges of their clock.
      - the five event counters
      - the AXI4-Lite port
 
-core_reset_csr_n existed before, with an asynchronous clear from
-core_reset_n, so the readies fell between clk_csr edges. Each of these
-resets asserts two edges after its domain's and releases two edges after it.
+Each of these resets asserts two edges after its domain's and releases two
+edges after it.
 On release, a SCORING, INPUT or CONTROL write that the port takes before
 csr_reset_timed_n releases wins over it, and the RTL asserts that no counted
 event comes while the counters are still in reset after rst_n (counter

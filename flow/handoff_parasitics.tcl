@@ -8,15 +8,14 @@
 #
 # The kit has one set of extraction rules, so one extraction serves the three corners.
 #
-# The sign-off reads the DEF, writes a database and extracts from that database read back. The
-# extractor numbers a net's nodes in the order of its wire in the database, and for one net of the
-# derivative L40's run 031 that order differed between the DEF as read and the database read back,
-# so 35 lines of the SPEF differed from the sign-off's; the cut resistances, which the sign-off
-# sets from decimal figures, changed the numbering of that net too. Where HANDOFF_PARASITICS_STEP
-# is set, this script runs in two sessions as the sign-off does: "db" writes the database, and
-# "extract" reads it back, sets the cut resistances as the sign-off does and extracts. Unset, one
-# session reads the DEF and extracts, as for the released designs, whose release runs found their
-# SPEF equal to the sign-off's.
+# The sign-off reads the DEF, writes a database and extracts from that database read back, with
+# each cut's resistance set from its decimal figure in ohms. The extractor numbers a net's nodes by
+# the order of its wire in the database and merges segments by resistance, so a net's node numbers
+# can differ between the DEF as read and the database read back, and between 8.20E-03 kohm times
+# 1000 and 8.2 ohm. Where HANDOFF_PARASITICS_STEP is set, this script runs in two sessions as the
+# sign-off does: "db" writes the database, and "extract" reads it back, sets the cuts as the
+# sign-off does and extracts. Unset, one session reads the DEF and extracts, as for the released
+# designs, whose release runs found their SPEF equal to the sign-off's.
 set top $::env(DESIGN_TOP)
 set name $::env(HANDOFF_NAME)
 set out_dir $::env(HANDOFF_DIR)
