@@ -606,8 +606,9 @@ to 1.5 no transfer is taken from the moment rst_n is asserted, but see the
 first fault below.
 
 A synchronizer releases its domain at the second edge of its own clock at
-which the reset port is high. The ports then take their first transfers as
-follows, with R the first clk edge at which rst_n is high. The timed
+which the reset port is high. The readies fall and the ports take their
+first transfers after a reset as follows, with R the first clk edge at which
+rst_n is high. The timed
 synchronizers release two edges of their clock later than their domain; a
 SCORING, INPUT or CONTROL write that the port takes in between wins over the
 reset, and no counted event comes that soon after rst_n, so the later release
@@ -618,23 +619,30 @@ cannot be seen at the ports.
 
    * - Reset
      - Ports
+     - Readies low from
      - Readies high from
      - First transfer taken at
    * - rst_n alone
      - subread stream
+     - the moment rst_n is asserted
      - R+1, the second clk edge at which rst_n is high
      - R+2
    * - rst_n alone
      - AXI4-Lite
+     - the second clk_csr edge at which rst_n is asserted, a transfer still
+       being taken at the first and the second (brayer_poa_l40); the moment
+       rst_n is asserted (releases 1.0.1 to 1.5)
      - the third clk_csr edge at which rst_n is high: R+4 when R is a clk_csr
        edge, R+5 when R lies between two
      - the fourth clk_csr edge at which rst_n is high (R+6 or R+7)
    * - rst_csr_n alone
      - AXI4-Lite
+     - the moment rst_csr_n is asserted
      - the second clk_csr edge at which rst_csr_n is high
      - the third clk_csr edge at which rst_csr_n is high
    * - both
      - AXI4-Lite
+     - the moment rst_csr_n is asserted
      - the later of the two AXI4-Lite rows above
      - the clk_csr edge after that
 
