@@ -599,8 +599,8 @@ which rst_n is asserted completes as any other. A write to SCORING or INPUT
 takes effect at its W. A CONTROL write answers OKAY, but its command is lost
 in the clk domain's reset. A read returns the registers as they stand in the
 clk cycle before the edge that takes its address, so the clk domain's fields
-may already read their reset values (the counters from the third clk edge at
-which rst_n is asserted). An address or data beat that the port has not
+may already read their reset values (a counter read whose address is taken
+after the third clk edge at which rst_n is asserted reads 0). An address or data beat that the port has not
 taken by the second edge waits until the readies return. On releases 1.0.1
 to 1.5 no transfer is taken from the moment rst_n is asserted, but see the
 first fault below.
@@ -608,11 +608,10 @@ first fault below.
 A synchronizer releases its domain at the second edge of its own clock at
 which the reset port is high. The readies fall and the ports take their
 first transfers after a reset as follows, with R the first clk edge at which
-rst_n is high. The timed
-synchronizers release two edges of their clock later than their domain; a
-SCORING, INPUT or CONTROL write that the port takes in between wins over the
-reset, and no counted event comes that soon after rst_n, so the later release
-cannot be seen at the ports.
+rst_n is high. The timed synchronizers release two edges of their clock
+later than their domain; a SCORING, INPUT or CONTROL write that the port
+takes in between wins over the reset, and no counted event comes that soon
+after rst_n, so the later release cannot be seen at the ports.
 
 .. list-table::
    :header-rows: 1
