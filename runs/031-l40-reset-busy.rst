@@ -204,6 +204,20 @@ moved into the Makefile. Stages 1 to 8 of build/l40 were rewritten by that
 start, so that build folder no longer rebuilds by content alone; the
 signed-off database and its sign-off folder are untouched.
 
+Released designs beside it
+--------------------------
+
+The run changed scripts that the released designs share, each only where
+the derivative's settings ask: the V1 check names DFFHQNx1 as a kit cell
+for the derivative, the hand-off extraction runs in two sessions only with
+HANDOFF_PARASITICS_REREAD, and the reset capture check takes the timed reset
+nets only at LANES=40. After the run, in the working build, release 1.0.1
+(``make eco handoff``, 6 threads), B0 (``make STEPPING=b0 eco-layout
+handoff``, 8 threads) and revision 2, the spare-cell base and revision 3
+(``make ECO=rev3 eco-layout``, then ``make ECO=NAME handoff`` for each, 8
+threads) were built again: each gives all 17 hand-off files equal to the
+sums in its release notes (1.0.1, 1.3, 1.4, 1.4.1 and 1.5), 85 of 85.
+
 Function
 --------
 

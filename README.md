@@ -137,8 +137,9 @@ flow as guards; in run 031 the first V1 round moved one cell, the second
 found nothing, and the clock ECO swapped none. The shared scripts that
 run 031 changed (the V1 check's kit cells, the hand-off extraction, the
 reset nets of the reset capture check) change their commands for the
-derivative alone; the released designs were not rebuilt in this run, and
-their 85 hand-off sums stand from run 030.
+derivative alone. The five released designs were rebuilt from them after
+run 031 in the working build, and all 85 hand-off files equal their
+release notes' sums (run record 031).
 
 Open for the derivative:
 
