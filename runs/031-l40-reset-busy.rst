@@ -256,7 +256,9 @@ Continuous integration
 ``bash .ci/run`` in a fresh clone of commit 790203d with an empty HOME
 passed in 18.5 minutes (1,113 s), beside this run's own checks; its
 derivative part ran bench-32, spacing-fault, reset-fault, reset-reach,
-reset-reach-fault and the bench, coverage and mutants.
+reset-reach-fault and the bench, coverage and mutants. After the hand-off
+extraction change and the last document changes, a fresh clone of 302a3a7
+passed in 19.4 minutes (1,164 s).
 
 Open
 ----

@@ -266,11 +266,10 @@ runs, and its own bench, coverage and mutants. Only `make signoff`
 builds the clock trees, routing, the ECO layouts and the spare cells, proves
 the final netlists equal to the RTL, and runs the whole sign-off and the
 project's own checks; `make LANES=40 signoff` does the same for the
-derivative. CI passed in a fresh clone of 790203d with an empty HOME in
-18.5 minutes (1,113 s), beside the derivative's own checks of run 031 on
-the same machine; the commits after it change the hand-off extraction of
-the derivative (which CI does not run), documents, committed views, the run
-records and the sign-off record rows.
+derivative. CI passed in a fresh clone of 302a3a7 with an empty HOME in
+19.4 minutes (1,164 s), beside the released designs' hand-off rebuilds on
+the same machine; the commits after it change the README and the run
+record, which CI does not read.
 
 build/ is best made a link to a folder outside the checkout. A stage is
 redone when the content of its inputs changes.
