@@ -148,8 +148,8 @@ Open for the derivative:
   the sign-off takes, catches 26 of 30; the extra benches bring seed 3 to
   29 of 30). Survivor 9 of seed 6 (a shifter bit at shift indices 8 to 15)
   has no test.
-- The SLVT clock tree: 426 SLVT buffers above LVT cluster drivers. The
-  standard cells leak 45.24 uW at TT against B0's 16.5 uW, for 20% more
+- The SLVT clock tree: 424 SLVT cells above LVT cluster drivers (run 031).
+  The standard cells leak 44.16 uW at TT against B0's 16.5 uW, for 20% more
   cells; gate copies, which would cut insertion without SLVT, were tried
   only on a copy of the clock stage.
 - Run 031's setup margin is +7.3 ps, against +17.8 ps in run 030, on three
@@ -160,9 +160,6 @@ Open for the derivative:
   command levels load their reset values only where the scan-loaded port
   state holds no write to fire, so the reset capture check leaves those 36
   flops out.
-- The build folder of run 031 had its layout stages 1 to 8 rewritten after
-  the sign-off (run record 031), so it no longer rebuilds by content alone;
-  a fresh build does.
 - The derivative's release run, its integration and release notes, and its
   hand-off budgets belong to release 1.6's second part.
 
