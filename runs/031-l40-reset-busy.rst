@@ -170,9 +170,13 @@ the lock added with the frozen outline.
 The worst setup paths at SS are three input paths from sr_tdata[1] to the
 subread input's buffer_length register (+7.3, +12.4 and +14.9 ps, 17 cells
 of which 7 buffers), timed against the port's reference arrival; in-block
-paths start at +16.7 ps (build/l40/reports/worst_paths.rst). The port
-budgets did not change; why these paths lost margin against run 030 was not
-traced.
+paths start at +16.7 ps (build/l40/reports/worst_paths.rst). The worst
+path carries four hold buffers, 150 ps of its 621 ps from the port (three
+after the input buffer, one before the register): the port's minimum input
+delay is 0 from the reference arrival, so at FF the hold repair pads the
+sr_tdata cone, and at SS the padding costs setup. The port budgets did not
+change; run 030's database is not on this machine, so its buffers on that
+cone were not compared.
 
 Own checks on the same database: X-check (from all X and 8 random starts),
 scan shift on 16 chains, reset capture, the clock check, Vt and utilization
@@ -271,4 +275,5 @@ Open
 - In a scan capture with rst_csr_n low, SCORING, INPUT.HOLD and the command
   levels load their reset values only where no write is pending in the
   scan-loaded port state.
-- The setup margin fell from +17.8 to +7.3 ps, on input paths of sr_tdata.
+- The setup margin fell from +17.8 to +7.3 ps, on input paths of sr_tdata
+  that carry four hold buffers.

@@ -153,7 +153,9 @@ Open for the derivative:
   cells; gate copies, which would cut insertion without SLVT, were tried
   only on a copy of the clock stage.
 - Run 031's setup margin is +7.3 ps, against +17.8 ps in run 030, on three
-  input paths from sr_tdata[1]; the cause was not traced.
+  input paths from sr_tdata[1], which carry four hold buffers (150 ps at
+  SS) that the hold repair put on the input cone; run 030's buffers there
+  were not compared.
 - Not covered: an INPUT write whose W is the first clk_csr edge of
   rst_csr_n (HOLD reads 1 for two clk_csr cycles before the reset clears
   it). In a scan capture with rst_csr_n low, SCORING, INPUT.HOLD and the
