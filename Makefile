@@ -124,8 +124,17 @@ export ECO_START_DB = $(BASE_FLOW_DIR)/spare_3_v1.odb
 export ECO_PLAN = $(FLOW_DIR)/eco_plan.txt
 CLOSED_DB = $(FLOW_DIR)/metal_4_timing.odb
 FINAL_STAGE = metal_5_v1
+# ECO=rev4 builds revision 4 of release 1.6: revision 3's function with the reset and STATUS.BUSY
+# mends of eco/rev4/, whose patches apply after revision 3's. Stepping B0's synthesis and flow lay
+# it out as a new full-layer database on B0's outline, pins and pin order; the settings that differ
+# from B0's stand below B0's.
+else ifeq ($(ECO),rev4)
+ifneq ($(GRADE)-$(OUTLINE),800-frozen)
+$(error ECO=rev4 is built by stepping B0's flow: GRADE=800 and OUTLINE=frozen only)
+endif
+override STEPPING = b0
 else ifneq ($(ECO),)
-$(error ECO is empty, rev2, spare or rev3, not $(ECO))
+$(error ECO is empty, rev2, spare, rev3 or rev4, not $(ECO))
 endif
 
 # Derivative L40
@@ -152,7 +161,7 @@ endif
 STEPPING ?=
 SYNTH_SCRIPT = tools/synth.tcl
 ifeq ($(STEPPING),b0)
-ifneq ($(GRADE)-$(OUTLINE)-$(ECO),800-frozen-)
+ifneq ($(GRADE)-$(OUTLINE)-$(filter-out rev4,$(ECO)),800-frozen-)
 $(error STEPPING=b0 is built on the frozen outline at 800 MHz, with no ECO)
 endif
 include flow/b0/config.mk
@@ -192,7 +201,7 @@ BUILD = $(BUILD_ROOT)/l40
 SYNTH_ROOT = $(BUILD)
 ECO_SOURCES = $(BUILD)/src
 ECO_RTL_DIR = $(ECO_SOURCES)
-ECO_MORE_PATCHES = eco/rev3/rtl.patch eco/rev3/model.patch eco/rev3/tb.patch l40/spacing.patch l40/rtl.patch l40/tb.patch l40/reset.patch l40/busy.patch l40/reset_tb.patch
+ECO_MORE_PATCHES = eco/rev3/rtl.patch eco/rev3/model.patch eco/rev3/tb.patch l40/spacing.patch l40/rtl.patch l40/tb.patch eco/rev4/reset.patch eco/rev4/busy.patch eco/rev4/reset_tb.patch
 CONFIG_NAME = brayer_poa_l40
 OUTLINE_SETTINGS = flow/b0/config.mk flow/l40/config.mk
 VIEWS_COMMITTED = views_l40
@@ -205,6 +214,23 @@ DRC_ECO_SECOND = 1
 # extracts its own (flow/handoff_parasitics.tcl), since the DEF as read can number a net's nodes
 # otherwise. A hand-off setting, so it stands here and not among the layout settings.
 HANDOFF_PARASITICS_REREAD = 1
+RESET_MENDS = 1
+endif
+ifeq ($(ECO),rev4)
+include flow/rev4/config.mk
+BUILD = $(BUILD_ROOT)/rev4
+SYNTH_ROOT = $(BUILD)
+ECO_SOURCES = $(BUILD)/src
+ECO_RTL_DIR = $(ECO_SOURCES)
+ECO_MORE_PATCHES = eco/rev3/rtl.patch eco/rev3/model.patch eco/rev3/tb.patch eco/rev4/reset.patch eco/rev4/busy.patch \
+	eco/rev4/reset_tb.patch eco/rev4/rtl.patch eco/rev4/model.patch eco/rev4/tb.patch
+CONFIG_NAME = brayer_poa_rev4
+OUTLINE_SETTINGS = flow/b0/config.mk flow/rev4/config.mk
+VIEWS_COMMITTED = views_rev4
+PICTURE = doc/layout-rev4.png
+DESIGN_JSON = design_rev4.json
+HANDOFF_PARASITICS_REREAD = 1
+RESET_MENDS = 1
 endif
 ECO_RTL_DIR ?= $(ECO_SOURCES)
 export OUTLINE GRADE CONFIG_NAME
@@ -258,7 +284,7 @@ $(ECO_SOURCES)/applied: $(STAMP_DIR)/sources.sha
 	@rm -rf $(ECO_SOURCES)
 	@mkdir -p $(ECO_SOURCES)
 	@for dir in $(ECO_SOURCE_DIRS); do mkdir -p $(ECO_SOURCES)/$$dir && cp -r $$dir/. $(ECO_SOURCES)/$$dir/ || exit 1; done
-	@for patch in $(ECO_PATCHES); do echo "Applying $$patch"; patch -p1 -s -d $(ECO_SOURCES) < $$patch || exit 1; done
+	@for patch in $(ECO_PATCHES); do echo "Applying $$patch"; patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCES) < $$patch || exit 1; done
 	@touch $@
 eco-sources: $(if $(ECO_SOURCES),$(ECO_SOURCES)/applied)
 
@@ -272,7 +298,7 @@ $(SYNTH_STAMP): FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(STAMP_INPUTS_synth) | sed 's/ .*//' | sha256sum > $@.$$$$.new; \
 	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
-ifeq ($(STEPPING)-$(LANES),b0-32)
+ifeq ($(STEPPING)-$(LANES)-$(ECO),b0-32-)
 $(SYNTH_STAMP): b0-sources
 b0-sources:
 	@$(MAKE) --no-print-directory STEPPING= ECO=rev3 eco-sources
@@ -789,8 +815,8 @@ RESET_VALUES ?= $(SCAN_RESET_DIR)/reset_values.txt
 RESET_LIBS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
 	$(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 RESET_NETS = u_clocking.core_reset_n u_clocking.csr_reset_n u_clocking.core_reset_csr_n
-# The derivative L40's timed resets of the counters and of SCORING, INPUT.HOLD and the command levels
-ifeq ($(LANES),40)
+# The timed resets of the counters and of SCORING, INPUT.HOLD and the command levels (eco/rev4/reset.patch)
+ifneq ($(RESET_MENDS),)
 RESET_NETS += u_clocking.core_reset_timed_n u_clocking.csr_reset_timed_n
 endif
 XCHECK_DIR ?= $(CHECK_DIR)/xcheck
@@ -909,12 +935,14 @@ checks-test:
 # fault. The compact outline and the speed grade each run their flow through placement, the
 # floorplan check and the placed netlist's equivalence; the speed grade's bench runs at its own clock.
 # Each revision in CI_ECOS runs as ci-eco. The layouts of the revisions are built only by make signoff.
+# Revision 4 also proves its first synthesis run against the RTL and runs the reset checks with
+# their fault runs on revision 3 as it stands.
 # Stepping B0 runs both synthesis runs, its flow through placement with the floorplan check, signoff
 # --early and both equivalence proofs of the placed netlist; its bench is revision 3's. Revision 3's
 # and the derivative L40's sources are patched before the parts start, since several parts read them.
 CI_JOBS = 4
 CI_THREADS = 3
-CI_ECOS = rev2 rev3
+CI_ECOS = rev4 rev2 rev3
 ci:
 	@$(MAKE) --no-print-directory ECO=rev3 eco-sources
 	@$(MAKE) --no-print-directory LANES=40 eco-sources
@@ -959,7 +987,7 @@ ci-rtl: $(if $(ECO_SOURCES),$(ECO_SOURCES)/applied)
 # A revision in CI: the patched model's tests, the revision's synthesized netlist proved equal to its
 # patched RTL, and its bench, coverage and mutants. The layout of the revision, and the equivalence
 # of its final netlist with the patched RTL, are left to make signoff.
-ci-eco: model-test equiv-synth ci-rtl
+ci-eco: model-test equiv-synth ci-rtl $(if $(RESET_MENDS),equiv-gates reset-reach reset-reach-fault reset-fault)
 
 .PHONY: ci ci-parts ci-frozen ci-equiv ci-compact ci-900 ci-tests ci-b0 ci-l40 ci-l40-rtl ci-rtl $(addprefix ci-eco-,$(CI_ECOS))
 
@@ -992,7 +1020,7 @@ endif
 signoff-layout-revisions:
 	$(MAKE) --no-print-directory ECO=rev3 eco-layout
 signoff-layout-b0:
-	$(MAKE) --no-print-directory STEPPING=b0 eco-layout
+	$(MAKE) --no-print-directory ECO= STEPPING=b0 eco-layout
 signoff-stream-a:
 	@status=0; $(MAKE) --no-print-directory signoff-design || status=1; \
 	$(MAKE) --no-print-directory ECO=spare signoff-design || status=1; \
@@ -1009,7 +1037,11 @@ signoff-design: $(SIGNOFF_LAYOUT) handoff
 	done; \
 	exit $$status
 .PHONY: signoff-design signoff-stream-a signoff-stream-b signoff-layout-revisions signoff-layout-b0
+# Revision 4's frozen check compares its boundary with stepping B0's final database, built first.
+ifeq ($(ECO),rev4)
+signoff-design: signoff-layout-b0
+endif
 
 # Derivative L40's bench runs at 32 lanes and its row-availability check (l40/bench.mk)
 -include l40/bench.mk
--include l40/reset_reach.mk
+-include tb/reset_checks.mk

@@ -192,10 +192,10 @@ unmapped.
    * - 0x000
      - ID
      - RO
-     - 0x504f4103 (0x504f5103 on brayer_poa_l40)
+     - 0x504f4104 (revision 3 0x504f4103, brayer_poa_l40 0x504f5103)
      - block identifier: bits 31:16 0x504f, bits 15:12 the lane count in
        groups of eight (4 for 32 lanes, 5 for 40), bits 11:8 1, bits 7:0
-       the revision (3)
+       the revision
    * - 0x004
      - CONTROL
      - WO
@@ -294,16 +294,26 @@ every register of the one before it.
      - 0x504f4103
      - 1.4, 1.5 (stepping B0)
      - CONTROL.CLEAR_STALLED, STATUS.STALLED
+   * - 4
+     - 32
+     - 0x504f4104
+     - 1.6
+     - no register; the reset timing and STATUS.BUSY of Resets and Input
+       hold (see Faults of releases 1.0.1 to 1.5)
    * - 3
      - 40
      - 0x504f5103
      - 1.6 (brayer_poa_l40)
-     - no register; ID bits 15:12 read 5
+     - no register; ID bits 15:12 read 5; revision 4's reset timing and
+       STATUS.BUSY
 
 Software reads the lane count as 8 times ID[15:12]. Every 32-lane design
 reads 4 there, so the same code serves all of them. Software that checks
 the revision should compare bits 7:0 alone, since the whole ID differs
-between lane counts. The 40-lane derivative has revision 3's registers at
+between lane counts. The 40-lane derivative reads revision 3 there but
+behaves as revision 4 at its ports and registers, so software tells the
+designs with the reset and BUSY behaviour of revision 4 by bits 7:0 of 4 or
+more, or by bits 15:12 of 5. The 40-lane derivative has revision 3's registers at
 the same addresses, with the same access, reset values and responses but
 for the ID, and every unmapped address stays unmapped. Its consensus can
 differ from a 32-lane design's on the same subreads, because its band holds
@@ -315,7 +325,10 @@ at 0, revision 2 behaves exactly as revision 1 but for the ID and for address
 ignore CONTROL bit 2. In functional mode, and while the consensus stream has
 not stalled since the last rst_n or CLEAR_STALLED, revision 3 behaves exactly
 as revision 2 but for the ID. In shift mode scan_out differs from revision 2,
-because the scan chains also carry revision 3's four new registers.
+because the scan chains also carry revision 3's four new registers. Revision
+4 behaves as revision 3 but for the ID, the reset timing of the AXI4-Lite
+readies and of the registers read across the two resets, and STATUS.BUSY
+during a window's first packet (see Resets and Input hold).
 
 A stall is ordinary backpressure from the collector, so STALLED will often
 read 1 in service. Software written for revision 2 that compares STATUS as a
@@ -383,7 +396,7 @@ that write rises. It is also a clk edge.
        clk_csr edge at which rst_csr_n clears HOLD
    * - BUSY rises, the header that begins a window taken at clk edge H
      - the clk cycle that begins at H, so a STATUS read whose address is
-       taken at H+1 or later shows it (brayer_poa_l40); on releases 1.0.1
+       taken at H+1 or later shows it (revision 4, brayer_poa_l40); on releases 1.0.1
        to 1.5 only after the last beat of the window's first packet
    * - BUSY falls, the cn_tlast beat of the last owed window taken at clk
        edge T
@@ -482,7 +495,7 @@ STALLED and its clear path under the resets:
 
 - rst_n alone clears STALLED and the clear pulse at the first clk edge at
   which it is asserted. The csr readies are low from the second clk_csr edge
-  at which rst_n is asserted on brayer_poa_l40, and from the moment it is
+  at which rst_n is asserted on revision 4 and brayer_poa_l40, and from the moment it is
   asserted on releases 1.0.1 to 1.5, until the third clk_csr edge at which it
   is high again (see Resets), so every read whose address is taken after
   that returns STALLED 0 until the next stall. A CLEAR_STALLED write that the port already held
@@ -492,10 +505,10 @@ STALLED and its clear path under the resets:
   then and cn_tvalid stays low until a window has been sent.
 - rst_csr_n alone keeps STALLED, and the clk domain keeps watching the stream,
   so a stall while rst_csr_n is asserted is recorded. It clears the command
-  level at the third clk_csr edge at which it is asserted on brayer_poa_l40,
+  level at the third clk_csr edge at which it is asserted on revision 4 and brayer_poa_l40,
   and at the first on releases 1.0.1 to 1.5. A write whose W comes after the
   first clk_csr edge at which rst_csr_n is asserted is lost with the rest of
-  the port's state; on brayer_poa_l40 a write whose W is that first edge
+  the port's state; on revision 4 and brayer_poa_l40 a write whose W is that first edge
   still takes effect and gives its command, and on releases 1.0.1 to 1.5 it
   is lost too. A level already raised at W has given its pulse at W+1 before
   rst_csr_n can clear it at W+2, so that clear completes and STALLED falls at
@@ -551,7 +564,7 @@ reset of its interface, so the partner on that interface is reset with it, as
 AXI requires, and the port outputs of the first table below fall at once,
 since the synchronizer output also gates them.
 
-On brayer_poa_l40 every register that is read across the two resets takes
+On revision 4 and brayer_poa_l40 every register that is read across the two resets takes
 its reset from a timed synchronizer, which samples its domain's synchronizer
 output at two clock edges and so asserts and releases only at edges of its
 clock. SCORING, INPUT.HOLD and the CONTROL command levels, which the clk
@@ -580,7 +593,7 @@ releases 1.0.1 to 1.5 below).
      - 4 clk cycles
      - sr_tready, cn_tvalid low from the cycle it is asserted. csr_awready,
        csr_wready and csr_arready low, since the logic behind the AXI4-Lite
-       port is in reset: on brayer_poa_l40 from the second clk_csr edge at
+       port is in reset: on revision 4 and brayer_poa_l40 from the second clk_csr edge at
        which rst_n is asserted, on releases 1.0.1 to 1.5 from the moment it
        is asserted
    * - rst_csr_n
@@ -594,7 +607,7 @@ register that samples clk_csr_en is not reset, so clk_csr keeps its phase
 through rst_n. rst_csr_n alone leaves windows in progress untouched, since
 they hold their own parameters.
 
-On brayer_poa_l40 a transfer taken at the first or the second clk_csr edge at
+On revision 4 and brayer_poa_l40 a transfer taken at the first or the second clk_csr edge at
 which rst_n is asserted completes as any other. A write to SCORING or INPUT
 takes effect at its W. A CONTROL write answers OKAY, but its command is lost
 in the clk domain's reset. A read returns the registers as they stand in the
@@ -629,7 +642,7 @@ after rst_n, so the later release cannot be seen at the ports.
    * - rst_n alone
      - AXI4-Lite
      - the second clk_csr edge at which rst_n is asserted, a transfer still
-       being taken at the first and the second (brayer_poa_l40); the moment
+       being taken at the first and the second (revision 4, brayer_poa_l40); the moment
        rst_n is asserted (releases 1.0.1 to 1.5)
      - the third clk_csr edge at which rst_n is high: R+4 when R is a clk_csr
        edge, R+5 when R lies between two
@@ -653,7 +666,7 @@ HOLD is 1 when rst_n ends, the input is at a boundary and takes no header
 until HOLD is written 0. HELD then reads 1, since no window has begun.
 
 rst_csr_n alone clears HOLD synchronously: at the third clk_csr edge at which
-it is asserted on brayer_poa_l40, and at the first on releases 1.0.1 to 1.5.
+it is asserted on revision 4 and brayer_poa_l40, and at the first on releases 1.0.1 to 1.5.
 HELD falls in the clk cycle that begins at that edge, and from then on
 sr_tready follows the read buffers, so a held input resumes. With both resets
 asserted together, HOLD and the count of windows are both cleared, and after
@@ -669,8 +682,8 @@ Faults of releases 1.0.1 to 1.5
 
 Every design of releases 1.0.1 to 1.5 (1.0.1, the compact outline of 1.1, the
 900 MHz grade of 1.2, revision 2, the spare-cell base, revision 3 and
-stepping B0) has the two faults below. brayer_poa_l40 of release 1.6 has
-neither.
+stepping B0) has the two faults below. Revision 4 and brayer_poa_l40 of
+release 1.6 have neither.
 
 1. rst_n alone can split an AXI4-Lite handshake. The readies fall within
    about 100 ps of rst_n, between two clk_csr edges, through the

@@ -3,12 +3,7 @@
 # LANES set back to 32, so the ID is B0's, and with B0's bench (l40/tb.patch taken back). Each run
 # must end in BENCH PASS with no failed assertion. spacing-fault runs the same on a copy with one
 # pipeline stage added before the row write, and passes only if the row availability assertion fails.
-# reset-fault runs the reset and BUSY steps of the derivative's bench on a copy without l40/busy.patch
-# and l40/reset.patch, where each must fail with its own message: the csr readies fall between
-# clk_csr edges, a write and a read that the master saw taken are never answered (with the edge
-# monitor off), and BUSY reads 0 while a window's first packet is part-way in. A second copy keeps
-# the mends but leaves the readies open through rst_n, which the port rule must find.
-.PHONY: bench-32 spacing-fault reset-fault
+.PHONY: bench-32 spacing-fault
 
 ifeq ($(LANES),40)
 BENCH32_DIR = $(BUILD)/bench32
@@ -16,13 +11,8 @@ SPACING_FAULT_DIR = $(BUILD)/spacing_fault
 SPACING_FAULT_PATCH = tests/cases/l40_spacing_stage.patch
 SPACING_ASSERTION = row availability:
 # BENCH_SIM (tools/tools.mk) runs one bench: {top} and {files} are filled in, plusargs follow.
-BENCH32_RUNS = $(PYTHON) l40/bench_runs.py --design design_rev3.json --config signoff/brayer_poa_b0.toml \
+BENCH32_RUNS = $(PYTHON) tb/bench_runs.py --design design_rev3.json --config signoff/brayer_poa_b0.toml \
 	--prefix build/rev3/src --cells-dir $(CELL_MODELS) --assertion "$(SPACING_ASSERTION)" --run "$(BENCH_SIM)"
-
-RESET_FAULT_DIR = $(BUILD)/reset_fault
-RESET_FAULT_RUN = $(PYTHON) l40/bench_runs.py --design $(DESIGN_JSON) --config signoff/$(CONFIG_NAME).toml \
-	--prefix $(ECO_SOURCES) --cells-dir $(CELL_MODELS) --assertion "$(SPACING_ASSERTION)" --run "$(BENCH_SIM)"
-RESET_FAULT_CASES = +hold +stall +cases=tests/cases/l40
 
 # Copy of the derivative's sources at 32 lanes with B0's bench, in folder $(1)
 define bench32_sources
@@ -45,23 +35,7 @@ spacing-fault: $(ECO_SOURCES)/applied $(SPACING_FAULT_PATCH)
 	@patch -p1 -s -d $(SPACING_FAULT_DIR)/src < $(SPACING_FAULT_PATCH)
 	$(BENCH32_RUNS) --sources $(SPACING_FAULT_DIR)/src --out $(SPACING_FAULT_DIR)/runs --fault
 
-reset-fault: $(ECO_SOURCES)/applied
-	@test -n "$(BENCH_SIM)" || { echo "BENCH_SIM, the simulator's bench command, is not set in tools/tools.mk"; exit 1; }
-	@rm -rf $(RESET_FAULT_DIR)
-	@mkdir -p $(RESET_FAULT_DIR)/before/src $(RESET_FAULT_DIR)/open/src
-	@cp -r $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $(RESET_FAULT_DIR)/before/src/
-	@patch -R -p1 -s -d $(RESET_FAULT_DIR)/before/src < l40/busy.patch
-	@patch -R -p1 -s -d $(RESET_FAULT_DIR)/before/src < l40/reset.patch
-	@cp -r $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $(RESET_FAULT_DIR)/open/src/
-	@grep -q '^  assign port_open = rst_csr_n & core_reset_csr_n;$$' $(RESET_FAULT_DIR)/open/src/rtl/poa_csr.sv || { echo "no port_open line in poa_csr.sv"; exit 1; }
-	@sed -i 's/^  assign port_open = rst_csr_n & core_reset_csr_n;$$/  assign port_open = rst_csr_n;/' $(RESET_FAULT_DIR)/open/src/rtl/poa_csr.sv
-	$(RESET_FAULT_RUN) --sources $(RESET_FAULT_DIR)/before/src --out $(RESET_FAULT_DIR)/before/runs \
-		--expect "+test=reset_core $(RESET_FAULT_CASES)" "csr readies changed between clk_csr edges" \
-		--expect "+test=reset_core $(RESET_FAULT_CASES) +no_ready_edge_check" "expected exactly one OKAY of each" \
-		--expect "+test=registers $(RESET_FAULT_CASES)" "with a window's first header and two base beats taken"
-	$(RESET_FAULT_RUN) --sources $(RESET_FAULT_DIR)/open/src --out $(RESET_FAULT_DIR)/open/runs \
-		--expect "+test=reset_core $(RESET_FAULT_CASES)" "of rst_n and"
 else
-bench-32 spacing-fault reset-fault:
+bench-32 spacing-fault:
 	@echo "$@ runs with LANES=40"; exit 1
 endif
