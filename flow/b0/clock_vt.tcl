@@ -5,7 +5,8 @@
 # so the swap leaves every cell in place and every wire as routed. Starting at the cells that drive
 # the late clock pins and climbing one level of the tree a round, the stage swaps the buffers and
 # clock gates on the paths of the registers later than CLOCK_INSERTION_TARGET, until none is left.
-# It fails unless setup and hold stay met in both modes at both corners.
+# Where the settings ask for it, the data paths that the swaps leave failing setup take LVT twins
+# (below). It fails unless setup and hold stay met in both modes at both corners.
 set stage_input $::env(FLOW_DIR)/spare_3_v1.odb
 set stage_output $::env(FLOW_DIR)/clock_vt
 source $::env(FLOW_SCRIPTS)/open_corners.tcl
@@ -157,6 +158,54 @@ if {[llength $late]} {
   error "clock vt: [llength $late] registers of clk still later than $target ps, such as [lindex $late 0]"
 }
 
+# Setup repair on the data paths, where the settings ask for it (CLOCK_VT_SETUP_REPAIR): the swaps
+# above make the capture clock of some registers earlier too. Each round, the RVT cells on the
+# paths that fail setup take their LVT twins, which keep every footprint and wire, from the
+# slowest cell of each path until the path meets setup. Registers and clock cells stay as they
+# are, since their clock pins load the tree.
+set data_swapped {}
+if {[info exists ::env(CLOCK_VT_SETUP_REPAIR)] && $::env(CLOCK_VT_SETUP_REPAIR)} {
+  for {set round 1} {$round <= 8} {incr round} {
+    set failing [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+    if {![llength $failing]} break
+    set count 0
+    foreach path_end $failing {
+      set slack [get_property $path_end slack]
+      if {$slack >= 0} continue
+      # Cells of the data path with their stage delay, slowest first
+      set stages {}
+      set previous ""
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne "" && [get_property $pin direction] eq "output"} {
+          set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+          lappend stages [list [expr {$arrival - $previous}] $inst]
+        }
+        set previous $arrival
+      }
+      foreach stage [lsort -real -decreasing -index 0 $stages] {
+        if {$slack >= 0} break
+        lassign $stage delay inst
+        set master [$inst getMaster]
+        if {![regsub {_ASAP7_75t_R$} [$master getName] {_ASAP7_75t_L} name]} continue
+        set inputs [get_pins -quiet "[$inst getName]/*" -filter "direction == input"]
+        if {[lsearch [lmap input $inputs {sta::is_clock $input}] 1] >= 0} continue
+        set twin [$db findMaster $name]
+        if {$twin eq "NULL" || [footprint $twin] ne [footprint $master]} continue
+        $inst swapMaster $twin
+        lappend data_swapped [list [$inst getName] [$master getName] $name]
+        incr count
+        # An LVT twin is about a fifth faster.
+        set slack [expr {$slack + 0.2 * $delay}]
+      }
+    }
+    sta::delays_invalid
+    puts [format "Clock VT: setup round %d, %d paths below 0 ps, %d data cells to LVT" $round [llength $failing] $count]
+    if {!$count} break
+  }
+}
+
 report_tree after
 lassign [report_slack after] setup hold
 if {$setup < 0 || $hold < 0} {
@@ -164,12 +213,15 @@ if {$setup < 0 || $hold < 0} {
 }
 
 set channel [open ${stage_output}_swapped.txt w]
-foreach entry $swapped {
+foreach entry [concat $swapped $data_swapped] {
   puts $channel [join $entry " "]
 }
 close $channel
 puts "Clock VT: [llength $swapped] cells swapped to SLVT, listed in ${stage_output}_swapped.txt;\
  kept for their twins' footprints: [join [lsort [dict keys $kept]] {, }]"
+if {[llength $data_swapped]} {
+  puts "Clock VT: [llength $data_swapped] data cells swapped to LVT, listed after them"
+}
 file copy -force [file rootname $stage_input].spef ${stage_output}.spef
 write_db ${stage_output}.odb
 write_def ${stage_output}.def
