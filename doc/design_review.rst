@@ -475,8 +475,9 @@ limits, and the built 32-lane design. Rows DL-1 to DL-4 are that review's
 findings. Rows DL-5 and DL-6 came up while the derivative was built: the
 review had read the RTL as parametric in LANES, and two units were not.
 Rows DL-7 and DL-8 are faults of revision 3's function, which every design
-of releases 1.0.1 to 1.5 shares, found after the derivative's freeze; the
-derivative carries the mends, and the released designs keep the faults (the
+of releases 1.0.1 to 1.5 shares, found after the derivative's freeze.
+Revision 4, the 32-lane design with revision 3's function, and the
+derivative carry the mends, and the released designs keep the faults (the
 interface description, Resets, Faults of releases 1.0.1 to 1.5). The Status
 column names the run that closed each row.
 
@@ -600,17 +601,20 @@ column names the run that closed each row.
      - Every register read across the two resets resets from a timed
        synchronizer (two plain flip-flops on the sampling clock), so it
        changes only at its clock's edges; the readies fall at the second
-       clk_csr edge at which rst_n is asserted (l40/reset.patch).
-     - the split-handshake step and the readies monitor of the derivative's
-       bench, the reset reach check and its fault run, the counter release
-       assertion
-     - closed for brayer_poa_l40 (run 031); open on releases 1.0.1 to 1.5
+       clk_csr edge at which rst_n is asserted (eco/rev4/reset.patch).
+     - the split-handshake step and the readies monitor of the bench of
+       revision 4 and of the derivative, the reset reach check, their fault
+       runs on revision 3 as it stands, the counter release assertion
+     - closed for revision 4 (run 032) and brayer_poa_l40 (run 031); open
+       on releases 1.0.1 to 1.5
    * - DL-8
      - STATUS.BUSY reads 0 while a window's first packet is still coming
        in: the window control sees a subread only once its packet is in a
        read buffer.
      - low
      - STATUS bit 1 reads the window control's busy term or a non-zero count
-       of windows begun and not sent (l40/busy.patch).
-     - the BUSY step of the derivative's bench
-     - closed for brayer_poa_l40 (run 031); open on releases 1.0.1 to 1.5
+       of windows begun and not sent (eco/rev4/busy.patch).
+     - the BUSY step of the bench of revision 4 and of the derivative, and
+       its fault run on revision 3 as it stands
+     - closed for revision 4 (run 032) and brayer_poa_l40 (run 031); open
+       on releases 1.0.1 to 1.5

@@ -321,5 +321,6 @@ Known faults
 
 Release 1.0.1 has the two faults that the interface description lists under
 Resets, Faults of releases 1.0.1 to 1.5, and the integration rule given there
-for rst_n alone and rst_csr_n alone applies to it. The derivative
-brayer_poa_l40 of release 1.6 carries the mends.
+for rst_n alone and rst_csr_n alone applies to it. Release 1.6 carries the
+mends in revision 4, the 32-lane design that ``make ECO=rev4`` builds (see its
+integration notes), and in the derivative brayer_poa_l40.

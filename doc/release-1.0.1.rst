@@ -190,8 +190,9 @@ Open
   split an AXI4-Lite handshake, and rst_csr_n alone can leave a mix of old
   and reset bits in SCORING for a clk_csr cycle; STATUS.BUSY
   reads 0 while a window's first packet is coming in. The interface
-  description gives the integration rule that avoids the first. The
-  derivative brayer_poa_l40 of release 1.6 carries the mends.
+  description gives the integration rule that avoids the first. Release 1.6
+  carries the mends in revision 4, the 32-lane design that ``make ECO=rev4``
+  builds (see its integration notes), and in the derivative brayer_poa_l40.
 - Bus order (RV3-4): the bits of a bus are not in index order along the
   edge; the pin placer ordered them by the logic they meet. A spine that
   routes 64 copies has to cross them. Release 1.0.1 keeps the layout, and

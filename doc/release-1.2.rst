@@ -155,8 +155,9 @@ Open
   split an AXI4-Lite handshake, and rst_csr_n alone can leave a mix of old
   and reset bits in SCORING for a clk_csr cycle; STATUS.BUSY
   reads 0 while a window's first packet is coming in. The interface
-  description gives the integration rule that avoids the first. The
-  derivative brayer_poa_l40 of release 1.6 carries the mends.
+  description gives the integration rule that avoids the first. Release 1.6
+  carries the mends in revision 4, the 32-lane design that ``make ECO=rev4``
+  builds (see its integration notes), and in the derivative brayer_poa_l40.
 - The margin is thinner than release 1.0.1's: +8.6 ps of setup at SS with
   1,105 endpoints within 50 ps (559 at 800 MHz); the prefix maximum and the
   lanes' compare-and-select lead. The worst paths launch from prefix-network

@@ -261,8 +261,9 @@ Open
   split an AXI4-Lite handshake, and rst_csr_n alone can leave a mix of old
   and reset bits in SCORING and INPUT.HOLD for a clk_csr cycle; STATUS.BUSY
   reads 0 while a window's first packet is coming in. The interface
-  description gives the integration rule that avoids the first. The
-  derivative brayer_poa_l40 of release 1.6 carries the mends.
+  description gives the integration rule that avoids the first. Release 1.6
+  carries the mends in revision 4, the 32-lane design that ``make ECO=rev4``
+  builds (see its integration notes), and in the derivative brayer_poa_l40.
 - The datapath cases are extra bench runs, which a sign-off with
   ``--release`` does not count: the design's own bench already has its
   twelve runs. At a release the mutant check counts the design's bench

@@ -206,8 +206,9 @@ Open
   split an AXI4-Lite handshake, and rst_csr_n alone can leave a mix of old
   and reset bits in SCORING and INPUT.HOLD for a clk_csr cycle; STATUS.BUSY
   reads 0 while a window's first packet is coming in. The interface
-  description gives the integration rule that avoids the first. The
-  derivative brayer_poa_l40 of release 1.6 carries the mends.
+  description gives the integration rule that avoids the first. Release 1.6
+  carries the mends in revision 4, the 32-lane design that ``make ECO=rev4``
+  builds (see its integration notes), and in the derivative brayer_poa_l40.
 - The release run (``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone
   of the release commit) has not been run; the fresh-clone rebuild of the
   layouts and views above stands in for its build half only.

@@ -258,8 +258,9 @@ Open
   split an AXI4-Lite handshake, and rst_csr_n alone can leave a mix of old
   and reset bits in SCORING and INPUT.HOLD for a clk_csr cycle; STATUS.BUSY
   reads 0 while a window's first packet is coming in. The interface
-  description gives the integration rule that avoids the first. The
-  derivative brayer_poa_l40 of release 1.6 carries the mends.
+  description gives the integration rule that avoids the first. Release 1.6
+  carries the mends in revision 4, the 32-lane design that ``make ECO=rev4``
+  builds (see its integration notes), and in the derivative brayer_poa_l40.
 - At most 72,000 placed cells: missed, 87,129. Three attempts, each
   measured: the inversion taken into the logic (second synthesis run:
   registers with an inverter as only load 45.2% to 18.4% in synthesis, but

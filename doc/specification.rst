@@ -802,20 +802,80 @@ software that compares STATUS as a whole sees bit 3 (see the interface
 description, Registers). A CONTROL write with bit 2 set answers OKAY in both
 revisions.
 
+Revision 4: reset timing and BUSY
+---------------------------------
+
+Revision 4 mends two faults of revision 3 (the interface description, Resets,
+Faults of releases 1.0.1 to 1.5) and raises the ID's revision to 4. It adds
+no register and no port. ``eco/rev4/reset.patch`` gives every register that
+is read across the two resets a reset that changes only at its clock's
+edges, and ``eco/rev4/busy.patch`` makes STATUS.BUSY cover a window from its
+first header. ``make ECO=rev4`` applies them after revision 3's patches, with
+the ID in ``eco/rev4/rtl.patch``, and builds revision 4 by stepping B0's
+synthesis and flow as a new full-layer database on B0's die and pins, into
+build/rev4, with its hand-off views in views_rev4/, its design description in
+design_rev4.json and its sign-off configuration in
+signoff/brayer_poa_rev4.toml.
+
+Registers that a partner outside their own reset reads take their reset
+from a timed synchronizer in ``u_clocking``: a ``poa_reset_sync`` with
+ASYNC_ASSERT 0, two plain flip-flops that sample their domain's synchronizer
+output, so the reset asserts and releases only at edges of their clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timed reset
+     - Clock, input
+     - Registers
+     - Read by
+   * - core_reset_csr_n
+     - clk_csr, core_reset_n
+     - the term that closes csr_awready, csr_wready and csr_arready
+     - the AXI4-Lite master
+   * - csr_reset_timed_n
+     - clk_csr, csr_reset_n
+     - SCORING, INPUT.HOLD, the three command levels
+     - the clk domain
+   * - core_reset_timed_n
+     - clk, core_reset_n
+     - the five event counters
+     - the AXI4-Lite port
+
+Each of these resets asserts two edges after its domain's and releases two
+edges after it.
+On release, a SCORING, INPUT or CONTROL write that the port takes before
+csr_reset_timed_n releases wins over it, and the RTL asserts that no counted
+event comes while the counters are still in reset after rst_n (counter
+release). The raw resets still reach only the first synchronizers'
+asynchronous pins, and every synchronizer flop stays out of the scan chains.
+Registers read only inside their own reset keep the first synchronizer's
+output, which is harmless there. The project's reset reach check (``make
+ECO=rev4 reset-reach``) reads the RTL with test_mode at 0 and follows each
+reset port through the logic and through asynchronous clears: rst_n may not
+reach an AXI4-Lite output, a clk_csr register or a counter, and rst_csr_n
+only the AXI4-Lite port's own registers and outputs.
+
+STATUS bit 1 reads BUSY as the window control's busy term or a non-zero
+count of windows begun and not yet sent, which the subread input keeps for
+HELD, so BUSY is 1 from the header that begins a window until that window's
+consensus packet is sent.
+
 Derivative L40: 40 lanes
 ------------------------
 
 The derivative brayer_poa_l40 of release 1.6 computes 40 lanes a row instead
 of 32, for 25% more DP cells a cycle on the same ports, modes, clocks and
 targets as release 1.0.1. Its function is stepping B0's, that is revision
-3's, and its RTL is B0's with four patches. ``l40/spacing.patch`` adds the
+3's, with revision 4's mends, and its RTL is B0's with two patches of its
+own and the two mends of revision 4. ``l40/spacing.patch`` adds the
 assertion on row availability. ``l40/rtl.patch`` sets LANES to 40 in
 ``poa_pkg``, adds the lane count to the ID, and sizes by LANES three things
 that were written for 32 lanes: the walker's lane index, the walker's band
 offset clamp and the base window that carries a node's read bases from the
-subread input through the sequencer to the lane array. ``l40/reset.patch``
-and ``l40/busy.patch`` mend two faults that every earlier design has (see
-Resets and BUSY of L40 below). Every size below
+subread input through the sequencer to the lane array. Revision 4's
+``eco/rev4/reset.patch`` and ``eco/rev4/busy.patch`` follow (see Revision 4
+above); the ID keeps revision 3 in bits 7:0. Every size below
 follows from LANES in the RTL, and the model takes the lane count as an
 option (``--lanes 40``). The top module stays brayer_poa with the same ports
 and port prefixes, in the modes func and shift with clk at 1.25 ns and
@@ -922,53 +982,6 @@ goal stays at 50 rows per 1,000 cycles on the sustained workload, which at
 40 lanes is 2,000 DP cells per 1,000 cycles against 1,600 at 32. The
 workload's bench run reports rows_per_kcycle, and the cell rate is 40 times
 that figure.
-
-Resets and BUSY of L40
-~~~~~~~~~~~~~~~~~~~~~~
-
-Registers that a partner outside their own reset reads take their reset
-from a timed synchronizer in ``u_clocking``: a ``poa_reset_sync`` with
-ASYNC_ASSERT 0, two plain flip-flops that sample their domain's synchronizer
-output, so the reset asserts and releases only at edges of their clock.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Timed reset
-     - Clock, input
-     - Registers
-     - Read by
-   * - core_reset_csr_n
-     - clk_csr, core_reset_n
-     - the term that closes csr_awready, csr_wready and csr_arready
-     - the AXI4-Lite master
-   * - csr_reset_timed_n
-     - clk_csr, csr_reset_n
-     - SCORING, INPUT.HOLD, the three command levels
-     - the clk domain
-   * - core_reset_timed_n
-     - clk, core_reset_n
-     - the five event counters
-     - the AXI4-Lite port
-
-Each of these resets asserts two edges after its domain's and releases two
-edges after it.
-On release, a SCORING, INPUT or CONTROL write that the port takes before
-csr_reset_timed_n releases wins over it, and the RTL asserts that no counted
-event comes while the counters are still in reset after rst_n (counter
-release). The raw resets still reach only the first synchronizers'
-asynchronous pins, and every synchronizer flop stays out of the scan chains.
-Registers read only inside their own reset keep the first synchronizer's
-output, which is harmless there. The project's reset reach check (make
-LANES=40 reset-reach) reads the RTL with test_mode at 0 and follows each
-reset port through the logic and through asynchronous clears: rst_n may not
-reach an AXI4-Lite output, a clk_csr register or a counter, and rst_csr_n
-only the AXI4-Lite port's own registers and outputs.
-
-STATUS bit 1 reads BUSY as the window control's busy term or a non-zero
-count of windows begun and not yet sent, which the subread input keeps for
-HELD, so BUSY is 1 from the header that begins a window until that window's
-consensus packet is sent.
 
 Floorplan of L40
 ~~~~~~~~~~~~~~~~

@@ -1082,6 +1082,66 @@ number 111, which the locked bench catches. By the design's own bench
 alone, as at a release, every draw keeps its figure, since the stress runs
 do not count there.
 
+Revision 4 (release 1.6)
+------------------------
+
+Revision 4 mends the reset timing and STATUS.BUSY (eco/rev4/reset.patch,
+eco/rev4/busy.patch), and its bench checks them (eco/rev4/reset_tb.patch,
+applied after the two). Its bench is revision 3's with those checks and with
+the ID 0x504f4104 (eco/rev4/tb.patch, which changes the bench and the
+four-state check), on the same cases and the same twelve runs; the datapath
+cases and the stress bench run beside it as for B0. ``make ECO=rev4``
+applies the patches to copies of the sources in build/rev4/src.
+
+- Every run: the port rule holds csr_awready, csr_wready and csr_arready low
+  from the second clk_csr edge at which rst_n is asserted until the third at
+  which it is high, and a monitor fails any change of the three between
+  clk_csr edges while rst_csr_n is high.
+- ``test=reset_core``: rst_n alone asserted between the master's sample
+  point and the next clk_csr edge, and again before the sample point, with a
+  SCORING write and a STATUS read offered; the master counts both as taken
+  at that edge, and each must get exactly one OKAY response, the write taking
+  effect. A WINDOWS read taken at the third clk edge of rst_n returns the
+  count before the reset, since the counters reset at that edge.
+- ``test=registers``: four 200-base windows, each held for 400 cycles after
+  its header and two base beats, with STATUS read at every clk_csr edge
+  around the header and the cn_tlast beat: BUSY reads 0 at the header's edge
+  H and 1 from H+1, 1 at T+1 and T+2 after the cn_tlast edge T, and 0 from
+  T+3.
+- ``test=reset_csr``: HOLD clears at the third clk_csr edge of rst_csr_n in
+  both phases of the master clock, a window begun there aligns with the
+  reset SCORING, and a CONTROL write whose W is the first clk_csr edge of
+  rst_csr_n gives its command.
+- An assertion in the RTL (counter release) fails any counted event while
+  the counters are still in reset after the clk domain's release.
+
+``make ECO=rev4 reset-fault`` runs the steps on revision 3's RTL as it
+stands, which the target takes from revision 4's copy with the mends and the
+ID taken back and compares file by file with revision 3's sources, and on
+revision 4's bench with revision 3's ID. It passes only where the edge
+monitor, the handshake step and the BUSY step each fail with their own message, and the readies rule on a copy
+whose readies stay open through rst_n. In zero-delay simulation a mix of old
+and reset bits cannot show, so the structural side stands in the reset reach
+check (``make ECO=rev4 reset-reach``, flow/check_reset_reach.py): it reads the
+RTL flat with test_mode at 0 and follows each reset port through the logic
+and through asynchronous clears, and fails where rst_n reaches an AXI4-Lite
+output, a clk_csr register or a counter, or rst_csr_n anything but the
+AXI4-Lite port's own registers and outputs and its synchronizers.
+``make ECO=rev4 reset-reach-fault`` runs it on revision 3's RTL as it
+stands, where it must fail on SCORING, INPUT.HOLD, the command
+levels, the counters, the port registers and the readies. All four targets
+run in CI, for revision 4 and for the derivative.
+
+Not covered: an INPUT write whose W is the first clk_csr edge of rst_csr_n
+(HOLD then reads 1 for two clk_csr cycles before it clears), and in test
+mode a capture with rst_csr_n low loads the reset values of SCORING,
+INPUT.HOLD and the command levels only when the scan-loaded port state holds
+no write to fire, since the write wins over the timed reset; the scan reset
+check counts those 36 flops as unknown.
+
+The results stand in run 032, with the coverage and mutant figures of
+signoff/brayer_poa_rev4.toml.
+
 Derivative L40 (release 1.6)
 ----------------------------
 
@@ -1144,55 +1204,13 @@ build folder, and the assertion must fail there.
 Resets and BUSY at L40
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative carries the mends of the interface description's Resets and
-STATUS.BUSY (l40/reset.patch, l40/busy.patch), and its bench the checks of
-them (l40/reset_tb.patch, applied after the two). B0's bench at 32 lanes
-(``make LANES=40 bench-32``) keeps those checks, since only the ID patch is
-taken back there.
-
-- Every run: the port rule holds csr_awready, csr_wready and csr_arready low
-  from the second clk_csr edge at which rst_n is asserted until the third at
-  which it is high, and a monitor fails any change of the three between
-  clk_csr edges while rst_csr_n is high.
-- ``test=reset_core``: rst_n alone asserted between the master's sample
-  point and the next clk_csr edge, and again before the sample point, with a
-  SCORING write and a STATUS read offered; the master counts both as taken
-  at that edge, and each must get exactly one OKAY response, the write taking
-  effect. A WINDOWS read taken at the third clk edge of rst_n returns the
-  count before the reset, since the counters reset at that edge.
-- ``test=registers``: four 200-base windows, each held for 400 cycles after
-  its header and two base beats, with STATUS read at every clk_csr edge
-  around the header and the cn_tlast beat: BUSY reads 0 at the header's edge
-  H and 1 from H+1, 1 at T+1 and T+2 after the cn_tlast edge T, and 0 from
-  T+3.
-- ``test=reset_csr``: HOLD clears at the third clk_csr edge of rst_csr_n in
-  both phases of the master clock, a window begun there aligns with the
-  reset SCORING, and a CONTROL write whose W is the first clk_csr edge of
-  rst_csr_n gives its command.
-- An assertion in the RTL (counter release) fails any counted event while
-  the counters are still in reset after the clk domain's release.
-
-``make LANES=40 reset-fault`` runs the steps on a copy without the two
-mends, and passes only where the edge monitor, the handshake step and the
-BUSY step each fail with their own message, and the readies rule on a copy
-whose readies stay open through rst_n. In zero-delay simulation a mix of old
-and reset bits cannot show, so the structural side stands in the reset reach
-check (``make LANES=40 reset-reach``, flow/check_reset_reach.py): it reads the
-RTL flat with test_mode at 0 and follows each reset port through the logic
-and through asynchronous clears, and fails where rst_n reaches an AXI4-Lite
-output, a clk_csr register or a counter, or rst_csr_n anything but the
-AXI4-Lite port's own registers and outputs and its synchronizers.
-``make LANES=40 reset-reach-fault`` runs it on the RTL without
-l40/reset.patch, where it must fail on SCORING, INPUT.HOLD, the command
-levels, the counters, the port registers and the readies. All four targets
-run in CI.
-
-Not covered: an INPUT write whose W is the first clk_csr edge of rst_csr_n
-(HOLD then reads 1 for two clk_csr cycles before it clears), and in test
-mode a capture with rst_csr_n low loads the reset values of SCORING,
-INPUT.HOLD and the command levels only when the scan-loaded port state holds
-no write to fire, since the write wins over the timed reset; the scan reset
-check counts those 36 flops as unknown.
+The derivative carries revision 4's mends, and its bench revision 4's
+checks of them (eco/rev4/reset_tb.patch, applied after the two mends).
+Every check of the Revision 4 section runs on it with
+``+cases=tests/cases/l40``, by the same targets with ``LANES=40`` in place
+of ``ECO=rev4``; its copy without the mends is the derivative's RTL with the
+two patches taken back. B0's bench at 32 lanes (``make LANES=40
+bench-32``) keeps those checks, since only the ID patch is taken back there.
 
 The results stand in runs 029, 030 and 031, with the coverage and mutant
 figures of signoff/brayer_poa_l40.toml.
