@@ -231,6 +231,11 @@ PICTURE = doc/layout-rev4.png
 DESIGN_JSON = design_rev4.json
 HANDOFF_PARASITICS_REREAD = 1
 RESET_MENDS = 1
+# The pins are stepping B0's, read from its final DEF, which make builds first.
+STAGE_SCRIPT_DIR := flow/rev4 $(STAGE_SCRIPT_DIR)
+export PIN_SOURCE_DEF = $(BUILD_ROOT)/b0/flow/clock_vt.def
+STAMP_INPUTS_2_pins = $(FLOW_DIR)/1_floorplan.odb flow/rev4/2_pins.tcl $(LAYOUT_COMMON) $(PIN_SOURCE_DEF)
+$(STAMP_DIR)/2_pins.sha: signoff-layout-b0
 endif
 ECO_RTL_DIR ?= $(ECO_SOURCES)
 export OUTLINE GRADE CONFIG_NAME

@@ -67,7 +67,13 @@ def main():
             (label, pathlib.Path(database).name, row["cells"], row["macros"], row["total"]) + row["mix"]))
     saved = closed["cells"] - final["cells"]
     share = 100.0 * saved / closed["cells"] if closed["cells"] else 0.0
-    lines.append("# The Vt recovery saves %.3f uW (%.1f%%) of standard-cell leakage." % (saved, share))
+    # Where a later ECO took faster cells (a clock insertion ECO's SLVT buffers), the final database
+    # can leak more than the closed one.
+    if saved >= 0:
+        lines.append("# The Vt recovery saves %.3f uW (%.1f%%) of standard-cell leakage." % (saved, share))
+    else:
+        lines.append("# The standard cells of the final database leak %.3f uW (%.1f%%) more than the closed design's."
+                     % (-saved, -share))
     out = pathlib.Path(args.out)
     out.parent.mkdir(parents=True, exist_ok=True)
     out.write_text("\n".join(lines) + "\n")

@@ -428,3 +428,15 @@ def test_real_handoff_with_a_pin_removed_fails(tmp_path):
     assert code == 1
     assert fails(output, "ports lef", "no input cn_tready"), output
     assert not any(line.startswith("FAIL ports liberty") for line in output.splitlines()), output
+
+
+def test_leakage_record_states_a_rise(tmp_path):
+    """A final database that leaks more than the closed one, as after a clock ECO's SLVT cells."""
+    work = tmp_path / "leakage_rows.txt"
+    work.write_text(check_vt_rows("build/flow/clock_vt.odb", "build/flow/final.odb"))
+    out = tmp_path / "leakage.txt"
+    result = subprocess.run([sys.executable, str(RECORD), "--rows", str(work), "--closed", "build/flow/final.odb",
+                             "--final", "build/flow/clock_vt.odb", "--out", str(out)], capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout
+    last = out.read_text().splitlines()[-1]
+    assert last == "# The standard cells of the final database leak 5.898 uW (35.6%) more than the closed design's.", last
