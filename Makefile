@@ -233,9 +233,8 @@ HANDOFF_PARASITICS_REREAD = 1
 RESET_MENDS = 1
 # The pins are stepping B0's, read from its final DEF, which make builds first.
 STAGE_SCRIPT_DIR := flow/rev4 $(STAGE_SCRIPT_DIR)
-export PIN_SOURCE_DEF = $(BUILD_ROOT)/b0/flow/clock_vt.def
+PIN_SOURCE_DEF = $(BUILD_ROOT)/b0/flow/clock_vt.def
 STAMP_INPUTS_2_pins = $(FLOW_DIR)/1_floorplan.odb flow/rev4/2_pins.tcl $(LAYOUT_COMMON) $(PIN_SOURCE_DEF)
-$(STAMP_DIR)/2_pins.sha: signoff-layout-b0
 endif
 ECO_RTL_DIR ?= $(ECO_SOURCES)
 export OUTLINE GRADE CONFIG_NAME
@@ -325,6 +324,10 @@ STAMP_INPUTS_$(2) ?= $(FLOW_DIR)/$(1).odb $(call stage_script,$(2)) $(LAYOUT_COM
 $(STAMP_DIR)/$(2).sha: $(FLOW_DIR)/$(1).odb
 endef
 $(eval $(call stage_rule,1_floorplan,2_pins))
+ifeq ($(ECO),rev4)
+$(STAMP_DIR)/2_pins.sha: signoff-layout-b0
+$(FLOW_DIR)/2_pins.odb: export PIN_SOURCE_DEF := $(PIN_SOURCE_DEF)
+endif
 $(eval $(call stage_rule,2_pins,3_tapcell))
 $(eval $(call stage_rule,3_tapcell,4_pdn))
 $(eval $(call stage_rule,4_pdn,5_scan_swap))

@@ -12,6 +12,25 @@ set slow_corner [lindex $corners 0]
 # held test ports are freed for it.
 set held_ports [get_ports {scan_en test_mode scan_in*}]
 unset_case_analysis $held_ports
+# buffer_ports also passes over an input whose only load is already a buffer, and the repairs below
+# may take out such a buffer that placement's repair put in, leaving the port on logic (revision 4's
+# rst_n). Where the settings ask (PORT_BUFFERS_OWN), those buffers go first, so that every input
+# gets a port buffer of its own.
+if {[info exists ::env(PORT_BUFFERS_OWN)] && $::env(PORT_BUFFERS_OWN)} {
+  set port_loads {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} continue
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {[get_property [get_lib_cells -of_objects [get_cells [$inst getName]]] is_buffer]} {
+      lappend port_loads [$inst getName]
+    }
+  }
+  if {[llength $port_loads]} {
+    remove_buffers [get_cells $port_loads]
+  }
+  puts "Port buffers: [llength $port_loads] buffers from placement taken off their ports: [join $port_loads {, }]"
+}
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 set_case_analysis 0 $held_ports
 
