@@ -1140,7 +1140,12 @@ no write to fire, since the write wins over the timed reset; the scan reset
 check counts those 36 flops as unknown.
 
 The results stand in run 032, with the coverage and mutant figures of
-signoff/brayer_poa_rev4.toml.
+signoff/brayer_poa_rev4.toml. The sign-off's own draw on revision 4 catches
+28 of 30 mutants and 19 of 20 in control logic by the design's own bench
+alone. Its three survivors lie outside the mended logic: a reset value of
+the sequencer's scaled_token register, the walker's node-table request
+held high (of the same kinds as two survivors of release 1.0's draw, above)
+and the update's build start condition inverted.
 
 Derivative L40 (release 1.6)
 ----------------------------

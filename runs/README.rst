@@ -387,3 +387,43 @@ diagnosis and the figures before and after.
      - 0
      - 14,898
      - 031-l40-reset-busy.rst
+   * - 032a
+     - 10c986d with B0's routing reserves
+     - global route (revision 4, the pin placer's pins): one edge over
+     - -
+     - -
+     - -
+     - 1 edge
+     - -
+     - -
+     - 032-rev4.rst
+   * - 032b
+     - 10c986d
+     - clock insertion ECO: setup -7.8 ps after the SLVT swaps
+     - -7.8
+     - -
+     - +11.8
+     - 0
+     - 0
+     - -
+     - 032-rev4.rst
+   * - 032c
+     - d1f99b8
+     - sign-off with --record (B0's pins): FAIL on the port buffer rule alone (rst_n)
+     - +11.8
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 12,257
+     - 032-rev4.rst
+   * - 032
+     - c260da5
+     - sign-off with --record (revision 4): SIGNOFF PASS
+     - +16.2
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 12,309
+     - 032-rev4.rst

@@ -119,3 +119,18 @@ brayer_poa_rev3,setup_slack_ns,0.011726
 brayer_poa_rev3,synth_cells,76750
 brayer_poa_rev3,timed_endpoints,86556
 brayer_poa_rev3,wire_length_um,884834
+brayer_poa_rev4,bench_cycles,78991
+brayer_poa_rev4,bench_rows_per_kcycle,68.68
+brayer_poa_rev4,cell_area_um2,12308.9
+brayer_poa_rev4,core_area_um2,52666.9
+brayer_poa_rev4,die_area_um2,55123.3
+brayer_poa_rev4,excepted_endpoints,12
+brayer_poa_rev4,exceptions,8
+brayer_poa_rev4,hold_slack_ns,0.011221
+brayer_poa_rev4,max_delays_ns,3.75
+brayer_poa_rev4,period_ns,1.25
+brayer_poa_rev4,power_mw,39.9404
+brayer_poa_rev4,setup_slack_ns,0.016234
+brayer_poa_rev4,synth_cells,73952
+brayer_poa_rev4,timed_endpoints,87146
+brayer_poa_rev4,wire_length_um,979108

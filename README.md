@@ -23,26 +23,33 @@ ordered by clock leaf, release 1.2's pin order and the spare-cell plan
 placed again. Against revision 3 it has 5.5% less standard-cell area and
 26.6% less standard-cell power on the workload, at the same cell count.
 
-Release 1.6, in progress, adds the derivative L40 (brayer_poa_l40): 40
+Release 1.6, in progress, adds revision 4 (`make ECO=rev4`): revision 3's
+function at 32 lanes with the mends of two faults that every released design
+keeps (design review DL-7 and DL-8). The AXI4-Lite readies and every
+register read across the two resets change only at clock edges, and
+STATUS.BUSY covers a window from its first header. Its ID is 0x504f4104. It
+is laid out by B0's synthesis and flow as a new full-layer database, with
+B0's die and B0's pins shape for shape, so it takes B0's place on the chip,
+and run 032 ended in SIGNOFF PASS (see Revision 4 below).
+
+Release 1.6 also adds the derivative L40 (brayer_poa_l40): 40
 lanes over five score and three traceback macros, ten macros in all, with
 B0's function and every target of release 1.0.1, for 25% more DP cells a
 cycle. Its ID is 0x504f5103, and software reads the lane count as 8 times
 ID bits 15:12. `make LANES=40` builds it beside the five released designs,
 which rebuild byte for byte from the scripts it changed.
 Its RTL froze at commit 9ec7dbc, and its freeze pass (run 030) ended in
-SIGNOFF PASS. It alone carries the mends of two faults that every released
-design keeps (design review DL-7 and DL-8): the AXI4-Lite readies and every
-register read across the two resets now change only at clock edges, and
-STATUS.BUSY covers a window from its first header. Run 031 laid the mended
-RTL out and ended in SIGNOFF PASS (see Derivative L40 below).
+SIGNOFF PASS. It carries revision 4's mends too; run 031 laid the mended RTL
+out and ended in SIGNOFF PASS (see Derivative L40 below).
 
-![Stepping B0: cells by unit and its 130 spare clusters (navy)](doc/layout-b0.png)
+![Revision 4: cells by unit and its 123 spare clusters (navy)](doc/layout-rev4.png)
 
-B0's final database, cells coloured by unit: the lane array (blue) over
-the score and traceback macros, the node and edge tables in the north band,
-the subread input (yellow) and CSR unit at the west edge, and the consensus
-stage (orange) at the north-east. Revision 3's picture and the earlier ones
-are in the release history page.
+Revision 4's final database, cells coloured by unit: the lane array (blue)
+over the score and traceback macros, the node and edge tables in the north
+band, the subread input (yellow), sequencer (orange) and CSR unit at the
+west edge, and the spare clusters of release 1.4's plan. B0's picture is
+doc/layout-b0.png; revision 3's and the earlier ones are in the release
+history page.
 
 ## Targets and results
 
@@ -73,6 +80,68 @@ macro timing, power and leakage are estimates.
 | Mutants, all / control | >= 85% / 70% | 28/30, 18/20 | the same | 28/30, 18/20 | 28/30, 19/20 | the same as 1.3 | 28/30, 19/20; seeds 1 to 8, 26 to 29 of 30 and 15 to 20 of 20 | 28/30, 19/20; stress bench kills 3 more listed survivors |
 | Change against its start | | | | | 103 cells added, 29 removed, none moved | 2,071 spares added, none moved | 29 spares used; 7 masks; no cell added or moved | full-layer database from synthesis |
 | Verdict | SIGNOFF PASS | runs 013, 017, 024, 027 | runs 012, 014, 018 | runs 015, 016 | runs 019, 020, 024, 027 | runs 021, 024, 027 | runs 023, 024, 027 | runs 026, 027 |
+
+## Revision 4
+
+Revision 4 of release 1.6 is built by `make ECO=rev4` from revision 3's
+sources with the mends of eco/rev4/ (reset.patch, busy.patch and the bench
+steps of reset_tb.patch, which the derivative applies as well) and its ID.
+B0's two-run synthesis and flow lay it out as a new full-layer database on
+B0's die, with B0's signal pins read from B0's final DEF
+(flow/rev4/2_pins.tcl), so its LEF and pin table equal B0's byte for byte.
+Its settings (flow/rev4/config.mk) keep the timed synchronizers out of
+scan, take L40's routing reserves, give every input port a buffer of its
+own, and let the clock insertion ECO mend setup with LVT data cells. Its
+sign-off configuration (signoff/brayer_poa_rev4.toml) takes the locked
+limits, a [frozen] table that holds the ports, pins, pin order and outline
+to B0's final database, and two own targets: at most 88,000 placed cells
+and 40.3 mW on the workload, B0's figures plus 1%.
+
+Targets of release 1.0.1 and revision 4's own, against B0 (run 026, layout
+of commit 749794f) and revision 4's sign-off (run 032, layout of commit
+c260da5, `make ECO=rev4 signoff SIGNOFF_FLAGS=--record`). SRAM views are
+typical only, so macro timing, power and leakage are estimates.
+
+| Target | Limit | B0 (run 026) | Revision 4 (run 032) |
+|---|---|---|---|
+| Verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed (frozen included) |
+| Setup slack, func SS (TT, FF) | >= 0 at 1.25 ns | +6.3 ps (+229.0, +345.8) | +16.2 ps (+250.8, +373.3) |
+| Hold slack, FF | >= 0 | +11.3 ps | +11.2 ps |
+| clk / clk_csr insertion, SS (clock check) | <= 350 / 420 ps | 347.0 / 329.4 ps | 344.6 / 338.9 ps |
+| Skew at SS, clk / clk_csr | <= 80 ps | 46.7 / 1.7 ps | 38.7 (registers alone 28.8) / 2.1 ps |
+| Static IR drop | <= 3% | 1.00% | 1.06% |
+| Vt mix (SLVT / RVT) | <= 25% / >= 35% | 0.03% / 96.1% | 0.2% (160 clock cells) / 96.3% |
+| TT leakage, standard cells | recorded | 16.5 uW | 21.4 uW |
+| Power on the workload | <= 40.3 mW (own target) | 39.93 mW (standard cells 5.545) | 39.94 mW (standard cells 5.545) |
+| Sustained workload | >= 50 rows / 1,000 cycles | 68.68 | 68.68 |
+| Die area, pins | <= 55,124 um2; B0's pins and pin order (frozen) | 55,123 um2 | 55,123 um2; ports, pins, pin order and outline equal B0's |
+| Placed cells | <= 88,000 (own target) | 87,129 | 85,554 |
+| Router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean |
+| Coverage, lines / branches | >= 90% | 99.3 / 98.4% | 99.3 / 98.4% |
+| Mutants, all / control | >= 85% / 70% | 28/30, 19/20 | 28/30, 19/20 |
+
+Closed for revision 4: the mends at 32 lanes with the bench's reset and
+BUSY steps, the reset reach check and their fault runs on revision 3 as it
+stands (in CI); the layout on B0's die and pins and its sign-off with
+--record (run 032); the project's own checks (clock insertion and skew, scan
+shift, reset capture, X-check, Vt, utilization, hand-off SDCs, worst paths)
+and both equivalence proofs on the same database; design review DL-7 and
+DL-8. Revision 4 needs none of the ECO scripts of revisions 2 and 3
+(flow/rev2/, flow/rev3/, eco plans, the spare-cell base on revision 2) nor
+the derivative's second V1 round; they stay in the tree for the released
+databases, which `make signoff` builds from them at this commit.
+
+Open for revision 4:
+
+- The clock insertion ECO swaps 160 clock cells to SLVT (B0: 26), since the
+  tree on this placement put the latest register at 373.0 ps in the ECO's
+  terms (B0: 362.8 ps); the standard cells leak 21.4 uW at TT against B0's
+  16.5 uW.
+- Not covered: an INPUT write whose W is the first clk_csr edge of
+  rst_csr_n, and, in a scan capture with rst_csr_n low, the reset values
+  of SCORING, INPUT.HOLD and the command levels (36 flops, left out of the
+  reset capture check), as for the derivative.
+- Its release run and release notes belong to release 1.6's second part.
 
 ## Derivative L40
 
@@ -194,8 +263,8 @@ Open:
   rst_csr_n alone can leave a mix of old and reset bits in SCORING (and
   INPUT.HOLD from revision 2) for a clk_csr cycle, and STATUS.BUSY reads 0
   while a window's first packet is coming in. Their release and
-  integration notes say so and give the integration rule; only the
-  derivative L40 carries the mends.
+  integration notes say so and give the integration rule; revision 4 and
+  the derivative L40 carry the mends.
 - B0 misses two of its own targets: at most 72,000 placed cells (87,129),
   and fewer than 5% of registers with an inverter as their only load (the
   lane pipeline's register copies keep theirs, since every register keeps
@@ -239,12 +308,15 @@ make ECO=spare signoff           # the spare-cell base alone (build/spare/, view
 make ECO=rev3 signoff            # revision 3 alone (build/rev3/, views_rev3/)
 make ECO=rev3 equiv              # revision 3's final netlist proved equal to its RTL
 make STEPPING=b0 signoff         # stepping B0 alone (build/b0/, views_b0/); STEPPING=b0 equiv proves it
+make ECO=rev4 signoff            # revision 4 (build/rev4/, views_rev4/), after B0's layout, whose pins it
+                                 # takes; ECO=rev4 equiv proves it
+make ECO=rev4 reset-reach        # where each reset port can change a register or output between clock
+                                 # edges; reset-reach-fault and reset-fault show the checks failing on
+                                 # revision 3 as it stands
 make LANES=40 signoff            # the derivative L40 (build/l40/, views_l40/); LANES=40 equiv proves it
 make LANES=40 bench-32           # B0's bench at 32 lanes on the derivative's sources, with the row
                                  # availability assertion; spacing-fault shows it failing with one stage added
-make LANES=40 reset-reach        # where each reset port can change a register or output between clock
-                                 # edges; reset-reach-fault and reset-fault show the checks failing without
-                                 # the mends
+make LANES=40 reset-reach        # the reset checks on the derivative, with reset-reach-fault and reset-fault
 make LANES=40 check-clocks       # clock insertion and skew; clock-budget splits the latest by segment
 make OUTLINE=compact signoff     # release 1.1; GRADE=900 for release 1.2; ECO=rev2 for release 1.3
 ```
@@ -256,7 +328,10 @@ speed grade's bench at its own clock; each 800 and 900 MHz design's flow
 through placement with its floorplan check and its placed netlist proved
 equal to the RTL, B0's through both of its synthesis runs; release 1.0.1's
 and B0's signoff --early and a planted fault; and each revision's
-synthesized netlist proved equal to its patched RTL. The derivative L40
+synthesized netlist proved equal to its patched RTL. Revision 4 runs as
+a revision, with its first synthesis run proved against its RTL as well,
+and the reset reach check and the reset and BUSY bench steps with their
+fault runs on revision 3 as it stands. The derivative L40
 runs as B0 does, through placement with its floorplan check, signoff
 --early and both proofs, and in a second part B0's bench at 32 lanes on its
 sources, the row availability assertion on the copy with one stage added,
@@ -264,11 +339,10 @@ the reset reach check and the reset and BUSY bench steps with their fault
 runs, and its own bench, coverage and mutants. Only `make signoff`
 builds the clock trees, routing, the ECO layouts and the spare cells, proves
 the final netlists equal to the RTL, and runs the whole sign-off and the
-project's own checks; `make LANES=40 signoff` does the same for the
-derivative. CI passed in a fresh clone of 302a3a7 with an empty HOME in
-19.4 minutes (1,164 s), beside the released designs' hand-off rebuilds on
-the same machine; the commits after it change the README and the run
-record, which CI does not read.
+project's own checks; `make ECO=rev4 signoff` and `make LANES=40 signoff`
+do the same for revision 4 and the derivative. CI passed in a fresh clone
+of c260da5 with an empty HOME in 26.8 minutes (1,609 s), beside revision
+4's whole sign-off on the same machine.
 
 build/ is best made a link to a folder outside the checkout. A stage is
 redone when the content of its inputs changes.
