@@ -128,8 +128,10 @@ shift, reset capture, X-check, Vt, utilization, hand-off SDCs, worst paths)
 and both equivalence proofs on the same database; design review DL-7 and
 DL-8. Revision 4 needs none of the ECO scripts of revisions 2 and 3
 (flow/rev2/, flow/rev3/, eco plans, the spare-cell base on revision 2) nor
-the derivative's second V1 round; they stay in the tree for the released
-databases, which `make signoff` builds from them at this commit.
+the derivative's second V1 round. They stay in the tree for the released
+databases, which `make signoff` builds from them at this commit as release
+run 027 did at commit 1e6b772, and the derivative's round runs with
+`make LANES=40`.
 
 Open for revision 4:
 
@@ -148,14 +150,15 @@ Open for revision 4:
 The derivative brayer_poa_l40 of release 1.6 is built by `make LANES=40`
 from B0's sources and flow with the derivative's patches (l40/): the row
 availability assertion, LANES 40 with the ID, the walker and the base
-window sized by it, and the reset and BUSY mends with their bench checks.
+window sized by it, and revision 4's reset and BUSY mends with their bench
+checks (eco/rev4/).
 Its RTL froze at commit 9ec7dbc, and the outline is fixed from that
 netlist: 52% of 13,182.4 um2 of scan-inserted cells and 19,582.9 um2 of
 macros on a 1.5:1 core, 759 rows by 5,692 sites, a die of 313.85 x 209.25
 um, which the locked limits now hold as a goal (at most 65,674 um2). Later
 RTL changes need a reason from a report, a review or a failing test; the
-two mends (l40/reset.patch, l40/busy.patch, RTL of commit daf67f3) each
-came from a bench test that fails without them. The floorplan, the clock tree in SLVT buffers over LVT
+two mends (RTL of commit daf67f3) each came from a bench test that fails
+without them. The floorplan, the clock tree in SLVT buffers over LVT
 cluster drivers, the routing reserves and the second round of the V1 ECO
 stand in flow/l40/; [its layout](doc/layout-l40.png) and the
 [trial placement](doc/layout-l40-placement.png) are in doc/.
@@ -236,7 +239,9 @@ Open for the derivative:
 
 ## Status
 
-Closed: every release above ends in SIGNOFF PASS in its own sign-off run.
+Closed: every release above ends in SIGNOFF PASS in its own sign-off run,
+and so does revision 4 of release 1.6 (run 032, layout of commit c260da5,
+with the project's own checks and both equivalence proofs).
 Release 1.5's release run 027 (fresh clone of commit 1e6b772, empty build/
 and HOME, `make signoff SIGNOFF_FLAGS=--release`) ended in SIGNOFF PASS for
 release 1.0.1, revision 2, the spare-cell base, revision 3 and B0 after 179
