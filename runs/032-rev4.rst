@@ -224,10 +224,13 @@ where revision 4's settings ask: flow/b0/clock_vt.tcl (CLOCK_VT_SETUP_REPAIR)
 and flow/9_clock.tcl (PORT_BUFFERS_OWN). B0's clock stage and its clock
 insertion ECO ran again from them in the working build (8 threads): the
 clock stage's database came out unchanged, so no later stage ran, and the
-ECO's DEF, netlist and swap list equal the ones before, byte for byte. The
-leakage record's generator words a rise differently and leaves every other
-design's record as it was. The other released designs were not built again
-in this run.
+ECO's DEF, netlist and swap list equal the ones before, byte for byte.
+Release 1.0.1's clock stage (``make eco``, 8 threads) ran again as well and
+its database came out unchanged, so revision 2, the spare-cell base and
+revision 3, which start from it, are unchanged too. The leakage record's
+generator words a rise differently and leaves every other design's record
+as it was. The compact outline and the speed grade, which share the clock
+stage, were not built again.
 
 Continuous integration
 ----------------------
@@ -249,8 +252,8 @@ Open
   of rst_csr_n. In a scan capture with rst_csr_n low, SCORING, INPUT.HOLD
   and the command levels load their reset values only where no write is
   pending in the scan-loaded port state.
-- The released designs other than B0 were not built again after the shared
-  scripts changed; their scripts take the new paths only with revision 4's
-  settings.
+- The compact outline and the speed grade were not built again after the
+  clock stage's script changed; it takes the new path only with revision
+  4's setting.
 - Revision 4's release run and release notes belong to release 1.6's
   second part.
