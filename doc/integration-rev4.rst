@@ -60,7 +60,7 @@ the layout reads B0's signal pins from B0's final DEF (flow/rev4/2_pins.tcl),
 and the sign-off's frozen check holds the ports, pin shapes, pin order, die
 and core to B0's. The SDCs keep B0's budgets; only the clock arrivals in
 their header, and the port delays taken from them, follow revision 4's tree
-(clk late median 352.8 ps at SS, B0 348.7 ps). The Liberty models have the
+(clk late median 351.4 ps at SS, B0 348.7 ps). The Liberty models have the
 same pins and arcs as B0's, with revision 4's own values: re-read them
 rather than reuse B0's.
 

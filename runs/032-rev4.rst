@@ -216,6 +216,34 @@ equivalent: the RTL against the first synthesis run in 23 s, and that run
 against the final netlist in 15 s. The worst-path excerpt reproduces the
 sign-off's figures.
 
+Hand-off views
+--------------
+
+The sha256 of each hand-off file of revision 4, from the hand-off that the
+sign-off run read (``make ECO=rev4 handoff``; the text views are committed
+in views_rev4/, and the LEF and pin table equal B0's)::
+
+    afbff702eba143a486844d6da156bf87d6051f8744b9cbf37af3959b4e5dc96a  brayer_poa.gds
+    38f5a6e037d6709d91be8da4d9d04c79a909a9e0f1977163ede7fea9f12bc0cc  brayer_poa.lef
+    8ef17686d1fcdaae21311af9d2e5803a993d14aca34913490d1be3f6d835b966  brayer_poa.v
+    4bf58c370b2692392e54da4d8c474d7bb96846561f070e528f48a5ecff99af52  brayer_poa_ff.lib
+    5c7a649633bf9aee784947fa5379b128dfd59e566d3c7794c718427c648d8927  brayer_poa_ff.spef
+    28b52c2c4bd1faccdeedf285ae64abbf24004120e614981b83f2ea118bc24980  brayer_poa_func_ff.sdc
+    d1a873f5f23ee7eecab5906dd256d6596828182e1eb4d5b919375a2b0f9f2fc7  brayer_poa_func_ss.sdc
+    190f2cc98d50648a7a964a848a7b01596bf15febc1df629bc570e572233118ef  brayer_poa_func_tt.sdc
+    a72ec15d8b21ace2cf46545fd9b152dc7f367546b54793ae7acab9ab56c7515c  brayer_poa_shift_ff.sdc
+    da5cb87fd7c6b7c0bbe3314ce1c1947b7f20982aaee802ece50345304ef264f6  brayer_poa_shift_ss.sdc
+    a355c413f75fe06027b5a58c40b5426145ed7160e11f5186509f10c9c93791c4  brayer_poa_shift_tt.sdc
+    026f86b8fc2ebb2a24617ed1704b28e6eeef4d47d7e945b18419033e86731a08  brayer_poa_ss.lib
+    5c7a649633bf9aee784947fa5379b128dfd59e566d3c7794c718427c648d8927  brayer_poa_ss.spef
+    b9e3bb5576e414478d0f7aa55947294ccfc53d6848513e65fa155e8b91448fba  brayer_poa_tt.lib
+    5c7a649633bf9aee784947fa5379b128dfd59e566d3c7794c718427c648d8927  brayer_poa_tt.spef
+    d972c651c3e94f9ad325bb2edf173bc89cb3d0b063ccec20d229372964bef2da  leakage.txt
+    1a41434c197ea45e7a0cd02d971b73c38e2d7321afc83120e2450d84824eeb84  pins.txt
+
+The three SPEF files are one extraction written three times, as for the
+earlier designs.
+
 Released designs beside it
 --------------------------
 
