@@ -267,7 +267,9 @@ Continuous integration
 passed in 26.8 minutes (1,609 s), beside this run's whole sign-off; its
 revision 4 part ran the model tests, both synthesis runs with both proofs,
 the bench, coverage and mutants (28 of 30, 19 of 20), the reset reach check
-with its fault run and the reset and BUSY fault runs.
+with its fault run and the reset and BUSY fault runs. After the document
+commits, a fresh clone of cd70161 with an empty HOME passed in 27.6 minutes
+(1,658 s) with the machine otherwise idle.
 
 Open
 ----

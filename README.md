@@ -346,8 +346,11 @@ builds the clock trees, routing, the ECO layouts and the spare cells, proves
 the final netlists equal to the RTL, and runs the whole sign-off and the
 project's own checks; `make ECO=rev4 signoff` and `make LANES=40 signoff`
 do the same for revision 4 and the derivative. CI passed in a fresh clone
-of c260da5 with an empty HOME in 26.8 minutes (1,609 s), beside revision
-4's whole sign-off on the same machine.
+of cd70161 with an empty HOME in 27.6 minutes (1,658 s) with the machine
+otherwise idle; revision 4's part, whose mutant check takes about 15
+minutes, made it longer than the 19.4 minutes before. The commits after it
+change only the run record and the integration notes, which CI does not
+read.
 
 build/ is best made a link to a folder outside the checkout. A stage is
 redone when the content of its inputs changes.
