@@ -349,8 +349,7 @@ do the same for revision 4 and the derivative. CI passed in a fresh clone
 of cd70161 with an empty HOME in 27.6 minutes (1,658 s) with the machine
 otherwise idle; revision 4's part, whose mutant check takes about 15
 minutes, made it longer than the 19.4 minutes before. The commits after it
-change only the run record and the integration notes, which CI does not
-read.
+change only documents, which CI does not read.
 
 build/ is best made a link to a folder outside the checkout. A stage is
 redone when the content of its inputs changes.
